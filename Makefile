@@ -1,0 +1,18 @@
+# Bagheria-MDF build
+
+BUILD ?= build
+THREADS ?= 8
+export BUILD THREADS
+
+.PHONY: all test bench model slice top signoff clean
+all: slice top
+
+include tools/tools.mk
+-include tb/bench.mk
+-include model/model.mk
+-include flow/slice.mk
+-include flow/top.mk
+-include signoff/signoff.mk
+
+clean:
+	rm -rf $(BUILD)/*
