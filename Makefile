@@ -10,6 +10,7 @@ all: slice top
 include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
+-include flow/synth.mk
 -include flow/slice.mk
 -include flow/top.mk
 -include signoff/signoff.mk
