@@ -123,12 +123,12 @@ Client stream
 
 A log or snapshot entry leaves as two 64-bit beats.
 
-======  ================  ==========  =========================================
-Beat    ``cl_tdata``      ``tlast``   ``tuser``
-======  ================  ==========  =========================================
-0       entry bits 63:0   0           1 for a replayed snapshot entry, else 0
-1       entry bits 127:64 1           same as beat 0
-======  ================  ==========  =========================================
+======  ==================  ==========  =========================================
+Beat    ``cl_tdata``        ``tlast``   ``tuser``
+======  ==================  ==========  =========================================
+0       entry bits 63:0     0           1 for a replayed snapshot entry, else 0
+1       entry bits 127:64   1           same as beat 0
+======  ==================  ==========  =========================================
 
 Once ``cl_tvalid`` is high it stays high, with the same data, until the beat
 is taken. A client that holds ``cl_tready`` high can receive one beat every
