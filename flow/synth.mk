@@ -1,0 +1,31 @@
+# Synthesis of the slice and the top
+
+PREFETCH_DEPTH ?= 4
+SLICE_SYNTH ?= $(BUILD)/mdf_slice/synth
+TOP_SYNTH ?= $(BUILD)/mdf_top/synth
+
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/mdf_slice.sv
+
+.PHONY: slice-synth top-synth
+slice-synth: $(SLICE_SYNTH)/mdf_slice.v
+top-synth: $(TOP_SYNTH)/mdf_top.v
+
+# Slice at its planned prefetch depth
+$(SLICE_SYNTH)/mdf_slice.v: SYNTH_TOP = mdf_slice
+$(SLICE_SYNTH)/mdf_slice.v: SYNTH_RTL = $(SLICE_RTL)
+$(SLICE_SYNTH)/mdf_slice.v: SYNTH_SDC = constraints/mdf_slice.func.sdc
+$(SLICE_SYNTH)/mdf_slice.v: SYNTH_PARAMETERS = PREFETCH_DEPTH=$(PREFETCH_DEPTH)
+$(SLICE_SYNTH)/mdf_slice.v: SYNTH_BLACKBOXES =
+$(SLICE_SYNTH)/mdf_slice.v: $(SLICE_RTL) constraints/mdf_slice.func.sdc $(SYNTH_SCRIPT)
+	$(synthesize)
+
+# Top with the slice as a black box, until the slice's layout gives its timing view
+$(TOP_SYNTH)/mdf_top.v: SYNTH_TOP = mdf_top
+$(TOP_SYNTH)/mdf_top.v: SYNTH_RTL = $(TOP_RTL)
+$(TOP_SYNTH)/mdf_top.v: SYNTH_SDC = constraints/mdf_top.func.sdc
+$(TOP_SYNTH)/mdf_top.v: SYNTH_PARAMETERS =
+$(TOP_SYNTH)/mdf_top.v: SYNTH_BLACKBOXES = mdf_slice
+$(TOP_SYNTH)/mdf_top.v: $(TOP_RTL) constraints/mdf_top.func.sdc $(SYNTH_SCRIPT)
+	$(synthesize)
