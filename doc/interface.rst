@@ -156,7 +156,9 @@ read and for a write alike. A packet with an unknown opcode or target writes
 nothing, answers 0 and counts in ``PACKET_ERRORS``. An unmapped address reads
 0, and a write to it or to a read-only register changes nothing.
 
-A status word is reserved when its packet is decoded. While the status FIFO's
+A packet accepted at edge 0 has its status word at ``st_data`` after edge 9 at
+the earliest, for every target. A status word is reserved when its packet is
+decoded. While the status FIFO's
 words and the answers in flight make 8, a configuration packet waits at the
 decode stage. Ticks behind it wait too, in order, and ``in_ready`` falls when
 the ingress skid buffer is full. Ticks alone never lower ``in_ready``.
@@ -250,12 +252,16 @@ Configuration packet between ticks             handled in order; it never delays
 Reset
 -----
 
-``rst_n`` must stay low for at least 8 cycles. While it is low, and until every
-slice has cleared its snapshot, ``in_ready`` is 0, and ``st_valid`` and every
-``cl_tvalid`` are 0. A beat or status word in progress is dropped. After
+``rst_n`` must stay low for at least 8 cycles. From the first clock edge that
+samples it low, and until every slice has cleared its snapshot, ``in_ready`` is
+0 and ``st_valid`` is 0. The slices see the reset four cycles later, through the
+reset pipeline, and every ``cl_tvalid`` is 0 from then on. A beat or status word
+in progress is dropped, and a word offered in the cycle in which ``rst_n`` is
+first sampled low is not taken. After
 ``rst_n`` rises, each slice writes timestamp zero into all 512 snapshot
 entries, which takes 256 cycles, and then sets ``rsp_cleared``. ``in_ready``
-rises in the cycle after every slice reports it. Reset sets the head, the
+rises three cycles after the last slice reports it, because the report
+passes the row's return register and the north register on its way. Reset sets the head, the
 newest in-order timestamp, every counter, mask and cursor to the values in
 the tables above. The log contents are not cleared. The capture bus is not
 reset and keeps moving.
