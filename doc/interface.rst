@@ -254,7 +254,7 @@ Reset
 
 ``rst_n`` must stay low for at least 8 cycles. From the first clock edge that
 samples it low, and until every slice has cleared its snapshot, ``in_ready`` is
-0 and ``st_valid`` is 0. The slices see the reset four cycles later, through the
+0 and ``st_valid`` is 0. The slices see the reset five cycles later, through the
 reset pipeline, and every ``cl_tvalid`` is 0 from then on. A beat or status word
 in progress is dropped, and a word offered in the cycle in which ``rst_n`` is
 first sampled low is not taken. After
