@@ -29,3 +29,20 @@ $(TOP_SYNTH)/mdf_top.v: SYNTH_PARAMETERS =
 $(TOP_SYNTH)/mdf_top.v: SYNTH_BLACKBOXES = mdf_slice
 $(TOP_SYNTH)/mdf_top.v: $(TOP_RTL) constraints/mdf_top.func.sdc $(SYNTH_SCRIPT)
 	$(synthesize)
+
+# Equivalence of a slice netlist with the RTL, by default the synthesized one.
+# A netlist with stitched scan chains is compared in functional mode, with
+# scan_en held at 0 and scan_out, which the RTL drives low, left out.
+SLICE_EQUIV_NETLIST ?= $(SLICE_SYNTH)/mdf_slice.v
+
+.PHONY: slice-equiv
+slice-equiv: EQUIV_TOP = mdf_slice
+slice-equiv: EQUIV_RTL = $(SLICE_RTL)
+slice-equiv: EQUIV_PARAMETERS = PREFETCH_DEPTH=$(PREFETCH_DEPTH)
+slice-equiv: EQUIV_NETLIST = $(SLICE_EQUIV_NETLIST)
+slice-equiv: EQUIV_SYNTH = $(SLICE_SYNTH)
+slice-equiv: EQUIV_DROPPED = scan_out
+slice-equiv: EQUIV_CONSTANTS = scan_en=0
+slice-equiv: EQUIV_DIR = $(BUILD)/equiv/mdf_slice
+slice-equiv: $(SLICE_EQUIV_NETLIST)
+	$(check_equivalence)
