@@ -1,6 +1,7 @@
 # Synthesis of the slice and the top
 
-PREFETCH_DEPTH ?= 4
+# The RTL's own PREFETCH_DEPTH holds unless one is given, as in sizing runs
+PREFETCH_DEPTH ?=
 SLICE_SYNTH ?= $(BUILD)/mdf_slice/synth
 TOP_SYNTH ?= $(BUILD)/mdf_top/synth
 
@@ -12,11 +13,11 @@ TOP_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/mdf_slice.sv
 slice-synth: $(SLICE_SYNTH)/mdf_slice.v
 top-synth: $(TOP_SYNTH)/mdf_top.v
 
-# Slice at its planned prefetch depth
+# Slice
 $(SLICE_SYNTH)/mdf_slice.v: SYNTH_TOP = mdf_slice
 $(SLICE_SYNTH)/mdf_slice.v: SYNTH_RTL = $(SLICE_RTL)
 $(SLICE_SYNTH)/mdf_slice.v: SYNTH_SDC = constraints/mdf_slice.func.sdc
-$(SLICE_SYNTH)/mdf_slice.v: SYNTH_PARAMETERS = PREFETCH_DEPTH=$(PREFETCH_DEPTH)
+$(SLICE_SYNTH)/mdf_slice.v: SYNTH_PARAMETERS = $(if $(PREFETCH_DEPTH),PREFETCH_DEPTH=$(PREFETCH_DEPTH))
 $(SLICE_SYNTH)/mdf_slice.v: SYNTH_BLACKBOXES =
 $(SLICE_SYNTH)/mdf_slice.v: $(SLICE_RTL) constraints/mdf_slice.func.sdc $(SYNTH_SCRIPT)
 	$(synthesize)
@@ -38,7 +39,7 @@ SLICE_EQUIV_NETLIST ?= $(SLICE_SYNTH)/mdf_slice.v
 .PHONY: slice-equiv
 slice-equiv: EQUIV_TOP = mdf_slice
 slice-equiv: EQUIV_RTL = $(SLICE_RTL)
-slice-equiv: EQUIV_PARAMETERS = PREFETCH_DEPTH=$(PREFETCH_DEPTH)
+slice-equiv: EQUIV_PARAMETERS = $(if $(PREFETCH_DEPTH),PREFETCH_DEPTH=$(PREFETCH_DEPTH))
 slice-equiv: EQUIV_NETLIST = $(SLICE_EQUIV_NETLIST)
 slice-equiv: EQUIV_SYNTH = $(SLICE_SYNTH)
 slice-equiv: EQUIV_DROPPED = scan_out
