@@ -32,26 +32,28 @@ module mdf_bank_arbiter #(
     // Priority among the cursors
     generate
         if (ROTATING) begin : rotating
-            logic [1:0] pointer;
-            logic [1:0] winner_index;
+            logic [3:0] first_place;
 
+            // Let a cursor precede another when it comes first from the first place
             always_comb begin
                 for (int first = 0; first < 4; first++) begin
                     for (int second = 0; second < 4; second++) begin
-                        precedence[first][second] = (2'(first) - pointer) < (2'(second) - pointer);
+                        precedence[first][second] = 1'b0;
+                        for (int step = 1; step < 4; step++) begin
+                            if (step <= ((first - second + 4) % 4)) begin
+                                precedence[first][second] = precedence[first][second] | first_place[(second + step) % 4];
+                            end
+                        end
                     end
                 end
             end
 
-            assign winner_index[0] = winner[1] | winner[3];
-            assign winner_index[1] = winner[2] | winner[3];
-
             // Move the first place past the last winner
             always_ff @(posedge clk) begin
                 if (reset) begin
-                    pointer <= 2'd0;
+                    first_place <= 4'b0001;
                 end else if (active) begin
-                    pointer <= winner_index + 2'd1;
+                    first_place <= {winner[2:0], winner[3]};
                 end
             end
         end else begin : by_age

@@ -60,6 +60,7 @@ module mdf_cursor #(
     logic                             enable_set;
     logic                             enable_clear;
     logic [31:0]                      position;
+    logic [31:0]                      read_position;
     logic                             fresh;
     logic                             request_snapshot;
     logic                             request_last;
@@ -76,6 +77,7 @@ module mdf_cursor #(
     logic                             load_log;
     logic                             load_snapshot;
     logic [8:0]                       entry_used;
+    logic [8:0]                       snapshot_last;
     logic [8:0]                       snapshot_count;
     logic                             last_load;
     logic                             leave_log;
@@ -116,11 +118,9 @@ module mdf_cursor #(
     assign enable_clear = control_write & ~control_value & enable;
 
     // Compare the oldest unread position with the watermark
-    // The position runs one ahead of a pending log request, so the carry-in
-    // takes that request's position without a second subtractor.
     assign request_snapshot = |request_bank[5:4];
     assign pending_log = request_valid & ~request_snapshot;
-    assign lag = position + ~watermark + {31'd0, ~pending_log};
+    assign lag = read_position - watermark;
     assign behind_now = (state != IDLE) & lag[31];
 
     // Decide the next request
@@ -132,6 +132,7 @@ module mdf_cursor #(
     assign load = slot_free & request_open & (want_log | want_snapshot);
     assign load_log = load & want_log;
     assign load_snapshot = load & want_snapshot;
+    assign snapshot_entry = snapshot_last + 9'd1;
     assign entry_used = fresh ? start_entry : snapshot_entry;
     assign last_load = load_snapshot & ~fresh & (snapshot_count == LAST_COUNT);
 
@@ -148,6 +149,7 @@ module mdf_cursor #(
             state <= LIVE;
             behind <= 1'b0;
             position <= 32'd0;
+            read_position <= 32'd0;
             fresh <= 1'b0;
             snapshot_count <= 9'd0;
         end else begin
@@ -172,7 +174,14 @@ module mdf_cursor #(
             end else if (load_log) begin
                 position <= position + 32'd1;
             end else if (cancel & pending_log) begin
-                position <= position - 32'd1;
+                position <= read_position;
+            end
+
+            // Keep the oldest unread position, one behind a pending log request
+            if (enable_set | pass_start) begin
+                read_position <= head;
+            end else if (granted & pending_log) begin
+                read_position <= read_position + 32'd1;
             end
 
             if (pass_start) begin
@@ -187,7 +196,7 @@ module mdf_cursor #(
         end
     end
 
-    assign position_status = pending_log ? position - 32'd1 : position;
+    assign position_status = read_position;
 
     // Replay pass data
     always_ff @(posedge clk) begin
@@ -200,7 +209,7 @@ module mdf_cursor #(
         end
 
         if (load_snapshot) begin
-            snapshot_entry <= entry_used + 9'd1;
+            snapshot_last <= entry_used;
         end
     end
 
