@@ -1,0 +1,70 @@
+# Top layout settings
+
+set design mdf_top
+set slice_master mdf_slice
+set platform $::env(PLATFORM_DIR)
+set build_dir $::env(TOP_BUILD)
+set threads $::env(LAYOUT_THREADS)
+
+# Inputs
+set netlist $::env(TOP_NETLIST)
+set func_sdc $::env(TOP_FUNC_SDC)
+set slice_lef $::env(SLICE_LEF)
+set slice_libs $::env(SLICE_LIBS_SLOW)
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set slow_libs {}
+foreach vt {LVT SLVT RVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz \
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set site asap7sc7p5t
+set edge_gap 3.5
+set spine_width 40.0
+set channel 10.0
+set north_strip 15.0
+set south_strip 15.0
+set row_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set spine_pin_layer M5
+set spine_pin_pitch 0.144
+
+# Placement regions
+set clock_corridor 6.0
+set region_density 0.55
+set north_modules {u_ingress u_sequencer u_config u_status u_reset u_broadcast}
+set row_patterns [list {^u_broadcast[./]u_row_(\d)[./]} {^u_reset[./]row_rst_n\\?\[(\d)\\?\]}]
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 2.16 1.5}
+set m6_strap {0.288 0.096 4.32 1.504}
+set m7_strap {0.544 5.4}
+set m8_strap {1.6 10.0}
+set m9_strap {1.6 10.0}
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_flops {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
+                DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R \
+                DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set top_chains {8 9}
+
+# Placement
+set place_density 0.55
+set min_layer M2
+set max_layer M7
