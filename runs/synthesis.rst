@@ -84,11 +84,17 @@ are all ``snapshot_entry`` bits of cursors 0 to 2, from
 ``cl_tready`` paths into ``reserved`` keep 8 to 35 ps by the estimate at the
 budget of 520 ps.
 
+Commit 64704f6 then shortened the cursor's start-entry and position paths.
+Built again at that commit, depth 4 gives 15,804 cells (4,968 flip-flops,
+2,595.2 um2) with a worst slack of -44.1 ps at ``u_write.watermark[31]``, and
+depth 8 gives 18,941 cells (7,064 flip-flops, 3,355.1 um2) with -14.9 ps at
+``u_registers.cursors[2].delivered_word[31]``. The choice of depth 8 stands.
+
 Equivalence
 -----------
 
 ``make slice-equiv`` proved the netlists of depth 4 and depth 8 equal to the
-RTL at the same depth, with ``scan_en`` held at 0 and ``scan_out`` left out.
+RTL at the same depth, at both commits, with ``scan_en`` held at 0 and ``scan_out`` left out.
 A copy of the depth 4 netlist in which one AND2 gate was changed to an OR2 was
 found not equivalent, and the target failed.
 
