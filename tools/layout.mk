@@ -1,0 +1,18 @@
+# Layout with laypnr, pictures with OpenROAD's viewer
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_THREADS ?= $(THREADS)
+LAYOUT_CPUS ?= $(or $(CPUS),0-7)
+export PLATFORM_DIR LAYOUT_THREADS
+
+# Run one layout script with its log; the script pins its own thread count too
+define layout_run
+taskset -c $(LAYOUT_CPUS) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -n 30 $(2); exit 1; }
+endef
+
+# Draw a layout picture from a script that reads the DEF
+define layout_picture
+QT_QPA_PLATFORM=offscreen taskset -c $(LAYOUT_CPUS) openroad -no_splash -threads $(LAYOUT_THREADS) \
+	-exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
