@@ -1,0 +1,83 @@
+# Slice layout settings
+
+# Platform
+set platform(dir) $::env(PLATFORM_DIR)
+set platform(tech_lef) lef/asap7_tech_1x_201209.lef
+set platform(cell_lefs) {
+    lef/asap7sc7p5t_28_L_1x_220121a.lef
+    lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+set platform(macro_lefs) {lef/fakeram_256x128.lef}
+set platform(macro_libs) {lib/NLDM/fakeram_256x128.lib}
+set platform(cell_groups) {AO OA SIMPLE INVBUF SEQ}
+set platform(vts) {LVT SLVT RVT}
+set platform(corners) {slow SS fast FF}
+set platform(rc) setRC.tcl
+set platform(tracks) openRoad/make_tracks.tcl
+set platform(site) asap7sc7p5t
+set platform(tap_cell) TAPCELL_ASAP7_75t_L
+set platform(dont_use) {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG* DHL* DLL* *_R
+}
+
+# Constraints
+set constraints(fatal_messages) {not found|does nothing}
+
+# Floorplan
+set floorplan(core_width) 116.424
+set floorplan(core_height) 187.92
+set floorplan(core_margin) 2.16
+set floorplan(grid_x) 0.108
+set floorplan(grid_y) 2.16
+set floorplan(utilization_range) {0.50 0.56}
+set floorplan(aspect_range) {1.44 1.76}
+set floorplan(outer_strip) 38.0
+set floorplan(macro_channel) 6.0
+set floorplan(macro_columns) {*u_log_bank_[01]* *u_log_bank_[23]* *u_snap_bank_[01]*}
+set floorplan(macro_orientation) R0
+set floorplan(macro_halo) 2.0
+set floorplan(row_min_width) 4.0
+set floorplan(tap_distance) 25
+set floorplan(signal_layers) M2-M6
+set floorplan(clock_layers) M4-M6
+set floorplan(pin_layer_horizontal) M4
+set floorplan(pin_layer_vertical) M5
+set floorplan(spine_edge) right
+set floorplan(outer_edge) left
+set floorplan(spine_ports) {bc_* cfg_* rsp_* rst_n scan_en}
+set floorplan(outer_ports) {cl_*}
+set floorplan(north_ports) {cap_in*}
+set floorplan(south_ports) {cap_out*}
+set floorplan(clock_port) clk
+set floorplan(strap_clearance) 0.1
+
+# Power grid
+set power(rail_width) 0.018
+set power(strap_layers) {M5 M6}
+set power(strap_width) {0.12 0.288}
+set power(strap_spacing) {0.072 0.096}
+set power(strap_pitch) {5.4 5.4}
+set power(strap_offset) {0.300 0.513}
+set power(pin_layer) M6
+set power(macro_halo) 2.0
+
+# Scan
+set scan(chains) 4
+set scan(plain_flop) {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$}
+set scan(scan_flop) {SDFHx%s_ASAP7_75t_%s}
+set scan(clock_gate) {^ICGx}
+set scan(enable_port) scan_en
+set scan(lanes_per_chain) 8
+
+# Global placement
+set place(density) 0.60
+set place(seed) 1
+
+# Placement repair
+set repair(max_fanout) 24
+set repair(setup_margin) 0
+set repair(max_utilization) 70
+
+# Views
+set views(corners) {slow fast}
