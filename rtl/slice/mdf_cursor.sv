@@ -105,6 +105,8 @@ module mdf_cursor #(
     logic [PREFETCH_DEPTH-1:0][127:0] slot_entry;
     logic [PREFETCH_DEPTH-1:0]        slot_replay;
     logic [3:0]                       stored;
+    logic [3:0]                       stored_kept;
+    logic [3:0]                       reserved_kept;
     logic                             phase;
     logic                             available;
     logic                             egress_load;
@@ -329,10 +331,15 @@ module mdf_cursor #(
                 read_slot <= {read_slot[PREFETCH_DEPTH-2:0], read_slot[PREFETCH_DEPTH-1]};
             end
 
-            stored <= stored + {3'd0, keep} - {3'd0, pop};
-            reserved <= reserved + {3'd0, load} - {3'd0, cancel} - {3'd0, drop} - {3'd0, pop};
+            stored <= pop ? stored_kept - 4'd1 : stored_kept;
+            reserved <= pop ? reserved_kept - 4'd1 : reserved_kept;
         end
     end
+
+    // Count the slots before the egress release
+    // tready arrives late, so it only picks between two counts made ahead.
+    assign stored_kept = stored + {3'd0, keep};
+    assign reserved_kept = reserved + {3'd0, load} - {3'd0, cancel} - {3'd0, drop};
 
     // Select the next beat
     always_comb begin
@@ -369,8 +376,9 @@ module mdf_cursor #(
         end
     end
 
+    // Load the data whenever the register is free, one gate from tready
     always_ff @(posedge clk) begin
-        if (advance) begin
+        if (egress_load) begin
             tdata <= next_beat;
         end
     end
