@@ -37,7 +37,6 @@ module mdf_slice #(
     output logic [3:0]   scan_out
 );
 
-
     logic                    reset;
     logic [3:0]              log_write;
     logic [7:0]              log_row;
@@ -123,7 +122,6 @@ module mdf_slice #(
     );
 
     // Log and snapshot banks
-
     mdf_sram_256x128 u_log_bank_0 (
         .clk          (clk),
         .chip_enable  (chip_enable[0]),
@@ -190,7 +188,6 @@ module mdf_slice #(
     );
 
     // Cursors
-
     mdf_cursor #(.PREFETCH_DEPTH(PREFETCH_DEPTH)) u_cursor_0 (
         .clk             (clk),
         .reset           (reset),
