@@ -210,7 +210,7 @@ def main():
                      if pin["direction"] in ("INPUT", "OUTPUT") and pin["rects"]}
         check(pin_sides == {"left"}, f"{name}: every signal pin of {macro['master']} on its left edge")
         check(PIN_SIDE_AFTER.get(macro["orient"]) == "west",
-              f"{name}: orientation {macro['orient']} faces its pins west to the cursors")
+              f"{name}: orientation {macro['orient']}, pins facing west to the cursors")
     intruders = 0
     for name, component in components.items():
         if name in macros or component["origin"] is None:

@@ -25,14 +25,14 @@ set platform(dont_use) {
 set constraints(fatal_messages) {not found|does nothing}
 
 # Floorplan
-set floorplan(core_width) 116.424
-set floorplan(core_height) 187.92
+set floorplan(core_width) 121.716
+set floorplan(core_height) 194.4
 set floorplan(core_margin) 2.16
 set floorplan(grid_x) 0.108
 set floorplan(grid_y) 2.16
 set floorplan(utilization_range) {0.50 0.56}
 set floorplan(aspect_range) {1.44 1.76}
-set floorplan(outer_strip) 38.0
+set floorplan(outer_strip) 40.0
 set floorplan(macro_channel) 6.0
 set floorplan(macro_columns) {*u_log_bank_[01]* *u_log_bank_[23]* *u_snap_bank_[01]*}
 set floorplan(macro_orientation) R0
