@@ -1,7 +1,7 @@
 // Bagheria-MDF slice
 
 module mdf_slice #(
-    parameter int PREFETCH_DEPTH = 4
+    parameter int PREFETCH_DEPTH = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,
