@@ -9,19 +9,29 @@ TOP_THREADS ?= 4
 TOP_CPUS ?= 4-7
 TOP_FLOW = flow/top
 TOP_PLACED = $(TOP_LAYOUT)/7_detail_place
-export TOP_NETLIST TOP_FUNC_SDC SLICE_LEF SLICE_LIBS_SLOW
-TOP_ENV = TOP_BUILD=$(TOP_LAYOUT)
+TOP_SLICE_LEF = $(TOP_LAYOUT)/slice/mdf_slice.lef
+TOP_SLICE_LIB = $(TOP_LAYOUT)/slice/mdf_slice.slow.lib
+export TOP_NETLIST TOP_FUNC_SDC
+TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIBS_SLOW=$(TOP_SLICE_LIB)
 $(TOP_LAYOUT)/%: LAYOUT_THREADS = $(TOP_THREADS)
 $(TOP_LAYOUT)/%: LAYOUT_CPUS = $(TOP_CPUS)
 
-.PHONY: top-floorplan top-place top-picture top-check
+.PHONY: top-floorplan top-place top-picture top-check top-sources
 top-floorplan: $(TOP_LAYOUT)/3_power.odb
 top-place: $(TOP_LAYOUT)/reports/summary.rpt $(TOP_PLACED).png
 top-picture: $(TOP_PLACED).png
 
+# Keep a copy of the slice views, so that one run of the top sees one set
+$(TOP_SLICE_LEF): $(SLICE_LEF)
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_SLICE_LIB): $(SLICE_LIBS_SLOW)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Each stage reads the one before it
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(SLICE_LEF) $(SLICE_LIBS_SLOW)
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 $(TOP_LAYOUT)/2_scan_swap.odb: $(TOP_LAYOUT)/1_floorplan.odb
 $(TOP_LAYOUT)/3_power.odb: $(TOP_LAYOUT)/2_scan_swap.odb
 $(TOP_LAYOUT)/4_global_place.odb: $(TOP_LAYOUT)/3_power.odb
@@ -47,4 +57,8 @@ $(TOP_PLACED).png: $(TOP_PLACED).odb $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture
 
 # Hold the placed top to the floorplan plan
 top-check: $(TOP_PLACED).odb
-	python3 scripts/check_top_floorplan.py --def $(TOP_PLACED).def --slice-lef $(SLICE_LEF)
+	python3 scripts/check_top_floorplan.py --def $(TOP_PLACED).def --slice-lef $(TOP_SLICE_LEF)
+
+# Feed the supply at the bumps, for the sign-off's static drop
+top-sources: $(TOP_LAYOUT)/3_power.odb
+	python3 scripts/bump_sources.py --def $(TOP_LAYOUT)/3_power.def --out signoff/mdf_top.sources.toml

@@ -18,8 +18,10 @@ set site_width 0.054
 set row_height 0.27
 set die_width [expr {$site_width * ceil((2 * $edge_gap + 2 * $slice_width + $spine_width) / $site_width)}]
 set die_height [expr {$row_height * ceil(($north_strip + $south_strip + 4 * $slice_height + 3 * $channel) / $row_height)}]
+# Keep the core a little inside the die, or the grid's strap ends stand out of it
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site $site
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site $site
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 

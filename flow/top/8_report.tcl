@@ -34,12 +34,13 @@ foreach row {0 3} {
     report_group $rows_file "row $row: return register to the north cluster" \
         -from [get_cells u_broadcast.u_row_$row.return_*]
     report_group $rows_file "row $row: stage A to stage B" \
-        -to [get_cells u_broadcast.u_row_$row.*]
+        -to [get_cells [list u_broadcast.u_row_$row.bc_* u_broadcast.u_row_$row.slice_cfg_*]]
     report_group $rows_file "row $row: stage B to the slices" \
         -through [get_pins [list $west/bc_* $east/bc_* $west/cfg_* $east/cfg_*]]
     report_group $rows_file "row $row: reset to the slices" \
         -through [get_pins [list $west/rst_n $east/rst_n]]
 }
 
-# Route globally for the congestion of the spine
-global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion
+# Route globally for the congestion of the spine. Leave the clock out, which has no tree yet.
+global_route -verbose -skip_large_fanout_nets 500 -allow_congestion \
+    -congestion_report_file $report_dir/congestion.rpt

@@ -29,6 +29,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Floorplan
 set site asap7sc7p5t
 set edge_gap 3.5
+set core_margin 1.08
 set spine_width 40.0
 set channel 10.0
 set north_strip 15.0
