@@ -6,8 +6,8 @@ SLICE_SDC ?= constraints/mdf_slice.func.sdc
 SLICE_FLOW = flow/slice
 SLICE_PLACED = $(SLICE_LAYOUT)/6_detail_place
 SLICE_VIEWS = $(SLICE_LAYOUT)/mdf_slice.lef $(SLICE_LAYOUT)/mdf_slice.slow.lib $(SLICE_LAYOUT)/mdf_slice.fast.lib
-export SLICE_NETLIST SLICE_SDC
-SLICE_ENV = SLICE_BUILD=$(SLICE_LAYOUT)
+
+SLICE_ENV = SLICE_BUILD=$(SLICE_LAYOUT) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC)
 
 .PHONY: slice slice-floorplan slice-global-place slice-place slice-views slice-picture slice-check FORCE
 slice: slice-place slice-views slice-check

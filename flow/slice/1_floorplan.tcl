@@ -54,7 +54,7 @@ foreach pattern $floorplan(macro_columns) {
         $inst setPlacementStatus FIRM
     }
     lappend macro_columns $column_x
-    set column_x [expr {$column_x + [snap [expr {$width + $floorplan(macro_channel)}] $floorplan(grid_x)]}]
+    set column_x [expr {$column_x + ceil(($width + $floorplan(macro_channel)) / $floorplan(grid_x)) * $floorplan(grid_x)}]
 }
 set macros [check_macros]
 

@@ -55,11 +55,12 @@ proc open_stage {stage} {
     read_constraints $::env(SLICE_SDC)
 }
 
-# Write the database and its DEF
+# Write the database, its DEF and its netlist
 proc save_stage {stage} {
     global build_dir
     write_db [file join $build_dir $stage.odb]
     write_def [file join $build_dir $stage.def]
+    write_verilog [file join $build_dir $stage.v]
 }
 
 # Micron helpers
