@@ -237,17 +237,37 @@ foreach name {north_cluster row_0 row_1 row_2 row_3} {
     }
 }
 
-set north_height [expr {[cell_area $members(north_cluster)] / $region_density / $fence_width}]
-set north_bottom [expr {$die_height - $row_halo - max($north_height, $north_strip + $slice_height / 3.0)}]
-make_fence north_cluster $members(north_cluster) $fence_x0 $fence_x1 $north_bottom [expr {$die_height - $row_halo}] \
-    $corridor_x0 $corridor_x1
+# Hold each row's fence to the span of its slices' broadcast, answer and reset pins, so that
+# the return register is not drawn north to the end of its row
+proc spine_pin_span {inst} {
+    set y0 1e9
+    set y1 -1e9
+    foreach iterm [$inst getITerms] {
+        if {[regexp $::spine_pins [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set y0 [expr {min($y0, [ord::dbu_to_microns [$box yMin]])}]
+            set y1 [expr {max($y1, [ord::dbu_to_microns [$box yMax]])}]
+        }
+    }
+    return [list $y0 $y1]
+}
 
 for {set row 0} {$row < 4} {incr row} {
-    set box [[$block findInst u_slice_$row] getBBox]
-    set y0 [ord::dbu_to_microns [$box yMin]]
-    set y1 [expr {$row == 0 ? $north_bottom - 2 * $row_halo : [ord::dbu_to_microns [$box yMax]]}]
-    make_fence row_$row $members(row_$row) $fence_x0 $fence_x1 $y0 $y1 $corridor_x0 $corridor_x1
+    lassign [spine_pin_span [$block findInst u_slice_$row]] y0 y1
+    set fence_y0($row) [expr {$y0 - $fence_margin}]
+    set fence_y1($row) [expr {$y1 + $fence_margin}]
+    make_fence row_$row $members(row_$row) $fence_x0 $fence_x1 $fence_y0($row) $fence_y1($row) \
+        $corridor_x0 $corridor_x1
 }
+
+set north_bottom [expr {$fence_y1(0) + 2 * $row_halo}]
+set north_top [expr {$die_height - $core_margin - $row_halo}]
+set north_room [expr {($north_top - $north_bottom) * $fence_width * $region_density}]
+if {$north_room < [cell_area $members(north_cluster)]} {
+    error "floorplan: the north cluster needs [cell_area $members(north_cluster)] um2, its fence holds $north_room"
+}
+make_fence north_cluster $members(north_cluster) $fence_x0 $fence_x1 $north_bottom $north_top \
+    $corridor_x0 $corridor_x1
 
 report_design_area
 save_stage 1_floorplan

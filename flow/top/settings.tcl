@@ -45,6 +45,8 @@ set spine_pin_pitch 0.144
 # Placement regions
 set clock_corridor 6.0
 set region_density 0.55
+set fence_margin 10.0
+set spine_pins {^(bc_|cfg_|rsp_|rst_n)}
 set north_modules {u_ingress u_sequencer u_config u_status u_reset u_broadcast}
 set row_patterns [list {^u_broadcast[./]u_row_(\d)[./]} {^u_reset[./]row_rst_n\\?\[(\d)\\?\]}]
 
