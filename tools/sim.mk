@@ -1,0 +1,28 @@
+# Simulator commands
+
+SIMULATOR ?= verilator
+SIM_THREADS ?= 4
+
+# Two-state build, the same kind that sign-off runs
+ifeq ($(SIMULATOR),poppy)
+SIM_COMPILE ?= poppy verilate
+else
+SIM_COMPILE ?= verilator
+endif
+SIM_COMPILE_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
+
+# $(call sim_build,TOP,FILES,FOLDER,OPTIONS) leaves the executable FOLDER/TOP
+sim_build = $(SIM_COMPILE) $(SIM_COMPILE_FLAGS) $(4) --top-module $(1) -Mdir $(3) -o $(1) $(2)
+
+# $(call sim_run,TOP,FOLDER,PLUSARGS)
+sim_run = $(2)/$(1) $(3)
+
+# Lines the simulator adds after the bench's own last line
+SIM_TRAILER ?= ^- 
+
+# Four-state run, compiled and run in one step
+SIM_FOURSTATE ?= poppy sim
+
+# $(call sim_fourstate,TOP,FILELIST,SEED,PLUSARGS)
+sim_fourstate = $(SIM_FOURSTATE) --threads 1 --build-threads $(SIM_THREADS) -f $(2) --top $(1) --seed $(3) $(4)
