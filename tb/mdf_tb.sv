@@ -1,0 +1,1227 @@
+// Bagheria-MDF block testbench
+
+`timescale 1ns / 1ps
+
+module mdf_tb;
+
+    import mdf_model::*;
+
+    localparam int RESET_CYCLES = 8;
+    localparam int CLEAR_LIMIT = SNAPSHOT_CLEAR_CYCLES + 40;
+    localparam int LATENCY_LIMIT = 14;
+
+    localparam int READY_HIGH = 0;
+    localparam int READY_LOW = 1;
+    localparam int READY_TOGGLE = 2;
+    localparam int READY_RANDOM = 3;
+    localparam int READY_PERIODIC = 4;
+
+    // Clock
+    real period_ns = 0.888;
+    logic clk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // Block ports
+    logic          rst_n = 1'b0;
+    logic          in_valid = 1'b0;
+    logic          in_ready;
+    logic [127:0]  in_data = '0;
+    logic          st_valid;
+    logic          st_ready = 1'b0;
+    logic [31:0]   st_data;
+    logic [2047:0] cl_tdata;
+    logic [31:0]   cl_tvalid;
+    logic [31:0]   cl_tready = '0;
+    logic [31:0]   cl_tlast;
+    logic [31:0]   cl_tuser;
+    logic [255:0]  cap_in = '0;
+    logic [255:0]  cap_out;
+    logic          scan_en = 1'b0;
+    logic [9:0]    scan_in = '0;
+    logic [9:0]    scan_out;
+
+    mdf_top dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (in_valid),
+        .in_ready  (in_ready),
+        .in_data   (in_data),
+        .st_valid  (st_valid),
+        .st_ready  (st_ready),
+        .st_data   (st_data),
+        .cl_tdata  (cl_tdata),
+        .cl_tvalid (cl_tvalid),
+        .cl_tready (cl_tready),
+        .cl_tlast  (cl_tlast),
+        .cl_tuser  (cl_tuser),
+        .cap_in    (cap_in),
+        .cap_out   (cap_out),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    mdf_scoreboard model;
+    mdf_random     rng;
+    mdf_random     traffic_rng;
+
+    string  test_name = "workload";
+    int     seed = 1;
+    longint watchdog_cycles = 400000;
+    longint cycle = 0;
+
+    // Reset tracking
+    bit     active = 1'b0;
+    bit     clearing = 1'b0;
+    int     reset_low_edges = 0;
+    longint rise_edge = -1;
+    int     resets_seen = 0;
+    int     reset_hold = 0;
+
+    // Ingress driver
+    logic [127:0] ingress_words [$];
+    int           ingress_gaps [$];
+    bit           ingress_quiet [$];
+    int           ingress_idle = 0;
+    bit           presented_quiet = 1'b0;
+    bit           drop_presented = 1'b0;
+    longint       last_tick_accept = 0;
+    longint       ticks_accepted = 0;
+    longint       ready_low_free = 0;
+
+    // Ready drivers
+    int     ready_mode [32];
+    int     ready_percent [32];
+    int     ready_period [32];
+    int     ready_high_cycles [32];
+    int     status_mode = READY_HIGH;
+    int     status_percent = 50;
+
+    // Client monitors
+    bit           beat_second [32];
+    logic [63:0]  beat_low [32];
+    bit           beat_user [32];
+    bit           held_valid [32];
+    logic [63:0]  held_data [32];
+    bit           held_last [32];
+    bit           held_user [32];
+    bit           held_status = 1'b0;
+    logic [31:0]  held_status_data = '0;
+    longint       last_beat_cycle = 0;
+    longint       beats_taken = 0;
+    longint       replay_beats = 0;
+
+    // Latency probe
+    bit     probe_armed = 1'b0;
+    longint probe_accept = 0;
+    longint first_valid [32];
+
+    // Throughput of cursors that have entries waiting
+    bit     measure_on = 1'b0;
+    bit     measured [32];
+    int     latency_edges = 10;
+    longint available [32][$];
+    longint last_complete [32];
+    longint cost_cycles [32];
+    longint cost_entries [32];
+    longint cost_log_entries [32];
+    int     last_seq [32];
+
+    // Status back-pressure
+    bit     watch_ready_fall = 1'b0;
+    longint ready_fall_packets = -1;
+
+    // Capture bus history, as sampled
+    logic [255:0] capture_history [5];
+    int           capture_samples = 0;
+
+    logic [47:0]  timestamp = 48'd1000;
+    logic [31:0]  tag = 32'd0;
+
+    // Reporting
+    function automatic void fail(string message);
+        model.error(message);
+    endfunction
+
+    function automatic void progress(string message);
+        $display("[%0d] %s: %s", cycle, test_name, message);
+    endfunction
+
+    function automatic void initialise();
+        model = new();
+        foreach (ready_mode[c]) begin
+            ready_mode[c] = READY_HIGH;
+            ready_percent[c] = 100;
+            ready_period[c] = 2;
+            ready_high_cycles[c] = 1;
+            beat_second[c] = 1'b0;
+            beat_low[c] = '0;
+            beat_user[c] = 1'b0;
+            held_valid[c] = 1'b0;
+            held_data[c] = '0;
+            held_last[c] = 1'b0;
+            held_user[c] = 1'b0;
+            first_valid[c] = 0;
+            measured[c] = 1'b0;
+            last_complete[c] = 0;
+            cost_cycles[c] = 0;
+            cost_entries[c] = 0;
+            cost_log_entries[c] = 0;
+            last_seq[c] = 0;
+        end
+        foreach (capture_history[i]) capture_history[i] = '0;
+    endfunction
+
+    // Sample every port, check it and drive the next inputs
+    always @(posedge clk) begin : monitor
+        cycle = cycle + 1;
+        model.cycle = cycle;
+        if (cycle > watchdog_cycles) begin
+            fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+            finish_run();
+        end
+
+        check_capture();
+        if (clearing) check_reset_outputs();
+        if (active) begin
+            check_ingress();
+            check_status();
+        end
+        check_clients();
+        track_reset();
+
+        drive_reset();
+        drive_ingress();
+        drive_ready();
+        drive_capture();
+    end
+
+    // Hold rst_n low for exactly the requested number of edges
+    function automatic void drive_reset();
+        if (reset_hold > 0) begin
+            rst_n <= 1'b0;
+            reset_hold--;
+        end else begin
+            rst_n <= 1'b1;
+        end
+    endfunction
+
+    // Capture bus: not reset, four cycles on both halves
+    function automatic void check_capture();
+        for (int i = 4; i > 0; i--) capture_history[i] = capture_history[i - 1];
+        capture_history[0] = cap_in;
+        capture_samples++;
+        if (capture_samples > 5 && cap_out !== capture_history[4]) begin
+            if (cap_out[127:0] !== capture_history[4][127:0])
+                fail($sformatf("cap_out west %032h, expected cap_in of four cycles before %032h",
+                               cap_out[127:0], capture_history[4][127:0]));
+            if (cap_out[255:128] !== capture_history[4][255:128])
+                fail($sformatf("cap_out east %032h, expected cap_in of four cycles before %032h",
+                               cap_out[255:128], capture_history[4][255:128]));
+        end
+    endfunction
+
+    function automatic void drive_capture();
+        cap_in <= {traffic_rng.word64(), traffic_rng.word64(), traffic_rng.word64(), traffic_rng.word64()};
+    endfunction
+
+    // No port moves while the block is in reset or clearing its snapshot
+    function automatic void check_reset_outputs();
+        if (reset_low_edges == 0) return;
+        if (st_valid !== 1'b0) fail("st_valid high during reset or the snapshot clear");
+        if (rise_edge < 0 && in_ready !== 1'b0) fail("in_ready high while rst_n is low");
+        if ((reset_low_edges >= RESET_CYCLES || rise_edge >= 0) && cl_tvalid !== '0)
+            fail($sformatf("cl_tvalid %08h during reset or the snapshot clear", cl_tvalid));
+        if (rise_edge >= 0 && in_ready === 1'b1) begin
+            longint clear_cycles;
+            clear_cycles = cycle - 1 - rise_edge;
+            if (clear_cycles < SNAPSHOT_CLEAR_CYCLES)
+                fail($sformatf("in_ready rose %0d cycles after reset, before the snapshot could be cleared", clear_cycles));
+            if (clear_cycles > CLEAR_LIMIT)
+                fail($sformatf("in_ready rose %0d cycles after reset", clear_cycles));
+            progress($sformatf("in_ready rose %0d cycles after rst_n", clear_cycles));
+            clearing = 1'b0;
+            active = 1'b1;
+        end else if (rise_edge >= 0 && cycle - rise_edge > CLEAR_LIMIT + 2 && !active) begin
+            fail("in_ready never rose after reset");
+            finish_run();
+        end
+    endfunction
+
+    function automatic void track_reset();
+        if (rst_n === 1'b0) begin
+            if (!clearing) begin
+                resets_seen++;
+                model.reset();
+                foreach (beat_second[c]) begin
+                    beat_second[c] = 1'b0;
+                    held_valid[c] = 1'b0;
+                    available[c].delete();
+                    last_complete[c] = 0;
+                end
+                held_status = 1'b0;
+                ready_fall_packets = -1;
+            end
+            clearing = 1'b1;
+            active = 1'b0;
+            reset_low_edges++;
+            rise_edge = -1;
+        end else if (clearing && rise_edge < 0 && reset_low_edges > 0) begin
+            if (reset_low_edges < RESET_CYCLES) fail($sformatf("bench held reset for only %0d cycles", reset_low_edges));
+            rise_edge = cycle;
+        end
+        if (rst_n === 1'b1 && !clearing) reset_low_edges = 0;
+    endfunction
+
+    // Ingress: every accepted word goes to the model in order
+    function automatic void check_ingress();
+        word_kind_e kind;
+        if (in_valid && in_ready === 1'b1) begin
+            model.quiescent = presented_quiet;
+            kind = model.accept(in_data);
+            if (kind != WORD_CONFIG && kind != WORD_CHANNEL_ERROR && kind != WORD_INSTRUMENT_ERROR) begin
+                last_tick_accept = cycle;
+                ticks_accepted++;
+                if (measure_on) note_available(in_data);
+            end
+        end
+        if (in_ready !== 1'b1 && watch_ready_fall && ready_fall_packets < 0)
+            ready_fall_packets = model.packets_accepted;
+        // Ticks alone never lower in_ready
+        if (model.pending_status() == 0) ready_low_free++;
+        else ready_low_free = 0;
+        if (in_ready !== 1'b1 && model.pending_status() == 0 && ready_low_free > 4)
+            fail("in_ready low with no configuration packet waiting");
+    endfunction
+
+    function automatic void note_available(logic [127:0] word);
+        for (int c = 0; c < NUM_CLIENTS; c++)
+            if (measured[c] && model.clients[c].mask_sure[channel_of(word)])
+                available[c].push_back(cycle + latency_edges + 1);
+    endfunction
+
+    // Status stream
+    function automatic void check_status();
+        if (held_status && (st_valid !== 1'b1 || st_data !== held_status_data))
+            fail($sformatf("status word %08h changed to %08h before it was taken", held_status_data, st_data));
+        held_status = st_valid === 1'b1 && st_ready !== 1'b1;
+        held_status_data = st_data;
+        if (st_valid === 1'b1 && st_ready === 1'b1) model.status(st_data);
+    endfunction
+
+    // Client streams: beat layout, hold while stalled, and the entry to the model
+    function automatic void check_clients();
+        logic [63:0] data;
+        bit valid;
+        bit last;
+        bit user;
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            data = cl_tdata[64 * c +: 64];
+            valid = cl_tvalid[c] === 1'b1;
+            last = cl_tlast[c] === 1'b1;
+            user = cl_tuser[c] === 1'b1;
+            if (probe_armed && valid && first_valid[c] == 0) first_valid[c] = cycle;
+            if (!active) begin
+                held_valid[c] = 1'b0;
+                beat_second[c] = 1'b0;
+                continue;
+            end
+            if (held_valid[c] && (!valid || data !== held_data[c] || last != held_last[c] || user != held_user[c]))
+                fail($sformatf("client %0d beat changed before it was taken", c));
+            held_valid[c] = valid && cl_tready[c] !== 1'b1;
+            held_data[c] = data;
+            held_last[c] = last;
+            held_user[c] = user;
+            if (!(valid && cl_tready[c] === 1'b1)) continue;
+            last_beat_cycle = cycle;
+            beats_taken++;
+            if (!beat_second[c]) begin
+                if (last) fail($sformatf("client %0d first beat with tlast set", c));
+                beat_low[c] = data;
+                beat_user[c] = user;
+                beat_second[c] = 1'b1;
+            end else begin
+                if (!last) fail($sformatf("client %0d second beat without tlast", c));
+                if (user != beat_user[c]) fail($sformatf("client %0d tuser differs between the beats of one entry", c));
+                if (user) replay_beats += 2;
+                model.client_entry(c, {data, beat_low[c]}, user);
+                if (measure_on && measured[c] && !user) note_complete(c, {data, beat_low[c]});
+                beat_second[c] = 1'b0;
+            end
+        end
+    endfunction
+
+    // Count an entry only when it was waiting before the one ahead of it finished
+    function automatic void note_complete(int client, logic [127:0] entry);
+        longint ready_at;
+        int seq;
+        if (available[client].size() == 0 || !model.tag_to_sequence.exists(tag_of(entry))) return;
+        ready_at = available[client].pop_front();
+        seq = model.tag_to_sequence[tag_of(entry)];
+        if (last_complete[client] > 0 && ready_at <= last_complete[client] + 1) begin
+            cost_cycles[client] += cycle - last_complete[client];
+            cost_entries[client]++;
+            cost_log_entries[client] += seq - last_seq[client];
+        end
+        last_complete[client] = cycle;
+        last_seq[client] = seq;
+    endfunction
+
+    function automatic void drive_ingress();
+        if (drop_presented) begin
+            in_valid <= 1'b0;
+            drop_presented = 1'b0;
+            return;
+        end
+        if (in_valid && in_ready !== 1'b1) return;
+        if (ingress_words.size() == 0) begin
+            in_valid <= 1'b0;
+        end else if (ingress_idle < ingress_gaps[0]) begin
+            ingress_idle++;
+            in_valid <= 1'b0;
+        end else begin
+            in_data <= ingress_words.pop_front();
+            presented_quiet = ingress_quiet.pop_front();
+            void'(ingress_gaps.pop_front());
+            ingress_idle = 0;
+            in_valid <= 1'b1;
+        end
+    endfunction
+
+    function automatic void drive_ready();
+        logic [31:0] next_ready;
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            case (ready_mode[c])
+                READY_LOW: next_ready[c] = 1'b0;
+                READY_TOGGLE: next_ready[c] = ~cl_tready[c];
+                READY_RANDOM: next_ready[c] = traffic_rng.chance(ready_percent[c]);
+                READY_PERIODIC: next_ready[c] = (cycle % ready_period[c]) < ready_high_cycles[c];
+                default: next_ready[c] = 1'b1;
+            endcase
+        end
+        cl_tready <= next_ready;
+        case (status_mode)
+            READY_LOW: st_ready <= 1'b0;
+            READY_TOGGLE: st_ready <= ~st_ready;
+            READY_RANDOM: st_ready <= traffic_rng.chance(status_percent);
+            default: st_ready <= 1'b1;
+        endcase
+    endfunction
+
+    // Run helpers
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    function automatic bit ingress_busy();
+        return ingress_words.size() != 0 || in_valid;
+    endfunction
+
+    function automatic void push_word(logic [127:0] word, int gap, bit quiet);
+        ingress_words.push_back(word);
+        ingress_gaps.push_back(gap);
+        ingress_quiet.push_back(quiet);
+    endfunction
+
+    function automatic logic [127:0] tick_at(int instrument, int channel, logic [47:0] stamp);
+        logic [31:0] size;
+        size = rng.word32();
+        tag = tag + 1;
+        return make_tick(instrument, channel, tag, size[23:0], stamp);
+    endfunction
+
+    // In-order tick with the next timestamp
+    function automatic void send_tick(int instrument, int channel, int gap);
+        timestamp = timestamp + 48'(1 + rng.below(3));
+        push_word(tick_at(instrument, channel, timestamp), gap, 1'b0);
+    endfunction
+
+    function automatic void send_stamped(int instrument, int channel, logic [47:0] stamp, int gap);
+        push_word(tick_at(instrument, channel, stamp), gap, 1'b0);
+    endfunction
+
+    function automatic int channel_for(int instrument);
+        return (instrument * 5 + 3) % NUM_CHANNELS;
+    endfunction
+
+    function automatic void send_access(logic [7:0] opcode, int target, int address, logic [31:0] data,
+                                        int gap, bit quiet);
+        push_word(make_packet(opcode, 8'(target), 8'(address), data, rng.word64()), gap, quiet);
+    endfunction
+
+    function automatic void send_read(int target, int address, int gap);
+        send_access(OPCODE_READ, target, address, '0, gap, 1'b0);
+    endfunction
+
+    function automatic void send_write(int target, int address, logic [31:0] data, int gap);
+        send_access(OPCODE_WRITE, target, address, data, gap, 1'b0);
+    endfunction
+
+    function automatic void write_mask(int client, logic [63:0] mask);
+        send_write(client / 4, 8 * (client % 4) + CURSOR_SUB_LO, mask[31:0], 0);
+        send_write(client / 4, 8 * (client % 4) + CURSOR_SUB_HI, mask[63:32], 0);
+    endfunction
+
+    function automatic void set_ready(int client, int mode);
+        ready_mode[client] = mode;
+    endfunction
+
+    function automatic void set_ready_all(int mode);
+        foreach (ready_mode[c]) ready_mode[c] = mode;
+    endfunction
+
+    // Wait until the ingress is empty and every status word is in
+    task automatic wait_answers();
+        longint start;
+        start = cycle;
+        while (ingress_busy() || model.pending_status() != 0 || !active) begin
+            @(posedge clk);
+            if (cycle - start > 50000) begin
+                fail($sformatf("%0d status words still missing", model.pending_status()));
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic read_register(int target, int address, output logic [31:0] value);
+        send_read(target, address, 0);
+        wait_answers();
+        value = model.last_status;
+    endtask
+
+    // Wait until no client has taken a beat for the given number of cycles
+    task automatic wait_quiet(int quiet_cycles);
+        longint start;
+        start = cycle;
+        while (ingress_busy() || cycle - last_beat_cycle < quiet_cycles) begin
+            @(posedge clk);
+            if (cycle - start > 100000) begin
+                fail("clients never went quiet");
+                finish_run();
+            end
+        end
+    endtask
+
+    function automatic void send_all_reads(bit quiet);
+        for (int address = 0; address <= 4; address++) send_access(OPCODE_READ, TARGET_BLOCK, address, '0, 0, quiet);
+        for (int target = 0; target < NUM_SLICES; target++) begin
+            for (int cursor = 0; cursor < 4; cursor++)
+                for (int offset = 0; offset <= CURSOR_POSITION; offset++)
+                    send_access(OPCODE_READ, target, 8 * cursor + offset, '0, 0, quiet);
+            for (int address = 32'h20; address <= 32'h22; address++)
+                send_access(OPCODE_READ, target, address, '0, 0, quiet);
+        end
+    endfunction
+
+    // Drain every client, then read every register at rest and account for every entry
+    task automatic settle();
+        int saved_ready [32];
+        int saved_status;
+        bit busy;
+        logic [31:0] state;
+        saved_ready = ready_mode;
+        saved_status = status_mode;
+        set_ready_all(READY_HIGH);
+        status_mode = READY_HIGH;
+        wait_answers();
+        wait_quiet(64);
+        busy = 1'b1;
+        for (int attempt = 0; attempt < 80 && busy; attempt++) begin
+            busy = 1'b0;
+            for (int c = 0; c < NUM_CLIENTS; c++)
+                if (model.enable[c]) send_read(c / 4, 8 * (c % 4) + CURSOR_STATE, 0);
+            wait_answers();
+            for (int c = 0; c < NUM_CLIENTS; c++) begin
+                state = model.last_read[c][CURSOR_STATE];
+                if (model.enable[c] && (state[1:0] != STATE_LIVE || state[4])) busy = 1'b1;
+            end
+            if (busy) begin
+                wait_cycles(200);
+                wait_quiet(64);
+            end
+        end
+        if (busy) fail("a client stayed behind or in replay with the block idle");
+        send_all_reads(1'b1);
+        wait_answers();
+        model.settle();
+        ready_mode = saved_ready;
+        status_mode = saved_status;
+    endtask
+
+    // Reset for the given length, with every register read queued from the first cycle after it
+    task automatic apply_reset(int length);
+        ingress_words.delete();
+        ingress_gaps.delete();
+        ingress_quiet.delete();
+        drop_presented = 1'b1;
+        reset_hold = length;
+        send_all_reads(1'b1);
+        while (reset_hold > 0) @(posedge clk);
+        wait_answers();
+        model.settle();
+        progress("registers read their reset values after the snapshot clear");
+    endtask
+
+    function automatic logic [63:0] random_mask(int percent);
+        logic [63:0] mask;
+        for (int channel = 0; channel < NUM_CHANNELS; channel++) mask[channel] = rng.chance(percent);
+        return mask;
+    endfunction
+
+    // Tick with a random instrument on its own channel
+    function automatic void send_random_tick(int gap);
+        int instrument;
+        instrument = rng.below(NUM_INSTRUMENTS);
+        send_tick(instrument, channel_for(instrument), gap);
+    endfunction
+
+    task automatic wait_ingress();
+        while (ingress_busy()) @(posedge clk);
+    endtask
+
+    // Latency of one tick to every caught-up client
+    task automatic probe_latency(output int worst);
+        int best;
+        for (int c = 0; c < NUM_CLIENTS; c++) first_valid[c] = 0;
+        wait_cycles(40);
+        probe_armed = 1'b1;
+        send_tick(rng.below(NUM_INSTRUMENTS), 1, 0);
+        wait_ingress();
+        probe_accept = last_tick_accept;
+        wait_cycles(60);
+        probe_armed = 1'b0;
+        worst = 0;
+        best = 1000;
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            int latency;
+            if (!model.clients[c].mask_sure[1]) continue;
+            if (first_valid[c] == 0) begin
+                fail($sformatf("client %0d got no beat within 60 cycles of a tick", c));
+                continue;
+            end
+            latency = int'(first_valid[c] - 1 - probe_accept);
+            if (latency > worst) worst = latency;
+            if (latency < best) best = latency;
+        end
+        progress($sformatf("tick latency %0d to %0d cycles", best, worst));
+    endtask
+
+    // Workload: sustained load at one tick every two cycles with bursts at one a cycle
+    task automatic test_workload();
+        int ticks;
+        int sent;
+        int burst;
+        int probe;
+        longint start;
+        real worst;
+        real worst_filtered;
+        int worst_client;
+
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, 64'h2);
+        settle();
+        probe_latency(probe);
+        latency_edges = probe;
+
+        // Cursors 0 and 1 take every channel, cursor 2 three in four, cursor 3 half behind a slower MAC
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            case (c % 4)
+                0, 1: write_mask(c, 64'hFFFF_FFFF_FFFF_FFFF);
+                2: write_mask(c, random_mask(75) | 64'h2);
+                default: write_mask(c, random_mask(50) | 64'h2);
+            endcase
+            model.clients[c].no_replay_expected = 1'b1;
+            measured[c] = c % 4 != 3;
+            if (c % 4 == 3) begin
+                ready_mode[c] = c % 8 == 3 ? READY_RANDOM : READY_PERIODIC;
+                ready_percent[c] = 92;
+                ready_period[c] = 48;
+                ready_high_cycles[c] = 44;
+            end
+        end
+        settle();
+
+        if (!$value$plusargs("ticks=%d", ticks)) ticks = 14000;
+        progress($sformatf("sending %0d ticks at one every two cycles", ticks));
+        measure_on = 1'b1;
+        start = cycle;
+        sent = 0;
+        while (sent < ticks) begin
+            burst = 8 + rng.below(56);
+            for (int i = 0; i < burst; i++) send_random_tick(0);
+            for (int i = 0; i < burst; i++) send_random_tick(i == 0 ? 1 + rng.below(2) : 1 + 2 * rng.below(2));
+            sent += 2 * burst;
+            if (rng.chance(20)) send_read(rng.below(NUM_SLICES), 8 * rng.below(4) + CURSOR_DELIVERED, 0);
+            while (ingress_words.size() > 64) @(posedge clk);
+            if (sent % 4000 < 2 * burst) progress($sformatf("%0d ticks sent", sent));
+        end
+        wait_ingress();
+        progress($sformatf("%0d ticks in %0d cycles, %0d beats taken", sent, cycle - start, beats_taken));
+        wait_quiet(64);
+        measure_on = 1'b0;
+        $display("FIGURE cycles %0d", cycle - start);
+
+        // Cycles per delivered entry where every entry is delivered, per log entry where some are filtered
+        worst = 0.0;
+        worst_client = -1;
+        worst_filtered = 0.0;
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            real ratio;
+            if (!measured[c] || cost_entries[c] < 200) continue;
+            if (c % 4 == 2) begin
+                ratio = real'(cost_cycles[c]) / real'(cost_log_entries[c]);
+                if (ratio > worst_filtered) worst_filtered = ratio;
+                if (ratio > 2.0)
+                    fail($sformatf("client %0d read the log at %0.3f cycles an entry under full write load", c, ratio));
+                continue;
+            end
+            ratio = real'(cost_cycles[c]) / real'(cost_entries[c]);
+            if (ratio > worst) begin
+                worst = ratio;
+                worst_client = c;
+            end
+        end
+        if (worst_client < 0) fail("no client had enough waiting entries to measure");
+        else progress($sformatf("worst cursor %0d: %0d cycles for %0d waiting entries", worst_client,
+                                cost_cycles[worst_client], cost_entries[worst_client]));
+        progress($sformatf("cursors with filtered channels: worst %0.3f cycles per log entry read", worst_filtered));
+        $display("FIGURE cursor_cycles_per_entry %0.3f", worst);
+        settle();
+    endtask
+
+    // Latency of one tick, then every register of every target
+    task automatic test_latency();
+        int worst;
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, 64'h2);
+        settle();
+        worst = 0;
+        for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+            int latency;
+            probe_latency(latency);
+            if (latency > worst) worst = latency;
+        end
+        $display("FIGURE tick_latency_cycles %0d", worst);
+        if (worst > LATENCY_LIMIT) fail($sformatf("tick latency %0d cycles, over the limit of %0d", worst, LATENCY_LIMIT));
+        settle();
+        test_registers();
+    endtask
+
+    function automatic bit slice_register_mapped(int address);
+        return address >= 32'h20 ? address <= 32'h22 : address % 8 != 7;
+    endfunction
+
+    task automatic test_registers();
+        int addresses [$];
+        logic [31:0] data;
+        for (int address = 0; address < 32'h28; address++) addresses.push_back(address);
+        addresses.push_back(32'h40);
+        addresses.push_back(32'h7F);
+        addresses.push_back(32'h80);
+        addresses.push_back(32'hC2);
+        addresses.push_back(32'hFF);
+
+        // Read, write and read back every slice address
+        progress("reading and writing every slice register");
+        for (int target = 0; target < NUM_SLICES; target++) begin
+            foreach (addresses[i]) begin
+                data = rng.word32();
+                if (addresses[i] < 32'h20 && addresses[i] % 8 == CURSOR_CONTROL) data[0] = 1'b1;
+                send_read(target, addresses[i], 0);
+                send_write(target, addresses[i], data, 0);
+                send_read(target, addresses[i], 0);
+            end
+        end
+        wait_answers();
+
+        // Block registers, unmapped addresses and bad packets
+        progress("block registers and bad packets");
+        for (int address = 0; address < 8; address++) begin
+            send_read(TARGET_BLOCK, address, 0);
+            send_write(TARGET_BLOCK, address, rng.word32(), 0);
+            send_read(TARGET_BLOCK, address, 0);
+        end
+        send_read(TARGET_BLOCK, 32'hFF, 0);
+        send_access(8'h00, 0, 0, rng.word32(), 0, 1'b0);
+        send_access(8'h03, 1, 0, rng.word32(), 0, 1'b0);
+        send_access(8'h80, 2, 1, rng.word32(), 0, 1'b0);
+        send_access(8'hFF, TARGET_BLOCK, 0, rng.word32(), 0, 1'b0);
+        send_access(OPCODE_READ, 9, 0, '0, 0, 1'b0);
+        send_access(OPCODE_WRITE, 12, 0, rng.word32(), 0, 1'b0);
+        send_access(OPCODE_WRITE, 255, 1, rng.word32(), 0, 1'b0);
+        send_read(TARGET_BLOCK, BLOCK_PACKET_ERRORS, 0);
+        wait_answers();
+
+        // Masks just written take effect
+        for (int i = 0; i < 200; i++) send_random_tick(rng.below(2));
+        settle();
+
+        // Enable cleared and set again at rest
+        progress("clearing and setting cursor enables");
+        for (int c = 1; c < NUM_CLIENTS; c += 5)
+            send_write(c / 4, 8 * (c % 4) + CURSOR_CONTROL, 32'hFFFF_FFFE, 0);
+        settle();
+        for (int i = 0; i < 150; i++) send_random_tick(rng.below(2));
+        settle();
+        for (int c = 1; c < NUM_CLIENTS; c += 5)
+            send_write(c / 4, 8 * (c % 4) + CURSOR_CONTROL, 32'h0000_0001, 0);
+        for (int i = 0; i < 150; i++) send_random_tick(rng.below(2));
+        settle();
+    endtask
+
+    // Bursts at one tick a cycle with error words and reads between them
+    task automatic test_bursts();
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            write_mask(c, random_mask(10 + rng.below(85)));
+            model.clients[c].no_replay_expected = 1'b1;
+            if (rng.chance(40)) begin
+                ready_mode[c] = READY_RANDOM;
+                ready_percent[c] = 60 + rng.below(40);
+            end
+        end
+        settle();
+        for (int round = 0; round < 8; round++) begin
+            int burst;
+            burst = 50 + rng.below(250);
+            progress($sformatf("burst %0d of %0d ticks", round, burst));
+            for (int i = 0; i < burst; i++) begin
+                if (rng.chance(2)) send_stamped(NUM_INSTRUMENTS + rng.below(65000), rng.below(64), timestamp + 1, 0);
+                else if (rng.chance(2)) send_stamped(rng.below(NUM_INSTRUMENTS), 64 + rng.below(191), timestamp + 1, 0);
+                else if (rng.chance(2)) send_read(rng.below(9), rng.below(35), 0);
+                else if (rng.chance(1)) send_stamped(rng.below(NUM_INSTRUMENTS), rng.below(64), timestamp, 0);
+                else send_random_tick(0);
+            end
+            wait_ingress();
+            wait_quiet(32);
+            if (round % 3 == 2) settle();
+        end
+        settle();
+    endtask
+
+    // Stall a client until the log passes its position
+    task automatic flood(int count, int channel, int first_instrument, int instruments, int gap);
+        for (int i = 0; i < count; i++) begin
+            send_tick(first_instrument + i % instruments, channel, gap);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+    endtask
+
+    task automatic check_replays_seen(int client, int least);
+        if (model.clients[client].replayed_entries < least)
+            fail($sformatf("client %0d replayed %0d entries, expected at least %0d", client,
+                           model.clients[client].replayed_entries, least));
+    endtask
+
+    task automatic test_replay();
+        int client;
+        int neighbour;
+        int quiet_channel;
+        int flood_channel;
+        int busy [6];
+        longint replayed;
+        busy = '{9, 130, 260, 390, 451, 505};
+        client = 5;
+        neighbour = 6;
+        quiet_channel = 5;
+        flood_channel = 40;
+
+        write_mask(client, 64'h1 << quiet_channel);
+        write_mask(neighbour, 64'hFFFF_FFFF_FFFF_FFFF);
+        write_mask(20, (64'h1 << quiet_channel) | (64'h1 << flood_channel));
+        settle();
+
+        // Fill the stalled client's buffer, then change instruments behind it
+        progress("replay with a late out-of-order tick and a busy instrument");
+        send_tick(3, quiet_channel, 0);
+        wait_cycles(40);
+        set_ready(client, READY_LOW);
+        for (int i = 0; i < 12; i++) send_tick(100 + i, quiet_channel, 0);
+        send_tick(9, quiet_channel, 0);
+        send_tick(7, quiet_channel, 0);
+        send_stamped(7, quiet_channel, 48'd1, 0);
+        flood(1100, flood_channel, 200, 100, 0);
+
+        // Slow pass with an instrument that keeps changing, a backward and an equal timestamp
+        ready_mode[client] = READY_PERIODIC;
+        ready_period[client] = 6;
+        ready_high_cycles[client] = 1;
+        send_stamped(20, quiet_channel, timestamp - 48'd50, 0);
+        send_stamped(21, quiet_channel, timestamp, 0);
+        for (int i = 0; i < 450; i++) begin
+            if (i % 3 == 0) send_tick(busy[(i / 3) % 6], quiet_channel, 1);
+            else send_tick(200 + i % 100, flood_channel, 1);
+        end
+        wait_ingress();
+        settle();
+        check_replays_seen(client, 1);
+        progress($sformatf("client %0d replayed %0d entries in %0d passes", client,
+                           model.clients[client].replayed_entries, model.clients[client].replays_read));
+
+        // Second replay on a quiet channel, buffer filled by out-of-order ticks
+        progress("second replay with the channel quiet since the first");
+        replayed = model.clients[client].replayed_entries;
+        set_ready(client, READY_LOW);
+        for (int i = 0; i < 12; i++) send_stamped(120 + i, quiet_channel, 48'd2, 0);
+        flood(1100, flood_channel, 200, 100, 0);
+        set_ready(client, READY_HIGH);
+        settle();
+        if (model.clients[client].replayed_entries != replayed)
+            fail($sformatf("client %0d replayed %0d entries on a quiet channel", client,
+                           model.clients[client].replayed_entries - replayed));
+
+        // Third pass with the client stalled through it, so the rejoin point falls behind
+        progress("replay that falls behind again before it rejoins");
+        set_ready(client, READY_LOW);
+        for (int i = 0; i < 12; i++) send_tick(140 + i, quiet_channel, 0);
+        flood(1100, flood_channel, 200, 100, 0);
+        for (int i = 0; i < 20; i++) send_tick(160 + i, quiet_channel, 0);
+        flood(1100, flood_channel, 200, 100, 0);
+        ready_mode[client] = READY_PERIODIC;
+        ready_period[client] = 4;
+        ready_high_cycles[client] = 1;
+        flood(1200, flood_channel, 200, 100, 1);
+        settle();
+        progress($sformatf("client %0d replayed %0d entries in %0d passes", client,
+                           model.clients[client].replayed_entries, model.clients[client].replays_read));
+    endtask
+
+    function automatic void note_rejoins(int clients [$], ref longint rejoined [32]);
+        mdf_client state;
+        foreach (clients[k]) begin
+            state = model.clients[clients[k]];
+            if (rejoined[clients[k]] == 0 && state.replayed_entries > 0 && !state.in_run
+                && state.runs_since_sync.size() > 0)
+                rejoined[clients[k]] = cycle;
+        end
+    endfunction
+
+    // Eight clients in two slices replay under load on one snapshot bank
+    task automatic test_replay_four();
+        int clients [$];
+        longint rejoined [32];
+        longint start;
+        bit waiting;
+        clients = '{8, 9, 10, 11, 20, 21, 22, 23};
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(30));
+        foreach (clients[i]) write_mask(clients[i], 64'hFFFF_FFFF_FFFF_FFFF);
+        settle();
+        foreach (clients[i]) set_ready(clients[i], READY_LOW);
+        progress("stalling four clients in slices 2 and 5");
+        for (int i = 0; i < 1200; i++) begin
+            int instrument;
+            instrument = 2 * rng.below(NUM_INSTRUMENTS / 2);
+            send_tick(instrument, channel_for(instrument), 0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+        foreach (clients[i]) begin
+            set_ready(clients[i], READY_HIGH);
+            rejoined[clients[i]] = 0;
+        end
+        start = cycle;
+        progress("released, load continues on even instruments");
+        for (int i = 0; i < 5000; i++) begin
+            int instrument;
+            instrument = 2 * rng.below(NUM_INSTRUMENTS / 2);
+            send_tick(instrument, channel_for(instrument), 1);
+            if (ingress_words.size() > 64) begin
+                wait_cycles(32);
+                note_rejoins(clients, rejoined);
+            end
+        end
+        wait_ingress();
+        note_rejoins(clients, rejoined);
+        foreach (clients[i]) begin
+            if (rejoined[clients[i]] == 0)
+                fail($sformatf("client %0d had not rejoined the log after %0d cycles of load", clients[i], cycle - start));
+            else
+                progress($sformatf("client %0d rejoined %0d cycles after release", clients[i], rejoined[clients[i]] - start));
+        end
+        settle();
+    endtask
+
+    // Status back-pressure: packets until in_ready falls, then release
+    task automatic test_config();
+        longint accepted;
+        longint received;
+        longint packets_before;
+        for (int c = 0; c < NUM_CLIENTS; c += 3) write_mask(c, random_mask(50));
+        settle();
+
+        progress("status held back, packets until in_ready falls");
+        status_mode = READY_LOW;
+        wait_cycles(2);
+        received = model.status_received;
+        packets_before = model.packets_accepted;
+        watch_ready_fall = 1'b1;
+        ready_fall_packets = -1;
+        for (int i = 0; i < 32; i++) begin
+            int kind;
+            kind = rng.below(6);
+            case (kind)
+                0: send_write(rng.below(NUM_SLICES), 8 * rng.below(4) + rng.below(2), rng.word32(), 0);
+                1: send_read(rng.below(NUM_SLICES), 8 * rng.below(4) + rng.below(7), 0);
+                2: send_read(TARGET_BLOCK, rng.below(5), 0);
+                3: send_access(8'(3 + rng.below(200)), rng.below(9), rng.below(40), rng.word32(), 0, 1'b0);
+                4: send_access(OPCODE_READ, 9 + rng.below(247), 0, '0, 0, 1'b0);
+                default: send_read(rng.below(NUM_SLICES), 32'h20 + rng.below(3), 0);
+            endcase
+        end
+        for (int i = 0; i < 40; i++) send_random_tick(0);
+        wait_cycles(300);
+        accepted = model.packets_accepted;
+        if (ready_fall_packets < 0) fail("in_ready never fell with the status stream held");
+        else begin
+            ready_fall_packets -= packets_before;
+            progress($sformatf("in_ready fell after %0d packets", ready_fall_packets));
+            if (ready_fall_packets < 9 || ready_fall_packets > 16)
+                fail($sformatf("in_ready fell after %0d packets with the status stream held", ready_fall_packets));
+        end
+        if (model.status_received != received) fail("status words taken while st_ready was low");
+        wait_cycles(100);
+        if (model.packets_accepted != accepted) fail("packets accepted while the status FIFO and answers made 8");
+        watch_ready_fall = 1'b0;
+        status_mode = READY_HIGH;
+        wait_answers();
+        progress($sformatf("%0d packets, %0d status words", model.packets_accepted, model.status_received));
+        if (model.packets_accepted != model.status_received) fail("one status word a packet was not kept");
+
+        // Packets and ticks mixed, status taken at random
+        progress("packets between ticks with st_ready at random");
+        status_mode = READY_RANDOM;
+        status_percent = 30;
+        for (int i = 0; i < 600; i++) begin
+            if (rng.chance(30)) send_read(rng.below(9), rng.below(35), rng.below(2));
+            else if (rng.chance(5)) send_write(rng.below(NUM_SLICES), 8 * rng.below(4) + rng.below(2), rng.word32(), 0);
+            else send_random_tick(rng.below(2));
+        end
+        wait_answers();
+        status_mode = READY_TOGGLE;
+        for (int i = 0; i < 64; i++) send_read(TARGET_BLOCK, rng.below(5), 0);
+        wait_answers();
+        status_mode = READY_HIGH;
+        settle();
+    endtask
+
+    // Reset in mid-traffic at the minimum length
+    task automatic test_reset();
+        longint wait_start;
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(60) | 64'h1);
+        send_write(0, CURSOR_CONTROL + 8, 32'h0, 0);
+        send_write(4, CURSOR_CONTROL + 16, 32'h0, 0);
+        send_stamped(600, 3, 48'd5, 0);
+        send_stamped(10, 99, 48'd5, 0);
+        send_access(8'h07, 0, 0, '0, 0, 1'b0);
+        set_ready(13, READY_LOW);
+        for (int i = 0; i < 1300; i++) begin
+            send_random_tick(0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        set_ready(13, READY_HIGH);
+        settle();
+
+        progress("reset while beats and status words are in flight");
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            ready_mode[c] = READY_RANDOM;
+            ready_percent[c] = 50;
+        end
+        status_mode = READY_RANDOM;
+        for (int i = 0; i < 400; i++) begin
+            if (rng.chance(15)) send_read(rng.below(9), rng.below(35), 0);
+            else send_random_tick(0);
+        end
+        wait_start = cycle;
+        while (!(cl_tvalid != 0 && st_valid === 1'b1) && cycle - wait_start < 2000) @(posedge clk);
+        progress($sformatf("cl_tvalid %08h st_valid %0b at reset", cl_tvalid, st_valid));
+        apply_reset(RESET_CYCLES);
+
+        progress("traffic after reset");
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(40));
+        for (int i = 0; i < 300; i++) send_random_tick(rng.below(2));
+        settle();
+
+        progress("reset during a replay");
+        set_ready(7, READY_LOW);
+        for (int i = 0; i < 1150; i++) begin
+            send_random_tick(0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        set_ready(7, READY_PERIODIC);
+        ready_period[7] = 5;
+        ready_high_cycles[7] = 1;
+        wait_cycles(100);
+        apply_reset(RESET_CYCLES);
+        set_ready_all(READY_HIGH);
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(40));
+        for (int i = 0; i < 300; i++) send_random_tick(rng.below(2));
+        settle();
+    endtask
+
+    // Ready held high, toggling every cycle, and long stalls
+    task automatic backlog_cost(int client, output real ratio);
+        ratio = cost_entries[client] == 0 ? 0.0 : real'(cost_cycles[client]) / real'(cost_entries[client]);
+    endtask
+
+    task automatic test_tready();
+        real ratio;
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, 64'h0);
+        write_mask(0, 64'hFFFF_FFFF_FFFF_FFFF);
+        write_mask(1, 64'hFFFF_FFFF_FFFF_FFFF);
+        write_mask(2, 64'h5555_5555_5555_5555);
+        write_mask(3, 64'hFFFF_FFFF_0000_FFFF);
+        write_mask(16, 64'hFFFF_FFFF_FFFF_FFFF);
+        write_mask(17, 64'hFFFF_FFFF_FFFF_FFFF);
+        settle();
+
+        // Backlog drained with ready held high
+        progress("backlog with tready held high");
+        set_ready(0, READY_LOW);
+        set_ready(16, READY_LOW);
+        for (int i = 0; i < 400; i++) send_random_tick(0);
+        wait_ingress();
+        wait_cycles(20);
+        measured[0] = 1'b1;
+        measured[16] = 1'b1;
+        available[0].delete();
+        available[16].delete();
+        for (int i = 0; i < 400 - 16; i++) begin
+            available[0].push_back(0);
+            available[16].push_back(0);
+        end
+        measure_on = 1'b1;
+        set_ready(0, READY_HIGH);
+        set_ready(16, READY_HIGH);
+        wait_quiet(32);
+        measure_on = 1'b0;
+        foreach (measured[c]) begin
+            if (!measured[c]) continue;
+            backlog_cost(c, ratio);
+            progress($sformatf("client %0d drained %0d entries at %0.3f cycles each", c, cost_entries[c], ratio));
+            if (cost_entries[c] < 300 || ratio > 2.02)
+                fail($sformatf("client %0d with tready held high took %0.3f cycles an entry", c, ratio));
+            measured[c] = 1'b0;
+            cost_entries[c] = 0;
+            cost_cycles[c] = 0;
+            last_complete[c] = 0;
+        end
+        settle();
+
+        // Ready toggling every cycle
+        progress("tready toggling every cycle");
+        set_ready(1, READY_TOGGLE);
+        set_ready(17, READY_TOGGLE);
+        set_ready(2, READY_TOGGLE);
+        for (int i = 0; i < 600; i++) send_random_tick(rng.below(3) == 0 ? 0 : 1);
+        wait_ingress();
+        wait_quiet(16);
+        settle();
+
+        // Long stalls and short releases
+        progress("long stalls");
+        set_ready(2, READY_LOW);
+        ready_mode[3] = READY_PERIODIC;
+        ready_period[3] = 200;
+        ready_high_cycles[3] = 40;
+        ready_mode[1] = READY_PERIODIC;
+        ready_period[1] = 61;
+        ready_high_cycles[1] = 3;
+        for (int i = 0; i < 700; i++) send_random_tick(1);
+        wait_ingress();
+        wait_cycles(600);
+        set_ready(2, READY_HIGH);
+        settle();
+    endtask
+
+    // Everything at random: masks and enables change, clients stall into replays
+    task automatic test_random();
+        int rounds;
+        if (!$value$plusargs("rounds=%d", rounds)) rounds = 6;
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(rng.below(100)));
+        settle();
+        for (int round = 0; round < rounds; round++) begin
+            int words;
+            progress($sformatf("round %0d", round));
+            for (int c = 0; c < NUM_CLIENTS; c++) begin
+                int choice;
+                choice = rng.below(10);
+                ready_mode[c] = choice < 4 ? READY_HIGH : choice < 7 ? READY_RANDOM : choice < 8 ? READY_TOGGLE
+                              : choice < 9 ? READY_PERIODIC : READY_LOW;
+                ready_percent[c] = 20 + rng.below(80);
+                ready_period[c] = 2 + rng.below(300);
+                ready_high_cycles[c] = 1 + rng.below(ready_period[c] - 1);
+            end
+            status_mode = rng.chance(50) ? READY_RANDOM : READY_HIGH;
+            status_percent = 20 + rng.below(80);
+            if (rng.chance(50)) begin
+                int c;
+                c = rng.below(NUM_CLIENTS);
+                send_write(c / 4, 8 * (c % 4) + CURSOR_CONTROL, {rng.word32() & 32'hFFFF_FFFE}, 0);
+            end
+            words = 1500 + rng.below(1500);
+            for (int i = 0; i < words; i++) begin
+                int choice;
+                choice = rng.below(1000);
+                if (choice < 20) send_read(rng.below(9), rng.below(35), 0);
+                else if (choice < 30) begin
+                    int c;
+                    c = rng.below(NUM_CLIENTS);
+                    send_write(c / 4, 8 * (c % 4) + rng.below(2), rng.word32(), 0);
+                end else if (choice < 34) send_stamped(rng.below(NUM_INSTRUMENTS), rng.below(64), timestamp - 48'(rng.below(3)), 0);
+                else if (choice < 37) send_stamped(NUM_INSTRUMENTS + rng.below(1000), rng.below(64), timestamp + 1, 0);
+                else if (choice < 40) send_stamped(rng.below(NUM_INSTRUMENTS), 64 + rng.below(191), timestamp + 1, 0);
+                else if (choice < 45) send_access(8'(3 + rng.below(250)), rng.below(12), rng.below(40), rng.word32(), 0, 1'b0);
+                else if (choice < 600) send_random_tick(0);
+                else send_random_tick(1 + rng.below(3));
+                if (ingress_words.size() > 256) wait_cycles(64);
+            end
+            wait_ingress();
+            settle();
+            for (int c = 0; c < NUM_CLIENTS; c++)
+                if (!model.enable[c] && rng.chance(50)) send_write(c / 4, 8 * (c % 4) + CURSOR_CONTROL, 32'h1, 0);
+        end
+        settle();
+    endtask
+
+    function automatic void finish_run();
+        if (model.errors == 0 && active) $display("BENCH PASS");
+        else begin
+            $display("%0d errors", model.errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endfunction
+
+    // Run selection
+    initial begin : control
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("watchdog=%d", watchdog_cycles));
+        initialise();
+        void'($value$plusargs("trace_client=%d", model.trace_client));
+        rng = new(seed);
+        traffic_rng = new(seed + 1000);
+        progress($sformatf("seed %0d, clock %0.3f ns", seed, period_ns));
+
+        rst_n = 1'b0;
+        apply_reset(RESET_CYCLES);
+        case (test_name)
+            "workload": test_workload();
+            "latency": test_latency();
+            "bursts": test_bursts();
+            "replay": test_replay();
+            "replay_four": test_replay_four();
+            "config": test_config();
+            "reset": test_reset();
+            "tready": test_tready();
+            "random": test_random();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        progress($sformatf("%0d ticks, %0d beats, %0d replayed beats, %0d status words",
+                           ticks_accepted, beats_taken, replay_beats, model.status_received));
+        finish_run();
+    end
+
+endmodule
