@@ -1,0 +1,61 @@
+# mdf_slice: the hardened partition, as placed eight times in mdf_top
+include = "signoff/mdf_slice.limits.toml"
+design = "designs/mdf_slice.json"
+
+[files]
+synth = "build/mdf_slice/synth/mdf_slice.v"
+def = "build/mdf_slice/layout/final.def"
+gds = "build/mdf_slice/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mdf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdf_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Slice budgets, version 1 (Bagheria-MDF plan, Budgets)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["bc_*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rsp_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["cl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["cap_*"]
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan flops and chains are added in the layout.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
