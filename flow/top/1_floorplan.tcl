@@ -18,6 +18,7 @@ set site_width 0.054
 set row_height 0.27
 set die_width [expr {$site_width * ceil((2 * $edge_gap + 2 * $slice_width + $spine_width) / $site_width)}]
 set die_height [expr {$row_height * ceil(($north_strip + $south_strip + 4 * $slice_height + 3 * $channel) / $row_height)}]
+
 # Keep the core a little inside the die, or the grid's strap ends stand out of it
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
@@ -131,10 +132,10 @@ proc place_pin_row {names x step y layer} {
 set track_offset 0.012
 set track_pitch 0.048
 set clock_x [expr {$track_offset + $track_pitch * round(($spine_center - $track_offset) / $track_pitch)}]
-set west_names [concat [lreverse [port_bits in_data*]] in_valid in_ready]
+set west_names [concat in_ready in_valid [port_bits in_data*]]
 set east_names [concat rst_n scan_en [port_bits scan_in*] st_valid st_ready [port_bits st_data*]]
 place_pin -pin_name clk -layer $spine_pin_layer -location [list $clock_x $die_height] -force_to_die_boundary
-place_pin_row [lreverse $west_names] [expr {$clock_x - $spine_pin_pitch * [llength $west_names]}] \
+place_pin_row $west_names [expr {$clock_x - $spine_pin_pitch * [llength $west_names]}] \
     $spine_pin_pitch $die_height $spine_pin_layer
 place_pin_row $east_names [expr {$clock_x + $spine_pin_pitch}] $spine_pin_pitch $die_height $spine_pin_layer
 set south_names [port_bits scan_out*]
