@@ -1,5 +1,5 @@
 # mdf_top: the block, with eight mdf_slice partitions
-include = "signoff/mdf_top.limits.toml"
+include = ["signoff/mdf_top.limits.toml", "signoff/mdf_top.sources.toml"]
 design = "design.json"
 
 [files]
