@@ -1,0 +1,76 @@
+# Bagheria-MDF
+
+Bagheria-MDF is the market-data fan-out block of a distribution ASIC, built in
+ASAP7 at 1.125 GHz. It takes normalized ticks from the feed handler, keeps the
+last 1,024 of them in a ring log and the latest value of 512 instruments in a
+snapshot, and delivers to each of 32 clients the ticks of the channels it
+subscribes to, on a 64-bit AXI4-Stream. A client that falls behind the log
+replays the snapshot and rejoins. The block also carries the chip's 256-bit
+packet-capture bus from north to south.
+
+The top level `mdf_top` holds eight placed copies of the hardened partition
+`mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
+so the block has 48.
+
+<img src="runs/top_place_1.png" alt="Placed top level" width="160">
+
+The design is **not signed off**. The table below gives the specification's
+targets against what has been measured so far, and where each figure comes from.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps | slice WNS +41.5 ps, top WNS +91.4 ps, placed, ideal clocks | runs/slice_place_1.rst, runs/top_place_1.rst |
+| Hold at SS and FF | no violation | not repaired yet (about -10 ps before the clock tree) | same |
+| Tick to first beat at a caught-up client | at most 14 cycles | see the bench figure `tick_latency_cycles` | bench run `test=latency` |
+| Cursor rate under full write load | one entry every 2 cycles | see the bench figure `cursor_cycles_per_entry` | bench run `test=workload` |
+| Slice utilization at RTL freeze | 53% | 53.0% (placed, prefetch depth 8) | runs/slice_place_1.rst |
+| Slice outline | about 1:1.6 | 121.7 x 194.4 um core, 1:1.597 | runs/slice_place_1.rst |
+| Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
+| SLVT share of cells | at most 35% | slice 1.6%, top 15.0% (placed) | runs/slice_place_1.rst, runs/top_place_1.rst |
+| Slice cells | about 26,000 | 18,515 at synthesis (depth 8), 21,242 placed | runs/synthesis.rst |
+| Static IR drop | 1% slice, 2% top | not run yet | |
+| Flat timing correlation | 20 ps at all eight instances | not run yet | |
+
+## Using the repository
+
+You build and check everything with make. The test command, which CI runs on
+every landing, is:
+
+    make ci
+
+It checks the project's copy of the locked limits, places the slice through
+detailed placement and holds it to its floorplan and scan targets, proves the
+placed netlist equal to the RTL, runs the early sign-off checks of both
+levels, and runs the bench of both levels through the sign-off command.
+
+| Target | What it does |
+|---|---|
+| `make bench` | every bench run in the simulator |
+| `make depth-runs` | the slice's rate at prefetch depths 2, 3 and 4 |
+| `make model` | the protocol models (outside CI) |
+| `make slice-synth`, `make top-synth` | synthesis of each level |
+| `make slice-place`, `make top-place` | layout through detailed placement |
+| `make slice-check`, `make top-check` | the floorplan and scan targets |
+
+Results go to `build/`, which you can point at a cache folder with a link.
+
+## Tools
+
+The project needs the sign-off command `signoff`, installed on the build
+machine, which judges each level against its limits in `signoff/`. It also
+needs the synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step. Everything that names those tools stays in `tools/`.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
+- [doc/interface.rst](doc/interface.rst): ports, registers and ordering rules
+- [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [runs/](runs/): the run table and a record of each run that decided something
+
+## Open items
+
+Every check that is not met stands in `signoff/pending` with its figure and
+reason.
