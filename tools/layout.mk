@@ -3,7 +3,8 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= $(THREADS)
 LAYOUT_CPUS ?= $(or $(CPUS),0-7)
-export PLATFORM_DIR LAYOUT_THREADS
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+export PLATFORM_DIR LAYOUT_THREADS LAYOUT_HOOKS
 
 # Run one layout script with its log; the script pins its own thread count too
 define layout_run
