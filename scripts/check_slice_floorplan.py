@@ -135,6 +135,29 @@ def layer_range(value):
     return LAYERS.index(low) if low in LAYERS else -1, LAYERS.index(high) if high in LAYERS else -1
 
 
+def follow(net, end_net, loads, drivers, components):
+    """Scan inputs and the scan output that a net reaches through buffers and inverters"""
+    scan_inputs = []
+    reaches_end = False
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current == end_net:
+            reaches_end = True
+        for instance, pin in loads.get(current, []):
+            if pin == "SI":
+                scan_inputs.append(instance)
+            elif BUFFERS.match(components[instance]["master"]):
+                onward = drivers.get((instance, "Y"))
+                if onward:
+                    pending.append(onward)
+    return scan_inputs, reaches_end
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -298,37 +321,22 @@ def main():
         end_net = pins[port_out]["net"]
         length = 0
         broken = ""
-        visited = set()
-        while net != end_net:
-            if net in visited:
-                broken = f"loop at net {net}"
+        while True:
+            scan_inputs, reaches_end = follow(net, end_net, loads, drivers, components)
+            if reaches_end and not scan_inputs:
                 break
-            visited.add(net)
-            scan_inputs = [(instance, pin) for instance, pin in loads.get(net, []) if pin == "SI"]
-            buffers = [(instance, pin) for instance, pin in loads.get(net, [])
-                       if BUFFERS.match(components[instance]["master"])]
-            if len(scan_inputs) == 1:
-                instance = scan_inputs[0][0]
-                if not SCAN_FLOP.match(components[instance]["master"]) or instance in chained:
-                    broken = f"{instance} is no scan flop or sits in two chains"
-                    break
-                chained.add(instance)
-                length += 1
-                net = drivers.get((instance, "QN"))
-            elif not scan_inputs and buffers:
-                onward = [drivers.get((instance, "Y")) for instance, _ in buffers]
-                following = [candidate for candidate in onward if candidate and (
-                    candidate == end_net or any(pin == "SI" for _, pin in loads.get(candidate, []))
-                    or any(BUFFERS.match(components[instance]["master"]) for instance, _ in loads.get(candidate, [])))]
-                if not following:
-                    broken = f"net {net} leads to no scan input"
-                    break
-                net = following[0]
-            else:
-                broken = f"net {net} drives {len(scan_inputs)} scan inputs"
+            if len(scan_inputs) != 1:
+                broken = f"net {net} reaches {len(scan_inputs)} scan inputs"
                 break
+            instance = scan_inputs[0]
+            if not SCAN_FLOP.match(components[instance]["master"]) or instance in chained:
+                broken = f"{instance} is no scan flop or sits in two chains"
+                break
+            chained.add(instance)
+            length += 1
+            net = drivers.get((instance, "QN"))
             if net is None:
-                broken = "a flop has no QN net"
+                broken = f"{instance} has no QN net"
                 break
         check(not broken and length > 0, f"chain {chain}: {port_in} to {port_out} through {length} scan flops"
               + (f", broken: {broken}" if broken else ""))

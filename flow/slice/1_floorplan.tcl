@@ -45,18 +45,83 @@ foreach pattern $floorplan(macro_columns) {
     set height [microns [[[lindex $column 0] getMaster] getHeight]]
     set width [microns [[[lindex $column 0] getMaster] getWidth]]
     set top_y [expr {$margin + [snap [expr {$floorplan(core_height) - $height}] $floorplan(grid_y)]}]
-    if {$top_y + $height > $core_top + 1e-6} {
+    if {$top_y + $height + [dict get $floorplan(track_offsets) MX] > $core_top + 1e-6} {
         set top_y [expr {$top_y - $floorplan(grid_y)}]
     }
-    foreach inst $column y [list $top_y $margin] {
+    foreach inst $column y [list $top_y $margin] orientation $floorplan(macro_orientations) {
+        set y [expr {$y + [dict get $floorplan(track_offsets) $orientation]}]
         place_macro -macro_name [$inst getName] -location [list $column_x $y] \
-            -orientation $floorplan(macro_orientation) -exact
+            -orientation $orientation -exact
         $inst setPlacementStatus FIRM
     }
     lappend macro_columns $column_x
     set column_x [expr {$column_x + ceil(($width + $floorplan(macro_channel)) / $floorplan(grid_x)) * $floorplan(grid_x)}]
 }
 set macros [check_macros]
+
+# Hold the capture register in a band at the foot of the channel between the
+# macro rows, next to its long output wires, and leave the rest to other logic
+set halo_width $floorplan(macro_halo)
+set field_left [expr {[lindex $macro_columns 0] - $halo_width}]
+set field_right [expr {[lindex $macro_columns end] + $width + $halo_width}]
+set channel_bottom [expr {$margin + $height + $halo_width}]
+set channel_top [expr {$channel_bottom + $floorplan(capture_height)}]
+set region [odb::dbRegion_create $block capture]
+odb::dbBox_create $region [dbu $field_left] [dbu $channel_bottom] [dbu $field_right] [dbu $channel_top]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region capture]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $floorplan(capture_cells) [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+
+# Hold the single-input cells between the capture register and its ports there too
+proc single_input {inst} {
+    set inputs {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend inputs $pin
+        }
+    }
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+        return NULL
+    }
+    return [lindex $inputs 0]
+}
+foreach port [get_ports [concat $floorplan(north_ports) $floorplan(south_ports)]] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    while {$net ne "NULL"} {
+        set next NULL
+        set pins [$net getITerms]
+        foreach pin $pins {
+            set inst [$pin getInst]
+            if {[$inst getGroup] ne "NULL"} {
+                continue
+            }
+            if {[$pin isOutputSignal]} {
+                set input [single_input $inst]
+                if {$input ne "NULL"} {
+                    $group addInst $inst
+                    incr members
+                    set next [$input getNet]
+                }
+            } elseif {[llength $pins] == 1 && [single_input $inst] ne "NULL"} {
+                $group addInst $inst
+                incr members
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        set next [$out getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+}
+puts "Capture: $members cells in the band from [format %.2f $channel_bottom] to [format %.2f $channel_top] um"
 
 # Keep cells off a halo round each macro
 set halo [dbu $floorplan(macro_halo)]

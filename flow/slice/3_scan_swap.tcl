@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
         error "no scan flop for [$master getName]"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -34,6 +35,9 @@ foreach inst [$block getInsts] {
         }
     }
     [$flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $flop
+    }
     incr swapped
 }
 puts "Scan: $swapped flops swapped"

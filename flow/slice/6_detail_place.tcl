@@ -10,8 +10,13 @@ estimate_parasitics -placement
 set_max_fanout $repair(max_fanout) [current_design]
 repair_design -case_ports -max_utilization $repair(max_utilization)
 
-repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
-
+# Repair setup on legal places, in rounds, because buffers that land over a
+# macro move far when they are legalized
+for {set round 1} {$round <= $repair(rounds)} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
+}
 detailed_placement
 improve_placement
 check_placement -verbose

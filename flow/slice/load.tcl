@@ -4,6 +4,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 set_thread_count $::env(LAYOUT_THREADS)
 
+# Load the placer's own hooks, if the build names them
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 set build_dir $::env(SLICE_BUILD)
 file mkdir [file join $build_dir reports]
 
@@ -37,6 +42,9 @@ proc read_constraints {sdc_file} {
     }
     source [file join $platform(dir) $platform(rc)]
     set_dont_use $platform(dont_use)
+    if {[info commands after_constraints] ne ""} {
+        after_constraints
+    }
 }
 
 # Stop on unconstrained endpoints and other gaps in the constraints
@@ -94,7 +102,11 @@ proc check_macros {} {
             error "macro $name lies outside the core"
         }
         set x [expr {[microns [$box xMin]] - [microns [$core xMin]]}]
-        set y [expr {[microns [$box yMin]] - [microns [$core yMin]]}]
+        set offset 0.0
+        if {[dict exists $floorplan(track_offsets) [$inst getOrient]]} {
+            set offset [dict get $floorplan(track_offsets) [$inst getOrient]]
+        }
+        set y [expr {[microns [$box yMin]] - [microns [$core yMin]] - $offset}]
         if {abs($x - [snap $x $floorplan(grid_x)]) > 1e-6 || abs($y - [snap $y $floorplan(grid_y)]) > 1e-6} {
             error "macro $name is off the placement grid at ($x, $y)"
         }

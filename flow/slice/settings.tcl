@@ -35,7 +35,12 @@ set floorplan(aspect_range) {1.44 1.76}
 set floorplan(outer_strip) 40.0
 set floorplan(macro_channel) 6.0
 set floorplan(macro_columns) {*u_log_bank_[01]* *u_log_bank_[23]* *u_snap_bank_[01]*}
-set floorplan(macro_orientation) R0
+set floorplan(macro_orientations) {MX R0}
+set floorplan(capture_cells) {u_capture.*}
+set floorplan(capture_height) 3.24
+
+# Flipped macros sit half an M4 pitch higher, so that their pins stay on tracks
+set floorplan(track_offsets) {R0 0.0 MX 0.024}
 set floorplan(macro_halo) 2.0
 set floorplan(row_min_width) 4.0
 set floorplan(tap_distance) 25
@@ -68,7 +73,9 @@ set scan(plain_flop) {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$}
 set scan(scan_flop) {SDFHx%s_ASAP7_75t_%s}
 set scan(clock_gate) {^ICGx}
 set scan(enable_port) scan_en
-set scan(lanes_per_chain) 8
+set scan(column_width) 5.0
+set scan(hop_limit) 20.0
+set scan(hop_buffer) BUFx2_ASAP7_75t_L
 
 # Global placement
 set place(density) 0.60
@@ -78,6 +85,7 @@ set place(seed) 1
 set repair(max_fanout) 24
 set repair(setup_margin) 0
 set repair(max_utilization) 70
+set repair(rounds) 2
 
 # Views
 set views(corners) {slow fast}
