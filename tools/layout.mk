@@ -6,7 +6,7 @@ LAYOUT_CPUS ?= $(or $(CPUS),0-7)
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export PLATFORM_DIR LAYOUT_THREADS LAYOUT_HOOKS
 
-# Run one layout script with its log; the script pins its own thread count too
+# Run one layout script with its log, on pinned CPUs and threads
 define layout_run
 taskset -c $(LAYOUT_CPUS) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -n 30 $(2); exit 1; }
