@@ -24,7 +24,7 @@ SLICE_SETTINGS_3_scan_swap = platform constraints scan
 SLICE_SETTINGS_4_global_place = platform constraints floorplan place
 SLICE_SETTINGS_5_scan_stitch = platform constraints scan
 SLICE_SETTINGS_6_detail_place = platform constraints scan repair
-SLICE_SETTINGS_7_views = platform constraints views
+SLICE_SETTINGS_7_views = platform constraints
 SLICE_INPUTS_1_floorplan = $(SLICE_NETLIST) $(SLICE_SDC)
 
 # Key each stage by the content of its script, settings and inputs, so that a

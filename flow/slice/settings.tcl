@@ -31,7 +31,6 @@ set floorplan(core_margin) 2.16
 set floorplan(grid_x) 0.108
 set floorplan(grid_y) 2.16
 set floorplan(utilization_range) {0.50 0.56}
-set floorplan(aspect_range) {1.44 1.76}
 set floorplan(outer_strip) 40.0
 set floorplan(macro_channel) 6.0
 set floorplan(macro_columns) {*u_log_bank_[01]* *u_log_bank_[23]* *u_snap_bank_[01]*}
@@ -86,6 +85,3 @@ set repair(max_fanout) 24
 set repair(setup_margin) 0
 set repair(max_utilization) 70
 set repair(rounds) 2
-
-# Views
-set views(corners) {slow fast}
