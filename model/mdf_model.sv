@@ -63,7 +63,6 @@ package mdf_model;
         bit           quiescent;
         logic [7:0]   target;
         logic [7:0]   address;
-        longint       accept_cycle;
     } status_expect_t;
 
     // Word fields
@@ -98,10 +97,6 @@ package mdf_model;
         return {opcode, filler[63:56], CONFIG_CHANNEL, target, address, filler[55:0], data};
     endfunction
 
-    function automatic logic [7:0] cursor_address(int cursor, int offset);
-        return 8'(8 * cursor + offset);
-    endfunction
-
     // Seeded generator, identical in every simulator
     class mdf_random;
         logic [63:0] state;
@@ -126,10 +121,6 @@ package mdf_model;
             value = next();
             if (limit <= 1) return 0;
             return int'(value[62:31] % 32'(limit));
-        endfunction
-
-        function int range(int low, int high);
-            return low + below(high - low + 1);
         endfunction
 
         function bit chance(int percent);
@@ -166,14 +157,12 @@ package mdf_model;
         int            run_rejoin_low;
         int            run_count [NUM_INSTRUMENTS];
         int            run_max;
-        int            run_entries;
         int            runs_since_sync [$];
 
         logic [31:0]   replays_read;
         logic [31:0]   replays_at_sync;
         bit            no_replay_expected;
         longint        replayed_entries;
-        longint        live_entries;
 
         function new(int index);
             this.index = index;
@@ -195,12 +184,10 @@ package mdf_model;
             run_rejoin_low = 0;
             foreach (run_count[i]) run_count[i] = 0;
             run_max = 0;
-            run_entries = 0;
             runs_since_sync.delete();
             replays_read = '0;
             replays_at_sync = '0;
             replayed_entries = 0;
-            live_entries = 0;
         endfunction
     endclass
 
@@ -219,13 +206,12 @@ package mdf_model;
         logic [31:0] order_errors;
         logic [31:0] packet_errors;
 
-        // Log by sequence number
+        // Log by sequence number, and the sequence numbers that wrote each snapshot entry
         logic [127:0] log_data [$];
         bit           log_in_order [$];
         logic [47:0]  log_newest_after [$];
         int           tag_to_sequence [logic [31:0]];
-        int           updates [NUM_INSTRUMENTS][$];
-        int           snapshot_sequence [NUM_INSTRUMENTS];
+        int           snapshot_history [NUM_INSTRUMENTS][$];
 
         // Slice registers
         logic [31:0]  sub_lo [NUM_CLIENTS];
@@ -268,8 +254,7 @@ package mdf_model;
             log_in_order.delete();
             log_newest_after.delete();
             tag_to_sequence.delete();
-            foreach (updates[i]) updates[i].delete();
-            foreach (snapshot_sequence[i]) snapshot_sequence[i] = -1;
+            foreach (snapshot_history[i]) snapshot_history[i].delete();
             foreach (sub_lo[c]) begin
                 sub_lo[c] = '0;
                 sub_hi[c] = '0;
@@ -287,7 +272,7 @@ package mdf_model;
             return {sub_hi[client], sub_lo[client]};
         endfunction
 
-        // Classify an ingress word in the order of the interface table
+        // Channel first, then instrument, then timestamp order
         function word_kind_e classify(logic [127:0] word);
             if (channel_of(word) == 255) return WORD_CONFIG;
             if (channel_of(word) >= NUM_CHANNELS) return WORD_CHANNEL_ERROR;
@@ -309,14 +294,14 @@ package mdf_model;
             int high;
             int middle;
             low = 0;
-            high = updates[instrument].size();
+            high = snapshot_history[instrument].size();
             while (low < high) begin
                 middle = (low + high) / 2;
-                if (updates[instrument][middle] < seq) low = middle + 1;
+                if (snapshot_history[instrument][middle] < seq) low = middle + 1;
                 else high = middle;
             end
             if (low == 0) return -1;
-            return updates[instrument][low - 1];
+            return snapshot_history[instrument][low - 1];
         endfunction
 
         function bit is_sure(int client, int seq);
@@ -341,8 +326,7 @@ package mdf_model;
             instrument = instrument_of(word);
             if (in_order) begin
                 newest = timestamp_of(word);
-                updates[instrument].push_back(head);
-                snapshot_sequence[instrument] = head;
+                snapshot_history[instrument].push_back(head);
             end else begin
                 order_errors++;
             end
@@ -374,12 +358,11 @@ package mdf_model;
             expect_entry.quiescent = quiescent;
             expect_entry.target = target;
             expect_entry.address = address;
-            expect_entry.accept_cycle = cycle;
             packets_accepted++;
 
-            if ((opcode != OPCODE_READ && opcode != OPCODE_WRITE) || target > TARGET_BLOCK) begin
+            if ((opcode != OPCODE_READ && opcode != OPCODE_WRITE) || int'(target) > TARGET_BLOCK) begin
                 packet_errors++;
-            end else if (target == TARGET_BLOCK) begin
+            end else if (int'(target) == TARGET_BLOCK) begin
                 case (address)
                     BLOCK_HEAD: expect_entry.value = 32'(head);
                     BLOCK_INSTRUMENT_ERRORS: expect_entry.value = instrument_errors;
@@ -488,7 +471,7 @@ package mdf_model;
         function void check_state(status_expect_t expect_entry, logic [31:0] word);
             int client;
             client = expect_entry.client;
-            if ((word & ~32'h13) != 0 || word[1:0] == 2'd3)
+            if ((word & ~32'h13) != 0 || word[1:0] > STATE_REPLAY)
                 error($sformatf("client %0d STATE %08h has undefined bits", client, word));
             if (!expect_entry.quiescent) return;
             if (enable[client] && word !== 32'h1)
@@ -556,7 +539,6 @@ package mdf_model;
         endfunction
 
         function void live_entry(mdf_client state, int seq, logic [127:0] entry);
-            state.live_entries++;
             if (state.in_run) begin
                 close_run(state, seq);
             end else begin
@@ -580,7 +562,7 @@ package mdf_model;
             int missed;
             missed = 0;
             for (int seq = first; seq < last; seq++) begin
-                if (seq >= enable_floor_of(state) && is_sure(state.index, seq)) begin
+                if (seq >= state.enable_floor && is_sure(state.index, seq)) begin
                     if (missed == 0)
                         error($sformatf("client %0d missed sequence %0d (channel %0d) before %0d",
                                         state.index, seq, channel_of(log_data[seq]), last));
@@ -612,11 +594,6 @@ package mdf_model;
             state.run_rejoin_low = position_low + WATERMARK_DISTANCE;
             foreach (state.run_count[i]) state.run_count[i] = 0;
             state.run_max = 0;
-            state.run_entries = 0;
-        endfunction
-
-        function int enable_floor_of(mdf_client state);
-            return state.enable_floor;
         endfunction
 
         function void replay_entry(mdf_client state, int seq, logic [127:0] entry);
@@ -625,7 +602,6 @@ package mdf_model;
             instrument = instrument_of(entry);
             state.replayed_entries++;
             if (!state.in_run) open_run(state, state.position_low);
-            state.run_entries++;
             if (state.no_replay_expected)
                 error($sformatf("client %0d replayed sequence %0d while keeping up", state.index, seq));
             if (!log_in_order[seq]) begin
@@ -668,9 +644,9 @@ package mdf_model;
                 if (update < 0 || update < state.enable_floor || update < state.run_position_low) continue;
                 if (!is_sure(state.index, update)) continue;
                 skip = 0;
-                foreach (updates[instrument][u]) begin
-                    if (updates[instrument][u] >= rejoin_low && updates[instrument][u] < rejoined
-                        && !is_sure(state.index, updates[instrument][u])) skip = 1;
+                foreach (snapshot_history[instrument][u]) begin
+                    if (snapshot_history[instrument][u] >= rejoin_low && snapshot_history[instrument][u] < rejoined
+                        && !is_sure(state.index, snapshot_history[instrument][u])) skip = 1;
                 end
                 if (skip) continue;
                 if (state.last_timestamp[instrument] < timestamp_of(log_data[update])) begin

@@ -81,6 +81,7 @@ module mdf_tb;
     longint rise_edge = -1;
     int     resets_seen = 0;
     int     reset_hold = 0;
+    bit     outputs_idle_seen = 1'b0;
 
     // Ingress driver
     logic [127:0] ingress_words [$];
@@ -130,6 +131,10 @@ module mdf_tb;
     longint cost_entries [32];
     longint cost_log_entries [32];
     int     last_seq [32];
+
+    // Entries of one client, by sequence number
+    int     watch_client = -1;
+    int     watched [$];
 
     // Status back-pressure
     bit     watch_ready_fall = 1'b0;
@@ -232,6 +237,10 @@ module mdf_tb;
     // No port moves while the block is in reset or clearing its snapshot
     function automatic void check_reset_outputs();
         if (reset_low_edges == 0) return;
+        if (!outputs_idle_seen && cl_tvalid === '0 && st_valid === 1'b0 && in_ready === 1'b0) begin
+            outputs_idle_seen = 1'b1;
+            progress($sformatf("outputs idle %0d cycles into reset", reset_low_edges));
+        end
         if (st_valid !== 1'b0) fail("st_valid high during reset or the snapshot clear");
         if (rise_edge < 0 && in_ready !== 1'b0) fail("in_ready high while rst_n is low");
         if ((reset_low_edges >= RESET_CYCLES || rise_edge >= 0) && cl_tvalid !== '0)
@@ -239,14 +248,14 @@ module mdf_tb;
         if (rise_edge >= 0 && in_ready === 1'b1) begin
             longint clear_cycles;
             clear_cycles = cycle - 1 - rise_edge;
-            if (clear_cycles < SNAPSHOT_CLEAR_CYCLES)
+            if (clear_cycles < longint'(SNAPSHOT_CLEAR_CYCLES))
                 fail($sformatf("in_ready rose %0d cycles after reset, before the snapshot could be cleared", clear_cycles));
-            if (clear_cycles > CLEAR_LIMIT)
+            if (clear_cycles > longint'(CLEAR_LIMIT))
                 fail($sformatf("in_ready rose %0d cycles after reset", clear_cycles));
             progress($sformatf("in_ready rose %0d cycles after rst_n", clear_cycles));
             clearing = 1'b0;
             active = 1'b1;
-        end else if (rise_edge >= 0 && cycle - rise_edge > CLEAR_LIMIT + 2 && !active) begin
+        end else if (rise_edge >= 0 && cycle - rise_edge > longint'(CLEAR_LIMIT) + 2 && !active) begin
             fail("in_ready never rose after reset");
             finish_run();
         end
@@ -266,6 +275,7 @@ module mdf_tb;
                 held_status = 1'b0;
                 ready_fall_packets = -1;
             end
+            if (!clearing) outputs_idle_seen = 1'b0;
             clearing = 1'b1;
             active = 1'b0;
             reset_low_edges++;
@@ -301,7 +311,7 @@ module mdf_tb;
     function automatic void note_available(logic [127:0] word);
         for (int c = 0; c < NUM_CLIENTS; c++)
             if (measured[c] && model.clients[c].mask_sure[channel_of(word)])
-                available[c].push_back(cycle + latency_edges + 1);
+                available[c].push_back(cycle + longint'(latency_edges) + 1);
     endfunction
 
     // Status stream
@@ -350,6 +360,8 @@ module mdf_tb;
                 if (user) replay_beats += 2;
                 model.client_entry(c, {data, beat_low[c]}, user);
                 if (measure_on && measured[c] && !user) note_complete(c, {data, beat_low[c]});
+                if (c == watch_client && model.tag_to_sequence.exists(tag_of({data, beat_low[c]})))
+                    watched.push_back(model.tag_to_sequence[tag_of({data, beat_low[c]})]);
                 beat_second[c] = 1'b0;
             end
         end
@@ -365,7 +377,7 @@ module mdf_tb;
         if (last_complete[client] > 0 && ready_at <= last_complete[client] + 1) begin
             cost_cycles[client] += cycle - last_complete[client];
             cost_entries[client]++;
-            cost_log_entries[client] += seq - last_seq[client];
+            cost_log_entries[client] += longint'(seq) - longint'(last_seq[client]);
         end
         last_complete[client] = cycle;
         last_seq[client] = seq;
@@ -399,7 +411,7 @@ module mdf_tb;
                 READY_LOW: next_ready[c] = 1'b0;
                 READY_TOGGLE: next_ready[c] = ~cl_tready[c];
                 READY_RANDOM: next_ready[c] = traffic_rng.chance(ready_percent[c]);
-                READY_PERIODIC: next_ready[c] = (cycle % ready_period[c]) < ready_high_cycles[c];
+                READY_PERIODIC: next_ready[c] = (cycle % longint'(ready_period[c])) < longint'(ready_high_cycles[c]);
                 default: next_ready[c] = 1'b1;
             endcase
         end
@@ -497,7 +509,7 @@ module mdf_tb;
     task automatic wait_quiet(int quiet_cycles);
         longint start;
         start = cycle;
-        while (ingress_busy() || cycle - last_beat_cycle < quiet_cycles) begin
+        while (ingress_busy() || cycle - last_beat_cycle < longint'(quiet_cycles)) begin
             @(posedge clk);
             if (cycle - start > 100000) begin
                 fail("clients never went quiet");
@@ -584,12 +596,13 @@ module mdf_tb;
     endtask
 
     // Latency of one tick to every caught-up client
-    task automatic probe_latency(output int worst);
+    task automatic probe_latency(bit packet_behind, output int worst);
         int best;
         for (int c = 0; c < NUM_CLIENTS; c++) first_valid[c] = 0;
         wait_cycles(40);
         probe_armed = 1'b1;
         send_tick(rng.below(NUM_INSTRUMENTS), 1, 0);
+        if (packet_behind) send_read(rng.below(NUM_SLICES), 8 * rng.below(4) + CURSOR_SUB_LO, 0);
         wait_ingress();
         probe_accept = last_tick_accept;
         wait_cycles(60);
@@ -623,7 +636,7 @@ module mdf_tb;
 
         for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, 64'h2);
         settle();
-        probe_latency(probe);
+        probe_latency(1'b0, probe);
         latency_edges = probe;
 
         // Cursors 0 and 1 take every channel, cursor 2 three in four, cursor 3 half behind a slower MAC
@@ -698,9 +711,10 @@ module mdf_tb;
         for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, 64'h2);
         settle();
         worst = 0;
-        for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        // A packet right behind the tick must not delay it
+        for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
             int latency;
-            probe_latency(latency);
+            probe_latency(repeat_index % 2 == 1, latency);
             if (latency > worst) worst = latency;
         end
         $display("FIGURE tick_latency_cycles %0d", worst);
@@ -744,6 +758,9 @@ module mdf_tb;
             send_read(TARGET_BLOCK, address, 0);
         end
         send_read(TARGET_BLOCK, 32'hFF, 0);
+        send_stamped(600, 100, timestamp + 1, 0);
+        send_stamped(NUM_INSTRUMENTS, 63, timestamp + 1, 0);
+        send_stamped(65535, 254, timestamp + 1, 0);
         send_access(8'h00, 0, 0, rng.word32(), 0, 1'b0);
         send_access(8'h03, 1, 0, rng.word32(), 0, 1'b0);
         send_access(8'h80, 2, 1, rng.word32(), 0, 1'b0);
@@ -751,7 +768,7 @@ module mdf_tb;
         send_access(OPCODE_READ, 9, 0, '0, 0, 1'b0);
         send_access(OPCODE_WRITE, 12, 0, rng.word32(), 0, 1'b0);
         send_access(OPCODE_WRITE, 255, 1, rng.word32(), 0, 1'b0);
-        send_read(TARGET_BLOCK, BLOCK_PACKET_ERRORS, 0);
+        send_read(TARGET_BLOCK, int'(BLOCK_PACKET_ERRORS), 0);
         wait_answers();
 
         // Masks just written take effect
@@ -810,7 +827,7 @@ module mdf_tb;
     endtask
 
     task automatic check_replays_seen(int client, int least);
-        if (model.clients[client].replayed_entries < least)
+        if (model.clients[client].replayed_entries < longint'(least))
             fail($sformatf("client %0d replayed %0d entries, expected at least %0d", client,
                            model.clients[client].replayed_entries, least));
     endtask
@@ -886,6 +903,35 @@ module mdf_tb;
         settle();
         progress($sformatf("client %0d replayed %0d entries in %0d passes", client,
                            model.clients[client].replayed_entries, model.clients[client].replays_read));
+
+        // Backlogs around the watermark distance
+        progress("backlogs at the watermark guard");
+        write_mask(21, 64'hFFFF_FFFF_FFFF_FFFF);
+        settle();
+        for (int backlog = 996; backlog <= 1020; backlog += 3) begin
+            set_ready(21, READY_LOW);
+            for (int i = 0; i < backlog; i++) begin
+                send_random_tick(0);
+                if (ingress_words.size() > 256) wait_cycles(64);
+            end
+            wait_ingress();
+            set_ready(21, READY_HIGH);
+            settle();
+        end
+        progress($sformatf("client 21 replayed %0d entries in %0d passes", model.clients[21].replayed_entries,
+                           model.clients[21].replays_read));
+
+        // Stall across several turns of the log
+        progress("stall across four turns of the log");
+        set_ready(21, READY_LOW);
+        for (int i = 0; i < 4500; i++) begin
+            send_random_tick(0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+        set_ready(21, READY_HIGH);
+        settle();
+        check_replays_seen(21, 1);
     endtask
 
     function automatic void note_rejoins(int clients [$], ref longint rejoined [32]);
@@ -1004,6 +1050,45 @@ module mdf_tb;
         wait_answers();
         status_mode = READY_HIGH;
         settle();
+        mask_while_buffered();
+    endtask
+
+    // Buffered entries keep the old mask, entries read after the write use the new one
+    task automatic mask_while_buffered();
+        int client;
+        int boundary;
+        int old_channel_delivered;
+        client = 30;
+        write_mask(client, 64'h1 << 10);
+        settle();
+        progress("mask write while entries are buffered");
+        watch_client = client;
+        watched.delete();
+        set_ready(client, READY_LOW);
+        for (int i = 0; i < 40; i++) send_tick(rng.below(NUM_INSTRUMENTS), 10, 0);
+        write_mask(client, 64'h1 << 11);
+        wait_answers();
+        boundary = model.head;
+        for (int i = 0; i < 80; i++) send_tick(rng.below(NUM_INSTRUMENTS), 10 + i % 2, 0);
+        wait_ingress();
+        set_ready(client, READY_HIGH);
+        settle();
+        watch_client = -1;
+        old_channel_delivered = 0;
+        foreach (watched[i]) begin
+            if (channel_of(model.log_data[watched[i]]) == 10) begin
+                old_channel_delivered++;
+                if (watched[i] >= boundary)
+                    fail($sformatf("client %0d received sequence %0d on a channel its mask had dropped", client, watched[i]));
+            end
+        end
+        for (int seq = boundary; seq < boundary + 80; seq += 2) begin
+            if (!(seq + 1 inside {watched}))
+                fail($sformatf("client %0d missed sequence %0d on its new channel", client, seq + 1));
+        end
+        progress($sformatf("%0d buffered entries of the old channel delivered", old_channel_delivered));
+        if (old_channel_delivered > 16)
+            fail($sformatf("%0d entries of a dropped channel delivered after the mask write", old_channel_delivered));
     endtask
 
     // Reset in mid-traffic at the minimum length
@@ -1040,6 +1125,10 @@ module mdf_tb;
 
         progress("traffic after reset");
         for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(40));
+
+        // Timestamp zero is out of order even as the first tick after reset
+        send_stamped(5, channel_for(5), 48'd0, 0);
+        send_stamped(6, channel_for(6), 48'd0, 0);
         for (int i = 0; i < 300; i++) send_random_tick(rng.below(2));
         settle();
 
@@ -1128,7 +1217,10 @@ module mdf_tb;
         ready_mode[1] = READY_PERIODIC;
         ready_period[1] = 61;
         ready_high_cycles[1] = 3;
-        for (int i = 0; i < 700; i++) send_random_tick(1);
+        for (int i = 0; i < 700; i++) begin
+            send_random_tick(1);
+            if (i == 350) send_write(0, 8 * 2 + CURSOR_CONTROL, 32'h8000_0001, 0);
+        end
         wait_ingress();
         wait_cycles(600);
         set_ready(2, READY_HIGH);
@@ -1201,8 +1293,8 @@ module mdf_tb;
         void'($value$plusargs("watchdog=%d", watchdog_cycles));
         initialise();
         void'($value$plusargs("trace_client=%d", model.trace_client));
-        rng = new(seed);
-        traffic_rng = new(seed + 1000);
+        rng = new(longint'(seed));
+        traffic_rng = new(longint'(seed) + 1000);
         progress($sformatf("seed %0d, clock %0.3f ns", seed, period_ns));
 
         rst_n = 1'b0;
