@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/slice.mk
 -include flow/top.mk
 -include signoff/signoff.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,73 @@
+# Project checks beside sign-off
+
+CHECKS_FOLDER = $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_STDCELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Layouts under test: the final stage where it exists, else the placed one
+CHECK_SLICE_LAYOUT = $(BUILD)/mdf_slice/layout
+CHECK_TOP_LAYOUT = $(BUILD)/mdf_top/layout
+SCAN_SLICE_NETLIST ?= $(firstword $(wildcard $(CHECK_SLICE_LAYOUT)/final.v) $(CHECK_SLICE_LAYOUT)/6_detail_place.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP_LAYOUT)/final.v) $(CHECK_TOP_LAYOUT)/7_detail_place.v)
+SHARES_SLICE_DEF ?= $(firstword $(wildcard $(CHECK_SLICE_LAYOUT)/final.def) $(CHECK_SLICE_LAYOUT)/6_detail_place.def)
+SHARES_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP_LAYOUT)/final.def) $(CHECK_TOP_LAYOUT)/7_detail_place.def)
+IR_SLICE_REPORT ?= $(BUILD)/signoff/mdf_slice/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/mdf_top/report.json
+
+# The clock gate model comes last, so that it replaces the platform's
+SCAN_MODELS = $(sort $(wildcard $(CHECK_STDCELL_MODELS)/asap7sc7p5t_*.v)) $(CHECK_STDCELL_MODELS)/empty.v \
+	tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
+
+.PHONY: scan-sim-slice scan-sim-top fourstate check-shares check-ir-share
+
+scan-sim-slice scan-sim-top fourstate: SIM_THREADS = $(CHECK_THREADS)
+
+scan-sim-slice:
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_SLICE_NETLIST) --top mdf_slice --chains 4 \
+		$(addprefix --model ,$(SCAN_MODELS)) --limits signoff/mdf_slice.limits.toml \
+		--folder $(CHECKS_FOLDER)/scan_slice \
+		--simulate "$(call sim_fourstate,scan_shift_tb,$(CHECKS_FOLDER)/scan_slice/files.f,1,)"
+
+scan-sim-top:
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_TOP_NETLIST) --top mdf_top --chains 10 \
+		--block $(SCAN_SLICE_NETLIST) \
+		$(addprefix --model ,$(SCAN_MODELS)) --limits signoff/mdf_top.limits.toml \
+		--folder $(CHECKS_FOLDER)/scan_top \
+		--simulate "$(call sim_fourstate,scan_shift_tb,$(CHECKS_FOLDER)/scan_top/files.f,1,)"
+
+# Reset from an all-unknown start, in four states
+FOURSTATE_FOLDER = $(CHECKS_FOLDER)/fourstate
+FOURSTATE_SECONDS = 600
+
+fourstate:
+	@mkdir -p $(FOURSTATE_FOLDER)
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) tests/fourstate_tb.sv > $(FOURSTATE_FOLDER)/files.f
+	@echo "four-state reset run of mdf_top, log $(FOURSTATE_FOLDER)/run.log"
+	@{ timeout $(FOURSTATE_SECONDS) $(call sim_fourstate,fourstate_tb,$(FOURSTATE_FOLDER)/files.f,1,) 2>&1; \
+		echo "exit $$?"; } \
+		| tee $(FOURSTATE_FOLDER)/run.log
+	@grep -qx "exit 0" $(FOURSTATE_FOLDER)/run.log && grep -qx "FOURSTATE PASS" $(FOURSTATE_FOLDER)/run.log \
+		&& ! grep -q "FOURSTATE FAIL" $(FOURSTATE_FOLDER)/run.log \
+		|| { echo "FAIL  four-state reset run"; exit 1; }
+
+# SLVT share of the cells, for each level and for the whole block
+SLVT_LIMIT_PCT = 35
+SHARES_SLICE_LEFS = $(CHECK_PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+SHARES_TOP_LEFS = $(SHARES_SLICE_LEFS) $(CHECK_SLICE_LAYOUT)/mdf_slice.lef
+
+check-shares:
+	python3 scripts/check_shares.py --def $(SHARES_SLICE_DEF) $(addprefix --lef ,$(SHARES_SLICE_LEFS)) \
+		--limit $(SLVT_LIMIT_PCT) --utilization
+	python3 scripts/check_shares.py --def $(SHARES_TOP_DEF) $(addprefix --lef ,$(SHARES_TOP_LEFS)) \
+		--block-def $(SHARES_SLICE_DEF) --limit $(SLVT_LIMIT_PCT)
+
+# IR drop of both levels against the total
+IR_TOTAL_PCT = 3.0
+
+check-ir-share:
+	python3 scripts/check_ir_share.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT) \
+		--slice-limits signoff/mdf_slice.limits.toml --top-limits signoff/mdf_top.limits.toml --total $(IR_TOTAL_PCT)
