@@ -1,0 +1,90 @@
+# Flat timing of the top with its eight slices
+
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_SIGNOFF ?= $(BUILD)/signoff
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/mdf_top/layout/final.v
+FLAT_TOP_SPEF_SS ?= $(FLAT_SIGNOFF)/mdf_top/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(FLAT_SIGNOFF)/mdf_top/parasitics/FF.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/mdf_slice/layout/final.v
+FLAT_SLICE_SPEF_SS ?= $(FLAT_SIGNOFF)/mdf_slice/parasitics/SS.spef
+FLAT_SLICE_SPEF_FF ?= $(FLAT_SIGNOFF)/mdf_slice/parasitics/FF.spef
+FLAT_SLICE_TIMING ?= $(FLAT_SIGNOFF)/mdf_slice/timing
+FLAT_PARASITICS ?= extracted
+FLAT_CLOCKS ?= propagated
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_LIMIT_PS ?= 20
+FLAT_THREADS ?= 4
+FLAT_CPUS ?= 8-11
+
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)/$(corner)))
+FLAT_LIBERTY = $(FLAT_DIR)/liberty
+FLAT_SEQ_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach corner,SS FF,$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+.PHONY: flat-timing flat-estimate flat-timing-placed FORCE
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/ports.tsv)
+	python3 scripts/flat_compare.py --flat $(FLAT_DIR) --signoff $(FLAT_SLICE_TIMING) \
+		--modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --limit $(FLAT_LIMIT_PS) \
+		--parasitics $(FLAT_PARASITICS) --clocks $(FLAT_CLOCKS) --report $(FLAT_DIR)/flat_timing.rpt
+
+# Drop the clock gates' test enable condition, with which the timer passes no clock edge
+# through a gate whose enable or test enable is held at 1 (the scan shift mode)
+$(FLAT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational/ { arc = 1 } arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { arc = 0; next } \
+		/^ *}/ { arc = 0 } { print }' $< > $@
+
+# One timer session for each mode and corner
+$(FLAT_DIR)/%/ports.tsv: scripts/flat_timing.tcl $(FLAT_SEQ_LIBS) FORCE
+	@mkdir -p $(@D)
+	@echo "flat: $* (log in $(@D)/flat.log)"
+	@rm -f $@ $(@D)/slice_ports.rpt
+	@FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) FLAT_OUT=$(@D) \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(word 2,$(subst /, ,$*))) \
+		FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(word 2,$(subst /, ,$*))) \
+		FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+		$(call layout_run,scripts/flat_timing.tcl,$(@D)/flat.log)
+	@grep -E "^flat:|^(worst slack|tns)" $(@D)/flat.log
+
+# Netlists and parasitics estimated from the placed databases, until the routed ones are signed off
+FLAT_PLACED = $(FLAT_DIR)/placed
+FLAT_TOP_DEF ?= $(BUILD)/mdf_top/layout/9_clock_tree.def
+FLAT_SLICE_DEF ?= $(BUILD)/mdf_slice/layout/6_detail_place.def
+
+flat-estimate: $(FLAT_PLACED)/mdf_top.spef $(FLAT_PLACED)/mdf_slice.spef
+
+$(FLAT_PLACED)/mdf_slice.spef: $(FLAT_SLICE_DEF) scripts/flat_estimate.tcl
+	@mkdir -p $(@D)
+	@FLAT_DEF=$< FLAT_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+		FLAT_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+		FLAT_NETLIST_OUT=$(@D)/mdf_slice.v FLAT_SPEF_OUT=$@ \
+		$(call layout_run,scripts/flat_estimate.tcl,$(@D)/estimate_slice.log)
+	@grep "^estimate:" $(@D)/estimate_slice.log
+
+$(FLAT_PLACED)/mdf_top.spef: $(FLAT_TOP_DEF) scripts/flat_estimate.tcl
+	@mkdir -p $(@D)
+	@FLAT_DEF=$< FLAT_MACRO_LEFS=$(BUILD)/mdf_top/layout/slice/mdf_slice.lef \
+		FLAT_MACRO_LIBS=$(BUILD)/mdf_top/layout/slice/mdf_slice.slow.lib \
+		FLAT_NETLIST_OUT=$(@D)/mdf_top.v FLAT_SPEF_OUT=$@ \
+		$(call layout_run,scripts/flat_estimate.tcl,$(@D)/estimate_top.log)
+	@grep "^estimate:" $(@D)/estimate_top.log
+
+# Flat timing of the placed databases, with estimated wires and, while the slice has no tree, ideal clocks
+FLAT_PLACED_CLOCKS ?= ideal
+flat-timing-placed: FLAT_PARASITICS = estimated
+flat-timing-placed: FLAT_CLOCKS = $(FLAT_PLACED_CLOCKS)
+flat-timing-placed: FLAT_TOP_NETLIST = $(FLAT_PLACED)/mdf_top.v
+flat-timing-placed: FLAT_SLICE_NETLIST = $(FLAT_PLACED)/mdf_slice.v
+flat-timing-placed: FLAT_TOP_SPEF_SS = $(FLAT_PLACED)/mdf_top.spef
+flat-timing-placed: FLAT_TOP_SPEF_FF = $(FLAT_PLACED)/mdf_top.spef
+flat-timing-placed: FLAT_SLICE_SPEF_SS = $(FLAT_PLACED)/mdf_slice.spef
+flat-timing-placed: FLAT_SLICE_SPEF_FF = $(FLAT_PLACED)/mdf_slice.spef
+flat-timing-placed: flat-estimate flat-timing
+
+$(FLAT_DIR)/%/ports.tsv: LAYOUT_THREADS = $(FLAT_THREADS)
+$(FLAT_DIR)/%/ports.tsv: LAYOUT_CPUS = $(FLAT_CPUS)
+$(FLAT_PLACED)/%.spef: LAYOUT_THREADS = $(FLAT_THREADS)
+$(FLAT_PLACED)/%.spef: LAYOUT_CPUS = $(FLAT_CPUS)
+
+FORCE:
