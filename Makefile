@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/synth.mk
 -include flow/slice.mk
 -include flow/top.mk
+-include scripts/flat.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
 
