@@ -301,11 +301,11 @@ module mdf_tb;
         end
         if (in_ready !== 1'b1 && watch_ready_fall && ready_fall_packets < 0)
             ready_fall_packets = model.packets_accepted;
-        // Ticks alone never lower in_ready
-        if (model.pending_status() == 0) ready_low_free++;
+        // Ticks alone never lower in_ready, nor do eight status words with no packet waiting
+        if (model.pending_status() <= 8) ready_low_free++;
         else ready_low_free = 0;
-        if (in_ready !== 1'b1 && model.pending_status() == 0 && ready_low_free > 4)
-            fail("in_ready low with no configuration packet waiting");
+        if (in_ready !== 1'b1 && ready_low_free > 4)
+            fail($sformatf("in_ready low with %0d status words owed and no packet waiting", model.pending_status()));
     endfunction
 
     function automatic void note_available(logic [127:0] word);
@@ -826,6 +826,16 @@ module mdf_tb;
         wait_ingress();
     endtask
 
+    // A stalled cursor far behind the watermark is flagged behind or already replaying
+    task automatic check_left_log(int client);
+        logic [31:0] state;
+        read_register(client / 4, 8 * (client % 4) + CURSOR_STATE, state);
+        progress($sformatf("client %0d STATE %08h while stalled behind the watermark", client, state));
+        if (state[1:0] == STATE_LIVE && !state[4])
+            fail($sformatf("client %0d is live and not behind with the log past its position", client));
+        if (state[1:0] == STATE_IDLE) fail($sformatf("client %0d went idle while enabled", client));
+    endtask
+
     task automatic check_replays_seen(int client, int least);
         if (model.clients[client].replayed_entries < longint'(least))
             fail($sformatf("client %0d replayed %0d entries, expected at least %0d", client,
@@ -860,6 +870,7 @@ module mdf_tb;
         send_tick(7, quiet_channel, 0);
         send_stamped(7, quiet_channel, 48'd1, 0);
         flood(1100, flood_channel, 200, 100, 0);
+        check_left_log(client);
 
         // Slow pass with an instrument that keeps changing, a backward and an equal timestamp
         ready_mode[client] = READY_PERIODIC;
@@ -896,6 +907,7 @@ module mdf_tb;
         flood(1100, flood_channel, 200, 100, 0);
         for (int i = 0; i < 20; i++) send_tick(160 + i, quiet_channel, 0);
         flood(1100, flood_channel, 200, 100, 0);
+        check_left_log(client);
         ready_mode[client] = READY_PERIODIC;
         ready_period[client] = 4;
         ready_high_cycles[client] = 1;
@@ -903,6 +915,20 @@ module mdf_tb;
         settle();
         progress($sformatf("client %0d replayed %0d entries in %0d passes", client,
                            model.clients[client].replayed_entries, model.clients[client].replays_read));
+
+        // Enable cleared during a replay and set again at rest
+        progress("replay abandoned by clearing the enable");
+        set_ready(client, READY_LOW);
+        for (int i = 0; i < 12; i++) send_tick(180 + i, quiet_channel, 0);
+        flood(1100, flood_channel, 200, 100, 0);
+        send_write(client / 4, 8 * (client % 4) + CURSOR_CONTROL, 32'h0, 0);
+        for (int i = 0; i < 8; i++) send_tick(190 + i, quiet_channel, 0);
+        wait_answers();
+        set_ready(client, READY_HIGH);
+        settle();
+        send_write(client / 4, 8 * (client % 4) + CURSOR_CONTROL, 32'h1, 0);
+        for (int i = 0; i < 8; i++) send_tick(200 + i, quiet_channel, 0);
+        settle();
 
         // Backlogs around the watermark distance
         progress("backlogs at the watermark guard");
