@@ -3,31 +3,45 @@
 TOP_LAYOUT ?= $(BUILD)/mdf_top/layout
 TOP_NETLIST ?= $(BUILD)/mdf_top/synth/mdf_top.v
 TOP_FUNC_SDC ?= constraints/mdf_top.func.sdc
-SLICE_LEF ?= $(BUILD)/mdf_slice/layout/mdf_slice.lef
-SLICE_LIBS_SLOW ?= $(BUILD)/mdf_slice/layout/mdf_slice.slow.lib
+SLICE_VIEW ?= $(BUILD)/mdf_slice/layout/mdf_slice
+SLICE_LEF ?= $(SLICE_VIEW).lef
+SLICE_LIBS_SLOW ?= $(SLICE_VIEW).slow.lib
+SLICE_LIBS_FAST ?= $(SLICE_VIEW).fast.lib
+SLICE_GDS ?= $(BUILD)/mdf_slice/layout/final.gds
 TOP_THREADS ?= 4
 TOP_CPUS ?= 4-7
 TOP_FLOW = flow/top
 TOP_PLACED = $(TOP_LAYOUT)/7_detail_place
 TOP_SLICE_LEF = $(TOP_LAYOUT)/slice/mdf_slice.lef
 TOP_SLICE_LIB = $(TOP_LAYOUT)/slice/mdf_slice.slow.lib
+TOP_SLICE_LIB_FAST = $(TOP_LAYOUT)/slice/mdf_slice.fast.lib
+TOP_FINAL = $(TOP_LAYOUT)/final
 export TOP_NETLIST TOP_FUNC_SDC
-TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIBS_SLOW=$(TOP_SLICE_LIB)
+TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIBS_SLOW=$(TOP_SLICE_LIB) \
+	SLICE_LIBS_FAST=$(TOP_SLICE_LIB_FAST)
 $(TOP_LAYOUT)/%: LAYOUT_THREADS = $(TOP_THREADS)
 $(TOP_LAYOUT)/%: LAYOUT_CPUS = $(TOP_CPUS)
 
-.PHONY: top-floorplan top-place top-picture top-check top-sources
+.PHONY: top-floorplan top-place top-picture top-check top-sources top-cts top-route top-final top-gds FORCE
 top-floorplan: $(TOP_LAYOUT)/3_power.odb
 top-place: $(TOP_LAYOUT)/reports/summary.rpt $(TOP_PLACED).png
 top-picture: $(TOP_PLACED).png
+top-cts: $(TOP_LAYOUT)/9_clock_tree.odb
+top-route: $(TOP_LAYOUT)/10_route.odb
+top-final: $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).gds $(TOP_FINAL).png
+top-gds: $(TOP_FINAL).gds
 
-# Keep a copy of the slice views, so that one run of the top sees one set
-$(TOP_SLICE_LEF): $(SLICE_LEF)
+# Keep a copy of the slice views, so that one run of the top sees one set. A copy
+# changes only with its content, so that other views can be named on the command line.
+$(TOP_SLICE_LEF): FORCE
 	@mkdir -p $(@D)
-	cp $< $@
-$(TOP_SLICE_LIB): $(SLICE_LIBS_SLOW)
+	@cmp -s $(SLICE_LEF) $@ || { cp $(SLICE_LEF) $@ && echo "layout: top takes $(SLICE_LEF)"; }
+$(TOP_SLICE_LIB): FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $(SLICE_LIBS_SLOW) $@ || { cp $(SLICE_LIBS_SLOW) $@ && echo "layout: top takes $(SLICE_LIBS_SLOW)"; }
+$(TOP_SLICE_LIB_FAST): FORCE
+	@mkdir -p $(@D)
+	@cmp -s $(SLICE_LIBS_FAST) $@ || { cp $(SLICE_LIBS_FAST) $@ && echo "layout: top takes $(SLICE_LIBS_FAST)"; }
 
 # Each stage reads the one before it
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl
@@ -38,12 +52,15 @@ $(TOP_LAYOUT)/4_global_place.odb: $(TOP_LAYOUT)/3_power.odb
 $(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_LAYOUT)/4_global_place.odb
 $(TOP_LAYOUT)/6_repair.odb: $(TOP_LAYOUT)/5_scan_stitch.odb
 $(TOP_LAYOUT)/7_detail_place.odb: $(TOP_LAYOUT)/6_repair.odb
+$(TOP_LAYOUT)/9_clock_tree.odb: $(TOP_LAYOUT)/7_detail_place.odb $(TOP_SLICE_LIB_FAST)
+$(TOP_LAYOUT)/10_route.odb: $(TOP_LAYOUT)/9_clock_tree.odb
+$(TOP_LAYOUT)/11_finish.odb: $(TOP_LAYOUT)/10_route.odb
 
 $(TOP_LAYOUT)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_COMMON)
 	@mkdir -p $(@D)
 	@echo "layout: top $* (log in $(TOP_LAYOUT)/$*.log)"
 	@$(TOP_ENV) $(call layout_run,$(TOP_FLOW)/$*.tcl,$(TOP_LAYOUT)/$*.log)
-	@grep -h -E "^(floorplan|scan):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
+	@grep -h -E "^(floorplan|scan|clock|route|finish):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
 
 $(TOP_LAYOUT)/reports/summary.rpt: $(TOP_PLACED).odb $(TOP_FLOW)/8_report.tcl $(TOP_COMMON)
 	@echo "layout: top reports (log in $(TOP_LAYOUT)/8_report.log)"
@@ -62,3 +79,20 @@ top-check: $(TOP_PLACED).odb
 # Feed the supply at the bumps, for the sign-off's static drop
 top-sources: $(TOP_LAYOUT)/3_power.odb
 	python3 scripts/bump_sources.py --def $(TOP_LAYOUT)/3_power.def --out signoff/mdf_top.sources.toml
+
+# Final views: DEF, netlist, parasitics and reports come with the finish stage
+$(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_LAYOUT)/11_finish.odb
+	@test -s $@
+
+# Stream the GDS with the slices' own layout, or their LEF abstracts while the slice has no GDS
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FLOW)/stream_gds.py $(wildcard $(SLICE_GDS))
+	@echo "layout: top GDS (log in $(TOP_LAYOUT)/stream_gds.log)"
+	@klayout -zz -r $(TOP_FLOW)/stream_gds.py -rd def_file=$(TOP_FINAL).def -rd out=$@ \
+		-rd platform=$(PLATFORM_DIR) -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(wildcard $(SLICE_GDS)) \
+		> $(TOP_LAYOUT)/stream_gds.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/stream_gds.log; exit 1; }
+	@grep -h "^gds:" $(TOP_LAYOUT)/stream_gds.log
+
+$(TOP_FINAL).png: $(TOP_FINAL).def $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_route_view.tcl
+	@echo "layout: top picture $@"
+	@$(TOP_ENV) TOP_PICTURE_DEF=$(TOP_FINAL).def TOP_PICTURE=$@ TOP_PICTURE_VIEW=picture_route_view.tcl \
+		$(call layout_picture,$(TOP_FLOW)/picture.tcl,$(TOP_FINAL).picture.log)

@@ -37,3 +37,125 @@ proc save_stage {stage} {
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def
 }
+
+proc read_corner_libraries {} {
+    global tech_lef cell_lefs slice_lef slow_libs slice_libs fast_libs slice_libs_fast
+    define_corners slow fast
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $slice_lef
+    foreach lib [concat $slow_libs $slice_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $fast_libs $slice_libs_fast] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Load a stage at the slow and fast corners; the constraints time the tree once it is built
+proc load_corner_stage {stage tree_built} {
+    global build_dir
+    read_corner_libraries
+    read_db $build_dir/$stage.odb
+    set ::clock_tree_built $tree_built
+    set_timing_setup
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Late rising arrival of the clock at a pin, at one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no rising clock arrival at $pin"
+    }
+    return $late
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Mean of the max and min clock tree path of the slice's own tree, from its view
+proc slice_insertion {lib_file} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\[^\}\]*cell_rise\[^\}\]*values\\((\[^)\]*)\\)" $text -> numbers]} {
+            error "clock: $lib_file states no $kind"
+        }
+        foreach value [split [string map {\" "" \\ "" \n ""} $numbers] ,] {
+            lappend values [string trim $value]
+        }
+    }
+    return [mean $values]
+}
+
+# Row of a clock load by its instance name: a slice's row, a row fence, or the north cluster
+proc clock_row {name} {
+    global row_patterns
+    if {[regexp {^u_slice_(\d+)$} $name -> slice]} {
+        return [expr {$slice % 4}]
+    }
+    foreach pattern $row_patterns {
+        if {[regexp $pattern $name -> row]} {
+            return $row
+        }
+    }
+    return north
+}
+
+# Every tenth register clock pin of the north cluster, enough for a mean
+proc north_register_pins {} {
+    set pins {}
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[clock_row [get_full_name [$pin instance]]] eq "north" && [incr count] % 10 == 0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Arrivals at the row taps, the slice clock pins and the north cluster's registers; returns the worse tap skew
+proc report_clock_taps {file title} {
+    global slice_libs slice_libs_fast
+    set north_pins [north_register_pins]
+    set worst 0.0
+    set channel [open $file a]
+    puts $channel "== $title"
+    foreach corner {slow fast} lib [list $slice_libs $slice_libs_fast] {
+        set taps {}
+        for {set row 0} {$row < 4} {incr row} {
+            lappend taps [clock_arrival clock_tap_$row/Y $corner]
+        }
+        set pins {}
+        for {set slice 0} {$slice < 8} {incr slice} {
+            lappend pins [clock_arrival u_slice_$slice/clk $corner]
+        }
+        set north {}
+        foreach pin $north_pins {
+            lappend north [clock_arrival $pin $corner]
+        }
+        set insertion [slice_insertion $lib]
+        set skew [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
+        set worst [expr {max($worst, $skew)}]
+        puts $channel [format "%s: taps %s ps, tap skew %.1f ps" $corner \
+            [join [lmap value $taps {format %.1f $value}] " "] $skew]
+        puts $channel [format "%s: slice clock pins %s ps, spread %.1f ps" $corner \
+            [join [lmap value $pins {format %.1f $value}] " "] \
+            [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+        puts $channel [format "%s: slice insertion %.1f ps, slice registers at %.1f ps, north cluster registers at %.1f ps" \
+            $corner $insertion [expr {[mean $pins] + $insertion}] [mean $north]]
+    }
+    close $channel
+    return $worst
+}

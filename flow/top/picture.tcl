@@ -7,6 +7,10 @@ foreach lef [concat $cell_lefs [list $slice_lef]] {
 }
 read_def $::env(TOP_PICTURE_DEF)
 
-# Draw cells, slices and pins without the grid and wires
+# Draw cells, slices and pins, or the routed wires for a routed top
 set picture [file normalize $::env(TOP_PICTURE)]
-gui::show "source [file join [file dirname [file normalize [info script]]] picture_view.tcl]" false
+set view picture_view.tcl
+if {[info exists ::env(TOP_PICTURE_VIEW)]} {
+    set view $::env(TOP_PICTURE_VIEW)
+}
+gui::show "source [file join [file dirname [file normalize [info script]]] $view]" false

@@ -11,6 +11,7 @@ set netlist $::env(TOP_NETLIST)
 set func_sdc $::env(TOP_FUNC_SDC)
 set slice_lef $::env(SLICE_LEF)
 set slice_libs $::env(SLICE_LIBS_SLOW)
+set slice_libs_fast $::env(SLICE_LIBS_FAST)
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -24,7 +25,15 @@ foreach vt {LVT SLVT RVT} {
         lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
+set fast_libs {}
+foreach vt {LVT SLVT RVT} {
+    foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz \
+                   SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
+        lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set rc_rules $platform/rcx_patterns.rules
 
 # Floorplan
 set site asap7sc7p5t
@@ -71,3 +80,23 @@ set top_chains {8 9}
 set place_density 0.55
 set min_layer M2
 set max_layer M7
+
+# Clock tree
+set clock_min_layer M4
+set clock_wire_layer M5
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_segment 110.0
+set north_delay_buffer BUFx4_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_max_skew 15.0
+set tap_skew_limit 10.0
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 10.0
+
+# Routing
+set route_adjustment 0.25
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

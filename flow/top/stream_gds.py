@@ -1,0 +1,64 @@
+# Top GDS stream
+
+import glob
+import os
+import sys
+
+import pya
+
+platform = os.path.abspath(platform)
+slice_gds = globals().get("slice_gds", "")
+
+# Read the DEF with the platform's layer map and every LEF by its full path, since the
+# technology file names its LEF relative to the folder of the DEF
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+lef_files.append(os.path.abspath(slice_lef))
+lefdef.lef_files = lef_files
+lefdef.macro_resolution_mode = 1
+options.lefdef_config = lefdef
+
+layout = pya.Layout()
+layout.dbu = technology.dbu
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"gds: read {def_file}, top cell {top.name}, {top.child_instances()} instances")
+
+# Replace each cell's LEF view with its layout from the cell libraries and the slice
+gds_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LRS]*_220121a.gds")))
+gds_files = [name for name in gds_files if "SRAM" not in name]
+if slice_gds:
+    gds_files.append(os.path.abspath(slice_gds))
+
+replaced = set()
+for gds in gds_files:
+    library = pya.Layout()
+    library.read(gds)
+    for source in library.each_cell():
+        target = layout.cell(source.name)
+        if target is None or target.cell_index() == top.cell_index() or source.name in replaced:
+            continue
+        target.clear()
+        target.copy_tree(source)
+        replaced.add(source.name)
+    print(f"gds: took cells from {gds}")
+
+used = set()
+for index in top.each_child_cell():
+    used.add(layout.cell(index).name)
+# Vias are drawn from the LEF and DEF and need no layout of their own
+missing = sorted(name for name in used - replaced if not name.startswith("VIA_"))
+abstract = [name for name in missing if name == "mdf_slice"]
+unknown = [name for name in missing if name != "mdf_slice"]
+if unknown:
+    print(f"gds: no layout for {', '.join(unknown)}")
+    sys.exit(1)
+if abstract:
+    print("gds: mdf_slice kept as its LEF abstract, for development only")
+
+layout.write(out)
+print(f"gds: wrote {out} with {len(replaced & used)} cell layouts")
