@@ -16,9 +16,11 @@ You can repeat the run with::
 
    make top-final
 
-On the slice's final views, name them on the command line, for example::
-
-   make top-final SLICE_VIEW=build/mdf_slice/layout/final
+The slice flow writes the views of its routed slice under the same names, and
+the top then takes them, and the slice's GDS, and is redone from its
+floorplan by the same command. Views kept elsewhere can be named with
+``SLICE_VIEW`` (the path without ``.lef`` and ``.slow.lib``) and
+``SLICE_GDS``.
 
 .. image:: top_route_1.png
    :width: 240
@@ -159,9 +161,9 @@ links that join only slice pins are kept as they are.
 Open
 ----
 
-- The top must be redone on the slice's final views (``SLICE_VIEW``) and its
-  GDS (``SLICE_GDS``). Until then the GDS holds each slice as its LEF
-  abstract and serves development only.
+- The top must be redone on the views and GDS of the routed slice. Until
+  then the GDS holds each slice as its LEF abstract and serves development
+  only.
 - The slice clock pins miss the 320 ps slew limit (880 ps) and their pulse
   width checks on this view.
 - The north cluster delay is set from placement estimates and is 65 ps off
