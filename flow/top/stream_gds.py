@@ -28,11 +28,9 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"gds: read {def_file}, top cell {top.name}, {top.child_instances()} instances")
 
-# Replace each cell's LEF view with its layout from the cell libraries and the slice
+# Replace each cell's LEF view with its layout from the cell libraries
 gds_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LRS]*_220121a.gds")))
 gds_files = [name for name in gds_files if "SRAM" not in name]
-if slice_gds:
-    gds_files.append(os.path.abspath(slice_gds))
 
 replaced = set()
 for gds in gds_files:
@@ -46,6 +44,25 @@ for gds in gds_files:
         target.copy_tree(source)
         replaced.add(source.name)
     print(f"gds: took cells from {gds}")
+
+# Read the slice's GDS into the top under its own name. Cells that the top already holds
+# (the library cells and vias) are kept, so that the slice's instances use the same ones.
+if slice_gds:
+    abstract = layout.cell("mdf_slice")
+    abstract.name = "mdf_slice_abstract"
+    options = pya.LoadLayoutOptions()
+    options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(os.path.abspath(slice_gds), options)
+    layout_cell = layout.cell("mdf_slice")
+    if layout_cell is None:
+        print(f"gds: {slice_gds} holds no cell mdf_slice")
+        sys.exit(1)
+    slices = [instance for instance in top.each_inst() if instance.cell_index == abstract.cell_index()]
+    for instance in slices:
+        instance.cell_index = layout_cell.cell_index()
+    layout.delete_cell(abstract.cell_index())
+    replaced.add("mdf_slice")
+    print(f"gds: took mdf_slice from {slice_gds} for {len(slices)} instances")
 
 used = set()
 for index in top.each_child_cell():
