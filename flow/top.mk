@@ -15,6 +15,7 @@ TOP_PLACED = $(TOP_LAYOUT)/7_detail_place
 TOP_SLICE_LEF = $(TOP_LAYOUT)/slice/mdf_slice.lef
 TOP_SLICE_LIB = $(TOP_LAYOUT)/slice/mdf_slice.slow.lib
 TOP_SLICE_LIB_FAST = $(TOP_LAYOUT)/slice/mdf_slice.fast.lib
+TOP_SLICE_GDS = $(TOP_LAYOUT)/slice/mdf_slice.gds
 TOP_FINAL = $(TOP_LAYOUT)/final
 export TOP_NETLIST TOP_FUNC_SDC
 TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIBS_SLOW=$(TOP_SLICE_LIB) \
@@ -42,6 +43,12 @@ $(TOP_SLICE_LIB): FORCE
 $(TOP_SLICE_LIB_FAST): FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(SLICE_LIBS_FAST) $@ || { cp $(SLICE_LIBS_FAST) $@ && echo "layout: top takes $(SLICE_LIBS_FAST)"; }
+
+# An empty copy stands for a slice that has no GDS yet
+$(TOP_SLICE_GDS): FORCE
+	@mkdir -p $(@D)
+	@source=$(SLICE_GDS); [ -f $$source ] || source=/dev/null; \
+	 cmp -s $$source $@ || { cp $$source $@ && echo "layout: top takes $$source as the slice GDS"; }
 
 # Each stage reads the one before it
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl
@@ -85,10 +92,10 @@ $(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_LAYOUT)/11_finish.odb
 	@test -s $@
 
 # Stream the GDS with the slices' own layout, or their LEF abstracts while the slice has no GDS
-$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FLOW)/stream_gds.py $(wildcard $(SLICE_GDS))
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FLOW)/stream_gds.py $(TOP_SLICE_GDS)
 	@echo "layout: top GDS (log in $(TOP_LAYOUT)/stream_gds.log)"
 	@klayout -zz -r $(TOP_FLOW)/stream_gds.py -rd def_file=$(TOP_FINAL).def -rd out=$@ \
-		-rd platform=$(PLATFORM_DIR) -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(wildcard $(SLICE_GDS)) \
+		-rd platform=$(PLATFORM_DIR) -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) \
 		> $(TOP_LAYOUT)/stream_gds.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/stream_gds.log; exit 1; }
 	@grep -h "^gds:" $(TOP_LAYOUT)/stream_gds.log
 

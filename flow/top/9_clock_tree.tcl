@@ -196,28 +196,37 @@ foreach inst $trunk_cells {
 }
 report_clock_taps $taps_file "north cluster delayed"
 
-# Time the ports from the built tree, and keep the capture links between stacked slices free of top cells
+# Time the ports from the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set links 0
+
+# Keep top cells off the nets that join only slice pins, and off those that join a slice's client pin
+# straight to its block port. The outer gap has no rows, so a buffer on a client net would stand in a
+# channel and draw the net along the gap, which has tracks for about 300 nets beside each slice.
+set kept_nets 0
 foreach net [$block getNets] {
     set iterms [$net getITerms]
-    if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+    if {[llength $iterms] < 1} {
         continue
     }
     set slice_only 1
+    set client 0
     foreach iterm $iterms {
         if {[[[$iterm getInst] getMaster] getName] ne $slice_master} {
             set slice_only 0
             break
         }
+        if {[string match cl_* [[$iterm getMTerm] getName]]} {
+            set client 1
+        }
     }
-    if {$slice_only} {
+    set ports [llength [$net getBTerms]]
+    if {$slice_only && (($ports == 0 && [llength $iterms] > 1) || ($ports > 0 && $client))} {
         $net setDoNotTouch 1
-        incr links
+        incr kept_nets
     }
 }
-puts "clock: $links nets between slice pins kept as they are"
+puts "clock: $kept_nets nets between slice pins, or from client pins to ports, kept as they are"
 
 # Repair setup and hold at both corners
 estimate_parasitics -placement

@@ -8,6 +8,8 @@ import pya
 
 platform = os.path.abspath(platform)
 slice_gds = globals().get("slice_gds", "")
+if slice_gds and os.path.getsize(slice_gds) == 0:
+    slice_gds = ""
 
 # Read the DEF with the platform's layer map and every LEF by its full path, since the
 # technology file names its LEF relative to the folder of the DEF
