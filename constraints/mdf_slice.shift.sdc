@@ -22,7 +22,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 5 [get_ports {rsp_* scan_out* cl_tdata* cl_tvalid* cl_tlast* cl_tuser*}]
+
+# A capture output drives the next slice's capture input across 10 um of
+# channel (2 fF). That pin reads 17 fF in the slice view, which is 107 um of
+# M5 down to its buffer in the capture band. The sum is rounded up to 21 fF.
+set_load 21 [get_ports cap_out*]
 
 # Budgets count from the mean clock arrival at the slice's registers.
 set outside [at_mean_arrival clk]

@@ -9,6 +9,14 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
 }
 
+# Run a hook if one is loaded, else return nothing
+proc run_hook {name args} {
+    if {[info commands $name] eq ""} {
+        return ""
+    }
+    return [$name {*}$args]
+}
+
 set build_dir $::env(SLICE_BUILD)
 file mkdir [file join $build_dir reports]
 
@@ -18,18 +26,35 @@ if {[info exists ::env(SLICE_CORNER)]} {
 }
 set corner_tag [dict get $platform(corners) $corner]
 
-# Read the timing views of the corner
-proc read_timing_views {} {
-    global platform corner_tag
+# Liberty files of one corner, macros last
+proc corner_libraries {tag} {
+    global platform
+    set files {}
     foreach vt $platform(vts) {
         foreach group $platform(cell_groups) {
-            foreach file [glob $platform(dir)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*] {
-                read_liberty $file
-            }
+            lappend files {*}[glob $platform(dir)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
         }
     }
     foreach file $platform(macro_libs) {
-        read_liberty [file join $platform(dir) $file]
+        lappend files [file join $platform(dir) $file]
+    }
+    return $files
+}
+
+# Read the timing views of the session's corner, or of several corners side by side
+proc read_timing_views {{corners {}}} {
+    global platform corner_tag
+    if {[llength $corners] == 0} {
+        foreach file [corner_libraries $corner_tag] {
+            read_liberty $file
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach name $corners {
+        foreach file [corner_libraries [dict get $platform(corners) $name]] {
+            read_liberty -corner $name $file
+        }
     }
 }
 
@@ -42,9 +67,7 @@ proc read_constraints {sdc_file} {
     }
     source [file join $platform(dir) $platform(rc)]
     set_dont_use $platform(dont_use)
-    if {[info commands after_constraints] ne ""} {
-        after_constraints
-    }
+    run_hook after_constraints
 }
 
 # Stop on unconstrained endpoints and other gaps in the constraints
@@ -55,10 +78,10 @@ proc check_constraints {} {
     }
 }
 
-# Open the result of an earlier stage
-proc open_stage {stage} {
+# Open the result of an earlier stage, at the session's corner or at several
+proc open_stage {stage {corners {}}} {
     global build_dir
-    read_timing_views
+    read_timing_views $corners
     read_db [file join $build_dir $stage.odb]
     read_constraints $::env(SLICE_SDC)
 }
@@ -121,6 +144,53 @@ proc check_macros {} {
     }
     puts "Macros: [llength $macros] legal"
     return $macros
+}
+
+# Stop on a port whose net meets any cell but a buffer or an inverter
+proc check_port_buffers {} {
+    global floorplan
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq $floorplan(clock_port)} {
+            continue
+        }
+        foreach pin [[$bterm getNet] getITerms] {
+            if {![regexp {^(BUF|INV)x} [[[$pin getInst] getMaster] getName]]} {
+                lappend bare [$bterm getName]
+                break
+            }
+        }
+    }
+    if {[llength $bare] > 0} {
+        error "[llength $bare] ports meet logic with no buffer between, first [lrange $bare 0 4]"
+    }
+    puts "Ports: every port meets a buffer or an inverter"
+}
+
+# Report the spread of the register clock arrivals at each corner, each
+# arrival midway between early and late, as sign-off counts them
+proc report_register_clocks {channel} {
+    global clock
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[regexp $clock(register_cells) [get_name [[$pin instance] cell]]]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    foreach scene [sta::scenes] {
+        set times {}
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+            if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                lappend times [expr {($early + $late) / 2}]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $channel [format "clock %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, farthest from the mean %.1f ps" \
+            [$scene name] [llength $times] $low $high $mean [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
+    }
 }
 
 # Report timing, area and cells of a stage

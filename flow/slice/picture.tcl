@@ -1,4 +1,4 @@
-# Slice placement picture
+# Slice layout picture
 
 set platform_dir $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] settings.tcl]
@@ -8,6 +8,6 @@ foreach file [concat $platform(cell_lefs) $platform(macro_lefs)] {
 }
 read_def $::env(SLICE_DEF)
 
-# Draw cells, macros, halos and pins without the wires
+# Draw cells, macros, halos and pins, with the signal wires of a routed slice
 set picture [file normalize $::env(SLICE_PICTURE)]
 gui::show "source [file join [file dirname [file normalize [info script]]] picture_view.tcl]" false

@@ -12,8 +12,9 @@ set platform(macro_lefs) {lef/fakeram_256x128.lef}
 set platform(macro_libs) {lib/NLDM/fakeram_256x128.lib}
 set platform(cell_groups) {AO OA SIMPLE INVBUF SEQ}
 set platform(vts) {LVT SLVT RVT}
-set platform(corners) {slow SS fast FF}
+set platform(corners) {slow SS fast FF typical TT}
 set platform(rc) setRC.tcl
+set platform(rc_rules) rcx_patterns.rules
 set platform(tracks) openRoad/make_tracks.tcl
 set platform(site) asap7sc7p5t
 set platform(tap_cell) TAPCELL_ASAP7_75t_L
@@ -85,3 +86,40 @@ set repair(max_fanout) 24
 set repair(setup_margin) 0
 set repair(max_utilization) 70
 set repair(rounds) 2
+
+# Ports
+set ports(input_buffer) BUFx2_ASAP7_75t_L
+set ports(output_buffer) BUFx4_ASAP7_75t_L
+set ports(capture_buffer) BUFx12f_ASAP7_75t_L
+
+# Clock tree
+set clock(corners) {slow fast}
+set clock(wire_layer) M5
+set clock(buffers) {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock(root_buffer) BUFx16f_ASAP7_75t_L
+set clock(max_skew) 20
+set clock(max_slew) 60
+set clock(macro_buffer) BUFx12_ASAP7_75t_L
+set clock(register_cells) {^SDFHx[0-9]_ASAP7_75t_(L|SL|R)$}
+
+# Repair after the tree, at both corners
+# Hold keeps 4 ps in hand for flat timing, which reads hold a few ps worse
+# inside the top than the slice alone.
+set repair(hold_margin) 4
+set repair(hold_buffer_percent) 40
+set repair(route_setup_margin) 5
+
+# Routing
+set route(layer_adjustment) 0.1
+set route(time_limit) 2400
+# Detailed routing starts only within 5% of the period on global routes,
+# the most that repair on the extracted wires was seen to win back.
+set route(setup_limit) -45
+set route(hold_limit) -5
+
+# Finish
+set finish(fillers) {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}

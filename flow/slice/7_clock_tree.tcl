@@ -1,0 +1,168 @@
+# Slice clock tree and repair
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 6_detail_place $clock(corners)
+
+set block [ord::get_db_block]
+set_routing_layers -signal $floorplan(signal_layers) -clock $floorplan(clock_layers)
+estimate_parasitics -placement
+
+# Buffer the ports
+buffer_ports -inputs -buffer_cell $ports(input_buffer)
+buffer_ports -outputs -buffer_cell $ports(output_buffer)
+
+# Buffer scan_en too, which case analysis hides from buffer_ports
+set scan_enable [[$block findBTerm $scan(enable_port)] getNet]
+insert_buffer -buffer_cell $ports(input_buffer) -net [$scan_enable getName] \
+    -buffer_name $scan(enable_port)_port -net_name $scan(enable_port)_port
+
+# Give each capture output a strong driver that repairs keep, and hold the
+# capture port buffers in the capture band, because no rows lie between the
+# macros and the north and south pins
+set capture [$block findGroup capture]
+set capture_master [[ord::get_db] findMaster $ports(capture_buffer)]
+set capture_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match cap_* [$bterm getName]]} {
+        continue
+    }
+    foreach pin [[$bterm getNet] getITerms] {
+        set inst [$pin getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            $inst swapMaster $capture_master
+            $inst setDoNotTouch 1
+            [$bterm getNet] setDoNotTouch 1
+        }
+        if {[$inst getGroup] eq "NULL"} {
+            $capture addInst $inst
+        }
+        incr capture_buffers
+    }
+}
+puts "Ports: $capture_buffers capture port buffers in the capture band"
+detailed_placement
+check_port_buffers
+
+# Take the SRAM clock pins off the clock, so that the tree builder makes no macro tree
+set clock_net [[$block findBTerm $floorplan(clock_port)] getNet]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq $clock_net} {
+            $pin disconnect
+            lappend macro_clocks $pin
+        }
+    }
+}
+puts "Clock: [llength $macro_clocks] SRAM clock pins taken off $floorplan(clock_port)"
+
+# Build the tree on M5 estimates
+set_wire_rc -clock -layer $clock(wire_layer)
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf $clock(root_buffer) \
+    -buf_list $clock(buffers) \
+    {*}[run_hook clock_tree_options]
+report_cts -out_file [file join $build_dir reports 7_clock_tree.cts.rpt]
+
+# Find the buffers of the tree that no clock gate lies ahead of, with the net that drives each
+set ungated {}
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isInputSignal] && [lsearch -exact [concat $clock(buffers) $clock(root_buffer)] [[$inst getMaster] getName]] >= 0} {
+                dict set ungated $inst $net
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set nets $next
+}
+set leaves {}
+dict for {inst net} $ungated {
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$pin isInputSignal] && [regexp $clock(register_cells) [[[$pin getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+puts "Clock: [dict size $ungated] buffers ahead of every clock gate, [llength $leaves] of them drive registers"
+
+# Clock each SRAM from a buffer of its own beside its nearest ungated leaf, fed
+# from the net ahead of that leaf's driver. The SRAM is then clocked one tree
+# level ahead of its registers, which saves hold buffers on its inputs, where
+# the macro asks 50 ps, and costs setup only on the SRAM inputs, which have room.
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set macro_master [[ord::get_db] findMaster $clock(macro_buffer)]
+foreach pin $macro_clocks {
+    lassign [center [$pin getBBox]] pin_x pin_y
+    set nearest ""
+    set distance Inf
+    foreach leaf $leaves {
+        lassign [center [$leaf getBBox]] x y
+        set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$here < $distance} {
+            set distance $here
+            set nearest $leaf
+        }
+    }
+    set feed [dict get $ungated $nearest]
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $ungated [$driver getInst]]} {
+        set feed [dict get $ungated [$driver getInst]]
+    }
+    set name clock_[string map {. _} [[$pin getInst] getName]]
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$pin_x - [$macro_master getWidth]}] [[$nearest getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock: %s from %s, beside %s %.1f um away" [[$pin getInst] getName] [$feed getName] \
+        [$nearest getName] [microns $distance]]
+}
+detailed_placement
+global_connect
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SLICE_SDC)
+set_wire_rc -clock -layer $clock(wire_layer)
+estimate_parasitics -placement
+report_stage 7_clock_tree.tree
+report_clock_skew > [file join $build_dir reports 7_clock_tree.skew.rpt]
+foreach scene $clock(corners) {
+    report_clock_latency -scenes $scene >> [file join $build_dir reports 7_clock_tree.skew.rpt]
+}
+
+# Repair limits, setup and hold at both corners
+repair_design -max_utilization $repair(max_utilization)
+repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) \
+    -max_buffer_percent $repair(hold_buffer_percent) -max_utilization $repair(max_utilization)
+detailed_placement
+improve_placement
+check_placement -verbose
+check_macros
+check_port_buffers
+global_connect
+check_power_grid -net VDD -error_file [file join $build_dir reports 7_clock_tree.VDD.rpt]
+check_power_grid -net VSS -error_file [file join $build_dir reports 7_clock_tree.VSS.rpt]
+
+estimate_parasitics -placement
+report_stage 7_clock_tree
+report_clock_skew >> [file join $build_dir reports 7_clock_tree.skew.rpt]
+save_stage 7_clock_tree
