@@ -127,10 +127,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock: trees on $gated_nets"
-clock_tree_synthesis -clk_nets $gated_nets -max_skew $tree_max_skew -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers {*}[run_hook clock_tree_options]
 set tap_nets {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_north}
 puts "clock: trees on $tap_nets"
-clock_tree_synthesis -clk_nets $tap_nets -max_skew $tree_max_skew -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $tree_buffers {*}[run_hook clock_tree_options]
 report_cts -out_file $report_dir/cts.rpt
 estimate_parasitics -placement
 report_clock_taps $taps_file "tree as built"

@@ -3,6 +3,19 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
+# Load the placer's own hooks, if the build names them
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# Run a hook if one is loaded, else return nothing
+proc run_hook {name args} {
+    if {[info commands $name] eq ""} {
+        return ""
+    }
+    return [$name {*}$args]
+}
+
 proc read_libraries {} {
     global tech_lef cell_lefs slice_lef slow_libs slice_libs
     read_lef $tech_lef

@@ -88,7 +88,8 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_segment 110.0
 set north_delay_buffer BUFx4_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_max_skew 15.0
+set clock(max_skew) 15.0
+set clock(max_slew) 60.0
 set tap_skew_limit 10.0
 
 # Timing repair
