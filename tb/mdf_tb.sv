@@ -1061,6 +1061,23 @@ module mdf_tb;
         progress($sformatf("%0d packets, %0d status words", model.packets_accepted, model.status_received));
         if (model.packets_accepted != model.status_received) fail("one status word a packet was not kept");
 
+        // Back-pressure with gaps in in_valid, so the ingress runs dry while in_ready is low
+        progress("status held back with gaps between the words");
+        status_mode = READY_LOW;
+        for (int i = 0; i < 14; i++) send_read(TARGET_BLOCK, rng.below(5), rng.below(3));
+        for (int i = 0; i < 6; i++) send_random_tick(rng.below(3));
+        wait_cycles(200);
+        for (int round = 0; round < 6; round++) begin
+            status_mode = READY_HIGH;
+            wait_cycles(1 + rng.below(3));
+            status_mode = READY_LOW;
+            send_read(rng.below(NUM_SLICES), 32'h20, rng.below(4));
+            send_random_tick(rng.below(4));
+            wait_cycles(40);
+        end
+        status_mode = READY_HIGH;
+        wait_answers();
+
         // Packets and ticks mixed, status taken at random
         progress("packets between ticks with st_ready at random");
         status_mode = READY_RANDOM;
