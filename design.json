@@ -53,7 +53,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=bursts +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/mdf_model.sv",

@@ -43,7 +43,8 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/mdf_model.sv",
