@@ -21,9 +21,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "mdf_slice"
-lef = "build/mdf_slice/layout/mdf_slice.lef"
-gds = "build/mdf_slice/layout/final.gds"
-lib = { slow = "build/mdf_slice/layout/mdf_slice.slow.lib", fast = "build/mdf_slice/layout/mdf_slice.fast.lib" }
+lef = "build/mdf_top/layout/slice/mdf_slice.lef"
+gds = "build/mdf_top/layout/slice/mdf_slice.gds"
+lib = { slow = "build/mdf_top/layout/slice/mdf_slice.slow.lib", typical = "build/mdf_top/layout/slice/mdf_slice.typical.lib", fast = "build/mdf_top/layout/slice/mdf_slice.fast.lib" }
 
 # Scan flops of the top and the chains through the slices are added in the layout.
 [[inserted]]
