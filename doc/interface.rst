@@ -211,7 +211,9 @@ largest timestamp of the log entries it has read, whether delivered or not.
 When the log is about to overwrite a live cursor's next position, its behind
 flag sets. The watermark is ``head - 1008`` (a guard of 16 entries), and the
 flag sets when the position is behind it, compared by the difference modulo
-2^32. The flag stays set until the cursor leaves the log. Entries already read
+2^32. The flag stays set until the cursor leaves the log. A log read that has
+not been granted by the cycle after the flag sets is withdrawn, because the
+guard covers only the writes that can land in that time. Entries already read
 are still delivered. The cursor then records the slice head as its rejoin
 point ``R`` and the newest in-order timestamp as ``T_R``, and reads all 512
 snapshot entries once. It delivers each entry whose timestamp is greater than
@@ -231,16 +233,21 @@ Where requests meet
 =============================================  ===================================================
 Case                                           Outcome
 =============================================  ===================================================
-Write and cursor reads on one bank             the write is done, the reads wait a cycle
+Write and cursor reads on one bank             the write is done, the reads wait a cycle; an
+                                               out-of-order tick holds its snapshot bank for
+                                               that cycle without writing it
 Several cursors on one bank, one row           one read serves all of them
 Several cursors on one bank, other rows        log banks: rotating priority; snapshot banks:
                                                the cursor whose replay started first wins
-A cursor starts a replay while another one     it starts at that cursor's current snapshot entry
-replays                                        and wraps, so their reads are shared
+A cursor starts a replay while others replay   it starts at the current snapshot entry of the
+                                               cursor whose pass started first (the lower
+                                               cursor number on a tie) and wraps, so their
+                                               reads are shared
 Mask write while entries are buffered          buffered entries are delivered; entries filtered
                                                from the cycle after the write use the new mask
-CONTROL enable cleared                         no new reads; entries read or buffered are
-                                               delivered; a replay is abandoned; state idle
+CONTROL enable cleared                         no new reads; entries read, granted in that
+                                               cycle or buffered are delivered; a replay is
+                                               abandoned; state idle
 CONTROL enable set while idle                  position becomes the head, bound the newest
                                                in-order timestamp, behind clears, state live
 CONTROL enable written with its current value  no effect
