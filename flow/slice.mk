@@ -33,8 +33,8 @@ SLICE_SETTINGS_4_global_place = platform constraints floorplan place
 SLICE_SETTINGS_5_scan_stitch = platform constraints scan
 SLICE_SETTINGS_6_detail_place = platform constraints scan repair
 SLICE_SETTINGS_7_clock_tree = platform constraints floorplan scan repair ports clock
-SLICE_SETTINGS_8_route = platform constraints floorplan repair clock route
-SLICE_SETTINGS_9_finish = platform constraints clock finish
+SLICE_SETTINGS_8_route = platform constraints floorplan scan repair clock route
+SLICE_SETTINGS_9_finish = platform constraints scan clock finish
 SLICE_SETTINGS_10_views = platform constraints clock
 SLICE_INPUTS_1_floorplan = $(SLICE_NETLIST) $(SLICE_SDC)
 

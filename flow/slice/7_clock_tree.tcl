@@ -123,17 +123,17 @@ foreach pin $macro_clocks {
     if {$driver ne "NULL" && [dict exists $ungated [$driver getInst]]} {
         set feed [dict get $ungated [$driver getInst]]
     }
-    set name clock_[string map {. _} [[$pin getInst] getName]]
-    set buffer [odb::dbInst_create $block $macro_master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {$pin_x - [$macro_master getWidth]}] [[$nearest getBBox] yMin]
-    $buffer setPlacementStatus PLACED
-    puts [format "Clock: %s from %s, beside %s %.1f um away" [[$pin getInst] getName] [$feed getName] \
-        [$nearest getName] [microns $distance]]
+    # Keep the buffer's name apart from its net's, because a netlist reader
+    # refuses a cell and a wire of one name, and extraction then loses the net
+    set macro [string map {. _} [[$pin getInst] getName]]
+    $pin connect $feed
+    set location [list [microns [expr {$pin_x - [$macro_master getWidth]}]] [microns [[$nearest getBBox] yMin]]]
+    insert_buffer -buffer_cell $clock(macro_buffer) -load_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
+        -location $location -buffer_name clkbuf_macro_$macro -net_name clknet_macro_$macro
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    [$pin getNet] setSigType CLOCK
+    puts [format "Clock: %s from %s through %s on %s, beside %s %.1f um away" [[$pin getInst] getName] [$feed getName] \
+        [$buffer getName] [[$pin getNet] getName] [$nearest getName] [microns $distance]]
 }
 detailed_placement
 global_connect
@@ -149,8 +149,10 @@ foreach scene $clock(corners) {
     report_clock_latency -scenes $scene >> [file join $build_dir reports 7_clock_tree.skew.rpt]
 }
 
-# Repair limits, setup and hold at both corners
-repair_design -max_utilization $repair(max_utilization)
+# Repair limits, the scan enable tree included, then setup and hold at both corners
+with_scan_enable_free {
+    repair_design -slew_margin $repair(slew_margin) -max_utilization $repair(max_utilization)
+}
 repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) \
     -max_buffer_percent $repair(hold_buffer_percent) -max_utilization $repair(max_utilization)
 detailed_placement

@@ -15,7 +15,9 @@ report_stage 8_route.global
 
 # Repair on the global routes and route the moved cells again
 global_route -start_incremental
-repair_design -max_utilization $repair(max_utilization)
+with_scan_enable_free {
+    repair_design -slew_margin $repair(slew_margin) -max_utilization $repair(max_utilization)
+}
 repair_timing -setup_margin $repair(route_setup_margin) -hold_margin $repair(hold_margin) \
     -max_buffer_percent $repair(hold_buffer_percent) -max_utilization $repair(max_utilization)
 detailed_placement
@@ -50,6 +52,7 @@ detailed_route \
     -verbose 1
 run_hook after_detailed_route [file join $platform(dir) $platform(rc_rules)]
 check_port_buffers
+puts "8_route: [slew_violations] pins over their slew limit on extracted wires, the scan enable tree included"
 set antennas [check_antennas -report_file [file join $reports 8_route.antenna.rpt]]
 puts "8_route: $antennas antenna violations after detailed routing"
 save_stage 8_route

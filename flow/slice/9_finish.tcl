@@ -20,6 +20,7 @@ if {$wiring ne ""} {
 }
 
 # Write the final views before extraction, which drops the router's patches
+check_names
 save_stage 9_finish
 write_def [file join $build_dir final.def]
 write_verilog -remove_cells [concat $finish(fillers) [list $platform(tap_cell)]] [file join $build_dir final.v]
@@ -38,6 +39,7 @@ foreach scene $clock(corners) {
     read_spef -corner $scene [file join $build_dir final.spef]
 }
 report_stage 9_finish
+puts "9_finish: [slew_violations] pins over their slew limit, the scan enable tree included"
 
 # Final figures at each corner, on the placer's sign-off aim and on the plain extraction
 set summary [file join $reports 9_finish.summary.rpt]

@@ -70,6 +70,27 @@ proc read_constraints {sdc_file} {
     run_hook after_constraints
 }
 
+# Run a script with the scan enable's case analysis lifted. Repairs and limit
+# reports pass over nets that case analysis holds constant, and sign-off still
+# holds the scan enable tree to the slew limits.
+proc with_scan_enable_free {script} {
+    global scan
+    set port [get_ports $scan(enable_port)]
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    unset_case_analysis $port
+    set code [catch {uplevel 1 $script} result]
+    set_case_analysis $value $port
+    return -code $code $result
+}
+
+# Count the pins over their slew limit, the scan enable tree included
+proc slew_violations {} {
+    with_scan_enable_free {
+        with_output_to_variable report {report_check_types -max_slew -violators}
+    }
+    return [regexp -all -line {VIOLATED} $report]
+}
+
 # Stop on unconstrained endpoints and other gaps in the constraints
 proc check_constraints {} {
     tee -variable messages {check_setup -verbose}
@@ -92,6 +113,21 @@ proc save_stage {stage} {
     write_db [file join $build_dir $stage.odb]
     write_def [file join $build_dir $stage.def]
     write_verilog [file join $build_dir $stage.v]
+}
+
+# Stop on a net that shares its name with an instance, which netlist readers refuse
+proc check_names {} {
+    set block [ord::get_db_block]
+    set shared {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend shared [$net getName]
+        }
+    }
+    if {[llength $shared] > 0} {
+        error "[llength $shared] nets share their names with instances, first [lrange $shared 0 4]"
+    }
+    puts "Names: no net shares its name with an instance"
 }
 
 # Micron helpers

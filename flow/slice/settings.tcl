@@ -86,6 +86,9 @@ set repair(max_fanout) 24
 set repair(setup_margin) 0
 set repair(max_utilization) 70
 set repair(rounds) 2
+# Keep 5% of each slew limit in hand after the tree. The scan enable tree is
+# repaired on estimates only, and sign-off once read it 4% over after routing.
+set repair(slew_margin) 5
 
 # Ports
 set ports(input_buffer) BUFx2_ASAP7_75t_L
