@@ -9,3 +9,4 @@ top-route-1,cb103e3,mdf_top,routed and filled,-125.3,-3114,-165.6,0,0,2026,11203
 top-route-2,f77977c,mdf_top,routed and filled,-5.2,-36.7,-29.2,0,0,2256,14153,"routed slice views and GDS; extracted, SS and FF; WNS is SS (FF +185.4), hold is FF (SS -24.7 on 2002 client outputs kept free of top cells); tap skew 2.9 ps SS and 2.2 ps FF; TNS over both corners; 4139 hold buffers; area is standard cells with taps, cells count no taps or fill (runs/top_route_2.rst)"
 slice-route-1,209860a,mdf_slice,routed and filled,-2.0,-2.0,5.0,0,0,5380,38331,"RTL 404fe90 at depth 8, 19165 cells with 21 fF on cap_out; extracted, SS and FF together, WNS/TNS at SS and hold at FF by the placer's sign-off aim (plain reading +34.1 setup, +11.7 hold); register skew 19.2 ps SS, 13.7 ps FF; 12025 hold buffers; area is standard cells with taps, cells count taps and macros; sign-off not run (runs/slice_route_1.rst)"
 top-route-3,966bd86,mdf_top,routed and filled,5.5,0,-24.3,0,0,2221,13902,"routed slice views and GDS; tree bound and leaf slew aim from the placer hooks; extracted, SS and FF; WNS is SS (FF +193.8); hold is SS on 2065 client outputs kept free of top cells (FF -22.3 on 32 client ready inputs); tap skew 2.6 ps SS and 2.1 ps FF; hold TNS -31280 ps; 3881 hold buffers; area is standard cells with taps, cells count no taps or fill (runs/top_route_2.rst)"
+slice-route-2,cb7d2d9,mdf_slice,routed and filled,-0.4,-0.4,5.7,0,0,5391,38457,"same netlist as slice-route-1; SRAM clock buffers named apart from their nets, scan enable tree repaired with its case analysis lifted; extracted, SS and FF together, WNS/TNS at SS and hold at FF by the placer's sign-off aim (plain +36.0 setup, +11.8 hold); sign-off rtl, structure, crossings, equiv, parasitics, electrical, slack and clocks pass (setup +39.4, hold +11.5); 12138 hold buffers; area is standard cells with taps, cells count taps and macros (runs/slice_route_2.rst)"
