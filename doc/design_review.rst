@@ -7,9 +7,12 @@ concrete cases through the plan, recomputed its budgets and reported only
 faults that it could show with a failing case. The plan was
 then changed for every finding except the one marked open.
 
-Each row names the test or run that covers the finding. None of them has been
-built or run at this revision, and the table says so in each row. Bench runs
-are named by the test that the testbench selects (``test=NAME``).
+Each row names the test or run that covers the finding, with its result where
+a run record or the protocol models page holds one. Bench runs are named by
+the test that the testbench selects (``test=NAME``), and ``make bench`` runs
+them all. Only ``test=workload`` has a recorded result, because it is the bench
+check of sign-off. The results of the other bench runs are not recorded yet.
+A check that has not been made is marked "not covered yet".
 
 First review
 ------------
@@ -31,8 +34,9 @@ First review
      - high
      - ``cl_tready`` and ``st_ready`` drive the egress load and the slot
        release directly.
-     - bench run test=ready_toggle, with ready held high and toggled every
-       cycle, checking each beat once and the rate (not built yet)
+     - ``test=tready``, with ready held high over a backlog, toggled every cycle,
+       and held low in long stalls with short releases, each beat checked once
+       against the reference model. Result not recorded yet.
    * - 2
      - With ``st_ready`` low and six or seven words in the status FIFO, three
        packets decoded back to back each see room. Their answers arrive later
@@ -40,8 +44,10 @@ First review
      - high
      - A status word is reserved at decode, and a packet waits while the FIFO's
        words and the answers in flight make 8.
-     - bench run test=status_backpressure, packets back to back until
-       ``in_ready`` falls, one answer a packet (not built yet)
+     - ``test=config``, with packets back to back until ``in_ready`` falls, gaps
+       in ``in_valid`` so that the ingress runs dry while ``in_ready`` is low, and
+       packets mixed with ticks while status is taken at random. Result not
+       recorded yet.
    * - 3
      - A slot freed when its last beat is accepted turns around in 7 cycles,
        so depth 2 gives 2/7 of an entry a cycle and depth 3 gives 3/7, below
@@ -49,8 +55,10 @@ First review
      - medium
      - The slot is freed when its second beat is loaded into the egress
        register, which gives 6 cycles.
-     - bench run test=workload at ``PREFETCH_DEPTH`` 2, 3 and 4, measuring
-       one entry in three, two and two cycles (not built yet)
+     - ``test=workload``, which passed as the bench check of the slice's first
+       whole sign-off (runs/slice_signoff_1.rst), and the depth runs of
+       ``tests/run_depth.sh`` (``make depth-runs``). Depth 2 gives 3.000, depth 3
+       2.017 and depth 4 2.000 cycles per entry.
    * - 4
      - A client on a quiet channel is replayed twice. Its bound, the last
        tick delivered to it, has not moved since the first replay, so the
@@ -58,8 +66,8 @@ First review
      - medium
      - The bound is the largest timestamp of the log entries read, filtered
        or not, and becomes at least ``T_R`` after a pass.
-     - bench run test=replay_quiet, two replays with a rejoin between them on
-       a quiet channel (not built yet)
+     - ``test=replay``, a second replay on a channel that has been quiet since the
+       first, which must replay no entry. Result not recorded yet.
    * - 5
      - A client that stalls for about 2^31 ticks makes the sequence
        difference wrap. The cursor then skips its replay, or rejoins at a
@@ -67,8 +75,12 @@ First review
      - high
      - A sticky behind flag, compared every cycle on the position while live
        and on ``R`` while replaying.
-     - model/protocol/pipeline.m with a narrow sequence number, and bench run
-       test=behind_stall across the flag (neither built yet)
+     - ``model/protocol/pipeline.m`` and ``messages.m`` with sequence numbers
+       modulo 8. Every run ends without an error, and the fault run with the flag
+       recomputed in each cycle is found (Bagheria-MDF protocol models, section
+       Results). ``test=replay`` stalls a client through a pass so that its rejoin
+       point falls behind, and stalls another across four turns of the log. The wrap
+       after 2^31 ticks is reached only in the model.
    * - 6
      - A tick with a timestamp far below the previous one sets ``T_R`` so low
        that the replay window is empty, and every instrument changed in
@@ -77,8 +89,9 @@ First review
      - A tick whose timestamp is not greater than the newest in-order one is
        logged, delivered and counted, and moves no bound. ``T_R`` is the
        newest in-order timestamp.
-     - bench run test=order, a backwards, an equal and a zero timestamp
-       during a replay (not built yet)
+     - ``test=replay``, a backward and an equal timestamp during a slow pass, and
+       ``test=reset``, timestamp zero as the first tick after reset. Results not
+       recorded yet.
    * - 7
      - With every tick on even instruments, four replaying cursors on
        different rows need 1,024 reads of one snapshot bank, which take
@@ -87,8 +100,12 @@ First review
      - A cursor that starts a pass joins the row of a cursor already
        replaying, so that their reads are shared. The second review changed
        the arbitration as well (case 4 below).
-     - model/protocol/pipeline.m, worst pass against the log's margin, and
-       bench run test=replay_four (neither built yet)
+     - ``model/protocol/pipeline.m`` and ``messages.m``. The worst pass of the
+       reduced sweep ends 15 writes after its start, within the scaled margin of 15,
+       and the fault run without the join is found (Bagheria-MDF protocol models,
+       section Replay sweep). ``test=replay_four``, eight clients in slices 2 and 5
+       replaying under load on even instruments, each of which must rejoin. Result
+       not recorded yet.
    * - 8
      - A mask behind a clock gate that opens only on a register write is not
        reached by the synchronous reset, so from an all-ones start it stays
@@ -96,9 +113,12 @@ First review
      - medium
      - Gates in front of reset registers open while reset is asserted, or
        those registers stay on the free clock.
-     - sign-off gate simulation from all ones, and bench run test=reset
-       reading every mask and counter in the first access after the snapshot
-       clear (not built yet)
+     - ``test=reset``, reset in mid-traffic at the minimum length and every
+       register read at its reset value after the snapshot clear (result not
+       recorded yet), and the sign-off gate-level simulation from all ones. That
+       simulation could not run in the slice's first whole sign-off, because the
+       final netlist did not read (runs/slice_signoff_1.rst), so the gate-level run
+       on the final netlist has not passed yet.
    * - 9
      - Row clock taps in series along one trunk clock row 3 about 240 ps
        after row 0, and slice 3's ``cl_tdata`` slack falls from 281 ps at the
@@ -107,47 +127,65 @@ First review
      - The clock runs to mid-spine and then through equal branches to the
        four taps, which agree within 10 ps at both corners. The flat script
        reports every slice's register arrival.
-     - flat timing run at both corners, with the arrival report and the
-       20 ps correlation on all eight instances (not made yet)
+     - The top's clock tree report, with the taps within 2.6 ps at SS and
+       2.1 ps at FF (runs/top_route_2.rst). The flat timing script
+       (``scripts/flat_timing.tcl``, ``make flat-timing``), with the arrival report
+       and the 20 ps correlation on all eight instances, has not yet been run on
+       signed-off databases.
    * - 10
      - ``rsp_*`` from row 3 crosses 565 to 755 um of spine to the north
        cluster, 260 to 437 ps against a budget of 300 ps.
      - medium
      - A return register beside each row, and one fixed answer latency for
        every slice so that the rows merge.
-     - top placement timing report on the ``rsp_*`` paths of rows 0 and 3,
-       and the flat timing run (not made yet)
+     - The top placement record (runs/top_place_1.rst). Row 3's answers reach
+       their return register with +445.6 ps and row 0's with +453.4 ps, and row 3's
+       return register reaches the north cluster with +151.1 ps. Row 3 spends some
+       30 ps more than the planned 300 ps outside the slice, and its slack is large
+       because the placed slice answers early. The flat run has not been made.
    * - 11
      - Feeding each bump at a single point gives about 2.7% of drop in the
        top, above its share of 2%.
      - medium
      - Each bump is modelled as a 16 um pad with source points on the M9
        straps under it, at the pitch in the integration notes.
-     - top sign-off IR check with the bump model in its configuration (not
-       run yet)
+     - The top's sign-off ir check, with the bump sources in
+       ``signoff/mdf_top.sources.toml``. Not run yet, so ``make check-ir-share``,
+       which adds the two levels' drops, has no report to read.
    * - 12
      - Timed in ``func``, ``scan_en`` needs about 514 ps to reach rows 2 and
        3 from the north pin, against 413 ps available.
      - medium
      - ``scan_en`` is held by case analysis in both modes, and the chains
        enter north and leave south.
-     - early and full sign-off in both modes, and the scan shift simulation
-       through every chain (not built yet)
+     - The early sign-off, with both modes in its configuration, which passed
+       lock, placement, exceptions, constrained and sdc on the placed slice
+       (runs/slice_place_2.rst),
+       and the slice's first whole sign-off, which timed ``shift`` with +5,669 ps at
+       SS and found 46 scan enable pins over their slew limit
+       (runs/slice_signoff_1.rst). The scan shift simulation
+       (``scripts/scan_shift_sim.py``, ``make scan-sim-slice scan-sim-top``), with
+       the slice's placed netlist, shifts 4 chains of 1,766 flops in the slice
+       and 10 chains at the top with no mismatch. The top's ``shift`` mode is not
+       timed yet.
    * - 13
      - The slice ``cl_*`` and ``cap_*`` budgets add 15 ps to the block's, but
        the top's port buffer alone takes 33 to 46 ps at the slow corner, so
        every client port misses the 20 ps correlation by up to 11 ps.
      - medium
      - Slice ``cl_*`` about 520 ps and ``cap_*`` about 430 ps outside.
-     - first flat timing run and the budget revision record, then the final
-       flat correlation check (not made yet)
+     - Not covered yet. The first flat run, with the budget revision in its
+       record (Bagheria-MDF plan, section RTL freeze), and then the final flat
+       correlation check will cover it.
    * - 14
      - A spine of 30 um has 468 M7 tracks for about 450 long wires and the
        power drops.
      - low
      - A spine of about 40 um, with the final width from the top's global
        route.
-     - top global route overflow and congestion map (not made yet)
+     - The top global route, with no overflow and the tightest spine gcell at
+       82% (runs/top_place_1.rst). The routed top has no overflow either
+       (runs/top_route_2.rst).
 
 Second review
 -------------
@@ -173,8 +211,8 @@ snapshot bank priority and the clock's delay to the slices.
      - high
      - The upper limit at ``T_R`` is removed, so a pass delivers every
        subscribed entry newer than the bound.
-     - bench run test=replay_slow, a slow client with a busy instrument
-       (not built yet)
+     - ``test=replay``, a slow client with an instrument that keeps changing
+       through its pass. Result not recorded yet.
    * - 2
      - The block's output budgets leave out the clock's delay from the north
        pin to the slices, about 284 ps at 0.4 ps/um over 710 um. A ``cl_*``
@@ -184,20 +222,32 @@ snapshot bank priority and the clock's delay to the slices.
      - Open. The tap delay is to be counted in every block port budget, with
        a cap on the tap plus the slice's insertion delay, settled with the
        top's clock tree and the first flat run.
-     - first flat timing run (not made yet)
+     - Not covered yet. The first flat run will cover it.
    * - 3
      - A late tick for an instrument replaces a newer snapshot value that a
        replaying cursor has not yet delivered, and that update is lost to
        the client.
      - medium
      - An out-of-order tick does not write the snapshot.
-     - bench run test=order, a late tick for an instrument with an
-       undelivered newer value (not built yet)
+     - ``test=replay``, a late out-of-order tick for an instrument behind a
+       stalled client, and the pipeline model's update run, which ends without an
+       error while its fault run with out-of-order ticks writing the snapshot is
+       found (Bagheria-MDF protocol models, section Results). Bench result not
+       recorded yet.
    * - 4
      - Four replaying cursors drift apart once one of them stalls, share no
        reads, and a pass can outlast the log.
      - medium
      - On the snapshot banks, the cursor whose pass started first is served
        first.
-     - model/protocol/pipeline.m, and bench run test=replay_four (neither
-       built yet)
+     - ``model/protocol/pipeline.m``, the sweep run of four cursors
+       (Bagheria-MDF protocol models, section Replay sweep), and ``test=replay_four``
+       (result not recorded yet).
+
+Case 2 stays open. The port budgets of both levels count from the mean clock
+arrival at the registers, which is the sign-off convention. The delay from the
+north pin to the row taps therefore cancels for the block's ports only if the
+top's registers are clocked in line with the slices' registers. On the routed
+top the north cluster's registers are clocked 52 ps after the slices' registers
+at SS and 3 ps after them at FF (runs/top_route_2.rst). The first flat run will
+show whether the two levels line up at every slice port.

@@ -60,19 +60,30 @@ Clock and reset
 ``clk`` runs at 888 ps in functional operation and at 10 ns in scan shift.
 Inside the block the clock crosses the spine to four row taps before it
 reaches the slices, so the insertion delay from the pin to the registers is
-large. Its value will be in the Liberty view. How the block's port budgets
-count that delay is still open (Bagheria-MDF design review, second review,
-case 2), so take the port timing from the Liberty view, not from the table
-above alone.
+large. On the routed top the slices' registers are clocked 532.6 ps after the
+pin at SS and 341.3 ps at FF (runs/top_route_2.rst). The block's own Liberty
+view, which is to give the port timing with that delay, is not built yet. How
+the block's port budgets count the delay is still open (Bagheria-MDF design
+review, second review, case 2), so the table above is not yet the whole port
+timing.
 
 ``rst_n`` is active low and synchronous, so both its assertion and its
-release must meet setup and hold at ``clk``. It must stay low for at least the
-8 cycles that Bagheria-MDF interface, section Reset, requires. While it is
-low, no port takes a transfer and ``st_valid`` and every ``cl_tvalid`` are 0.
-After ``rst_n`` rises, the block clears its snapshot and only then raises
-``in_ready``, a little over 256 cycles later. You should wait for
-``in_ready`` rather than count cycles. The first word sent when it rises is
-taken normally.
+release must meet setup and hold at ``clk``. The timing below is that of
+Bagheria-MDF interface, section Reset.
+
+* ``rst_n`` must stay low for at least 8 cycles.
+* From the first edge that samples it low, ``in_ready`` and ``st_valid`` are 0,
+  and a word offered in that cycle is not taken. A beat or status word in
+  progress is dropped.
+* The slices see the reset five cycles later, and every ``cl_tvalid`` is 0
+  from then on.
+* After ``rst_n`` rises, each slice writes timestamp zero into its 512
+  snapshot entries, which takes 256 cycles, and then reports that it is
+  cleared.
+* ``in_ready`` rises three cycles after the last slice reports.
+
+You should wait for ``in_ready`` rather than count cycles. The first word sent
+when it rises is taken normally.
 
 Scan
 ----
@@ -87,8 +98,22 @@ Shift runs at 100 MHz with ``scan_en`` held at 1. In functional operation
 is no at-speed capture mode and no compression. The clock gates take their
 test enable from ``scan_en``, so every register shifts. The chains are
 stitched in the layout, so in an RTL simulation of the block ``scan_out`` is
-driven low. Chain lengths will be in the run table in runs/ once the chains
-are stitched.
+driven low.
+
+=========  ======================  ==============================
+Chains     Through                 Length (flops)
+=========  ======================  ==============================
+0 to 3     slices 0 to 3 (west)    7,064 each, 4 x 1,766
+4 to 7     slices 4 to 7 (east)    7,064 each, 4 x 1,766
+8          top                     1,258
+9          top                     1,259
+=========  ======================  ==============================
+
+A slice chain holds 1,766 flops (runs/slice_place_1.rst), and the top's own
+chains are those of runs/top_place_1.rst. The scan shift simulation
+(``make scan-sim-slice scan-sim-top``) shifted every chain with these lengths
+and no mismatch, with the slice's placed netlist in the slice and in the top.
+It has not been run on the slice's final netlist.
 
 Capture bus
 -----------
@@ -116,26 +141,46 @@ the block's figure.
 Hand-off views
 --------------
 
-The Makefile will build every view from a clean checkout into the build
-directory (``build/`` unless ``BUILD`` is set). At this revision it has no
-target that writes the hand-off views, and none of them has been built.
+The Makefile builds the views from a clean checkout into the build directory
+(``build/`` unless ``BUILD`` is set). The slice's views are written to
+``mdf_slice/layout`` and the top's to ``mdf_top/layout`` under it.
 
-=================================  ===========================  ==============
-View                               Levels                       Status
-=================================  ===========================  ==============
-GDS                                ``mdf_top`` with the slices  not built yet
-                                   merged, ``mdf_slice``
-LEF abstract                       ``mdf_top``, ``mdf_slice``   not built yet
-Liberty, slow and fast corners     ``mdf_top``, ``mdf_slice``   not built yet
-Netlist with scan                  ``mdf_top``, ``mdf_slice``   not built yet
-SPEF, maximum and minimum RC       ``mdf_top``, ``mdf_slice``   not built yet
-SDC for ``func`` and ``shift``     ``mdf_top``, ``mdf_slice``   not built yet
-Slice budgets, both versions       ``mdf_slice``                not built yet
-Routed databases                   ``mdf_top``, ``mdf_slice``   not built yet
-Flat timing reports, both corners  ``mdf_top`` with the slices  not built yet
-=================================  ===========================  ==============
+=============================  =========  ===================  ==================================
+View                           Level      Target               Status
+=============================  =========  ===================  ==================================
+``final.def``                  slice      ``slice-final``      built, not signed off
+``final.gds``                  slice      ``slice-final``      built, not signed off, SRAMs as
+                                                               empty cells
+``final.v``                    slice      ``slice-final``      built, did not read in the first
+                                                               whole sign-off
+``mdf_slice.lef``              slice      ``slice-views``      built, not signed off
+``mdf_slice.*.lib``            slice      ``slice-views``      built for slow, typical and fast,
+                                                               not signed off
+``final.def``                  top        ``top-final``        built, not signed off
+``final.gds``                  top        ``top-final``        built with the slices merged, not
+                                                               signed off
+``final.v``                    top        ``top-final``        built, not signed off
+LEF abstract and Liberty       top        none                 not built
+SPEF, maximum and minimum RC   both       none                 not built
+Slice budgets, version 2       slice      none                 waits for the first flat run
+Flat timing reports            top        ``flat-timing``      not run on signed-off databases
+=============================  =========  ===================  ==================================
 
-Neither level has been signed off. Until the views exist, the ports, their
-edges and the outside delays above are what you can plan with. The die size,
-pin positions and insertion delay are estimates from the plan until the first
-routed database gives them.
+The routed databases stay beside the views (``9_finish.odb`` for the slice,
+``11_finish.odb`` for the top). The finish stage of each level writes one
+extraction (``final.spef``) for its own reports, which is not the pair of
+RC corners for hand-off. The constraints of both levels and both modes are in
+``constraints/``, and version 1 of the slice budgets is derived in
+Bagheria-MDF plan, section RTL freeze.
+
+The slice's GDS holds the SRAMs as empty cells, which sign-off takes as black
+boxes by their LEF pins (runs/slice_route_1.rst), so neither GDS contains the
+memory layouts.
+
+Neither level has been signed off. The slice's first whole sign-off failed
+(runs/slice_signoff_1.rst). Its final netlist did not read, because the clock
+buffer of each SRAM had the name of the net that it drives. Six nets had no
+parasitics, 46 scan enable pins were over their slew limit, and the bench's
+coverage and mutant scores were below their limits. The top has not been taken
+through sign-off. The die is 299.106 x 855.090 um (runs/top_place_1.rst), and
+the pin positions are those of the top's ``final.def``.

@@ -85,11 +85,11 @@ position and the head, which both start at 0, and old contents are not read.
 A log entry is overwritten 1,024 sequence numbers later. The watermark keeps a
 guard of 16 entries below that (see Bagheria-MDF interface, section Cursor
 operation, for the formula). The guard covers the writes that can land
-between a cursor's watermark check, made on its request register, and the
-SRAM read of that position. A request waits at most one cycle for the write
-and three cycles for the other cursors under rotating priority, so about six
-writes can land at one write a cycle. The guard of 16 leaves a margin over
-that, and the pipeline model is to confirm it.
+between a cursor's last watermark compare that passed and the SRAM read of
+that position. The behind flag is registered, and a log request that has not
+been granted by the cycle after the flag sets is withdrawn. At most two writes
+can then land in between, and the pipeline model finds 2 the smallest guard
+that holds (see Protocol models). The guard of 16 leaves 14 entries to spare.
 
 The snapshot holds one entry for each of the 512 instruments, with the
 timestamp of its newest in-order tick. An out-of-order tick does not write it.
@@ -168,8 +168,8 @@ apart after one stalled, share no reads, and need up to 1,024 reads of one
 bank, so a pass could outlast the log. With the oldest pass first, the oldest
 replaying cursor waits only for writes. Its pass costs at most 256 reads of
 each bank, which take at most 512 cycles with all sustained writes on that
-bank. The pipeline model is to check the worst pass of four cursors against the
-log's margin.
+bank. The pipeline model checks the worst pass of four cursors against the
+log's margin (see Protocol models).
 
 Configuration and status
 ------------------------
@@ -260,7 +260,9 @@ and the tick reaches the eight slices in the same cycle.
 The cycle that ends at edge 8 starts with the macro's access. The macro has
 only a typical timing view, with an access of 218 ps, and sign-off derates it
 by 10%. About 240 ps of the cycle then go to the access, and about 600 ps
-remain for the bank mux and the wire to the read registers. Both figures are
+remain for the bank mux and the wire to the read registers. On the placed slice
+the SRAM reads keep more than 280 ps at the sign-off reading
+(runs/slice_place_2.rst). These figures rest on the typical view and remain
 estimates until a slow-corner view of the macro exists.
 
 Throughput and prefetch depth
@@ -280,13 +282,36 @@ Depth  Rate                            Spare
 2      one every three cycles          none, below the required rate
 3      one every two cycles            none, so every bank wait costs rate
 4      one every two cycles            2 cycles a slot for bank waits
+8      one every two cycles            10 cycles a slot for bank waits
 =====  ==============================  ========================================
 
 Releasing the slot on the acceptance of the last beat instead would add a
-cycle to the turnaround and make depth 3 fall short as well. Depth 4 is
-planned, and 2 to 8 are accepted. ``PREFETCH_DEPTH`` is the sizing lever. It
-is set after the first synthesis to bring the slice nearest 26,000 cells, and
-the workload run of the testbench measures the rate that results.
+cycle to the turnaround and make depth 3 fall short as well. The depth runs of
+the slice testbench (``make depth-runs``) measure the rate at depths 2, 3 and
+4, and their figures are given in Bagheria-MDF design review, first review,
+finding 3.
+
+``PREFETCH_DEPTH`` is the sizing lever, and depths 2 to 8 are accepted. The
+first synthesis was run at every depth to bring the slice nearest the planned
+26,000 cells (runs/synthesis.rst).
+
+=====  ======  ==========  ============
+Depth  Cells   Flip-flops  Cell area
+                           (um2)
+=====  ======  ==========  ============
+2      14,443  3,784       2,181.0
+3      14,951  4,308       2,355.1
+4      15,772  4,832       2,550.9
+5      16,600  5,356       2,740.4
+6      17,181  5,880       2,912.3
+7      18,008  6,404       3,106.7
+8      18,515  6,928       3,297.0
+=====  ======  ==========  ============
+
+Cells count the six macros, and the area is that of the standard cells alone.
+No depth reaches 26,000 cells, because synthesis maps much of the logic into
+complex AND-OR cells. Depth 8 comes nearest in count, and its area is nearest
+the 3,600 um2 from which the slice was first sized, so depth 8 is chosen.
 
 Clocking
 --------
@@ -294,28 +319,58 @@ Clocking
 There is one clock, ``clk``, in both modes. Corners, derates and
 uncertainties are the specification's.
 
-In the top, the clock runs from its pin on the north edge at the spine down
-the spine to its middle, and from there through branches of equal length to
-one tap for each row, at the row's mid-height. Each tap sits about
-710 um of wire from the pin. Each tap drives the two slice clock pins of its
-row, which are at mid-height on the spine edge, and the row's stage B and
-return registers. The four taps must agree within 10 ps at both corners. Taps
-in series along one trunk would clock row 3 about 240 ps after row 0 at the
-slow corner, which no single slice budget can absorb.
+In the top, the clock runs as a hand-placed trunk from its pin on the north
+edge down the spine's clock corridor to the middle of the spine, then in equal
+runs north and south to a branch point in the channel between rows 0 and 1 and
+in the channel between rows 2 and 3, and from each branch point to the tap of
+each row, at the row's mid-height (runs/top_route_1.rst).
 
-The slice's tree adds its own insertion delay behind the pin. The top's
-registers in the north cluster are clocked later by the same amount, so that
-they line up with the slices' registers, and the flat timing script reports
-each slice's register arrival against the top's. Because the slice ports are
-registered, this alignment is what lets one budget split each period between
-the top and a slice.
+==========================  ==========  ==================
+Run                         Length      Buffers
+==========================  ==========  ==================
+North pin to middle         425.4 um    4
+Middle to each branch       208.7 um    2
+Branch to each tap          104.4 um    1 (the tap)
+Pin to the north cluster    32.1 um     1 and 24 delay
+                                        buffers
+==========================  ==========  ==================
+
+The trunk's buffers are BUFx12f cells, placed at most 110 um apart and locked,
+so that no repair moves or resizes them. Each tap drives the two slice clock pins
+of its row, which are at mid-height on the spine edge, and the row's clock
+gate and its stage B, return and reset registers through a tree of its own.
+The four taps must agree within 10 ps at both corners, and the clock stage
+stops before routing if they do not. Taps in series along one trunk would
+clock row 3 about 240 ps after row 0 at the slow corner (an estimate), which
+no single slice budget can absorb.
+
+On the routed slice views the taps agree within 2.6 ps at SS and 2.1 ps at
+FF, and they are clocked 328.3 to 330.9 ps (SS) and 214.2 to 216.3 ps (FF)
+after the pin (runs/top_route_2.rst).
+
+The slice's tree adds its own insertion delay behind the pin, 211.7 to
+230.9 ps at SS and 122.5 to 136.3 ps at FF over its register clock pins
+(runs/slice_route_1.rst). The tap trees hold the row registers back by the
+same amount, and the north cluster's tree hangs behind a delay chain from the
+trunk's first buffer, so that the top's registers line up with the slices'
+registers. The flat timing script reports each slice's register arrival
+against the top's. Because the slice ports are registered, this alignment is
+what lets one budget split each period between the top and a slice.
+
+The delay chain was set on placement estimates, and the routed trunk is about
+31 ps faster at SS than estimated. On the routed top the slices' registers are
+clocked at 532.6 ps (SS) and 341.3 ps (FF), and the north cluster's registers
+at 584.4 ps and 343.9 ps, so the north cluster is 52 ps late at SS and 3 ps
+late at FF (runs/top_route_2.rst).
 
 Scan and clock gating
 ---------------------
 
-Every register is a scan flop. A slice has four chains. The top joins each
-chain index through the four slices of a column, from north to south, and adds
-two chains of its own, which gives ten chains at the block. The assignment of
+Every register is a scan flop. A slice has four chains of 1,766 flops
+(runs/slice_place_1.rst). The top joins each chain index through the four
+slices of a column, from north to south, and adds two chains of its own, of
+1,258 and 1,259 flops (runs/top_place_1.rst), which gives ten chains at the
+block. The assignment of
 ``scan_in`` and ``scan_out`` bits to chains is in Bagheria-MDF interface,
 section Block ports. The chains enter on the north edge and leave on the south
 edge, so that the scan ports' paths stay short.
@@ -329,38 +384,51 @@ requirements have no at-speed capture mode.
 Clock gates sit in front of the prefetch slots, the read registers, the
 register file and broadcast stage B, with their test enable on ``scan_en``.
 Flip-flops use LVT. SLVT goes only where a path needs it and stays below the
-specification's share of the cells.
+specification's share of the cells. It is 8.8% of the placed slice
+(runs/slice_place_2.rst) and 15.0% of the placed top (runs/top_place_1.rst).
 
 Floorplan
 ---------
 
-The outline is derived from the slice and the spine's wiring. Cell figures are
-the plan's estimates. The run table in runs/ holds the measured cell counts,
-areas and utilization.
+The block's outline is derived from the slice and the spine's wiring. The slice
+was first sized from the estimate of 3,600 um2 of standard cells (26,000 cells,
+about 4,500 of them scan flops) and drawn at 119 x 190 um. The depth-8 netlist
+placed at 57% in that core, with 12,540 um2 of cells, taps and macros. The
+core was then resized for 53% of that figure at an aspect of 1:1.6, with its
+height on the 2.16 um grid on which the rows and the macros' M4 pin tracks line
+up, and its width on the 0.108 um grid (runs/slice_place_1.rst). The figures
+below are measured, and each names its run.
 
-==========================  ===========  =========================================================
-Item                        Size         Derivation
-==========================  ===========  =========================================================
-Slice standard cells        3,600 um2    26,000 cells, about 4,500 of them scan flops (estimate)
-Macro                       16.72 x 84   from the macro's LEF (um), so six take 8,427 um2
-Slice outline               119 x 190    12,027 um2 of cells and macros at 53% is about 22,700
-                                         um2, and an aspect of 1:1.6 gives 119 by 190 um
-Spine                       40 um        see below
-Gap at the outer edges      3.5 um       holds the top's client port buffers
-Channel between rows        10 um        below the specification's 12 um, carries the capture
-                                         bus from one slice to the next
-North and south bands       15 um        room for the top's capture port buffers and pin escape
-Die                         285 x 820    2 x 119 + 40 + 2 x 3.5 um wide, 4 x 190 + 3 x 10 +
-                                         2 x 15 um high
-==========================  ===========  =========================================================
+==========================  =====================  ==========================================
+Item                        Size                   Source
+==========================  =====================  ==========================================
+Macro                       16.72 x 84 um          the macro's LEF, six take 8,427 um2
+Slice core                  121.716 x 194.4 um     runs/slice_place_1.rst, aspect 1:1.597
+Slice die                   126.036 x 198.72 um    runs/slice_place_1.rst
+Slice cells, synthesized    3,297.0 um2            runs/synthesis.rst, depth 8, no taps
+Slice cells, placed         4,167 um2              runs/runs.csv (slice-place-2), with taps
+Slice cells, routed         5,380 um2              runs/slice_route_1.rst, with taps and
+                                                   12,025 hold buffers
+Utilization, placed         53.2%                  runs/slice_place_2.rst
+Utilization, routed         58%                    runs/slice_route_1.rst
+Spine                       40.0 um                runs/top_place_1.rst
+Gap at the outer edges      3.50 um                runs/top_place_1.rst, holds the top's
+                                                   client port buffers
+Channel between rows        9.98 to 10.03 um       runs/top_place_1.rst, below the
+                                                   specification's 12 um
+North and south strips      15 um                  runs/top_place_1.rst, capture port
+                                                   buffers and pin escape
+Die                         299.106 x 855.090 um   runs/top_place_1.rst
+==========================  =====================  ==========================================
 
-The rows lie 15 to 205, 215 to 405, 415 to 605 and 615 to 805 um below the
-north edge, with their clock taps at 110, 310, 510 and 710 um.
+The die is larger than the 285 x 820 um first planned, because the slice is
+126 x 199 um rather than 119 x 190 um. Each row's clock tap is at the row's
+mid-height.
 
 Utilization counts cells, taps and macros over the core, as sign-off reports
 it. The sign-off configuration plans 52,000 cells a slice and 28,000 at the
 top for its size check. The outline is sized from cell area, and it holds as
-long as the slice's cell area stays near the estimate, whatever the count.
+long as the slice's cell area stays near the placed figure, whatever the count.
 
 Spine
 ~~~~~
@@ -369,8 +437,10 @@ The spine's width is set by its vertical wires on M7, which has a pitch of 64
 nm. About 450 long wires run along it: the broadcast and
 configuration trunk from stage A to the four rows, the rows' answers on their
 way north, reset and scan. At 30 um the spine has 468 tracks, too few for
-those wires and the power drops. At 40 um it has 625. The final width comes
-from the top's global route.
+those wires and the power drops. At 40 um it has 625. The placed top's global
+route has no overflow, and its tightest gcell lies in the spine at 82% of what
+detailed routing can fill (runs/top_place_1.rst). The routed top has no
+overflow either (runs/top_route_2.rst), so the spine stays at 40 um.
 
 Slices
 ~~~~~~
@@ -389,33 +459,51 @@ north          ``cap_in``                                  128
 south          ``cap_out``                                 128
 =============  ==========================================  =====
 
-Inside a slice (R0 shown), the macros form three columns of two, with their
-pins toward the west and the cursors. The log banks, which the cursors read
-all the time, take the two western columns, and the snapshot banks, read only
-during a replay, take the eastern one beside the write port. The cursors, read
-mux and egress fill a strip of about 38 um along the outer edge, and the write
-port and registers a strip of about 19 um along the spine edge. With three
-macro columns of 16.72 um and two channels of about 6 um between them for pin
-access and the macros' hold buffers, the strips make up the width of 119 um.
-The two macro rows of 84 um and a channel of 12 um between them take 180 um of
-the height.
+Inside a slice (R0 shown), the macros form three columns of two. The log
+banks, which the cursors read all the time, take the two western columns, and
+the snapshot banks, read only during a replay, take the eastern one beside the
+write port. The south macro row stands R0 and the north row is mirrored (MX),
+so that the address, enables and clock of all six banks face the middle
+channel, where the arbiters sit. The north row sits 0.024 um above the row
+grid, so that its M4 pins stay on tracks (runs/slice_place_2.rst).
+
+=================================  ============
+Strip of the placed slice          Size
+=================================  ============
+Cursor strip (outer edge)          39.96 um
+Macro columns                      3 x 16.72 um
+Channels between macro columns     5.96 um
+Write strip (spine edge)           19.68 um
+Middle channel between the rows    26.16 um
+=================================  ============
+
+The strips are those of runs/slice_place_1.rst. The cursor strip grew from
+the planned 38 um, because at depth 8 the prefetch buffers fill it over most
+of its height. The two macro rows of 84 um stand flush with the core's top and
+bottom edges, which leaves the middle channel at 26.16 um rather than the
+planned 12 um.
 
 Capture bus
 ~~~~~~~~~~~
 
-The slice's capture register sits in the 12 um channel between the macro rows,
-so each leg from a capture pin to the register is
-about 95 um. The bus crosses both macro rows on M5, which runs north to south
-with a pitch of 48 nm. The three macro columns have about 1,045 M5 tracks over
-them, of which the bus takes 128, and M6 carries the jogs. The block's capture
-pins lie straight above and below the slices' capture pins.
+The slice's capture register and the single-input cells between it and its
+ports are held in a capture band 3.24 um high at the foot of the middle
+channel, next to the long output wires (runs/slice_place_2.rst). The bus
+crosses both macro rows on M5, which runs north to south with a pitch of
+48 nm. The three macro columns have about 1,045 M5 tracks over them, of which
+the bus takes 128, and M6 carries the jogs. The north leg from ``cap_in`` to
+its buffer in the band is about 107 um of M5. Each ``cap_out`` is driven by a
+BUFx12f held in the band, and its worst slew at SS is 193 ps
+(runs/slice_route_1.rst). The block's capture pins lie straight above and
+below the slices' capture pins.
 
 Layers
 ~~~~~~
 
-Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
-power mesh. The slice grid has M1 and M2 rails and M5 and M6
-straps, and its supply pins are on M6. The top drops to them through M7.
+Slices route their signals on M2 to M6 (runs/slice_route_1.rst) and the top
+on M1 to M7. M8 and M9 carry the top's power mesh. The slice grid has M1 and
+M2 rails and M5 and M6 straps, and its supply pins are on M6. The top drops to
+them through M7.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -427,12 +515,67 @@ W/mm2. The top is fed as the chip's bumps would feed it, at the pitch given in
 Bagheria-MDF integration notes, section Power. Each bump is modelled as a 16
 um pad with its source points on the M9 straps under it.
 On this kit at that density, one source point a bump gives about 2.7% of
-drop, and the pad model about 1.3% (first design review, finding 11). These
-figures rest on the abstract macro power and are estimates until the top's
-sign-off IR check has run.
+drop, and the pad model about 1.3% (first design review, finding 11). The
+source points of the top's drop analysis are in
+``signoff/mdf_top.sources.toml``. These figures rest on the abstract macro
+power and are estimates. The top's sign-off IR check has not run, and the
+slice's could not run in its first whole sign-off, because the final netlist
+did not read (runs/slice_signoff_1.rst).
 
-Budgets
--------
+Protocol models
+---------------
+
+The cursor and replay rules are checked in two models in ``model/protocol``,
+a message model (``messages.m``) and a cycle-by-cycle pipeline model
+(``pipeline.m``), at the smallest sizes at which requests collide and with a
+narrow sequence number, so that the wrap is reached. ``make model`` runs them,
+and every run ends without an error. Each planted fault of ``make
+model-faults`` is found. The runs, their sizes and their limits are given in
+Bagheria-MDF protocol models.
+
+The smallest guard that holds is 2 entries, against the 16 specified, and a
+guard of 1 fails (Bagheria-MDF protocol models, section Guard). The bound
+holds only because a waiting log request is withdrawn in the cycle after the
+behind flag sets. Without the withdrawal the guard would have to be about 7,
+a figure derived by hand and not checked in the model.
+
+For the worst replay of four cursors (first design review, finding 7), the
+reduced sweep's worst pass ends 15 writes after its start, within the log's
+margin scaled to the model's snapshot (1,008 x 8 / 512 = 15.75). Without the
+join, with every pass started at entry 0, one pass takes longer (Bagheria-MDF
+protocol models, section Replay sweep). At full size the egress bounds a pass.
+A cursor that delivers all 512 entries at one every two cycles takes 1,024
+cycles, that is 512 ticks at the sustained rate, against the margin of 1,008. The pass of a
+client that stalls has no bound, and that case was derived but not checked in
+the model.
+
+The rules that the models had to assume are now stated in Bagheria-MDF
+interface, section Cursor operation and section Where requests meet. Each
+counterexample that the fault runs gave is written as a bench case in
+Bagheria-MDF protocol models, section Bench cases.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 404fe90, which set ``PREFETCH_DEPTH`` to 8. No RTL
+file has changed since, and the top's RTL is that of commit 65b2d9d, from
+which the top's layout runs were built. An RTL change after the freeze must
+give its reason, which is a run report, a design review finding or a failing
+test.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice core is 121.716 x 194.4 um (1:1.597) and its die 126.036 x
+198.72 um, sized for 53% utilization (runs/slice_place_1.rst). At the frozen
+RTL the placed slice fills the core to 53.2% (runs/slice_place_2.rst, shown
+below), and the top is built on that outline.
+
+.. image:: ../runs/slice_place_2.png
+   :width: 320
+
+Slice port budgets, version 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every slice input except ``cl_tready`` is registered at the boundary, and
 each slice output comes from a register. Each slice port budget therefore
@@ -440,51 +583,91 @@ splits one period between the top and the slice. One slice constraint set
 holds for all eight placements: column ends beside the spine's north and south
 ends, middle slices next to each other, and both orientations.
 
-Version 1 of the slice budgets, set at RTL freeze, is below. The delays are
-outside the slice.
+Version 1 of the constraint set is the one at freeze, in
+``constraints/mdf_slice.func.sdc``, ``constraints/mdf_slice.shift.sdc`` and the
+port timing of ``signoff/mdf_slice.toml``. Each delay is the time taken
+outside the slice, counted from the mean clock arrival at the slice's
+registers, as sign-off counts it. Every minimum delay is 0 ps, and every input
+is driven by a ``BUFx4_ASAP7_75t_L``.
 
-==========================  =============  ===================================================
-Slice port                  Outside        Reason
-==========================  =============  ===================================================
-``bc_*``, ``cfg_*``,        about 300 ps   stage B clock-to-output and the wire from the
-``rst_n`` in                               spine to the farthest spine-edge pin of the row
-``rsp_*`` out               about 300 ps   the wire to the row's return register and its setup
-``cl_*`` in and out         about 520 ps   the block's 445 ps, the top's port buffer (33 to
-                                           46 ps at the slow corner), the wire across the
-                                           outer gap and a margin for the clock offset
-``cap_in``, ``cap_out``     about 430 ps   the block's 355 ps with the same port buffer, wire
-                                           and margin at a column end
-every port in ``shift``     4 ns           as at the block
-==========================  =============  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 52
+
+   * - Ports
+     - Dir
+     - Value
+     - Reason
+   * - ``bc_*``, ``cfg_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 300 ps
+     - Stage B clock-to-output (59 ps), two buffers (100 ps), 115 um of wire
+       from the spine to the farthest spine-edge pin (58 ps), tap skew
+       (10 ps) and clock offset (20 ps) make 247 ps, rounded up.
+   * - ``rsp_*``, ``scan_out``
+     - out
+     - 300 ps
+     - 115 um of wire (58 ps), two buffers (80 ps), the return register's
+       setup (16 ps), tap skew (10 ps) and clock offset (20 ps) make 184 ps,
+       rounded up.
+   * - ``cl_*``
+     - in, out
+     - 520 ps
+     - The block's 445 ps, the top's port buffer (46 ps at the slow corner),
+       the wire across the outer gap (5 ps) and a clock offset of up to 24 ps
+       between the slice and the top.
+   * - ``cap_in``, ``cap_out``
+     - in, out
+     - 430 ps
+     - The block's 355 ps, the same port buffer (46 ps), 20 um from the block
+       pin to a column end (10 ps) and clock offset (20 ps) make 431 ps.
+       Between two middle slices the path is a register in one slice and a
+       register in the next, and needs far less.
+   * - every port in ``shift``
+     - in, out
+     - 4 ns
+     - As at the block.
+   * - load on ``cap_out``
+     - out
+     - 21 fF
+     - A capture output drives the next slice's ``cap_in`` across 10 um of
+       channel (2 fF). That pin reads 17 fF in the slice view, which is
+       107 um of M5 down to its buffer in the capture band. The sum is
+       rounded up.
+   * - load on the other outputs
+     - out
+     - 5 fF
+     - As at the block.
 
 The ``cl_*`` and ``cap_*`` budgets first added only 15 ps to the block's. The
 top's port buffer alone takes more than that, and all client ports would have
 missed the 20 ps correlation by up to 11 ps (first design review, finding 13).
-Both budgets now add 75 ps to the block's. Between two middle slices the
-capture path is a register in one slice and a register in the next, so it needs
-far less than its budget. ``cl_tready`` keeps about 338 ps inside the slice to
-reach the egress load and the slot release, which makes it the tightest input.
+Both budgets now add 75 ps to the block's. ``cl_tready`` keeps about 338 ps
+inside the slice to reach the egress load and the slot release, which makes it
+the tightest input. On the routed slice it is the one end that misses at the
+placer's sign-off aim, by 2.0 ps (runs/slice_route_1.rst), and the first whole
+sign-off of that layout read +37.5 ps of setup slack at SS
+(runs/slice_signoff_1.rst).
 
-The budgets are revised exactly once, from the first flat run. Each changed
-budget is recorded with the figure from that run that caused it, and the slice
-is then closed again. In the final flat run at both corners, no slice port
-path may have a slack more than 20 ps worse than the slice's own sign-off gave
-for that port.
+Revision
+~~~~~~~~
 
-One question is open. The block's output budgets do not yet count the clock's
-delay from the north pin to the row taps, about 284 ps at 0.4 ps/um over the
-710 um, so a ``cl_*`` or ``cap_out`` path that closes at the slice can miss in
-flat timing. The intended fix is to count the tap delay in every block port
-budget and to cap the tap delay plus the slice's insertion delay. It is to be
-settled with the top's clock tree and the first flat run, which has not been
-made.
+The budgets are revised exactly once, from the first flat run. That run's
+record will hold version 2, with each changed value and the figure from the
+run that caused it, and the slice is then closed again on version 2. In the
+final flat run at both corners, no slice port path may have a slack more than
+20 ps worse than the slice's own sign-off gave for that port.
 
-Protocol models
----------------
+The first flat run on signed-off databases has not been made yet, so
+version 1 holds. Neither level is signed off. The slice's first whole sign-off
+failed (runs/slice_signoff_1.rst), and the top's has not been run.
 
-The cursor and replay rules are checked in the pipeline model
-(model/protocol/pipeline.m) at the smallest size at which requests collide,
-with a narrow sequence number so that the wrap is reached. It is to confirm
-the guard, the sticky flag across a wrap, and the worst replay pass of four
-cursors against the log's margin. The model has not been run yet. Each
-counterexample that it finds becomes a bench case.
+One question is open (second design review, case 2). Both levels count their
+port budgets from the mean clock arrival at their own registers. The clock's
+delay to the row taps therefore cancels for the block's ports only if the
+top's registers are clocked in line with the slices' registers. On the routed
+top the north cluster is 52 ps late at SS (see Clocking), more than the 20 to
+24 ps of clock offset that version 1 allows for. The client outputs already
+miss hold by up to 24.3 ps at SS, and the client ready inputs by up to 22.3 ps
+at FF (runs/top_route_2.rst). The first flat run will show how the offset
+falls on every slice port.
