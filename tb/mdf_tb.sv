@@ -136,6 +136,14 @@ module mdf_tb;
     int     watch_client = -1;
     int     watched [$];
 
+    // Replay runs seen at each client
+    bit     replay_open [32];
+    int     replay_first [32];
+    int     replay_last [32];
+    int     replay_entries [32];
+    bit     pass_order_checked = 1'b0;
+    logic [31:0] replays_before [32];
+
     // Status back-pressure
     bit     watch_ready_fall = 1'b0;
     longint ready_fall_packets = -1;
@@ -359,11 +367,40 @@ module mdf_tb;
                 if (user != beat_user[c]) fail($sformatf("client %0d tuser differs between the beats of one entry", c));
                 if (user) replay_beats += 2;
                 model.client_entry(c, {data, beat_low[c]}, user);
+                note_replay(c, {data, beat_low[c]}, user);
                 if (measure_on && measured[c] && !user) note_complete(c, {data, beat_low[c]});
                 if (c == watch_client && model.tag_to_sequence.exists(tag_of({data, beat_low[c]})))
                     watched.push_back(model.tag_to_sequence[tag_of({data, beat_low[c]})]);
                 beat_second[c] = 1'b0;
             end
+        end
+    endfunction
+
+    // Follow each replay run, and its entry order where every snapshot entry is due
+    function automatic void note_replay(int client, logic [127:0] entry, bit user);
+        int instrument;
+        instrument = instrument_of(entry);
+        if (!user) begin
+            replay_open[client] = 1'b0;
+            return;
+        end
+        if (!replay_open[client]) begin
+            replay_open[client] = 1'b1;
+            replay_first[client] = instrument;
+        end else if (pass_order_checked && instrument != (replay_last[client] + 1) % NUM_INSTRUMENTS) begin
+            fail($sformatf("client %0d replayed instrument %0d after %0d, expected the next entry",
+                           client, instrument, replay_last[client]));
+        end
+        replay_last[client] = instrument;
+        replay_entries[client]++;
+    endfunction
+
+    function automatic void clear_replay_notes();
+        foreach (replay_open[c]) begin
+            replay_open[c] = 1'b0;
+            replay_first[c] = -1;
+            replay_last[c] = -1;
+            replay_entries[c] = 0;
         end
     endfunction
 
@@ -703,6 +740,242 @@ module mdf_tb;
         progress($sformatf("cursors with filtered channels: worst %0.3f cycles per log entry read", worst_filtered));
         $display("FIGURE cursor_cycles_per_entry %0.3f", worst);
         settle();
+
+        // Replays, enables and wide timestamps after the measured load
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            model.clients[c].no_replay_expected = 1'b0;
+            measured[c] = 1'b0;
+        end
+        set_ready_all(READY_HIGH);
+        replay_every_slice();
+        cursor_controls();
+        wide_timestamps();
+        test_registers();
+    endtask
+
+    function automatic int release_order(int slice, int turn);
+        int first;
+        first = slice % 4;
+        if (turn == 0) return first;
+        return slice < 4 ? (first + turn) % 4 : (first + 4 - turn) % 4;
+    endfunction
+
+    task automatic flood_instruments(int count, int first_instrument, int instruments, int gap);
+        for (int i = 0; i < count; i++) begin
+            int instrument;
+            instrument = first_instrument + i % instruments;
+            send_tick(instrument, channel_for(instrument), gap);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+    endtask
+
+    function automatic void note_replays_before();
+        foreach (replays_before[c]) replays_before[c] = model.last_read[c][CURSOR_REPLAYS];
+    endfunction
+
+    // REPLAYS as read at rest by the last settle
+    function automatic void check_passes_added(int client, int passes);
+        logic [31:0] replays;
+        replays = model.last_read[client][CURSOR_REPLAYS];
+        if (replays != replays_before[client] + 32'(passes))
+            fail($sformatf("client %0d REPLAYS went from %0d to %0d, expected %0d more", client,
+                           replays_before[client], replays, passes));
+    endfunction
+
+    // A pass that starts while others replay begins at the current entry of one of them
+    function automatic int joined_pass(int client, int slice, int turn, int held_last [NUM_SLICES][4]);
+        int distance;
+        if (replay_entries[client] == 0) begin
+            fail($sformatf("client %0d replayed nothing within its release", client));
+            return -1;
+        end
+        for (int earlier = 0; earlier < turn; earlier++) begin
+            distance = (replay_first[client] - held_last[slice][earlier] + NUM_INSTRUMENTS) % NUM_INSTRUMENTS;
+            if (distance >= 1 && distance <= 12) return 4 * slice + release_order(slice, earlier);
+        end
+        fail($sformatf("client %0d began its pass at entry %0d, at no current entry of the passes already running",
+                       client, replay_first[client]));
+        return -1;
+    endfunction
+
+    // Every cursor replays three times, started one after another in each slice
+    task automatic replay_every_slice();
+        int held_last [NUM_SLICES][4];
+        int client;
+        int joined;
+        int joined_later;
+        int role;
+
+        progress("replays in every slice, cursors released one at a time");
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, '1);
+        settle();
+        note_replays_before();
+        set_ready_all(READY_LOW);
+        flood_instruments(1100, 0, NUM_INSTRUMENTS, 0);
+        wait_cycles(20);
+        clear_replay_notes();
+        pass_order_checked = 1'b1;
+
+        // Release the cursors of each slice in turn, holding each after a while
+        joined_later = 0;
+        for (int turn = 0; turn < 4; turn++) begin
+            for (int slice = 0; slice < NUM_SLICES; slice++) set_ready(4 * slice + release_order(slice, turn), READY_HIGH);
+            wait_cycles(turn == 0 ? 120 : turn == 1 ? 240 : 200);
+            for (int slice = 0; slice < NUM_SLICES; slice++) set_ready(4 * slice + release_order(slice, turn), READY_LOW);
+            wait_cycles(4);
+            for (int slice = 0; slice < NUM_SLICES; slice++) begin
+                client = 4 * slice + release_order(slice, turn);
+                if (turn == 0) begin
+                    if (replay_entries[client] == 0) fail($sformatf("client %0d replayed nothing within its release", client));
+                end else begin
+                    joined = joined_pass(client, slice, turn, held_last);
+                    if (joined >= 0 && joined != 4 * slice + release_order(slice, 0)) begin
+                        joined_later++;
+                        progress($sformatf("client %0d joined the pass of client %0d at entry %0d, not the earliest of client %0d",
+                                           client, joined, replay_first[client], 4 * slice + release_order(slice, 0)));
+                    end
+                end
+                held_last[slice][turn] = replay_last[client];
+            end
+        end
+        progress($sformatf("slice 0 passes began at entries %0d, %0d, %0d and %0d, %0d of 24 joined a later pass",
+                           replay_first[0], replay_first[1], replay_first[2], replay_first[3], joined_later));
+        set_ready_all(READY_HIGH);
+        settle();
+        pass_order_checked = 1'b0;
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            if (replay_entries[c] != NUM_INSTRUMENTS)
+                fail($sformatf("client %0d replayed %0d entries with every instrument newer than its bound", c, replay_entries[c]));
+            check_passes_added(c, 1);
+        end
+
+        // A second pass with only out-of-order ticks since the first has nothing above its bound
+        progress("second pass with only out-of-order ticks logged since the first");
+        note_replays_before();
+        set_ready_all(READY_LOW);
+        for (int i = 0; i < 1100; i++) begin
+            send_stamped(i % NUM_INSTRUMENTS, channel_for(i % NUM_INSTRUMENTS), timestamp - 48'(rng.below(900)), 0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+        wait_cycles(20);
+        clear_replay_notes();
+        set_ready_all(READY_HIGH);
+        settle();
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            if (replay_entries[c] != 0)
+                fail($sformatf("client %0d replayed %0d entries with no in-order tick since its last pass", c, replay_entries[c]));
+            check_passes_added(c, 1);
+        end
+
+        // Third pass under load, with entries just above the bound and an enable cleared in the pass
+        progress("third pass under load with slow clients and enables cleared");
+        set_ready_all(READY_LOW);
+        flood_instruments(12, NUM_INSTRUMENTS - 12, 12, 0);
+        flood_instruments(1100, 0, NUM_INSTRUMENTS - 12, 0);
+        wait_cycles(20);
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            role = (c % 4 + c / 4) % 4;
+            ready_mode[c] = role == 1 ? READY_RANDOM : role == 2 ? READY_PERIODIC : READY_HIGH;
+            ready_percent[c] = 60;
+            ready_period[c] = 3;
+            ready_high_cycles[c] = 1;
+        end
+        for (int i = 0; i < 1400; i++) begin
+            send_random_tick(1);
+            if (i == 150)
+                for (int c = 0; c < NUM_CLIENTS; c++)
+                    if ((c % 4 + c / 4) % 4 == 3) send_write(c / 4, 8 * (c % 4) + CURSOR_CONTROL, 32'h0, 0);
+            if (ingress_words.size() > 64) wait_cycles(32);
+        end
+        wait_ingress();
+        set_ready_all(READY_HIGH);
+        settle();
+        for (int c = 0; c < NUM_CLIENTS; c++)
+            if ((c % 4 + c / 4) % 4 == 3) send_write(c / 4, 8 * (c % 4) + CURSOR_CONTROL, 32'h1, 0);
+        for (int i = 0; i < 300; i++) send_random_tick(rng.below(2));
+        settle();
+    endtask
+
+    // Enables cleared under load, written with their own value, and set under load
+    task automatic cursor_controls();
+        int disabled [$];
+        int client;
+        logic [31:0] position;
+
+        progress("enables and masks written under load");
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, '1);
+        settle();
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            if (c % 4 >= 2) disabled.push_back(c);
+            if (c % 4 == 1) begin
+                ready_mode[c] = READY_RANDOM;
+                ready_percent[c] = 30;
+            end
+        end
+        for (int i = 0; i < 800; i++) begin
+            send_random_tick(rng.chance(80) ? 0 : 1);
+            if (i % 48 == 20 && i / 48 < disabled.size())
+                send_write(disabled[i / 48] / 4, 8 * (disabled[i / 48] % 4) + CURSOR_CONTROL, 32'hFFFF_FFFE, 0);
+            if (i % 100 == 60) begin
+                client = 4 * rng.below(NUM_SLICES) + 1;
+                send_write(client / 4, 8 * (client % 4) + CURSOR_CONTROL, 32'h1, 0);
+            end
+            if (i % 100 == 80) begin
+                client = 4 * rng.below(NUM_SLICES);
+                write_mask(client, random_mask(50) | 64'h1);
+            end
+            if (ingress_words.size() > 64) wait_cycles(32);
+        end
+        wait_ingress();
+        set_ready_all(READY_HIGH);
+        settle();
+
+        // With every channel taken, a cleared cursor stops right after the last entry it delivered
+        foreach (disabled[i]) begin
+            client = disabled[i];
+            position = model.last_read[client][CURSOR_POSITION];
+            if (position != 32'(model.clients[client].last_live + 1))
+                fail($sformatf("client %0d POSITION %0d after its enable was cleared, last entry delivered %0d",
+                               client, position, model.clients[client].last_live));
+        end
+
+        foreach (disabled[i]) send_write(disabled[i] / 4, 8 * (disabled[i] % 4) + CURSOR_CONTROL, 32'h0, 0);
+        for (int i = 0; i < 200; i++) send_random_tick(rng.below(2));
+        settle();
+        for (int i = 0; i < 400; i++) begin
+            send_random_tick(rng.below(2));
+            if (i == 100) foreach (disabled[k]) send_write(disabled[k] / 4, 8 * (disabled[k] % 4) + CURSOR_CONTROL, 32'h1, 0);
+            if (ingress_words.size() > 64) wait_cycles(32);
+        end
+        settle();
+    endtask
+
+    // Wide timestamp steps, so that high bits move through the log, the snapshot and the bounds
+    function automatic void send_wide_tick(int instrument, int gap);
+        logic [63:0] step;
+        step = rng.word64() >> (25 + rng.below(40));
+        timestamp = timestamp + 48'(step) + 48'd1;
+        push_word(tick_at(instrument, channel_for(instrument), timestamp), gap, 1'b0);
+    endfunction
+
+    task automatic wide_timestamps();
+        progress($sformatf("wide timestamp steps from %0d", timestamp));
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, '1);
+        settle();
+        for (int i = 0; i < 400; i++) send_wide_tick(rng.below(NUM_INSTRUMENTS), rng.below(2));
+        wait_ingress();
+        set_ready_all(READY_LOW);
+        for (int i = 0; i < 1100; i++) begin
+            send_wide_tick(i % NUM_INSTRUMENTS, 0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+        wait_cycles(20);
+        set_ready_all(READY_HIGH);
+        settle();
+        progress($sformatf("timestamps reached %0d", timestamp));
     endtask
 
     // Latency of one tick, then every register of every target
