@@ -42,7 +42,18 @@
     "inc": [],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=bursts +seed=1",
+      "+test=replay +seed=1",
+      "+test=replay_four +seed=1",
+      "+test=config +seed=1",
+      "+test=reset +seed=1",
+      "+test=tready +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=bursts +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -47,6 +47,11 @@ modes = ["func"]
 input_ns = [0.0, 0.430]
 output_ns = [0.0, 0.430]
 
+# The next slice's cap_in pin and the channel wire load every cap_out.
+[[timing.port]]
+name = ["cap_out*"]
+load_ff = 21.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
