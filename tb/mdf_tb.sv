@@ -821,7 +821,7 @@ module mdf_tb;
         joined_later = 0;
         for (int turn = 0; turn < 4; turn++) begin
             for (int slice = 0; slice < NUM_SLICES; slice++) set_ready(4 * slice + release_order(slice, turn), READY_HIGH);
-            wait_cycles(turn == 0 ? 120 : turn == 1 ? 240 : 200);
+            wait_cycles(turn == 0 ? 120 : turn == 1 ? 300 : 200);
             for (int slice = 0; slice < NUM_SLICES; slice++) set_ready(4 * slice + release_order(slice, turn), READY_LOW);
             wait_cycles(4);
             for (int slice = 0; slice < NUM_SLICES; slice++) begin
@@ -883,7 +883,9 @@ module mdf_tb;
             ready_high_cycles[c] = 1;
         end
         for (int i = 0; i < 1400; i++) begin
-            send_random_tick(1);
+            int instrument;
+            instrument = rng.below(NUM_INSTRUMENTS - 12);
+            send_tick(instrument, channel_for(instrument), 1);
             if (i == 150)
                 for (int c = 0; c < NUM_CLIENTS; c++)
                     if ((c % 4 + c / 4) % 4 == 3) send_write(c / 4, 8 * (c % 4) + CURSOR_CONTROL, 32'h0, 0);
@@ -904,52 +906,53 @@ module mdf_tb;
         int client;
         logic [31:0] position;
 
-        progress("enables and masks written under load");
-        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, '1);
-        settle();
-        for (int c = 0; c < NUM_CLIENTS; c++) begin
-            if (c % 4 >= 2) disabled.push_back(c);
-            if (c % 4 == 1) begin
-                ready_mode[c] = READY_RANDOM;
-                ready_percent[c] = 30;
+        for (int round = 0; round < 3; round++) begin
+            progress($sformatf("enables and masks written under load, round %0d", round));
+            for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, '1);
+            settle();
+            disabled.delete();
+            for (int c = 0; c < NUM_CLIENTS; c++) begin
+                if ((c % 4 + c / 4 + round) % 2 == 0) begin
+                    disabled.push_back(c);
+                end else begin
+                    ready_mode[c] = READY_RANDOM;
+                    ready_percent[c] = 30;
+                end
             end
-        end
-        for (int i = 0; i < 800; i++) begin
-            send_random_tick(rng.chance(80) ? 0 : 1);
-            if (i % 48 == 20 && i / 48 < disabled.size())
-                send_write(disabled[i / 48] / 4, 8 * (disabled[i / 48] % 4) + CURSOR_CONTROL, 32'hFFFF_FFFE, 0);
-            if (i % 100 == 60) begin
-                client = 4 * rng.below(NUM_SLICES) + 1;
-                send_write(client / 4, 8 * (client % 4) + CURSOR_CONTROL, 32'h1, 0);
+            for (int i = 0; i < 800; i++) begin
+                send_random_tick(rng.chance(80) ? 0 : 1);
+                if (i % 48 == 20 && i / 48 < disabled.size())
+                    send_write(disabled[i / 48] / 4, 8 * (disabled[i / 48] % 4) + CURSOR_CONTROL, 32'hFFFF_FFFE, 0);
+                if (i % 100 == 60 || i % 100 == 80) begin
+                    client = disabled[rng.below(disabled.size())] ^ 1;
+                    if (i % 100 == 60) send_write(client / 4, 8 * (client % 4) + CURSOR_CONTROL, 32'h1, 0);
+                    else write_mask(client, random_mask(50) | 64'h1);
+                end
+                if (ingress_words.size() > 64) wait_cycles(32);
             end
-            if (i % 100 == 80) begin
-                client = 4 * rng.below(NUM_SLICES);
-                write_mask(client, random_mask(50) | 64'h1);
-            end
-            if (ingress_words.size() > 64) wait_cycles(32);
-        end
-        wait_ingress();
-        set_ready_all(READY_HIGH);
-        settle();
+            wait_ingress();
+            set_ready_all(READY_HIGH);
+            settle();
 
-        // With every channel taken, a cleared cursor stops right after the last entry it delivered
-        foreach (disabled[i]) begin
-            client = disabled[i];
-            position = model.last_read[client][CURSOR_POSITION];
-            if (position != 32'(model.clients[client].last_live + 1))
-                fail($sformatf("client %0d POSITION %0d after its enable was cleared, last entry delivered %0d",
-                               client, position, model.clients[client].last_live));
-        end
+            // With every channel taken, a cleared cursor stops right after the last entry it delivered
+            foreach (disabled[i]) begin
+                client = disabled[i];
+                position = model.last_read[client][CURSOR_POSITION];
+                if (position != 32'(model.clients[client].last_live + 1))
+                    fail($sformatf("client %0d POSITION %0d after its enable was cleared, last entry delivered %0d",
+                                   client, position, model.clients[client].last_live));
+            end
 
-        foreach (disabled[i]) send_write(disabled[i] / 4, 8 * (disabled[i] % 4) + CURSOR_CONTROL, 32'h0, 0);
-        for (int i = 0; i < 200; i++) send_random_tick(rng.below(2));
-        settle();
-        for (int i = 0; i < 400; i++) begin
-            send_random_tick(rng.below(2));
-            if (i == 100) foreach (disabled[k]) send_write(disabled[k] / 4, 8 * (disabled[k] % 4) + CURSOR_CONTROL, 32'h1, 0);
-            if (ingress_words.size() > 64) wait_cycles(32);
+            foreach (disabled[i]) send_write(disabled[i] / 4, 8 * (disabled[i] % 4) + CURSOR_CONTROL, 32'h0, 0);
+            for (int i = 0; i < 200; i++) send_random_tick(rng.below(2));
+            settle();
+            for (int i = 0; i < 400; i++) begin
+                send_random_tick(rng.below(2));
+                if (i == 100) foreach (disabled[k]) send_write(disabled[k] / 4, 8 * (disabled[k] % 4) + CURSOR_CONTROL, 32'h1, 0);
+                if (ingress_words.size() > 64) wait_cycles(32);
+            end
+            settle();
         end
-        settle();
     endtask
 
     // Wide timestamp steps, so that high bits move through the log, the snapshot and the bounds
