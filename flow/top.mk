@@ -7,6 +7,7 @@ SLICE_VIEW ?= $(BUILD)/mdf_slice/layout/mdf_slice
 SLICE_LEF ?= $(SLICE_VIEW).lef
 SLICE_LIBS_SLOW ?= $(SLICE_VIEW).slow.lib
 SLICE_LIBS_FAST ?= $(SLICE_VIEW).fast.lib
+SLICE_LIBS_TYPICAL ?= $(SLICE_VIEW).typical.lib
 SLICE_GDS ?= $(BUILD)/mdf_slice/layout/final.gds
 TOP_THREADS ?= 4
 TOP_CPUS ?= 4-7
@@ -15,6 +16,7 @@ TOP_PLACED = $(TOP_LAYOUT)/7_detail_place
 TOP_SLICE_LEF = $(TOP_LAYOUT)/slice/mdf_slice.lef
 TOP_SLICE_LIB = $(TOP_LAYOUT)/slice/mdf_slice.slow.lib
 TOP_SLICE_LIB_FAST = $(TOP_LAYOUT)/slice/mdf_slice.fast.lib
+TOP_SLICE_LIB_TYPICAL = $(TOP_LAYOUT)/slice/mdf_slice.typical.lib
 TOP_SLICE_GDS = $(TOP_LAYOUT)/slice/mdf_slice.gds
 TOP_FINAL = $(TOP_LAYOUT)/final
 export TOP_NETLIST TOP_FUNC_SDC
@@ -29,7 +31,8 @@ top-place: $(TOP_LAYOUT)/reports/summary.rpt $(TOP_PLACED).png
 top-picture: $(TOP_PLACED).png
 top-cts: $(TOP_LAYOUT)/9_clock_tree.odb
 top-route: $(TOP_LAYOUT)/10_route.odb
-top-final: $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).gds $(TOP_FINAL).png
+top-final: $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_LAYOUT)/reports/final_names.rpt $(TOP_FINAL).gds $(TOP_FINAL).png \
+	$(TOP_SLICE_LIB_TYPICAL)
 top-gds: $(TOP_FINAL).gds
 
 # Keep a copy of the slice views, so that one run of the top sees one set. A copy
@@ -43,6 +46,11 @@ $(TOP_SLICE_LIB): FORCE
 $(TOP_SLICE_LIB_FAST): FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(SLICE_LIBS_FAST) $@ || { cp $(SLICE_LIBS_FAST) $@ && echo "layout: top takes $(SLICE_LIBS_FAST)"; }
+
+# The top's flow times two corners, and sign-off reads the typical view beside them
+$(TOP_SLICE_LIB_TYPICAL): FORCE
+	@mkdir -p $(@D)
+	@cmp -s $(SLICE_LIBS_TYPICAL) $@ || { cp $(SLICE_LIBS_TYPICAL) $@ && echo "layout: top takes $(SLICE_LIBS_TYPICAL)"; }
 
 # An empty copy stands for a slice that has no GDS yet
 $(TOP_SLICE_GDS): FORCE
@@ -67,7 +75,7 @@ $(TOP_LAYOUT)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_COMMON)
 	@mkdir -p $(@D)
 	@echo "layout: top $* (log in $(TOP_LAYOUT)/$*.log)"
 	@$(TOP_ENV) $(call layout_run,$(TOP_FLOW)/$*.tcl,$(TOP_LAYOUT)/$*.log)
-	@grep -h -E "^(floorplan|scan|clock|route|finish):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
+	@grep -h -E "^(floorplan|power|place|scan|clock|route|finish):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
 
 $(TOP_LAYOUT)/reports/summary.rpt: $(TOP_PLACED).odb $(TOP_FLOW)/8_report.tcl $(TOP_COMMON)
 	@echo "layout: top reports (log in $(TOP_LAYOUT)/8_report.log)"
@@ -90,6 +98,11 @@ top-sources: $(TOP_LAYOUT)/3_power.odb
 # Final views: DEF, netlist, parasitics and reports come with the finish stage
 $(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_LAYOUT)/11_finish.odb
 	@test -s $@
+
+# A netlist reader refuses a name that is both a cell and a net
+$(TOP_LAYOUT)/reports/final_names.rpt: $(TOP_FINAL).v $(TOP_FLOW)/check_names.py
+	@python3 $(TOP_FLOW)/check_names.py $< > $@.new; status=$$?; cat $@.new; \
+	 if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
 # Stream the GDS with the slices' own layout, or their LEF abstracts while the slice has no GDS
 $(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FLOW)/stream_gds.py $(TOP_SLICE_GDS)

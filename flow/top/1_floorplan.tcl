@@ -49,28 +49,42 @@ set east_box [[$block findInst u_slice_4] getBBox]
 set spine_x0 [ord::dbu_to_microns [$west_box xMax]]
 set spine_x1 [ord::dbu_to_microns [$east_box xMin]]
 set spine_center [expr {($spine_x0 + $spine_x1) / 2.0}]
-set column_top [ord::dbu_to_microns [[[$block findInst u_slice_0] getBBox] yMax]]
-set column_bottom [ord::dbu_to_microns [[[$block findInst u_slice_3] getBBox] yMin]]
 
-# Keep rows only in the spine and the north and south strips
+# Keep rows around the slices, so that the channels and outer gaps can take buffers
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
-set dropped 0
+
+# Widen the outer gap rows to the slices' outer edges less a narrower halo, since the cut leaves them
+# too short for a port buffer between their end caps
+set west_x1 [expr {[$west_box xMin] - [ord::microns_to_dbu $outer_row_halo]}]
+set east_x0 [expr {[[[$block findInst u_slice_4] getBBox] xMax] + [ord::microns_to_dbu $outer_row_halo]}]
+set core [$block getCoreArea]
+set widened 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set x0 [ord::dbu_to_microns [$box xMin]]
-    set x1 [ord::dbu_to_microns [$box xMax]]
-    set y0 [ord::dbu_to_microns [$box yMin]]
-    set y1 [ord::dbu_to_microns [$box yMax]]
-    set in_column [expr {$y0 >= $column_bottom - $row_halo && $y1 <= $column_top + $row_halo}]
-    set beside_spine [expr {$x1 <= $spine_x0 || $x0 >= $spine_x1}]
-    if {$in_column && $beside_spine} {
-        odb::dbRow_destroy $row
-        incr dropped
+    if {[$box xMax] <= $west_x1} {
+        set x0 [$core xMin]
+        set x1 $west_x1
+    } elseif {[$box xMin] >= $east_x0} {
+        set x0 $east_x0
+        set x1 [$core xMax]
+    } else {
+        continue
     }
+    set site [$row getSite]
+    set width [$site getWidth]
+    set x0 [expr {[$core xMin] + $width * (($x0 - [$core xMin] + $width - 1) / $width)}]
+    set sites [expr {($x1 - $x0) / $width}]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $width
+    incr widened
 }
-puts "floorplan: dropped $dropped row pieces in the channels and outer gaps"
+puts "floorplan: $widened outer gap rows widened to [expr {$sites}] sites"
 
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+# Give the tap step no halo of its own, or it cuts the rows again at its default
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0
 
 # Place each client and capture pin on the die edge in line with its slice pin
 proc slice_pin_shape {iterm} {
@@ -141,6 +155,27 @@ place_pin_row $east_names [expr {$clock_x + $spine_pin_pitch}] $spine_pin_pitch 
 set south_names [port_bits scan_out*]
 place_pin_row $south_names [expr {$clock_x - $spine_pin_pitch * [llength $south_names] / 2}] \
     $spine_pin_pitch 0 $spine_pin_layer
+
+# Buffer every port that switches, and leave the buffers to the placer, which puts the client ports'
+# own into the outer gap beside their pins. Keep them from the repairs, which would take them out again.
+set cells_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $port_buffer} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            $inst setDoNotTouch 1
+            $inst setPlacementStatus NONE
+            incr port_buffers
+            break
+        }
+    }
+}
+puts "floorplan: [expr {[llength [$block getInsts]] - $cells_before}] port buffers added, $port_buffers kept"
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

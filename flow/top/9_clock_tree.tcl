@@ -61,55 +61,63 @@ foreach group {0 1 2 3 north} {
     puts "clock: [llength $loads($group)] loads for tap $group"
 }
 
-# Build the trunk from the pin to the middle of the spine, then equal branches to the taps
+# Build the trunk from the taps up to the pin, so that each buffer takes over the loads below it.
+# The north cluster's tap hangs from the middle of the spine behind a run back north, so that its
+# clock crosses as much wire as the row taps' and follows them from corner to corner.
+# Buffers are named clock_* and their nets clock_net_*, because a netlist reader refuses a cell and
+# a net of one name.
 set trunk_cells {}
 
-proc add_clock_buffer {name master input_net x y} {
-    global trunk_cells
-    set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create $block $cell $name]
-    set net [odb::dbNet_create $block $name]
+# Insert a buffer before the load pins. The tool appends a number to the names it is given and
+# makes a signal net, so the buffer and its net are renamed and the net is marked as a clock.
+proc insert_clock_buffer {name master load_pins x y} {
+    regsub {^clock_} $name clock_net_ net_name
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $load_pins \
+        -location [list $x $y] -buffer_name $name -net_name $net_name]]
+    $inst rename $name
+    set net [[$inst findITerm Y] getNet]
+    $net rename $net_name
     $net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $net
-    set x0 [expr {$x - [ord::dbu_to_microns [$cell getWidth]] / 2.0}]
-    $inst setLocation [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    lappend trunk_cells $inst
-    return $net
+    return $inst
 }
 
-# Put repeaters at even steps from y0 to y1 and return the net at y1
-proc add_clock_run {name input_net x y0 y1} {
+proc add_clock_buffer {name master load_pins x y} {
+    global trunk_cells
+    set inst [insert_clock_buffer $name $master $load_pins $x $y]
+    lappend trunk_cells $inst
+    return [get_pins $name/A]
+}
+
+# Put repeaters at even steps from y0 to y1 and return the input pin of the one nearest y0
+proc add_clock_run {name load_pins x y0 y1} {
     global trunk_buffer trunk_segment
     set steps [expr {max(1, int(ceil(abs($y1 - $y0) / $trunk_segment)))}]
-    set net $input_net
-    for {set step 1} {$step < $steps} {incr step} {
-        set net [add_clock_buffer ${name}_$step $trunk_buffer $net $x [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
+    set input [add_clock_buffer $name $trunk_buffer $load_pins $x $y1]
+    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+        set input [add_clock_buffer ${name}_$step $trunk_buffer $input $x [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
     }
-    return [add_clock_buffer $name $trunk_buffer $net $x $y1]
+    return $input
 }
-
-set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set root_y [expr {$die_top - $core_margin - 1.0}]
-set root_net [add_clock_buffer clock_root $trunk_buffer $clock_net $spine_center $root_y]
-set middle_net [add_clock_run clock_middle $root_net $spine_center $root_y $middle_y]
-foreach side {north south} {
-    set branch_net [add_clock_run clock_branch_$side $middle_net $spine_center $middle_y $branch_y($side)]
-    foreach row $branch_rows($side) {
-        set tap_net($row) [add_clock_run clock_tap_$row $branch_net $spine_center $branch_y($side) $tap_y($row)]
-    }
-}
-set tap_net(north) [add_clock_buffer clock_tap_north $trunk_buffer $root_net $spine_center $north_y]
-puts "clock: [llength $trunk_cells] trunk buffers of $trunk_buffer"
 
 foreach group {0 1 2 3 north} {
-    foreach iterm $loads($group) {
-        $iterm disconnect
-        $iterm connect $tap_net($group)
-    }
+    set load_pins($group) [lmap iterm $loads($group) {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set root_y [expr {$die_top - $core_margin - 1.0}]
+set north_input [add_clock_buffer clock_tap_north $trunk_buffer $load_pins(north) $spine_center $north_y]
+set return_input [add_clock_run clock_return $north_input $spine_center $middle_y [expr {$north_y - 1.0}]]
+set branch_inputs {}
+foreach side {north south} {
+    set tap_inputs {}
+    foreach row $branch_rows($side) {
+        lappend tap_inputs [add_clock_run clock_tap_$row $load_pins($row) $spine_center $branch_y($side) $tap_y($row)]
+    }
+    lappend branch_inputs [add_clock_run clock_branch_$side $tap_inputs $spine_center $middle_y $branch_y($side)]
+}
+set middle_input [add_clock_run clock_middle [concat $branch_inputs [list $return_input]] $spine_center $root_y $middle_y]
+add_clock_buffer clock_root $trunk_buffer $middle_input $spine_center $root_y
+set tap_nets [lmap group {0 1 2 3 north} {[[[$block findInst clock_tap_$group] findITerm Y] getNet] getName}]
+puts "clock: [llength $trunk_cells] trunk buffers of $trunk_buffer"
 
 # Legalize the trunk and hold it in place
 detailed_placement
@@ -128,61 +136,60 @@ foreach inst [$block getInsts] {
 }
 puts "clock: trees on $gated_nets"
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers {*}[run_hook clock_tree_options]
-set tap_nets {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_north}
 puts "clock: trees on $tap_nets"
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $tree_buffers {*}[run_hook clock_tree_options]
 report_cts -out_file $report_dir/cts.rpt
 estimate_parasitics -placement
 report_clock_taps $taps_file "tree as built"
 
-# Clock the north cluster later by the slice's insertion, so that it lines up with the slices' registers.
-# Each step puts one more buffer at the head of the north tree, while the worse of the two corners gains.
+# Clock the north cluster later, until the mean of all top registers lines up with the slices' registers.
+# The row registers hang on the taps and are not moved, so the north cluster carries the rest of the
+# offset. Each step puts one more buffer at the head of the north tree, while the worse corner gains.
 set slice_pins {}
 for {set slice 0} {$slice < 8} {incr slice} {
     lappend slice_pins u_slice_$slice/clk
 }
-set north_pins [north_register_pins]
+set register_pins [top_register_pins]
 foreach corner {slow fast} lib [list $slice_libs $slice_libs_fast] {
-    set aim($corner) [expr {[mean [lmap pin $slice_pins {clock_arrival $pin $corner}]] + [slice_insertion $lib]}]
+    set aim($corner) [expr {[mean [lmap pin $slice_pins {clock_midpoint $pin $corner}]] + [slice_insertion $lib]}]
 }
 
-proc north_miss {pins} {
+proc register_miss {pins} {
     global aim
     set miss 0.0
     foreach corner {slow fast} {
-        set miss [expr {max($miss, abs($aim($corner) - [mean [lmap pin $pins {clock_arrival $pin $corner}]]))}]
+        set miss [expr {max($miss, abs($aim($corner) - [mean [lmap pin $pins {clock_midpoint $pin $corner}]]))}]
     }
     return $miss
 }
 
 lassign [center_um [[$block findInst clock_tap_north] getBBox]] north_buffer_x north_buffer_y
-set miss [north_miss $north_pins]
+set miss [register_miss $register_pins]
+set head clock_tap_north
 for {set step 1} {$step <= 60} {incr step} {
-    set last [$block findInst clock_tap_north]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $north_delay_buffer] clock_north_delay_$step]
-    set net [odb::dbNet_create $block clock_north_delay_$step]
-    $net setSigType CLOCK
-    set head_input [[$last findITerm A] getNet]
-    [$inst findITerm A] connect $head_input
-    [$inst findITerm Y] connect $net
-    [$last findITerm A] disconnect
-    [$last findITerm A] connect $net
-    $inst setLocation [ord::microns_to_dbu $north_buffer_x] [ord::microns_to_dbu [expr {$north_buffer_y + 0.27 * $step}]]
-    $inst setPlacementStatus PLACED
+    set name clock_north_delay_$step
+    set y [expr {$north_buffer_y + 0.27 * $step}]
+    set inst [insert_clock_buffer $name $north_delay_buffer [get_pins $head/A] $north_buffer_x $y]
     estimate_parasitics -placement
-    set later [north_miss $north_pins]
+    set later [register_miss $register_pins]
     if {$later >= $miss} {
-        [$last findITerm A] disconnect
-        [$last findITerm A] connect $head_input
+        # Take the last buffer out again by hand, since remove_buffers strips every buffer when it
+        # matches nothing
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set head_pin [[$block findInst $head] findITerm A]
+        $head_pin disconnect
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+        odb::dbNet_destroy $output
+        $head_pin connect $input
         estimate_parasitics -placement
         break
     }
     set miss $later
+    set head [$inst getName]
     lappend trunk_cells $inst
 }
-puts [format "clock: north cluster within %.1f ps of the slice registers with %d delay buffers" $miss [expr {$step - 1}]]
+puts [format "clock: top registers within %.1f ps of the slice registers with %d delay buffers" $miss [expr {$step - 1}]]
 detailed_placement
 
 # Keep repairs off the trunk and the north delay
@@ -190,7 +197,7 @@ foreach inst $trunk_cells {
     $inst setPlacementStatus LOCKED
     $inst setDoNotTouch 1
     set net [[$inst findITerm Y] getNet]
-    if {![string match clock_tap_* [$net getName]]} {
+    if {[$net getName] ni $tap_nets} {
         $net setDoNotTouch 1
     }
 }
@@ -200,33 +207,26 @@ report_clock_taps $taps_file "north cluster delayed"
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# Keep top cells off the nets that join only slice pins, and off those that join a slice's client pin
-# straight to its block port. The outer gap has no rows, so a buffer on a client net would stand in a
-# channel and draw the net along the gap, which has tracks for about 300 nets beside each slice.
+# Keep top cells off the nets that join only slice pins
 set kept_nets 0
 foreach net [$block getNets] {
     set iterms [$net getITerms]
-    if {[llength $iterms] < 1} {
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
         continue
     }
     set slice_only 1
-    set client 0
     foreach iterm $iterms {
         if {[[[$iterm getInst] getMaster] getName] ne $slice_master} {
             set slice_only 0
             break
         }
-        if {[string match cl_* [[$iterm getMTerm] getName]]} {
-            set client 1
-        }
     }
-    set ports [llength [$net getBTerms]]
-    if {$slice_only && (($ports == 0 && [llength $iterms] > 1) || ($ports > 0 && $client))} {
+    if {$slice_only} {
         $net setDoNotTouch 1
         incr kept_nets
     }
 }
-puts "clock: $kept_nets nets between slice pins, or from client pins to ports, kept as they are"
+puts "clock: $kept_nets nets between slice pins kept as they are"
 
 # Repair setup and hold at both corners
 estimate_parasitics -placement

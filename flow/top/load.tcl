@@ -126,22 +126,44 @@ proc clock_row {name} {
     return north
 }
 
-# Every tenth register clock pin of the north cluster, enough for a mean
-proc north_register_pins {} {
+# Rising clock arrival at a pin, midway between early and late, as the port budgets count it
+proc clock_midpoint {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no rising clock arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Every fifth clock pin of the top's own registers, clock gates left out, enough for a mean
+proc top_register_pins {{group ""}} {
+    global slice_master
     set pins {}
     set count 0
-    foreach pin [all_registers -clock_pins] {
-        if {[clock_row [get_full_name [$pin instance]]] eq "north" && [incr count] % 10 == 0} {
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {$master eq $slice_master || [string match ICG* $master]} {
+            continue
+        }
+        if {$group ne "" && [clock_row [$inst getName]] ne $group} {
+            continue
+        }
+        if {[incr count] % 5 == 0} {
             lappend pins $pin
         }
     }
     return $pins
 }
 
-# Arrivals at the row taps, the slice clock pins and the north cluster's registers; returns the worse tap skew
+# Arrivals at the row taps and the slice clock pins, and the register means midway between early and
+# late; returns the worse tap skew
 proc report_clock_taps {file title} {
     global slice_libs slice_libs_fast
-    set north_pins [north_register_pins]
+    set groups {north 0 1 2 3}
+    foreach group $groups {
+        set group_pins($group) [top_register_pins $group]
+    }
     set worst 0.0
     set channel [open $file a]
     puts $channel "== $title"
@@ -151,12 +173,17 @@ proc report_clock_taps {file title} {
             lappend taps [clock_arrival clock_tap_$row/Y $corner]
         }
         set pins {}
+        set middles {}
         for {set slice 0} {$slice < 8} {incr slice} {
             lappend pins [clock_arrival u_slice_$slice/clk $corner]
+            lappend middles [clock_midpoint u_slice_$slice/clk $corner]
         }
-        set north {}
-        foreach pin $north_pins {
-            lappend north [clock_arrival $pin $corner]
+        set all {}
+        set means {}
+        foreach group $groups {
+            set values [lmap pin $group_pins($group) {clock_midpoint $pin $corner}]
+            lappend all {*}$values
+            lappend means [format %.1f [mean $values]]
         }
         set insertion [slice_insertion $lib]
         set skew [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
@@ -166,8 +193,8 @@ proc report_clock_taps {file title} {
         puts $channel [format "%s: slice clock pins %s ps, spread %.1f ps" $corner \
             [join [lmap value $pins {format %.1f $value}] " "] \
             [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
-        puts $channel [format "%s: slice insertion %.1f ps, slice registers at %.1f ps, north cluster registers at %.1f ps" \
-            $corner $insertion [expr {[mean $pins] + $insertion}] [mean $north]]
+        puts $channel [format "%s: slice insertion %.1f ps, slice registers at %.1f ps, top registers at %.1f ps (north, rows 0 to 3: %s)" \
+            $corner $insertion [expr {[mean $middles] + $insertion}] [mean $all] [join $means " "]]
     }
     close $channel
     return $worst

@@ -44,10 +44,12 @@ set channel 10.0
 set north_strip 15.0
 set south_strip 15.0
 set row_halo 1.0
+set outer_row_halo 0.3
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Pins
+set port_buffer BUFx2_ASAP7_75t_R
 set spine_pin_layer M5
 set spine_pin_pitch 0.144
 
@@ -61,7 +63,7 @@ set row_patterns [list {^u_broadcast[./]u_row_(\d)[./]} {^u_reset[./]row_rst_n\\
 
 # Power grid
 set rail_width 0.018
-set m5_strap {0.12 0.072 2.16 1.5}
+set m5_strap {0.12 0.072 2.16}
 set m6_strap {0.288 0.096 4.32 1.504}
 set m7_strap {0.544 5.4}
 set m8_strap {1.6 10.0}
