@@ -62,7 +62,7 @@ view and the 5 mW a macro of the specification, so they are estimates.
 Open
 ----
 
-The mutants pass their bars, and nine survivors remain listed in the run's
+The mutants pass their bars, and seven survivors remain listed in the run's
 notes (for example ``mdf_cursor.sv:178``, the cancel of a pending log read).
 They get bench checks of their own. The hold buffers (12,138, of which 4,900
 on scan hops) are left as they are. A re-order of the chains by clock leaf
