@@ -14,22 +14,30 @@ so the block has 48.
 
 <img src="runs/top_place_1.png" alt="Placed top level" width="160">
 
-The design is **not signed off**. The table below gives the specification's
-targets against what has been measured so far, and where each figure comes from.
+The slice `mdf_slice` is signed off: its whole sign-off run ends in SIGNOFF
+PASS (runs/slice_signoff_2.rst). The block as a whole is **not signed off**:
+the top level and the flat timing across both levels are still open. The
+table gives the specification's targets against what has been measured so far,
+and the run that each figure comes from.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 888 ps | slice WNS +41.5 ps, top WNS +91.4 ps, placed, ideal clocks | runs/slice_place_1.rst, runs/top_place_1.rst |
-| Hold at SS and FF | no violation | not repaired yet (about -10 ps before the clock tree) | same |
-| Tick to first beat at a caught-up client | at most 14 cycles | see the bench figure `tick_latency_cycles` | bench run `test=latency` |
-| Cursor rate under full write load | one entry every 2 cycles | see the bench figure `cursor_cycles_per_entry` | bench run `test=workload` |
-| Slice utilization at RTL freeze | 53% | 53.0% (placed, prefetch depth 8) | runs/slice_place_1.rst |
-| Slice outline | about 1:1.6 | 121.7 x 194.4 um core, 1:1.597 | runs/slice_place_1.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/slice_signoff_2.rst |
+| Top sign-off | SIGNOFF PASS | not passed yet | runs/top_route_3.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +39.4 ps | runs/slice_signoff_2.rst |
+| Slice hold at SS and FF | no violation | +29.1 ps and +11.5 ps | runs/slice_signoff_2.rst |
+| Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
+| Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
+| Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
+| Slice utilization at RTL freeze | 53% | 53.2% placed, 58.4% routed | runs/slice_place_2.rst, runs/slice_signoff_2.rst |
+| Slice outline | about 1:1.6 | 121.7 x 194.4 um core, 1:1.597 | runs/slice_place_2.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | slice 1.6%, top 15.0% (placed) | runs/slice_place_1.rst, runs/top_place_1.rst |
-| Slice cells | about 26,000 | 18,515 at synthesis (depth 8), 21,242 placed | runs/synthesis.rst |
-| Static IR drop | 1% slice, 2% top | not run yet | |
-| Flat timing correlation | 20 ps at all eight instances | not run yet | |
+| SLVT share of cells | at most 35% | 10.0% of the whole block | `make check-shares` |
+| Slice cells | about 26,000 | 19,159 at synthesis (depth 8), 35,246 routed | runs/synthesis.rst, runs/slice_signoff_2.rst |
+| Static IR drop, slice share | at most 1% | 0.55% (estimate, abstract SRAM model) | runs/slice_signoff_2.rst |
+| Static IR drop, top share | at most 2% | not run yet | |
+| Row clock taps | within 10 ps at SS and FF | 7.1 ps and 6.3 ps | runs/top_route_3.rst |
+| Flat timing correlation | 20 ps at all eight instances | not run on signed-off databases yet | |
 
 ## Using the repository
 
