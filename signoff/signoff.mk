@@ -1,7 +1,7 @@
 # Sign-off runs and the landing checks
 
 SIGNOFF_OUT ?= $(BUILD)/signoff
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 14
 SLICE_EARLY_DEF ?= $(BUILD)/mdf_slice/layout/6_detail_place.def
 SLICE_FLOW_NETLIST ?= $(BUILD)/mdf_slice/layout/6_detail_place.v
 
@@ -10,12 +10,12 @@ SLICE_FLOW_NETLIST ?= $(BUILD)/mdf_slice/layout/6_detail_place.v
 lock:
 	signoff lock
 
-# Bench, design and mutants of each level
+# Bench, design, coverage and mutants of each level, coverage from RTL freeze on
 function-slice:
-	signoff run signoff/mdf_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mdf_slice.function
+	signoff run signoff/mdf_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mdf_slice.function
 
 function-top:
-	signoff run signoff/mdf_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mdf_top.function
+	signoff run signoff/mdf_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mdf_top.function
 
 # Constraints and taps before routing
 early-slice: slice-place
