@@ -855,7 +855,7 @@ module mdf_tb;
         note_replays_before();
         set_ready_all(READY_LOW);
         for (int i = 0; i < 1100; i++) begin
-            send_stamped(i % NUM_INSTRUMENTS, channel_for(i % NUM_INSTRUMENTS), timestamp - 48'(rng.below(900)), 0);
+            send_stamped(i % NUM_INSTRUMENTS, channel_for(i % NUM_INSTRUMENTS), timestamp - 48'(600 + rng.below(300)), 0);
             if (ingress_words.size() > 256) wait_cycles(64);
         end
         wait_ingress();
@@ -871,8 +871,12 @@ module mdf_tb;
 
         // Third pass under load, with entries just above the bound and an enable cleared in the pass
         progress("third pass under load with slow clients and enables cleared");
+        // Start the stamps at a multiple of 32, so that entries just above the bound differ from it in bit 4
         set_ready_all(READY_LOW);
-        flood_instruments(12, NUM_INSTRUMENTS - 12, 12, 0);
+        timestamp = ((timestamp >> 5) + 48'd1) << 5;
+        for (int i = 0; i < 12; i++)
+            send_stamped(NUM_INSTRUMENTS - 12 + i, channel_for(NUM_INSTRUMENTS - 12 + i), timestamp + 48'(i < 8 ? 2 * i + 1 : 8 + i), 0);
+        timestamp = timestamp + 48'd19;
         flood_instruments(1100, 0, NUM_INSTRUMENTS - 12, 0);
         wait_cycles(20);
         for (int c = 0; c < NUM_CLIENTS; c++) begin
