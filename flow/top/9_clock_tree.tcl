@@ -231,7 +231,9 @@ puts "clock: $kept_nets nets between slice pins kept as they are"
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Pad only the ends that miss the margin. Padding those that meet it too filled the outer gaps
+# with 6,888 buffers on the client nets, up to the repair's buffer limit.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 connect_supplies
