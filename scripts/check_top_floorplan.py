@@ -228,6 +228,25 @@ def main():
     failures.check(not wrong, "%d signal pins on their edges%s" % (
         sum(1 for p in pins.values() if not p["special"]), "" if not wrong else ", wrong: " + ", ".join(wrong[:8])))
 
+    print("check: client port buffers")
+    unbuffered, outside = [], []
+    for name in pins:
+        if not name.startswith("cl_"):
+            continue
+        net = drivers.get(("PIN", name))
+        buffers = [inst for inst, _ in nets.get(net, []) if inst != "PIN"
+                   and PASS_THROUGH.match(components.get(inst, {}).get("master", ""))]
+        if len(buffers) != 1 or len(nets.get(net, [])) != 2:
+            unbuffered.append(name)
+            continue
+        component = components[buffers[0]]
+        if not component["placed"] or spine_x0 - width < component["x"] < spine_x1 + width:
+            outside.append(name)
+    failures.check(not unbuffered, "every client port meets one buffer alone%s" % (
+        "" if not unbuffered else ", %d do not: %s" % (len(unbuffered), ", ".join(unbuffered[:5]))))
+    failures.check(not outside, "client port buffers in the outer gaps%s" % (
+        "" if not outside else ", %d elsewhere: %s" % (len(outside), ", ".join(outside[:5]))))
+
     print("check: routing layers")
     max_layer = read_setting(args.settings, "max_layer")
     failures.check(LAYERS.index(max_layer) <= LAYERS.index(TOP_LAYER), "flow routes signals up to %s" % max_layer)
