@@ -799,6 +799,15 @@ module mdf_tb;
         return -1;
     endfunction
 
+    // Ticks stamped well below the newest in-order timestamp
+    task automatic send_out_of_order(int count);
+        for (int i = 0; i < count; i++) begin
+            send_stamped(i % NUM_INSTRUMENTS, channel_for(i % NUM_INSTRUMENTS), timestamp - 48'(600 + rng.below(300)), 0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+    endtask
+
     // Every cursor replays three times, started one after another in each slice
     task automatic replay_every_slice();
         int held_last [NUM_SLICES][4];
@@ -811,8 +820,10 @@ module mdf_tb;
         for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, '1);
         settle();
         note_replays_before();
+        // End on out-of-order ticks, so that the pass starts after the last in-order one and the rejoin cannot raise the bound
         set_ready_all(READY_LOW);
-        flood_instruments(1100, 0, NUM_INSTRUMENTS, 0);
+        flood_instruments(600, 0, NUM_INSTRUMENTS, 0);
+        send_out_of_order(500);
         wait_cycles(20);
         clear_replay_notes();
         pass_order_checked = 1'b1;
@@ -854,11 +865,7 @@ module mdf_tb;
         progress("second pass with only out-of-order ticks logged since the first");
         note_replays_before();
         set_ready_all(READY_LOW);
-        for (int i = 0; i < 1100; i++) begin
-            send_stamped(i % NUM_INSTRUMENTS, channel_for(i % NUM_INSTRUMENTS), timestamp - 48'(600 + rng.below(300)), 0);
-            if (ingress_words.size() > 256) wait_cycles(64);
-        end
-        wait_ingress();
+        send_out_of_order(1100);
         wait_cycles(20);
         clear_replay_notes();
         set_ready_all(READY_HIGH);
