@@ -33,3 +33,9 @@ proc count_wiring_faults {} {
 proc plain_timing {} {
     set_signoff_aim -off
 }
+
+# Pad only the hold ends that miss the margin. Without this the repair also
+# pads ends that meet it, until its buffer limit (6,888 at the top).
+proc hold_repair_options {} {
+    return [list -hold_missed_only]
+}
