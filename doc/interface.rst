@@ -220,7 +220,9 @@ snapshot entries once. It delivers each entry whose timestamp is greater than
 its bound and whose channel it subscribes to, with ``tuser`` set. After the
 pass the bound becomes the larger of the bound and ``T_R``, and the cursor
 rejoins the log at ``R``. If ``R`` fell behind the watermark during the pass,
-the cursor starts another pass instead.
+the cursor starts another pass instead. A pass counts as started in the cycle
+in which the cursor leaves the log, before its buffered entries are delivered,
+and this start orders the replaying cursors on the snapshot banks.
 
 A replay can deliver a snapshot entry newer than ``T_R`` that the log then
 delivers again after the rejoin, and a pass that follows a pass without a
