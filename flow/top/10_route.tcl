@@ -17,9 +17,9 @@ report_worst_slack -min
 
 # Repair on the global routes, then route the cells that moved again
 repair_timing -setup -setup_margin $setup_margin
-# Pad only the ends that miss the margin. Padding those that meet it too filled the outer gaps
-# with 6,888 buffers on the client nets, up to the repair's buffer limit.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+# Pad only the ends that miss the margin, where the hooks say how. Padding those that meet it
+# too filled the outer gaps with 6,888 buffers on the client nets.
+repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_repair_options]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

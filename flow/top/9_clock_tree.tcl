@@ -68,7 +68,7 @@ foreach group {0 1 2 3 north} {
 # a net of one name.
 set trunk_cells {}
 
-# Insert a buffer before the load pins. The tool appends a number to the names it is given and
+# Insert a buffer before the load pins. The placer appends a number to the names it is given and
 # makes a signal net, so the buffer and its net are renamed and the net is marked as a clock.
 proc insert_clock_buffer {name master load_pins x y} {
     regsub {^clock_} $name clock_net_ net_name
@@ -231,9 +231,9 @@ puts "clock: $kept_nets nets between slice pins kept as they are"
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-# Pad only the ends that miss the margin. Padding those that meet it too filled the outer gaps
-# with 6,888 buffers on the client nets, up to the repair's buffer limit.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+# Pad only the ends that miss the margin, where the hooks say how. Padding those that meet it
+# too filled the outer gaps with 6,888 buffers on the client nets.
+repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_repair_options]
 detailed_placement
 check_placement -verbose
 connect_supplies
