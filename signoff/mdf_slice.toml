@@ -64,3 +64,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# The slice alone, for the capture stage and the answer timing, which the
+# block bench sees only through four slices in series
+[[extra_bench]]
+top = "mdf_slice_tb"
+files = ["tests/mdf_slice_tb.sv"]
+plusargs = ["+seed=1"]
