@@ -12,7 +12,7 @@ The top level `mdf_top` holds eight placed copies of the hardened partition
 `mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
 so the block has 48.
 
-<img src="runs/top_place_1.png" alt="Placed top level" width="160">
+<img src="runs/top_route_3.png" alt="Routed top level" width="160">
 
 The slice `mdf_slice` is signed off: its whole sign-off run ends in SIGNOFF
 PASS (runs/slice_signoff_2.rst). The block as a whole is **not signed off**:
@@ -23,7 +23,7 @@ and the run that each figure comes from.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/slice_signoff_2.rst |
-| Top sign-off | SIGNOFF PASS | not passed yet | runs/top_route_3.rst |
+| Top sign-off | SIGNOFF PASS | not passed: slack misses by 23.4 ps setup and 6.4 ps hold | runs/top_signoff_1.rst |
 | Slice setup at SS, 888 ps, 5% OCV | no violation | +39.4 ps | runs/slice_signoff_2.rst |
 | Slice hold at SS and FF | no violation | +29.1 ps and +11.5 ps | runs/slice_signoff_2.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
@@ -35,9 +35,10 @@ and the run that each figure comes from.
 | SLVT share of cells | at most 35% | 10.0% of the whole block | `make check-shares` |
 | Slice cells | about 26,000 | 19,159 at synthesis (depth 8), 35,246 routed | runs/synthesis.rst, runs/slice_signoff_2.rst |
 | Static IR drop, slice share | at most 1% | 0.55% (estimate, abstract SRAM model) | runs/slice_signoff_2.rst |
-| Static IR drop, top share | at most 2% | not run yet | |
+| Static IR drop, top share | at most 2% | 1.69% (VSS), 1.21% (VDD), estimate | runs/top_signoff_1.rst |
 | Row clock taps | within 10 ps at SS and FF | 7.1 ps and 6.3 ps | runs/top_route_3.rst |
-| Flat timing correlation | 20 ps at all eight instances | not run on signed-off databases yet | |
+| Flat timing, slice port slack | no violation at SS and FF | +6.6 ps setup, +17.0 ps hold | runs/flat_1.rst |
+| Flat timing correlation | 20 ps at all eight instances | 9,766 of 49,536 port checks over | runs/flat_1.rst |
 
 ## Using the repository
 
