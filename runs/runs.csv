@@ -12,3 +12,6 @@ top-route-3,966bd86,mdf_top,routed and filled,5.5,0,-24.3,0,0,2221,13902,"routed
 slice-route-2,cb7d2d9,mdf_slice,routed and filled,-0.4,-0.4,5.7,0,0,5391,38457,"same netlist as slice-route-1; SRAM clock buffers named apart from their nets, scan enable tree repaired with its case analysis lifted; extracted, SS and FF together, WNS/TNS at SS and hold at FF by the placer's sign-off aim (plain +36.0 setup, +11.8 hold); sign-off rtl, structure, crossings, equiv, parasitics, electrical, slack and clocks pass (setup +39.4, hold +11.5); 12138 hold buffers; area is standard cells with taps, cells count taps and macros (runs/slice_route_2.rst)"
 top-route-4,85b0f09,mdf_top,routed and filled,-40.2,-735,-2.8,0,0,3103,20913,"re-closed slice views (cb7d2d9); trunk named apart from its nets; all ports buffered, client buffers locked in widened outer gap rows; north tap behind a run back from the spine middle; extracted, SS and FF; WNS is SS on 32 cl_tready (FF +166.9), hold is FF on one cl_tready (SS +29.5); tap skew 7.1 ps SS and 6.3 ps FF; top registers 1.5 ps and 3.4 ps early of the slice registers; 8019 hold buffers, 6888 of them padding ends that met the margin; superseded by top-route-5 (runs/top_route_3.rst)"
 top-route-5,f7f4366,mdf_top,routed and filled,-42.3,-822,0.3,0,0,2544,14275,"as top-route-4 with hold repair on missed ends only; extracted, SS and FF; WNS is SS on 32 cl_tready and 2 scan_in by under 1 ps (FF +166.1); hold is FF (SS +24.0), none failing; tap skew 7.3 ps SS and 6.3 ps FF; top registers 1.2 ps and 3.2 ps early of the slice registers; 1464 hold buffers and 2869 port buffers; area is standard cells with taps, cells count no taps or fill (runs/top_route_3.rst)"
+slice-signoff-2,cb7d2d9,mdf_slice,signoff,39.4,0,11.5,0,0,5297.6,35246,"SIGNOFF PASS; sign-off's own extraction at SS and FF; runs/slice_signoff_2.rst"
+top-signoff-1,85b0f09,mdf_top,signoff,-23.4,-299.9,-6.4,0,,,,"slack fails on cl_tready setup and in_data hold; drc not finished when recorded; runs/top_signoff_1.rst"
+flat-1,85b0f09,mdf_top+8x mdf_slice,flat timing,6.6,0,17.0,,,,,"worst slice port slack flat at SS and FF; 9766 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_1.rst"
