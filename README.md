@@ -40,6 +40,16 @@ and the run that each figure comes from.
 | Flat timing, slice port slack | no violation at SS and FF | +6.6 ps setup, +17.0 ps hold | runs/flat_1.rst |
 | Flat timing correlation | 20 ps at all eight instances | 9,766 of 49,536 port checks over | runs/flat_1.rst |
 
+## RTL freeze
+
+The RTL is frozen at commit 404fe90, which set the prefetch depth to 8. A later
+RTL change needs a reason from a report, a review or a failing test. At the
+freeze the slice outline for 53% utilization is a core of 121.716 x 194.4 um
+(runs/slice_place_2.rst), and the slice port budgets are version 1 of the
+constraint set, given with their reasons in the plan (doc/plan.rst, RTL
+freeze). Version 2, derived from the first flat run, is in runs/flat_1.rst and
+is not applied yet.
+
 ## Using the repository
 
 You build and check everything with make. The test command, which CI runs on
