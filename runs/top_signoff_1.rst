@@ -17,12 +17,12 @@ lock, design, size, bench, coverage    pass (coverage 100% of lines and branches
 mutants                                pass
 gatesim                                pass, 24 of 24 runs on both netlists
 rtl, structure, crossings, equiv       pass
-placement, macros, grid, lvs           pass
+placement, macros, grid, lvs, routing  pass
 corners, parasitics, electrical        pass
 clocks, sdc, constrained, exceptions   pass
 power, ir                              pass
 slack                                  fail, 33 of 36 items
-drc, levels, record                    see below
+drc, levels, record                    not finished when recorded
 =====================================  ==============================================
 
 The slack check fails on three items::
@@ -54,3 +54,11 @@ that path. The ingress hold miss is a margin left at 0 ps after routing on
 on the routed database.
 
 Neither fix has been made. Both stand in ``signoff/pending``.
+
+What was not finished
+---------------------
+
+The KLayout DRC of the merged top GDS had run for over 80 minutes and was
+still running when this record was written, so the drc, levels and record
+checks of this run have no result here, and the top has no row in
+``runs/signoff.csv``. The next whole run gives them, after the slack fixes.
