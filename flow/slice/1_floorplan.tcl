@@ -79,48 +79,7 @@ foreach inst [$block getInsts] {
 }
 
 # Hold the single-input cells between the capture register and its ports there too
-proc single_input {inst} {
-    set inputs {}
-    foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-            lappend inputs $pin
-        }
-    }
-    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
-        return NULL
-    }
-    return [lindex $inputs 0]
-}
-foreach port [get_ports [concat $floorplan(north_ports) $floorplan(south_ports)]] {
-    set net [[$block findBTerm [get_name $port]] getNet]
-    while {$net ne "NULL"} {
-        set next NULL
-        set pins [$net getITerms]
-        foreach pin $pins {
-            set inst [$pin getInst]
-            if {[$inst getGroup] ne "NULL"} {
-                continue
-            }
-            if {[$pin isOutputSignal]} {
-                set input [single_input $inst]
-                if {$input ne "NULL"} {
-                    $group addInst $inst
-                    incr members
-                    set next [$input getNet]
-                }
-            } elseif {[llength $pins] == 1 && [single_input $inst] ne "NULL"} {
-                $group addInst $inst
-                incr members
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal]} {
-                        set next [$out getNet]
-                    }
-                }
-            }
-        }
-        set net $next
-    }
-}
+incr members [group_capture_cells]
 puts "Capture: $members cells in the band from [format %.2f $channel_bottom] to [format %.2f $channel_top] um"
 
 # Keep cells off a halo round each macro

@@ -13,10 +13,12 @@ repair_design -case_ports -max_utilization $repair(max_utilization)
 # Repair setup on legal places, in rounds, because buffers that land over a
 # macro move far when they are legalized
 for {set round 1} {$round <= $repair(rounds)} {incr round} {
+    puts "Capture: [group_capture_cells] new cells join the band"
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 }
+puts "Capture: [group_capture_cells] new cells join the band"
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -155,6 +155,7 @@ with_scan_enable_free {
 }
 repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) \
     -max_buffer_percent $repair(hold_buffer_percent) -max_utilization $repair(max_utilization)
+puts "Capture: [group_capture_cells] new cells join the band"
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -260,3 +260,112 @@ proc report_stage {stage} {
     puts [format "%s: %d logic cells, LVT %d, SLVT %d (%.1f%%), RVT %d" $stage $total \
         [dict get $counts L] [dict get $counts SL] $slvt [dict get $counts R]]
 }
+
+# A cell with one signal input and no state, or NULL
+proc single_input {inst} {
+    set inputs {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend inputs $pin
+        }
+    }
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+        return NULL
+    }
+    return [lindex $inputs 0]
+}
+
+# Add a cell to a group unless it is in one; 1 if it joined
+proc join_group {group inst} {
+    if {[$inst getGroup] ne "NULL"} {
+        return 0
+    }
+    $group addInst $inst
+    return 1
+}
+
+# Put the single-input cells between each capture port and the capture register
+# into the capture band's group, and return how many joined. Run it again after
+# every repair, so that buffers that a repair adds on these paths are legalized
+# in the band and not beyond the macros, at the end of a long wire.
+proc group_capture_cells {} {
+    global floorplan
+    set block [ord::get_db_block]
+    set group [$block findGroup capture]
+    set joined 0
+    foreach port [get_ports [concat $floorplan(north_ports) $floorplan(south_ports)]] {
+        set bterm [$block findBTerm [get_name $port]]
+        set backward [expr {[$bterm getIoType] eq "OUTPUT"}]
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set next NULL
+            set pins [$net getITerms]
+            foreach pin $pins {
+                set inst [$pin getInst]
+                if {$backward && [$pin isOutputSignal]} {
+                    # From an output port, back through the driver
+                    set input [single_input $inst]
+                    if {$input ne "NULL"} {
+                        set next [$input getNet]
+                        incr joined [join_group $group $inst]
+                    }
+                } elseif {!$backward && [llength $pins] == 1 && [single_input $inst] ne "NULL"} {
+                    # From an input port, on through a lone load
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} {
+                            set next [$out getNet]
+                        }
+                    }
+                    incr joined [join_group $group $inst]
+                }
+            }
+            set net $next
+        }
+    }
+    return $joined
+}
+
+
+# Pad the hold ends that repair left, each with one buffer a round on the
+# branch of its path that has the most setup slack. Repair pads at the net's
+# driver or at the end, which on an input that fans out to setup-critical
+# registers takes setup slack that it then gives back.
+proc pad_hold_ends {cell margin setup_floor rounds} {
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+        set padded 0
+        set used [dict create]
+        foreach end $ends {
+            set best ""
+            set best_setup -1e30
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+                    continue
+                }
+                set setup [get_property $pin slack_max]
+                if {$setup ne "INF" && $setup > $best_setup} {
+                    set best_setup $setup
+                    set best $pin
+                }
+            }
+            if {$best eq "" || $best_setup < $setup_floor} {
+                continue
+            }
+            set name [get_full_name $best]
+            if {[dict exists $used $name]} {
+                continue
+            }
+            dict set used $name 1
+            insert_buffer -buffer_cell $cell -load_pins $name -buffer_name hold_pad -net_name hold_pad
+            incr padded
+        }
+        puts "Hold: round $round, [llength $ends] ends miss hold, $padded padded"
+        incr total $padded
+        if {$padded == 0} {
+            break
+        }
+    }
+    return $total
+}
