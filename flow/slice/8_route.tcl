@@ -20,6 +20,12 @@ with_scan_enable_free {
 }
 repair_timing -setup_margin $repair(route_setup_margin) -hold_margin $repair(hold_margin) \
     -max_buffer_percent $repair(hold_buffer_percent) -max_utilization $repair(max_utilization)
+# Pad the hold ends that repair left on branches with setup slack to spare,
+# first with a plain buffer, then with a faster one where slack is shorter
+foreach {cell floor rounds} $repair(hold_pads) {
+    puts "Hold: [pad_hold_ends $cell $repair(hold_margin) $floor $rounds] $cell pads"
+}
+puts "Capture: [group_capture_cells] new cells join the band"
 detailed_placement
 global_route -end_incremental
 global_connect

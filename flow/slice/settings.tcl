@@ -110,6 +110,10 @@ set clock(register_cells) {^SDFHx[0-9]_ASAP7_75t_(L|SL|R)$}
 # inside the top than the slice alone.
 set repair(hold_margin) 4
 set repair(hold_buffer_percent) 40
+# Hold pads after repair on global routes: cell, least setup slack left at the
+# padded pin (ps) and rounds. The client ready inputs fan out to registers
+# that both miss hold and are setup-critical, where repair gives its pads back.
+set repair(hold_pads) {BUFx2_ASAP7_75t_L 25 8 BUFx2_ASAP7_75t_SL 12 4}
 set repair(route_setup_margin) 5
 
 # Routing
