@@ -47,12 +47,16 @@ set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Client streams, outer edge
-# Block budget 445, the top's port buffer 46, the gap wire 5 and a clock
-# offset of up to 24 ps between the slice and the top make 520.
-set_input_delay {*}$outside -max 520 [get_ports cl_tready*]
+# Version 1: block budget 445, the top's port buffer 46, the gap wire 5 and a
+# clock offset of up to 24 ps between the slice and the top made 520.
+# Version 2: the first flat run lost up to 54 ps of setup here against the
+# slice sign-off (the routed port buffer takes about 40 ps more than planned,
+# and the slices' registers sit up to 8 ps after the top's), and the top missed
+# setup by 23 ps into cl_tready; with 10 ps of margin that gives 580.
+set_input_delay {*}$outside -max 580 [get_ports cl_tready*]
 set_input_delay {*}$outside -min 0 [get_ports cl_tready*]
 set client_outputs [get_ports {cl_tdata* cl_tvalid* cl_tlast* cl_tuser*}]
-set_output_delay {*}$outside -max 520 $client_outputs
+set_output_delay {*}$outside -max 580 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs
 
 # Capture bus, north and south edges

@@ -19,7 +19,8 @@ sdc = ["constraints/mdf_slice.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Slice budgets, version 1 (Bagheria-MDF plan, Budgets)
+# Slice budgets, version 2 (Bagheria-MDF plan, Budgets): the client ports
+# changed from version 1, with the reasons in the functional SDC
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -38,8 +39,8 @@ output_ns = [0.0, 0.300]
 [[timing.port]]
 name = ["cl_*"]
 modes = ["func"]
-input_ns = [0.0, 0.520]
-output_ns = [0.0, 0.520]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = ["cap_*"]
