@@ -32,38 +32,59 @@ set_load 21 [get_ports cap_out*]
 # Budgets count from the mean clock arrival at the slice's registers.
 set outside [at_mean_arrival clk]
 
-# Write broadcast, register access, reset and scan, spine edge
+# Version 2 of the slice budgets (Bagheria-MDF plan, Budgets) is version 1
+# revised once from the first flat run (runs/flat_1.rst). A port that lost
+# L ps there against the slice sign-off, more than the 20 ps that the flat
+# correlation allows, takes L - 20 ps plus 10 ps of margin, rounded up to 5 ps.
+
+# Write broadcast, register access and reset, spine edge
 # Stage B clock-to-output 59, two buffers 100, 115 um of wire 58, tap skew
-# 10 and clock offset 20 make 247 ps, rounded up to 300.
-set spine_inputs [get_ports {bc_* cfg_* rst_n scan_en scan_in*}]
+# 10 and clock offset 20 make 247 ps, rounded up to 300. Unchanged.
+set spine_inputs [get_ports {bc_* cfg_* rst_n scan_en}]
 set_input_delay {*}$outside -max 300 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
-# Register answers and scan, spine edge
+# Register answers, spine edge
 # 115 um of wire 58, two buffers 80, return register setup 16, tap skew 10
-# and clock offset 20 make 184 ps, rounded up to 300.
-set spine_outputs [get_ports {rsp_* scan_out*}]
-set_output_delay {*}$outside -max 300 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+# and clock offset 20 make 184 ps, rounded up to 300. Version 2: rsp_cleared
+# lost 27 ps of hold, so the slice holds it 20 ps past the edge.
+set_output_delay {*}$outside -max 300 [get_ports rsp_*]
+set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_rdata*}]
+set_output_delay {*}$outside -min -20 [get_ports rsp_cleared]
+
+# Scan, spine edge and column ends
+# Version 1 gave 300 ps as if every chain came from stage B beside the row.
+# At the column ends a chain enters from the block pin across the north strip
+# and leaves to the block pin across the south strip: the flat run lost
+# 288 ps on scan_in and 350 ps on scan_out, so version 2 gives 580 and 640.
+set_input_delay {*}$outside -max 580 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 640 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Client streams, outer edge
 # Version 1: block budget 445, the top's port buffer 46, the gap wire 5 and a
 # clock offset of up to 24 ps between the slice and the top made 520.
-# Version 2: the first flat run lost up to 54 ps of setup here against the
-# slice sign-off (the routed port buffer takes about 40 ps more than planned,
-# and the slices' registers sit up to 8 ps after the top's), and the top missed
-# setup by 23 ps into cl_tready; with 10 ps of margin that gives 580.
-set_input_delay {*}$outside -max 580 [get_ports cl_tready*]
+# Version 2: the flat run lost up to 54 ps of setup on the client outputs and
+# 45 ps on cl_tready (the routed port buffer takes about 40 ps more than
+# planned, and the slices' registers sit up to 8 ps after the top's), which
+# give 565 out and 555 in. The top missed setup by 23 ps into cl_tready,
+# which 555 also covers with 10 ps of margin. Output hold lost 25 ps, so the
+# slice holds its client outputs 15 ps past the edge.
+set_input_delay {*}$outside -max 555 [get_ports cl_tready*]
 set_input_delay {*}$outside -min 0 [get_ports cl_tready*]
 set client_outputs [get_ports {cl_tdata* cl_tvalid* cl_tlast* cl_tuser*}]
-set_output_delay {*}$outside -max 580 $client_outputs
-set_output_delay {*}$outside -min 0 $client_outputs
+set_output_delay {*}$outside -max 565 $client_outputs
+set_output_delay {*}$outside -min -15 $client_outputs
 
 # Capture bus, north and south edges
-# Block budget 355, the top's port buffer 46, 20 um from the block pin to a
-# column end 10 and clock offset 20 make 431. A middle slice's neighbour
-# needs far less.
-set_input_delay {*}$outside -max 430 [get_ports cap_in*]
+# Version 1: block budget 355, the top's port buffer 46, 20 um from the block
+# pin to a column end 10 and clock offset 20 made 430. Version 2: at the
+# column ends the flat run lost 90 ps on cap_in (the north strip's wire and
+# port buffer), and 62 ps of setup and 49 ps of hold on cap_out (the south
+# strip), which give 510 in, 490 out, and cap_out held 40 ps past the edge.
+# A middle slice's neighbour needs far less.
+set_input_delay {*}$outside -max 510 [get_ports cap_in*]
 set_input_delay {*}$outside -min 0 [get_ports cap_in*]
-set_output_delay {*}$outside -max 430 [get_ports cap_out*]
-set_output_delay {*}$outside -min 0 [get_ports cap_out*]
+set_output_delay {*}$outside -max 490 [get_ports cap_out*]
+set_output_delay {*}$outside -min -40 [get_ports cap_out*]

@@ -32,8 +32,22 @@ set_load 21 [get_ports cap_out*]
 # Budgets count from the mean clock arrival at the slice's registers.
 set outside [at_mean_arrival clk]
 
-# Every port
+# Every port, version 1: as at the block
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Version 2: the ports that lost more than 20 ps in the first flat run take
+# the functional mode's revisions on top of the block's 4 ns, since the
+# same wires and buffers lie between the slice and the block pins
+set_input_delay {*}$outside -max 4280 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4340 [get_ports scan_out*]
+set_input_delay {*}$outside -max 4035 [get_ports cl_tready*]
+set client_outputs [get_ports {cl_tdata* cl_tvalid* cl_tlast* cl_tuser*}]
+set_output_delay {*}$outside -max 4045 $client_outputs
+set_output_delay {*}$outside -min -15 $client_outputs
+set_input_delay {*}$outside -max 4080 [get_ports cap_in*]
+set_output_delay {*}$outside -max 4060 [get_ports cap_out*]
+set_output_delay {*}$outside -min -40 [get_ports cap_out*]
+set_output_delay {*}$outside -min -20 [get_ports rsp_cleared]

@@ -19,34 +19,57 @@ sdc = ["constraints/mdf_slice.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Slice budgets, version 2 (Bagheria-MDF plan, Budgets): the client ports
-# changed from version 1, with the reasons in the functional SDC
+# Slice budgets, version 2 (Bagheria-MDF plan, Budgets): version 1 revised
+# once from the first flat run, with the reasons in the SDC of each mode
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["bc_*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
+name = ["bc_*", "cfg_*", "rst_n", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
-name = ["rsp_*", "scan_out*"]
+name = ["rsp_valid", "rsp_rdata*"]
 modes = ["func"]
 output_ns = [0.0, 0.300]
 
 [[timing.port]]
-name = ["cl_*"]
+name = ["rsp_cleared"]
 modes = ["func"]
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
+output_ns = [-0.020, 0.300]
 
 [[timing.port]]
-name = ["cap_*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.430]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["cl_tready*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["cl_tdata*", "cl_tvalid*", "cl_tlast*", "cl_tuser*"]
+modes = ["func"]
+output_ns = [-0.015, 0.565]
+
+[[timing.port]]
+name = ["cap_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["cap_out*"]
+modes = ["func"]
+output_ns = [-0.040, 0.490]
 
 # The next slice's cap_in pin and the channel wire load every cap_out.
 [[timing.port]]
@@ -58,6 +81,41 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.280]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.340]
+
+[[timing.port]]
+name = ["cl_tready*"]
+modes = ["shift"]
+input_ns = [0.0, 4.035]
+
+[[timing.port]]
+name = ["cl_tdata*", "cl_tvalid*", "cl_tlast*", "cl_tuser*"]
+modes = ["shift"]
+output_ns = [-0.015, 4.045]
+
+[[timing.port]]
+name = ["cap_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.080]
+
+[[timing.port]]
+name = ["cap_out*"]
+modes = ["shift"]
+output_ns = [-0.040, 4.060]
+
+[[timing.port]]
+name = ["rsp_cleared"]
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
 
 # Scan flops and chains are added in the layout.
 [[inserted]]
