@@ -37,7 +37,7 @@ set floorplan(macro_channel) 6.0
 set floorplan(macro_columns) {*u_log_bank_[01]* *u_log_bank_[23]* *u_snap_bank_[01]*}
 set floorplan(macro_orientations) {MX R0}
 set floorplan(capture_cells) {u_capture.*}
-set floorplan(capture_height) 3.24
+set floorplan(capture_height) 4.32
 
 # Flipped macros sit half an M4 pitch higher, so that their pins stay on tracks
 set floorplan(track_offsets) {R0 0.0 MX 0.024}
