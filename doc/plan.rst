@@ -649,18 +649,79 @@ placer's sign-off aim, by 2.0 ps (runs/slice_route_1.rst), and the first whole
 sign-off of that layout read +37.5 ps of setup slack at SS
 (runs/slice_signoff_1.rst).
 
-Revision
-~~~~~~~~
+Slice port budgets, version 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets are revised exactly once, from the first flat run. That run's
-record will hold version 2, with each changed value and the figure from the
-run that caused it, and the slice is then closed again on version 2. In the
+The budgets are revised exactly once, from the first flat run
+(runs/flat_1.rst), and the slice is then closed again on version 2. In the
 final flat run at both corners, no slice port path may have a slack more than
 20 ps worse than the slice's own sign-off gave for that port.
 
-The first flat run on signed-off databases has not been made yet, so
-version 1 holds. Neither level is signed off. The slice's first whole sign-off
-failed (runs/slice_signoff_1.rst), and the top's has not been run.
+A port whose flat slack was L ps worse than the slice sign-off gave, with
+L over 20 ps, is tightened by L - 20 ps plus 10 ps of margin, rounded up to
+5 ps. Tightening a budget by B lowers the slack that the slice's own sign-off
+reports by B, so the flat correlation then holds with 10 ps to spare. Ports
+that lost 20 ps or less keep version 1. The shift mode, whose 4 ns budgets
+cross the same wires and buffers, takes the same changes on top of 4 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Ports
+     - Version 1
+     - Version 2
+     - Figure of the first flat run
+   * - ``cl_tready``, setup
+     - 520 ps
+     - 555 ps
+     - 44.9 ps lost at SS (slices 2 and 4); the top also missed setup by
+       23.4 ps into ``cl_tready`` (runs/top_signoff_1.rst), which 555 ps
+       covers with 10 ps to spare
+   * - ``cl_tdata``, ``cl_tvalid``, ``cl_tlast``, ``cl_tuser``, setup
+     - 520 ps
+     - 565 ps
+     - 54.3 ps lost at SS: the routed port buffer takes about 40 ps more than
+       planned, and the slices' registers sit up to 8 ps after the top's
+   * - the same outputs, hold
+     - 0 ps
+     - -15 ps
+     - 24.6 ps lost at FF
+   * - ``cap_in``, setup
+     - 430 ps
+     - 510 ps
+     - 90.1 ps lost at the column ends (slices 0 and 4): the north strip's wire
+       and the top's port buffer
+   * - ``cap_out``, setup
+     - 430 ps
+     - 490 ps
+     - 62.3 ps lost at the column ends (slices 3 and 7): the south strip
+   * - ``cap_out``, hold
+     - 0 ps
+     - -40 ps
+     - 49.4 ps lost at FF at the column ends
+   * - ``scan_in``, setup in ``func``
+     - 300 ps
+     - 580 ps
+     - 288.3 ps lost at the column ends: version 1 took every chain as coming
+       from stage B beside the row, but a chain enters from the block pin
+   * - ``scan_out``, setup in ``func``
+     - 300 ps
+     - 640 ps
+     - 350.2 ps lost at the column ends, to the block pin
+   * - ``rsp_cleared``, hold
+     - 0 ps
+     - -20 ps
+     - 26.8 ps lost at SS (slices 0 and 4)
+
+A negative hold budget makes the slice hold that output the given time past
+the clock edge. The first table derived in runs/flat_1.rst added the whole
+loss plus 10 ps (for example -60 ps of hold on ``cap_out`` with 500 ps of
+setup). That left ``cap_out`` no window: on the trial layout it missed setup
+by 13.4 ps at SS and hold by 17.0 ps at FF on one global route, since its
+107 um output wire and 21 fF load make the path about five times slower at SS
+than at FF. The record of the revision and its trials is
+runs/slice_budgets_2.rst.
 
 One question is open (second design review, case 2). Both levels count their
 port budgets from the mean clock arrival at their own registers. The clock's

@@ -2,15 +2,15 @@ name,figure,value
 mdf_slice,bench_cursor_cycles_per_entry,2
 mdf_slice,bench_cycles,28127
 mdf_slice,bench_tick_latency_cycles,10
-mdf_slice,cell_area_um2,5297.56
+mdf_slice,cell_area_um2,5237.17
 mdf_slice,core_area_um2,23661.6
 mdf_slice,die_area_um2,25045.9
 mdf_slice,excepted_endpoints,0
 mdf_slice,exceptions,2
-mdf_slice,hold_slack_ns,0.011532
+mdf_slice,hold_slack_ns,0.009184
 mdf_slice,period_ns,0.888
-mdf_slice,power_mw,59.259
-mdf_slice,setup_slack_ns,0.039445
-mdf_slice,synth_cells,19159
+mdf_slice,power_mw,59.0184
+mdf_slice,setup_slack_ns,0.033521
+mdf_slice,synth_cells,19105
 mdf_slice,timed_endpoints,30886
-mdf_slice,wire_length_um,329550
+mdf_slice,wire_length_um,314186
