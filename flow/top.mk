@@ -69,13 +69,14 @@ $(TOP_LAYOUT)/6_repair.odb: $(TOP_LAYOUT)/5_scan_stitch.odb
 $(TOP_LAYOUT)/7_detail_place.odb: $(TOP_LAYOUT)/6_repair.odb
 $(TOP_LAYOUT)/9_clock_tree.odb: $(TOP_LAYOUT)/7_detail_place.odb $(TOP_SLICE_LIB_FAST)
 $(TOP_LAYOUT)/10_route.odb: $(TOP_LAYOUT)/9_clock_tree.odb
-$(TOP_LAYOUT)/11_finish.odb: $(TOP_LAYOUT)/10_route.odb
+$(TOP_LAYOUT)/11_eco.odb: $(TOP_LAYOUT)/10_route.odb
+$(TOP_LAYOUT)/12_finish.odb: $(TOP_LAYOUT)/11_eco.odb
 
 $(TOP_LAYOUT)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_COMMON)
 	@mkdir -p $(@D)
 	@echo "layout: top $* (log in $(TOP_LAYOUT)/$*.log)"
 	@$(TOP_ENV) $(call layout_run,$(TOP_FLOW)/$*.tcl,$(TOP_LAYOUT)/$*.log)
-	@grep -h -E "^(floorplan|power|place|scan|clock|route|finish):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
+	@grep -h -E "^(floorplan|power|place|scan|clock|route|eco|finish):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
 
 $(TOP_LAYOUT)/reports/summary.rpt: $(TOP_PLACED).odb $(TOP_FLOW)/8_report.tcl $(TOP_COMMON)
 	@echo "layout: top reports (log in $(TOP_LAYOUT)/8_report.log)"
@@ -96,7 +97,7 @@ top-sources: $(TOP_LAYOUT)/3_power.odb
 	python3 scripts/bump_sources.py --def $(TOP_LAYOUT)/3_power.def --out signoff/mdf_top.sources.toml
 
 # Final views: DEF, netlist, parasitics and reports come with the finish stage
-$(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_LAYOUT)/11_finish.odb
+$(TOP_FINAL).def $(TOP_FINAL).v: $(TOP_LAYOUT)/12_finish.odb
 	@test -s $@
 
 # A netlist reader refuses a name that is both a cell and a net

@@ -1,7 +1,7 @@
 # Top finish
 
 source [file dirname [info script]]/load.tcl
-load_corner_stage 10_route 1
+load_corner_stage 11_eco 1
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -13,7 +13,7 @@ check_placement -verbose
 
 # Write the final views before extraction, which drops the router's patches
 set physical_cells [concat $filler_cells [list $tap_cell]]
-save_stage 11_finish
+save_stage 12_finish
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v

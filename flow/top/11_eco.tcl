@@ -1,0 +1,104 @@
+# Top timing ECO on the routed database
+#
+# The first sign-off of the top rebuilt on the version 2 slice views missed
+# setup by up to 7.7 ps into the slices' cl_tready pins, where hold repair on
+# global routes had padded each path to its margin with slow buffers and left
+# up to 19 ps of hold at FF. This stage swaps the buffers on each late path
+# for the variant that gives the most setup slack while hold through the
+# buffer keeps its margin, then routes the changed nets again.
+
+source [file dirname [info script]]/load.tcl
+load_corner_stage 10_route 1
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Time both corners on extracted wires
+proc read_extraction {name} {
+    global build_dir rc_rules
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build_dir/$name.spef
+    read_spef -corner slow $build_dir/$name.spef
+    read_spef -corner fast $build_dir/$name.spef
+}
+read_extraction 11_eco_before
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_before.rpt
+
+# Swap the buffers on late paths. A swap stands if it raises setup slack
+# through the buffer and leaves at least the margin of hold through it.
+proc pin_slack {pin side} {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "INF"} {
+        return 1e9
+    }
+    return $slack
+}
+proc swap_late_buffers {cells hold_margin setup_target rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 500 -endpoint_path_count 1]
+        set seen [dict create]
+        set changed 0
+        foreach end $ends {
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                    continue
+                }
+                set inst [get_cells -of_objects $pin]
+                set name [get_full_name $inst]
+                if {[dict exists $seen $name]} {
+                    continue
+                }
+                dict set seen $name 1
+                set master [get_name [get_lib_cells -of_objects $inst]]
+                if {![regexp {^BUFx} $master] || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+                    continue
+                }
+                set best $master
+                set best_setup [pin_slack $pin max]
+                foreach cell $cells {
+                    if {$cell eq $master} {
+                        continue
+                    }
+                    replace_cell $inst $cell
+                    set setup [pin_slack $pin max]
+                    set hold [pin_slack $pin min]
+                    if {$setup > $best_setup + 0.5 && $hold >= $hold_margin} {
+                        set best $cell
+                        set best_setup $setup
+                    }
+                }
+                replace_cell $inst $best
+                if {$best ne $master} {
+                    puts "eco: $name $master to $best, setup through it [format %.1f $best_setup] ps"
+                    incr changed
+                }
+            }
+        }
+        incr swapped $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    return $swapped
+}
+set swapped [swap_late_buffers $eco_buffers $eco_hold_margin $eco_setup_margin 3]
+puts "eco: $swapped buffers swapped"
+
+# Legalize and route the changed cells again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+connect_supplies
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+check_placement -verbose
+
+read_extraction 11_eco_after
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_after.rpt
+set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+save_stage 11_eco
