@@ -1,6 +1,9 @@
 # mdf_top: the block, with eight mdf_slice partitions
 include = ["signoff/mdf_top.limits.toml", "signoff/mdf_top.sources.toml"]
 design = "design.json"
+# The top's DRC reads the GDS in over 500 windows and takes more than the
+# default time-out
+patience = 3
 
 [files]
 synth = "build/mdf_top/synth/mdf_top.v"
