@@ -15,3 +15,5 @@ top-route-5,f7f4366,mdf_top,routed and filled,-42.3,-822,0.3,0,0,2544,14275,"as 
 slice-signoff-2,cb7d2d9,mdf_slice,signoff,39.4,0,11.5,0,0,5297.6,35246,"SIGNOFF PASS; sign-off's own extraction at SS and FF; runs/slice_signoff_2.rst"
 top-signoff-1,85b0f09,mdf_top,signoff,-23.4,-299.9,-6.4,0,,,,"slack fails on cl_tready setup and in_data hold; drc not finished when recorded; runs/top_signoff_1.rst"
 flat-1,85b0f09,mdf_top+8x mdf_slice,flat timing,6.6,0,17.0,,,,,"worst slice port slack flat at SS and FF; 9766 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_1.rst"
+slice-route-3,9676477,mdf_slice,routed and filled,7.1,0,4.0,0,0,5237.2,34429,"version 2 budgets (client 555 in / 565 out, capture 510 / 490 with -40 hold, scan 580 / 640); repair cells on capture paths kept in a 4.32 um band; 14 hold pads on branches with setup slack; extracted, SS and FF together, at the placer's sign-off aim; register skew 20.0 ps SS, 16.9 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/slice_route_3.rst)"
+slice-signoff-3,9676477,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"SIGNOFF PASS on version 2 budgets; sign-off's own extraction at SS and FF; runs/slice_signoff_3.rst"
