@@ -35,49 +35,54 @@ proc pin_slack {pin side} {
     }
     return $slack
 }
+proc swap_path_buffers {ends cells hold_margin seen_name} {
+    upvar $seen_name seen
+    set changed 0
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set master [get_name [get_lib_cells -of_objects $inst]]
+            if {![regexp {^BUFx} $master] || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+                continue
+            }
+            set best $master
+            set best_setup [pin_slack $pin max]
+            foreach cell $cells {
+                if {$cell eq $master} {
+                    continue
+                }
+                replace_cell $inst $cell
+                set setup [pin_slack $pin max]
+                set hold [pin_slack $pin min]
+                if {$setup > $best_setup + 0.5 && $hold >= $hold_margin} {
+                    set best $cell
+                    set best_setup $setup
+                }
+            }
+            replace_cell $inst $best
+            if {$best ne $master} {
+                puts "eco: $name $master to $best, setup through it [format %.1f $best_setup] ps"
+                incr changed
+            }
+        }
+    }
+    return $changed
+}
 proc swap_late_buffers {cells hold_margin setup_target rounds} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 500 -endpoint_path_count 1]
         set seen [dict create]
-        set changed 0
-        foreach end $ends {
-            foreach point [get_property $end points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-                    continue
-                }
-                set inst [get_cells -of_objects $pin]
-                set name [get_full_name $inst]
-                if {[dict exists $seen $name]} {
-                    continue
-                }
-                dict set seen $name 1
-                set master [get_name [get_lib_cells -of_objects $inst]]
-                if {![regexp {^BUFx} $master] || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
-                    continue
-                }
-                set best $master
-                set best_setup [pin_slack $pin max]
-                foreach cell $cells {
-                    if {$cell eq $master} {
-                        continue
-                    }
-                    replace_cell $inst $cell
-                    set setup [pin_slack $pin max]
-                    set hold [pin_slack $pin min]
-                    if {$setup > $best_setup + 0.5 && $hold >= $hold_margin} {
-                        set best $cell
-                        set best_setup $setup
-                    }
-                }
-                replace_cell $inst $best
-                if {$best ne $master} {
-                    puts "eco: $name $master to $best, setup through it [format %.1f $best_setup] ps"
-                    incr changed
-                }
-            }
-        }
+        set changed [swap_path_buffers $ends $cells $hold_margin seen]
         incr swapped $changed
         if {$changed == 0} {
             break
@@ -87,6 +92,17 @@ proc swap_late_buffers {cells hold_margin setup_target rounds} {
 }
 set swapped [swap_late_buffers $eco_buffers $eco_hold_margin $eco_setup_margin 3]
 puts "eco: $swapped buffers swapped"
+
+# The block's capture and scan inputs reach the slices at the column ends
+# through the north strip. The slice budgets allow the top's port buffer and
+# the strip's wire there; repairs that see ample slack at the top leave slow
+# buffers on these paths, and the second flat run read cap_in and scan_in at
+# slices 0 and 4 up to 36 ps worse than the slice sign-off, against 20 allowed.
+# Give these paths the fastest buffers that keep the hold margin.
+set ends [find_timing_paths -from [get_ports $eco_column_inputs] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1]
+set seen [dict create]
+puts "eco: [swap_path_buffers $ends $eco_buffers $eco_hold_margin seen] buffers swapped on column-end inputs"
 
 # Legalize and route the changed cells again
 global_route -start_incremental

@@ -109,6 +109,8 @@ set eco_buffers {
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 }
+# Block inputs whose paths to the column-end slices the ECO makes fast
+set eco_column_inputs {cap_in* scan_in*}
 
 # Routing
 set route_adjustment 0.25
