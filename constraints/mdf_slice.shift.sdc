@@ -38,16 +38,19 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Version 2: the ports that lost more than 20 ps in the first flat run take
-# the functional mode's revisions on top of the block's 4 ns, since the
-# same wires and buffers lie between the slice and the block pins
-set_input_delay {*}$outside -max 4280 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4340 [get_ports scan_out*]
-set_input_delay {*}$outside -max 4035 [get_ports cl_tready*]
+# Version 2: a port that crosses the top to a block pin takes, on top of the
+# block's 4 ns, what the functional mode gives the slice beyond the block's
+# functional budget, since the same wires and buffers lie between them
+# (cl_tready 555 - 445, client outputs 565 - 445, cap_in 510 - 355,
+# cap_out 490 - 355, scan_in 580 - 445, scan_out 640 - 445). Hold as in the
+# functional mode.
+set_input_delay {*}$outside -max 4135 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4195 [get_ports scan_out*]
+set_input_delay {*}$outside -max 4110 [get_ports cl_tready*]
 set client_outputs [get_ports {cl_tdata* cl_tvalid* cl_tlast* cl_tuser*}]
-set_output_delay {*}$outside -max 4045 $client_outputs
+set_output_delay {*}$outside -max 4120 $client_outputs
 set_output_delay {*}$outside -min -15 $client_outputs
-set_input_delay {*}$outside -max 4080 [get_ports cap_in*]
-set_output_delay {*}$outside -max 4060 [get_ports cap_out*]
+set_input_delay {*}$outside -max 4155 [get_ports cap_in*]
+set_output_delay {*}$outside -max 4135 [get_ports cap_out*]
 set_output_delay {*}$outside -min -40 [get_ports cap_out*]
 set_output_delay {*}$outside -min -20 [get_ports rsp_cleared]

@@ -487,8 +487,11 @@ Capture bus
 ~~~~~~~~~~~
 
 The slice's capture register and the single-input cells between it and its
-ports are held in a capture band 3.24 um high at the foot of the middle
-channel, next to the long output wires (runs/slice_place_2.rst). The bus
+ports are held in a capture band at the foot of the middle channel, next to
+the long output wires (runs/slice_place_2.rst). Buffers that a repair adds on
+these paths join the band too. The band was 3.24 um high, and is 4.32 um since
+version 2 of the budgets, whose hold on ``cap_out`` filled it
+(runs/slice_budgets_2.rst). The bus
 crosses both macro rows on M5, which runs north to south with a pitch of
 48 nm. The three macro columns have about 1,045 M5 tracks over them, of which
 the bus takes 128, and M6 carries the jogs. The north leg from ``cap_in`` to
@@ -661,8 +664,14 @@ A port whose flat slack was L ps worse than the slice sign-off gave, with
 L over 20 ps, is tightened by L - 20 ps plus 10 ps of margin, rounded up to
 5 ps. Tightening a budget by B lowers the slack that the slice's own sign-off
 reports by B, so the flat correlation then holds with 10 ps to spare. Ports
-that lost 20 ps or less keep version 1. The shift mode, whose 4 ns budgets
-cross the same wires and buffers, takes the same changes on top of 4 ns.
+that lost 20 ps or less keep version 1. In the shift mode a port that crosses
+the top to a block pin takes, on top of the block's 4 ns, what the functional
+mode gives the slice beyond the block's functional budget (for example
+4,110 ps for ``cl_tready``, 555 - 445 ps more than 4 ns), because the same
+wires and buffers lie between them. Version 1 gave the shift mode the block's
+4 ns unchanged, and the first draft of version 2 only added the functional
+changes to it; the second flat run showed the client and capture ports losing
+up to 97 ps there (runs/flat_2.rst).
 
 .. list-table::
    :header-rows: 1

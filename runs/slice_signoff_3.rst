@@ -44,8 +44,16 @@ view and the 5 mW a macro of the specification, so they are estimates.
 Open
 ----
 
-Five mutants survive, all under the bars: ``~granted[cursor]`` in
-``mdf_arbiter.sv:192``, the two stuck values of ``cancel & pending_log`` in
-``mdf_cursor.sv:178``, bit 19 of ``delivered_word`` in ``mdf_registers.sv:165``
-and bit 27 of ``position`` in ``mdf_cursor.sv:175``. They need bench checks of
-their own.
+Five mutants survive, all under the bars, and none has a bench check yet:
+
+- the two stuck values of ``cancel & pending_log`` in ``mdf_cursor.sv:178``.
+  Read against the cursor's RTL, this restore of ``position`` looks
+  redundant: a cancel comes from ``enable_clear`` or from ``behind``, and
+  ``want_log`` stays low until ``enable_set`` or ``pass_start`` loads
+  ``position`` from ``head`` again. If that reading holds, no bench can kill
+  them. No proof was run.
+- ``~granted[cursor]`` stuck at 0 in ``mdf_arbiter.sv:192``, where the next
+  snapshot entry is chosen; not analysed.
+- bit 19 of ``delivered_word`` in ``mdf_registers.sv:165`` and bit 27 of
+  ``position`` in ``mdf_cursor.sv:175``: counter bits that a short run does
+  not reach (2^19 words, 2^27 entries).

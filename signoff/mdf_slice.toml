@@ -85,32 +85,32 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 4.280]
+input_ns = [0.0, 4.135]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 4.340]
+output_ns = [0.0, 4.195]
 
 [[timing.port]]
 name = ["cl_tready*"]
 modes = ["shift"]
-input_ns = [0.0, 4.035]
+input_ns = [0.0, 4.110]
 
 [[timing.port]]
 name = ["cl_tdata*", "cl_tvalid*", "cl_tlast*", "cl_tuser*"]
 modes = ["shift"]
-output_ns = [-0.015, 4.045]
+output_ns = [-0.015, 4.120]
 
 [[timing.port]]
 name = ["cap_in*"]
 modes = ["shift"]
-input_ns = [0.0, 4.080]
+input_ns = [0.0, 4.155]
 
 [[timing.port]]
 name = ["cap_out*"]
 modes = ["shift"]
-output_ns = [-0.040, 4.060]
+output_ns = [-0.040, 4.135]
 
 [[timing.port]]
 name = ["rsp_cleared"]
