@@ -3,7 +3,12 @@ Slice sign-off on version 2 of the budgets
 
 The sign-off command ran every check of ``signoff/mdf_slice.toml`` on the
 slice of runs/slice_route_3.rst and wrote its figures to ``runs/signoff.csv``
-with ``--record``. It took 20 minutes on 14 cores.
+with ``--record``. It ran twice: first with the shift-mode budgets of the
+first draft of version 2 (20 minutes on 14 cores), then, after the second
+flat run (runs/flat_2.rst), with the shift-mode budgets derived as the plan
+now gives them (16 minutes on 15 cores). The layout, the views and every
+figure below but the shift-mode slack are the same in both; the figures are
+those of the second run.
 
 Verdict::
 
@@ -21,7 +26,7 @@ Setup slack, func, SS / TT / FF         +39.4 / +122.0 /       +33.5 / +112.3 /
                                         +162.6 ps              +149.2 ps
 Hold slack, func, SS / TT / FF          +29.1 / +17.9 /        +19.3 / +13.5 /
                                         +11.5 ps               +9.2 ps
-Setup slack, shift, SS                  +5,671 ps              +5,496 ps
+Setup slack, shift, SS                  +5,671 ps              +5,559 ps
 Clock latency at SS                     219.1 ps               226.8 ps
 Clock skew                              18.2 ps                19.6 ps
 Port skew                               12.0 ps                13.9 ps

@@ -1,7 +1,7 @@
 Top on the version 2 slice, with a timing ECO
 =============================================
 
-The top was redone from its floorplan with the flow of commit 2f213ac, the
+The top was redone from its floorplan with the flow of commit 87732e6, the
 netlist of ``runs/top_place_1.rst`` and the views and GDS of the slice closed
 on version 2 of the budgets (runs/slice_route_3.rst, commit 9676477). Timing
 is from the router's wires, extracted with the platform's rules, at SS and
@@ -43,6 +43,14 @@ Buffers swapped                                                  34 (32 hold buf
                                                                  2 repair buffers)
 Router violations                          0                     0
 =========================================  ====================  ====================
+
+The stage also gives every path from the block's ``cap_in``
+and ``scan_in`` pins to the column-end slices the fastest buffers that keep
+4 ps of hold through them (466 swaps, commit 87732e6). The top's own slack on
+these paths was over +50 ps, but the third flat run read ``cap_in`` and
+``scan_in`` at slices 0 and 4 up to 36.4 ps worse than the slice sign-off,
+against 20 ps allowed (runs/flat_2.rst). The worst setup and hold at the aim
+stay +5.5 and +4.1 ps; sign-off reads hold +1.3 ps at FF after it.
 
 Clock, routed and extracted: the four taps agree within 2.1 ps at SS and
 2.5 ps at FF, the eight slice clock pins within 3.1 and 3.5 ps, and the top's

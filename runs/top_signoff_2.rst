@@ -2,11 +2,19 @@ Top sign-off pass
 =================
 
 The sign-off command ran every check of ``signoff/mdf_top.toml`` on the routed
-top of runs/top_route_4.rst (flow at commit f70626c, built on the views and
-GDS of the slice of runs/slice_route_3.rst), and wrote its figures to
-``runs/signoff.csv`` with ``--record``. The slices are taken from their views
-and their GDS, and each slice counts with its own sign-off run. It took
-47 minutes on 15 cores, 42 of them until the DRC had read its windows.
+top of runs/top_route_4.rst, built on the views and GDS of the slice of
+runs/slice_route_3.rst, and wrote its figures to ``runs/signoff.csv`` with
+``--record``. The slices are taken from their views and their GDS, and each
+slice counts with its own sign-off run. It ran twice, each time whole:
+
+- on the top of commit f70626c, whose ECO stage swapped the buffers on the
+  late ``cl_tready`` paths only: SIGNOFF PASS, setup +11.1 ps, hold +4.1 ps,
+  47 minutes on 15 cores;
+- on the top of commit 87732e6, whose ECO stage also gives the column-end
+  capture and scan inputs fast buffers, for the flat correlation
+  (runs/flat_2.rst): SIGNOFF PASS, setup +11.1 ps, hold +1.3 ps, 51 minutes.
+
+The figures below are those of the second run, which is the top handed over.
 
 Verdict::
 
@@ -22,7 +30,7 @@ Check                                  First run                   This run
 =====================================  ==========================  ==========================
 slack, setup at SS                     -23.4 ps, 22 ``cl_tready``  +11.1 ps
                                        ends
-slack, hold at FF                      -6.4 ps, 10 ``in_data``     +4.1 ps
+slack, hold at FF                      -6.4 ps, 10 ``in_data``     +1.3 ps
                                        ends
 drc                                    not finished after 80 min   pass: 0 violations
 levels, goals                          not reached                 pass
@@ -40,13 +48,15 @@ Figures
 Figure                                  Value
 ======================================  =========================================
 Setup slack, func, SS / TT / FF         +11.1 / +128.6 / +187.5 ps
-Hold slack, func, SS / TT / FF          +19.2 / +11.0 / +4.1 ps
+Hold slack, func, SS / TT / FF          +19.2 / +6.1 / +1.3 ps
 Setup slack, shift, SS                  +5,529 ps
 Clock latency at SS                     527.8 ps
 Clock skew, port skew                   28.1 ps, 10.0 ps
 Clock slew                              38.6 ps (limit 60)
-Static drop                             1.68% (11.8 mV) of the top, limit 2%
-Power on the workload                   480.9 mW, 472.1 mW of it in the eight
+Static drop                             1.68% (11.8 mV) of the top, limit 2%;
+                                        with the slice's 0.63%, 2.32% of the
+                                        3% total (``make check-ir-share``)
+Power on the workload                   481.1 mW, 472.1 mW of it in the eight
                                         slices (each at its own run's figure)
 Utilization                             80.1% of the core, slices included
 Top cells                               14,020 placed, 6,747 at synthesis
