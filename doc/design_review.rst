@@ -127,11 +127,12 @@ First review
      - The clock runs to mid-spine and then through equal branches to the
        four taps, which agree within 10 ps at both corners. The flat script
        reports every slice's register arrival.
-     - The top's clock tree report, with the taps within 2.6 ps at SS and
-       2.1 ps at FF (runs/top_route_2.rst). The flat timing script
-       (``scripts/flat_timing.tcl``, ``make flat-timing``), with the arrival report
-       and the 20 ps correlation on all eight instances, has not yet been run on
-       signed-off databases.
+     - The top's clock tree report, with the taps within 2.1 ps at SS and
+       2.5 ps at FF (runs/top_route_4.rst). The flat timing script
+       (``scripts/flat_timing.tcl``, ``make flat-timing``) on the signed-off
+       databases: the slices' registers sit 5.1 to 12.4 ps after the top's at
+       SS, every slice port path has positive slack at SS and FF, and the
+       20 ps correlation holds on all eight instances (runs/flat_2.rst).
    * - 10
      - ``rsp_*`` from row 3 crosses 565 to 755 um of spine to the north
        cluster, 260 to 437 ps against a budget of 300 ps.
@@ -142,7 +143,9 @@ First review
        their return register with +445.6 ps and row 0's with +453.4 ps, and row 3's
        return register reaches the north cluster with +151.1 ps. Row 3 spends some
        30 ps more than the planned 300 ps outside the slice, and its slack is large
-       because the placed slice answers early. The flat run has not been made.
+       because the placed slice answers early. In the final flat run the
+       ``rsp_*`` ports read at least 42.5 ps more setup slack at SS than in the
+       slice sign-off, and at most 10.2 ps less hold (runs/flat_2.rst).
    * - 11
      - Feeding each bump at a single point gives about 2.7% of drop in the
        top, above its share of 2%.
@@ -150,8 +153,8 @@ First review
      - Each bump is modelled as a 16 um pad with source points on the M9
        straps under it, at the pitch in the integration notes.
      - The top's sign-off ir check, with the bump sources in
-       ``signoff/mdf_top.sources.toml``. Not run yet, so ``make check-ir-share``,
-       which adds the two levels' drops, has no report to read.
+       ``signoff/mdf_top.sources.toml``: 1.68% (runs/top_signoff_2.rst).
+       ``make check-ir-share`` adds the slice's 0.63%: 2.32% of 3%.
    * - 12
      - Timed in ``func``, ``scan_en`` needs about 514 ps to reach rows 2 and
        3 from the north pin, against 413 ps available.
@@ -166,17 +169,18 @@ First review
        (runs/slice_signoff_1.rst). The scan shift simulation
        (``scripts/scan_shift_sim.py``, ``make scan-sim-slice scan-sim-top``), with
        the slice's placed netlist, shifts 4 chains of 1,766 flops in the slice
-       and 10 chains at the top with no mismatch. The top's ``shift`` mode is not
-       timed yet.
+       and 10 chains at the top with no mismatch. The top's whole sign-off timed
+       ``shift`` with +5,529 ps at SS (runs/top_signoff_2.rst).
    * - 13
      - The slice ``cl_*`` and ``cap_*`` budgets add 15 ps to the block's, but
        the top's port buffer alone takes 33 to 46 ps at the slow corner, so
        every client port misses the 20 ps correlation by up to 11 ps.
      - medium
      - Slice ``cl_*`` about 520 ps and ``cap_*`` about 430 ps outside.
-     - Not covered yet. The first flat run, with the budget revision in its
-       record (Bagheria-MDF plan, section RTL freeze), and then the final flat
-       correlation check will cover it.
+     - The first flat run (runs/flat_1.rst), the budget revision to version 2
+       (Bagheria-MDF plan, section RTL freeze; runs/slice_budgets_2.rst) and
+       the final flat run, in which no client or capture port is more than
+       20 ps worse than the slice sign-off (runs/flat_2.rst).
    * - 14
      - A spine of 30 um has 468 M7 tracks for about 450 long wires and the
        power drops.
@@ -219,10 +223,12 @@ snapshot bank priority and the clock's delay to the slices.
        or ``cap_out`` path that closes at the slice then misses in flat
        timing.
      - high
-     - Open. The tap delay is to be counted in every block port budget, with
-       a cap on the tap plus the slice's insertion delay, settled with the
-       top's clock tree and the first flat run.
-     - Not covered yet. The first flat run will cover it.
+     - Both levels count their budgets from the mean clock arrival at their
+       own registers, and the top clocks its registers in line with the
+       slices' registers, so the tap delay cancels at the block's ports.
+     - The final flat run: slices 5.1 to 12.4 ps after the top at SS, every
+       slice port path positive at SS and FF, and the 20 ps correlation held
+       (runs/flat_2.rst).
    * - 3
      - A late tick for an instrument replaces a newer snapshot value that a
        replaying cursor has not yet delivered, and that update is lost to
@@ -244,10 +250,9 @@ snapshot bank priority and the clock's delay to the slices.
        (Bagheria-MDF protocol models, section Replay sweep), and ``test=replay_four``
        (result not recorded yet).
 
-Case 2 stays open. The port budgets of both levels count from the mean clock
-arrival at the registers, which is the sign-off convention. The delay from the
-north pin to the row taps therefore cancels for the block's ports only if the
-top's registers are clocked in line with the slices' registers. On the routed
-top the north cluster's registers are clocked 52 ps after the slices' registers
-at SS and 3 ps after them at FF (runs/top_route_2.rst). The first flat run will
-show whether the two levels line up at every slice port.
+Case 2 is closed by the final flat run. The port budgets of both levels count
+from the mean clock arrival at the registers, which is the sign-off
+convention, and the delay from the north pin to the row taps cancels for the
+block's ports because the top's registers are clocked in line with the
+slices' registers: 5.1 to 12.4 ps before them at SS and 2.1 to 9.3 ps at FF
+(runs/flat_2.rst).

@@ -148,39 +148,40 @@ The Makefile builds the views from a clean checkout into the build directory
 =============================  =========  ===================  ==================================
 View                           Level      Target               Status
 =============================  =========  ===================  ==================================
-``final.def``                  slice      ``slice-final``      built, not signed off
-``final.gds``                  slice      ``slice-final``      built, not signed off, SRAMs as
-                                                               empty cells
-``final.v``                    slice      ``slice-final``      built, did not read in the first
-                                                               whole sign-off
-``mdf_slice.lef``              slice      ``slice-views``      built, not signed off
-``mdf_slice.*.lib``            slice      ``slice-views``      built for slow, typical and fast,
-                                                               not signed off
-``final.def``                  top        ``top-final``        built, not signed off
-``final.gds``                  top        ``top-final``        built with the slices merged, not
-                                                               signed off
-``final.v``                    top        ``top-final``        built, not signed off
+``final.def``                  slice      ``slice-final``      signed off (runs/slice_signoff_3.rst)
+``final.gds``                  slice      ``slice-final``      signed off, SRAMs as empty cells
+``final.v``                    slice      ``slice-final``      signed off
+``mdf_slice.lef``              slice      ``slice-views``      read by the top's sign-off
+``mdf_slice.*.lib``            slice      ``slice-views``      slow, typical and fast, each
+                                                               written in a session of its own,
+                                                               read by the top's sign-off
+``final.def``                  top        ``top-final``        signed off (runs/top_signoff_2.rst)
+``final.gds``                  top        ``top-final``        signed off, with the slices merged
+``final.v``                    top        ``top-final``        signed off
 LEF abstract and Liberty       top        none                 not built
-SPEF, maximum and minimum RC   both       none                 not built
-Slice budgets, version 2       slice      none                 waits for the first flat run
-Flat timing reports            top        ``flat-timing``      not run on signed-off databases
+SPEF, maximum and minimum RC   both       sign-off run         written by each level's sign-off
+                                                               run (``parasitics/SS.spef``,
+                                                               ``FF.spef``), not by the flow
+Slice budgets, version 2       slice      ``constraints/``     applied, slice closed again
+Flat timing reports            top        ``flat-timing``      clean at SS and FF, 20 ps
+                                                               correlation holds
+                                                               (runs/flat_2.rst)
 =============================  =========  ===================  ==================================
 
 The routed databases stay beside the views (``9_finish.odb`` for the slice,
-``11_finish.odb`` for the top). The finish stage of each level writes one
-extraction (``final.spef``) for its own reports, which is not the pair of
-RC corners for hand-off. The constraints of both levels and both modes are in
-``constraints/``, and version 1 of the slice budgets is derived in
-Bagheria-MDF plan, section RTL freeze.
+``12_finish.odb`` for the top, after its timing ECO stage ``11_eco``). The
+finish stage of each level writes one extraction (``final.spef``) for its own
+reports, which is not the pair of RC corners for hand-off. The constraints of
+both levels and both modes are in ``constraints/``. Version 1 of the slice
+budgets is in Bagheria-MDF plan, section RTL freeze, and version 2 beside it,
+with the figure of the first flat run for each change.
 
 The slice's GDS holds the SRAMs as empty cells, which sign-off takes as black
 boxes by their LEF pins (runs/slice_route_1.rst), so neither GDS contains the
 memory layouts.
 
-Neither level has been signed off. The slice's first whole sign-off failed
-(runs/slice_signoff_1.rst). Its final netlist did not read, because the clock
-buffer of each SRAM had the name of the net that it drives. Six nets had no
-parasitics, 46 scan enable pins were over their slew limit, and the bench's
-coverage and mutant scores were below their limits. The top has not been taken
-through sign-off. The die is 299.106 x 855.090 um (runs/top_place_1.rst), and
-the pin positions are those of the top's ``final.def``.
+Both levels are signed off (SIGNOFF PASS). The top's DRC ran on the 516 of the
+die's 2,580 windows that the sign-off command drew, and its LVS traced metal
+and vias to the cells' and slices' pins, since the kit has no LVS deck. The
+die is 299.106 x 855.090 um (runs/top_place_1.rst), and the pin positions are
+those of the top's ``final.def``.

@@ -586,9 +586,10 @@ splits one period between the top and the slice. One slice constraint set
 holds for all eight placements: column ends beside the spine's north and south
 ends, middle slices next to each other, and both orientations.
 
-Version 1 of the constraint set is the one at freeze, in
+Version 1 of the constraint set is the one at freeze. It stood in
 ``constraints/mdf_slice.func.sdc``, ``constraints/mdf_slice.shift.sdc`` and the
-port timing of ``signoff/mdf_slice.toml``. Each delay is the time taken
+port timing of ``signoff/mdf_slice.toml`` up to commit 20b7af5; those files
+now hold version 2, whose comments give both values. Each delay is the time taken
 outside the slice, counted from the mean clock arrival at the slice's
 registers, as sign-off counts it. Every minimum delay is 0 ps, and every input
 is driven by a ``BUFx4_ASAP7_75t_L``.
@@ -732,12 +733,11 @@ by 13.4 ps at SS and hold by 17.0 ps at FF on one global route, since its
 than at FF. The record of the revision and its trials is
 runs/slice_budgets_2.rst.
 
-One question is open (second design review, case 2). Both levels count their
-port budgets from the mean clock arrival at their own registers. The clock's
-delay to the row taps therefore cancels for the block's ports only if the
-top's registers are clocked in line with the slices' registers. On the routed
-top the north cluster is 52 ps late at SS (see Clocking), more than the 20 to
-24 ps of clock offset that version 1 allows for. The client outputs already
-miss hold by up to 24.3 ps at SS, and the client ready inputs by up to 22.3 ps
-at FF (runs/top_route_2.rst). The first flat run will show how the offset
-falls on every slice port.
+The second design review's case 2 asked whether the clock's delay to the row
+taps cancels at the block's ports. Both levels count their port budgets from
+the mean clock arrival at their own registers, so it cancels if the top's
+registers are clocked in line with the slices' registers. In the final flat
+run the slices' registers sit 5.1 to 12.4 ps after the top's at SS and 2.1
+to 9.3 ps at FF, the four taps agree within 5.9 ps, every slice port path has
+positive slack at both corners, and none is more than 20 ps worse than the
+slice's own sign-off (runs/flat_2.rst).

@@ -17,3 +17,6 @@ top-signoff-1,85b0f09,mdf_top,signoff,-23.4,-299.9,-6.4,0,,,,"slack fails on cl_
 flat-1,85b0f09,mdf_top+8x mdf_slice,flat timing,6.6,0,17.0,,,,,"worst slice port slack flat at SS and FF; 9766 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_1.rst"
 slice-route-3,9676477,mdf_slice,routed and filled,7.1,0,4.0,0,0,5237.2,34429,"version 2 budgets (client 555 in / 565 out, capture 510 / 490 with -40 hold, scan 580 / 640); repair cells on capture paths kept in a 4.32 um band; 14 hold pads on branches with setup slack; extracted, SS and FF together, at the placer's sign-off aim; register skew 20.0 ps SS, 16.9 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/slice_route_3.rst)"
 slice-signoff-3,9676477,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"SIGNOFF PASS on version 2 budgets; sign-off's own extraction at SS and FF; runs/slice_signoff_3.rst"
+top-route-6,87732e6,mdf_top,routed and filled,5.5,0,4.1,0,0,1933.9,14020,"version 2 slice views (runs/slice_route_3.rst); ECO stage on the routed top: 34 late-path buffers swapped (before: -13.1 setup at the aim, -7.7 at sign-off on 16 cl_tready ends) and 466 on the column-end cap_in and scan_in paths; extracted, SS and FF, at the placer's sign-off aim; taps within 2.1 ps SS and 2.5 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/top_route_4.rst)"
+top-signoff-2,87732e6,mdf_top,signoff,11.1,0,1.3,0,0,1933.9,14020,"SIGNOFF PASS; DRC on the 516 windows the command drew; static drop 1.68%; runs/top_signoff_2.rst"
+flat-2,87732e6,mdf_top+8x mdf_slice,flat timing,16.3,0,3.4,,,,,"worst slack of the flat design at SS and FF; worst slice port slack +33.5 setup SS, +18.2 hold FF; 0 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_2.rst"

@@ -12,43 +12,53 @@ The top level `mdf_top` holds eight placed copies of the hardened partition
 `mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
 so the block has 48.
 
-<img src="runs/top_route_3.png" alt="Routed top level" width="160">
+<img src="runs/top_route_4.png" alt="Routed top level" width="160">
 
-The slice `mdf_slice` is signed off: its whole sign-off run ends in SIGNOFF
-PASS (runs/slice_signoff_2.rst). The block as a whole is **not signed off**:
-the top level and the flat timing across both levels are still open. The
-table gives the specification's targets against what has been measured so far,
-and the run that each figure comes from.
+Both levels are signed off: the slice's and the top's whole sign-off runs end
+in SIGNOFF PASS (runs/slice_signoff_3.rst, runs/top_signoff_2.rst). The flat
+timing across both levels has positive slack at both corners, and no slice
+port path is more than 20 ps worse flat than in the slice's own sign-off
+(runs/flat_2.rst). The table gives the specification's targets against what
+has been measured, and the run that each figure comes from.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/slice_signoff_2.rst |
-| Top sign-off | SIGNOFF PASS | not passed: slack misses by 23.4 ps setup and 6.4 ps hold | runs/top_signoff_1.rst |
-| Slice setup at SS, 888 ps, 5% OCV | no violation | +39.4 ps | runs/slice_signoff_2.rst |
-| Slice hold at SS and FF | no violation | +29.1 ps and +11.5 ps | runs/slice_signoff_2.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/slice_signoff_3.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/top_signoff_2.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.5 ps | runs/slice_signoff_3.rst |
+| Slice hold at SS and FF | no violation | +19.3 ps and +9.2 ps | runs/slice_signoff_3.rst |
+| Top setup at SS, hold at FF | no violation | +11.1 ps and +1.3 ps | runs/top_signoff_2.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
-| Slice utilization at RTL freeze | 53% | 53.2% placed, 58.4% routed | runs/slice_place_2.rst, runs/slice_signoff_2.rst |
+| Slice utilization at RTL freeze | 53% | 53.2% placed, 58.1% routed | runs/slice_place_2.rst, runs/slice_signoff_3.rst |
 | Slice outline | about 1:1.6 | 121.7 x 194.4 um core, 1:1.597 | runs/slice_place_2.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | 10.0% of the whole block | `make check-shares` |
-| Slice cells | about 26,000 | 19,159 at synthesis (depth 8), 35,246 routed | runs/synthesis.rst, runs/slice_signoff_2.rst |
-| Static IR drop, slice share | at most 1% | 0.55% (estimate, abstract SRAM model) | runs/slice_signoff_2.rst |
-| Static IR drop, top share | at most 2% | 1.69% (VSS), 1.21% (VDD), estimate | runs/top_signoff_1.rst |
-| Row clock taps | within 10 ps at SS and FF | 7.1 ps and 6.3 ps | runs/top_route_3.rst |
-| Flat timing, slice port slack | no violation at SS and FF | +6.6 ps setup, +17.0 ps hold | runs/flat_1.rst |
-| Flat timing correlation | 20 ps at all eight instances | 9,766 of 49,536 port checks over | runs/flat_1.rst |
+| SLVT share of cells | at most 35% | 9.4% of the whole block | `make check-shares` |
+| Slice cells | about 26,000 | 19,105 at synthesis (depth 8), 34,429 routed | runs/synthesis.rst, runs/slice_signoff_3.rst |
+| Static IR drop, slice share | at most 1% | 0.63% (abstract SRAM model) | runs/slice_signoff_3.rst |
+| Static IR drop, top share | at most 2% | 1.68% | runs/top_signoff_2.rst |
+| Static IR drop, both levels | at most 3% | 2.32% | `make check-ir-share` |
+| Row clock taps | within 10 ps at SS and FF | 2.1 ps and 2.5 ps | runs/top_route_4.rst |
+| Flat timing, slice port slack | no violation at SS and FF | +33.5 ps setup, +18.2 ps hold | runs/flat_2.rst |
+| Flat timing, whole design | no violation at SS and FF | +16.3 ps setup, +3.4 ps hold | runs/flat_2.rst |
+| Flat timing correlation | 20 ps at all eight instances | 0 of 49,536 port checks over | runs/flat_2.rst |
+
+The SRAMs are timed and powered by the macro's typical view, and the DRC of
+the top ran on the 516 of its 2,580 windows that the sign-off command drew;
+the run records say what else each check left out.
 
 ## RTL freeze
 
 The RTL is frozen at commit 404fe90, which set the prefetch depth to 8. A later
-RTL change needs a reason from a report, a review or a failing test. At the
-freeze the slice outline for 53% utilization is a core of 121.716 x 194.4 um
-(runs/slice_place_2.rst), and the slice port budgets are version 1 of the
-constraint set, given with their reasons in the plan (doc/plan.rst, RTL
-freeze). Version 2, derived from the first flat run, is in runs/flat_1.rst and
-is not applied yet.
+RTL change needs a reason from a report, a review or a failing test; none has
+been made. At the freeze the slice outline for 53% utilization is a core of
+121.716 x 194.4 um (runs/slice_place_2.rst), and the slice port budgets were
+version 1 of the constraint set. They were revised once, from the first flat
+run (runs/flat_1.rst), to version 2, and the slice was closed again on it
+(runs/slice_budgets_2.rst). Both versions, with the reason for each value and
+each change, are in the plan (doc/plan.rst, RTL freeze) and in the comments
+of `constraints/mdf_slice.func.sdc` and `constraints/mdf_slice.shift.sdc`.
 
 ## Using the repository
 
@@ -70,6 +80,11 @@ levels, and runs the bench of both levels through the sign-off command.
 | `make slice-synth`, `make top-synth` | synthesis of each level |
 | `make slice-place`, `make top-place` | layout through detailed placement |
 | `make slice-check`, `make top-check` | the floorplan and scan targets |
+| `make slice-final slice-views` | the slice routed to GDS, with its LEF and Liberty views |
+| `make top-final` | the top routed to GDS, with its timing ECO stage |
+| `make flat-timing` | flat timing of both levels from the sign-off outputs |
+| `make scan-sim-slice scan-sim-top`, `make fourstate` | scan shift and four-state reset simulations |
+| `make check-shares`, `make check-ir-share` | SLVT share, utilization and the IR split |
 
 Results go to `build/`, which you can point at a cache folder with a link.
 
@@ -92,4 +107,5 @@ step. Everything that names those tools stays in `tools/`.
 ## Open items
 
 Every check that is not met stands in `signoff/pending` with its figure and
-reason.
+reason; the file is empty at present. Mutants that survive the bench, all
+under the bars, are listed in the sign-off records of both levels.
