@@ -58,12 +58,12 @@ Clock alignment
 Late register clock arrival, mean of each level's registers, in the
 functional mode:
 
-=========  ==============  ==========================  ==========
-Corner     Top mean (ps)   Slices, mean minus top (ps)  Row taps
-=========  ==============  ==========================  ==========
-SS         563.7           +5.1 to +12.4               within 5.8 ps
-FF         362.0           +2.1 to +9.3                within 5.9 ps
-=========  ==============  ==========================  ==========
+=========  ==============  ============================  ==============
+Corner     Top mean (ps)   Slices, mean minus top (ps)   Row taps
+=========  ==============  ============================  ==============
+SS         563.7           +5.1 to +12.4                 within 5.8 ps
+FF         362.0           +2.1 to +9.3                  within 5.9 ps
+=========  ==============  ============================  ==============
 
 Ports against the slice sign-off
 --------------------------------
