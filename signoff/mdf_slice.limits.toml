@@ -24,3 +24,9 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw = { fakeram_256x128 = 5.0 }
+
+# The slice outline at RTL freeze: 53% utilization of the core
+# (121.716 x 194.4 um core, 25,045.9 um2 die)
+[[goal]]
+figure = "die_area_um2"
+max = 25050
