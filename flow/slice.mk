@@ -42,7 +42,7 @@ SLICE_INPUTS_1_floorplan = $(SLICE_NETLIST) $(SLICE_SDC)
 # stage runs again only when one of them really changed
 $(SLICE_LAYOUT)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(SLICE_FLOW)/$*.tcl $(SLICE_FLOW)/load.tcl $(SLICE_INPUTS_$*); \
+	@{ cat $(SLICE_FLOW)/$*.tcl $(SLICE_FLOW)/load.tcl $(LAYOUT_HOOKS) $(SLICE_INPUTS_$*); \
 	   echo 'source $(SLICE_FLOW)/settings.tcl; foreach group {$(SLICE_SETTINGS_$*)} { foreach name [lsort [array names $$group]] { puts "$$group $$name [set $${group}($$name)]" } }' | tclsh; \
 	 } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: $* inputs changed"; fi

@@ -25,7 +25,8 @@ TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIBS_SLOW=$(T
 $(TOP_LAYOUT)/%: LAYOUT_THREADS = $(TOP_THREADS)
 $(TOP_LAYOUT)/%: LAYOUT_CPUS = $(TOP_CPUS)
 
-.PHONY: top-floorplan top-place top-picture top-check top-sources top-cts top-route top-final top-gds FORCE
+.PHONY: top top-floorplan top-place top-picture top-check top-sources top-cts top-route top-final top-gds FORCE
+top: top-final
 top-floorplan: $(TOP_LAYOUT)/3_power.odb
 top-place: $(TOP_LAYOUT)/reports/summary.rpt $(TOP_PLACED).png
 top-picture: $(TOP_PLACED).png
@@ -52,27 +53,36 @@ $(TOP_SLICE_LIB_TYPICAL): FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(SLICE_LIBS_TYPICAL) $@ || { cp $(SLICE_LIBS_TYPICAL) $@ && echo "layout: top takes $(SLICE_LIBS_TYPICAL)"; }
 
-# An empty copy stands for a slice that has no GDS yet
+# The top is streamed with the slice's own GDS, never with its abstract
 $(TOP_SLICE_GDS): FORCE
 	@mkdir -p $(@D)
-	@source=$(SLICE_GDS); [ -f $$source ] || source=/dev/null; \
-	 cmp -s $$source $@ || { cp $$source $@ && echo "layout: top takes $$source as the slice GDS"; }
+	@[ -s $(SLICE_GDS) ] || { echo "layout: no slice GDS at $(SLICE_GDS); build the slice first"; exit 1; }
+	@cmp -s $(SLICE_GDS) $@ || { cp $(SLICE_GDS) $@ && echo "layout: top takes $(SLICE_GDS) as the slice GDS"; }
+
+# Key each stage by the content of its script, the common scripts and settings,
+# and its further inputs, so that a stage runs again only when one of them changed
+TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(LAYOUT_HOOKS)
+TOP_INPUTS_1_floorplan = $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_INPUTS_9_clock_tree = $(TOP_SLICE_LIB_FAST)
+$(TOP_LAYOUT)/%.key: FORCE
+	$(call content_key,$(TOP_FLOW)/$*.tcl $(TOP_COMMON) $(TOP_INPUTS_$*),)
 
 # Each stage reads the one before it
-TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
-$(TOP_LAYOUT)/2_scan_swap.odb: $(TOP_LAYOUT)/1_floorplan.odb
-$(TOP_LAYOUT)/3_power.odb: $(TOP_LAYOUT)/2_scan_swap.odb
-$(TOP_LAYOUT)/4_global_place.odb: $(TOP_LAYOUT)/3_power.odb
-$(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_LAYOUT)/4_global_place.odb
-$(TOP_LAYOUT)/6_repair.odb: $(TOP_LAYOUT)/5_scan_stitch.odb
-$(TOP_LAYOUT)/7_detail_place.odb: $(TOP_LAYOUT)/6_repair.odb
-$(TOP_LAYOUT)/9_clock_tree.odb: $(TOP_LAYOUT)/7_detail_place.odb $(TOP_SLICE_LIB_FAST)
-$(TOP_LAYOUT)/10_route.odb: $(TOP_LAYOUT)/9_clock_tree.odb
-$(TOP_LAYOUT)/11_eco.odb: $(TOP_LAYOUT)/10_route.odb
-$(TOP_LAYOUT)/12_finish.odb: $(TOP_LAYOUT)/11_eco.odb
+$(TOP_LAYOUT)/1_floorplan.key: $(TOP_INPUTS_1_floorplan)
+$(TOP_LAYOUT)/9_clock_tree.key: $(TOP_INPUTS_9_clock_tree)
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/1_floorplan.key
+$(TOP_LAYOUT)/2_scan_swap.odb: $(TOP_LAYOUT)/2_scan_swap.key $(TOP_LAYOUT)/1_floorplan.odb
+$(TOP_LAYOUT)/3_power.odb: $(TOP_LAYOUT)/3_power.key $(TOP_LAYOUT)/2_scan_swap.odb
+$(TOP_LAYOUT)/4_global_place.odb: $(TOP_LAYOUT)/4_global_place.key $(TOP_LAYOUT)/3_power.odb
+$(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_LAYOUT)/5_scan_stitch.key $(TOP_LAYOUT)/4_global_place.odb
+$(TOP_LAYOUT)/6_repair.odb: $(TOP_LAYOUT)/6_repair.key $(TOP_LAYOUT)/5_scan_stitch.odb
+$(TOP_LAYOUT)/7_detail_place.odb: $(TOP_LAYOUT)/7_detail_place.key $(TOP_LAYOUT)/6_repair.odb
+$(TOP_LAYOUT)/9_clock_tree.odb: $(TOP_LAYOUT)/9_clock_tree.key $(TOP_LAYOUT)/7_detail_place.odb
+$(TOP_LAYOUT)/10_route.odb: $(TOP_LAYOUT)/10_route.key $(TOP_LAYOUT)/9_clock_tree.odb
+$(TOP_LAYOUT)/11_eco.odb: $(TOP_LAYOUT)/11_eco.key $(TOP_LAYOUT)/10_route.odb
+$(TOP_LAYOUT)/12_finish.odb: $(TOP_LAYOUT)/12_finish.key $(TOP_LAYOUT)/11_eco.odb
 
-$(TOP_LAYOUT)/%.odb: $(TOP_FLOW)/%.tcl $(TOP_COMMON)
+$(TOP_LAYOUT)/%.odb:
 	@mkdir -p $(@D)
 	@echo "layout: top $* (log in $(TOP_LAYOUT)/$*.log)"
 	@$(TOP_ENV) $(call layout_run,$(TOP_FLOW)/$*.tcl,$(TOP_LAYOUT)/$*.log)
@@ -105,7 +115,7 @@ $(TOP_LAYOUT)/reports/final_names.rpt: $(TOP_FINAL).v $(TOP_FLOW)/check_names.py
 	@python3 $(TOP_FLOW)/check_names.py $< > $@.new; status=$$?; cat $@.new; \
 	 if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
-# Stream the GDS with the slices' own layout, or their LEF abstracts while the slice has no GDS
+# Stream the GDS with the slices' own layout
 $(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FLOW)/stream_gds.py $(TOP_SLICE_GDS)
 	@echo "layout: top GDS (log in $(TOP_LAYOUT)/stream_gds.log)"
 	@klayout -zz -r $(TOP_FLOW)/stream_gds.py -rd def_file=$(TOP_FINAL).def -rd out=$@ \

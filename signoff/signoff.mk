@@ -29,3 +29,51 @@ flow-equiv: slice-place
 	$(MAKE) slice-equiv SLICE_EQUIV_NETLIST=$(SLICE_FLOW_NETLIST)
 
 ci: lock slice-place slice-check flow-equiv early-slice early-top function-slice function-top
+
+# Whole sign-off of each level; each runs again only when its inputs' content changed
+SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff-slice signoff-top signoff-checks check-clocks
+
+signoff-slice:
+	@scripts/signoff_level.sh signoff/mdf_slice.toml $(SIGNOFF_OUT)/mdf_slice $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top:
+	@scripts/signoff_level.sh signoff/mdf_top.toml $(SIGNOFF_OUT)/mdf_top $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Row taps and slice registers against the top's, from the flat run
+check-clocks:
+	python3 scripts/check_clocks.py --flat $(FLAT_DIR)
+
+# Rebuild both levels from the sources and sign them off, one step at a time.
+# Each step's wall time and verdict go to steps.tsv; the first failure stops the run.
+SIGNOFF_STEPS_FILE = $(SIGNOFF_OUT)/steps.tsv
+
+define signoff_step
+@echo "make signoff: $(1)"
+@start=$$(date +%s); status=0; \
+ $(MAKE) --no-print-directory $(2) || status=$$?; \
+ verdict=PASS; [ $$status -eq 0 ] || verdict=FAIL; \
+ printf '%s\t%s\t%s\n' "$(1)" "$$(( $$(date +%s) - start ))" "$$verdict" >> $(SIGNOFF_STEPS_FILE); \
+ [ $$status -eq 0 ] || { echo "make signoff: $(1) failed"; exit 1; }
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@printf 'step\tseconds\tverdict\n' > $(SIGNOFF_STEPS_FILE)
+	$(call signoff_step,synthesis,slice-synth top-synth)
+	$(call signoff_step,slice layout,slice)
+	$(call signoff_step,top layout,top)
+	$(call signoff_step,slice sign-off,signoff-slice)
+	$(call signoff_step,top sign-off,signoff-top)
+	$(call signoff_step,flat timing,flat-timing)
+	$(call signoff_step,slice floorplan check,slice-check)
+	$(call signoff_step,top floorplan check,top-check)
+	$(call signoff_step,slice scan shift,scan-sim-slice SCAN_SLICE_NETLIST=$(CHECK_SLICE_LAYOUT)/final.v)
+	$(call signoff_step,top scan shift,scan-sim-top SCAN_SLICE_NETLIST=$(CHECK_SLICE_LAYOUT)/final.v SCAN_TOP_NETLIST=$(CHECK_TOP_LAYOUT)/final.v)
+	$(call signoff_step,four-state reset,fourstate)
+	$(call signoff_step,cell shares,check-shares SHARES_SLICE_DEF=$(CHECK_SLICE_LAYOUT)/final.def SHARES_TOP_DEF=$(CHECK_TOP_LAYOUT)/final.def)
+	$(call signoff_step,IR drop split,check-ir-share)
+	$(call signoff_step,taps and clock alignment,check-clocks)
+	@column -t -s '	' $(SIGNOFF_STEPS_FILE)
+	@echo "make signoff: every step passed"

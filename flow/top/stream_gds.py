@@ -8,8 +8,9 @@ import pya
 
 platform = os.path.abspath(platform)
 slice_gds = globals().get("slice_gds", "")
-if slice_gds and os.path.getsize(slice_gds) == 0:
-    slice_gds = ""
+if not slice_gds or not os.path.isfile(slice_gds) or os.path.getsize(slice_gds) == 0:
+    print(f"gds: no slice GDS at '{slice_gds}'; the top is never streamed with the slice's abstract")
+    sys.exit(1)
 
 # Read the DEF with the platform's layer map and every LEF by its full path, since the
 # technology file names its LEF relative to the folder of the DEF
@@ -49,35 +50,33 @@ for gds in gds_files:
 
 # Read the slice's GDS into the top under its own name. Cells that the top already holds
 # (the library cells and vias) are kept, so that the slice's instances use the same ones.
-if slice_gds:
-    abstract = layout.cell("mdf_slice")
-    abstract.name = "mdf_slice_abstract"
-    options = pya.LoadLayoutOptions()
-    options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-    layout.read(os.path.abspath(slice_gds), options)
-    layout_cell = layout.cell("mdf_slice")
-    if layout_cell is None:
-        print(f"gds: {slice_gds} holds no cell mdf_slice")
-        sys.exit(1)
-    slices = [instance for instance in top.each_inst() if instance.cell_index == abstract.cell_index()]
-    for instance in slices:
-        instance.cell_index = layout_cell.cell_index()
-    layout.delete_cell(abstract.cell_index())
-    replaced.add("mdf_slice")
-    print(f"gds: took mdf_slice from {slice_gds} for {len(slices)} instances")
+abstract = layout.cell("mdf_slice")
+abstract.name = "mdf_slice_abstract"
+options = pya.LoadLayoutOptions()
+options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+layout.read(os.path.abspath(slice_gds), options)
+layout_cell = layout.cell("mdf_slice")
+if layout_cell is None:
+    print(f"gds: {slice_gds} holds no cell mdf_slice")
+    sys.exit(1)
+slices = [instance for instance in top.each_inst() if instance.cell_index == abstract.cell_index()]
+if not slices:
+    print("gds: the top DEF places no mdf_slice")
+    sys.exit(1)
+for instance in slices:
+    instance.cell_index = layout_cell.cell_index()
+layout.delete_cell(abstract.cell_index())
+replaced.add("mdf_slice")
+print(f"gds: took mdf_slice from {slice_gds} for {len(slices)} instances")
 
 used = set()
 for index in top.each_child_cell():
     used.add(layout.cell(index).name)
 # Vias are drawn from the LEF and DEF and need no layout of their own
 missing = sorted(name for name in used - replaced if not name.startswith("VIA_"))
-abstract = [name for name in missing if name == "mdf_slice"]
-unknown = [name for name in missing if name != "mdf_slice"]
-if unknown:
-    print(f"gds: no layout for {', '.join(unknown)}")
+if missing:
+    print(f"gds: no layout for {', '.join(missing)}")
     sys.exit(1)
-if abstract:
-    print("gds: mdf_slice kept as its LEF abstract, for development only")
 
 layout.write(out)
 print(f"gds: wrote {out} with {len(replaced & used)} cell layouts")
