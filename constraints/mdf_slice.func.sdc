@@ -32,8 +32,9 @@ set_load 21 [get_ports cap_out*]
 # Budgets count from the mean clock arrival at the slice's registers.
 set outside [at_mean_arrival clk]
 
-# Version 2 of the slice budgets (Bagheria-MDF plan, Budgets) is version 1
-# revised once from the first flat run (runs/flat_1.rst). A port that lost
+# Functional version 2 of the slice budgets (Bagheria-MDF plan, Slice port
+# budget revisions) is version 1 revised once from the first flat run
+# (runs/flat_1.rst). A port that lost
 # L ps there against the slice sign-off, more than the 20 ps that the flat
 # correlation allows, takes L - 20 ps plus 10 ps of margin, rounded up to 5 ps.
 

@@ -32,18 +32,19 @@ set_load 21 [get_ports cap_out*]
 # Budgets count from the mean clock arrival at the slice's registers.
 set outside [at_mean_arrival clk]
 
-# Every port, version 1: as at the block
+# Every port, shift version 1: as at the block
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Version 2: a port that crosses the top to a block pin takes, on top of the
-# block's 4 ns, what the functional mode gives the slice beyond the block's
-# functional budget, since the same wires and buffers lie between them
-# (cl_tready 555 - 445, client outputs 565 - 445, cap_in 510 - 355,
-# cap_out 490 - 355, scan_in 580 - 445, scan_out 640 - 445). Hold as in the
-# functional mode.
+# Shift version 3, after the second flat run (runs/flat_2.rst): a port that
+# crosses the top to a block pin takes, on top of the block's 4 ns, what the
+# functional mode gives the slice beyond the block's functional budget, since
+# the same wires and buffers lie between them (cl_tready 555 - 445, client
+# outputs 565 - 445, cap_in 510 - 355, cap_out 490 - 355, scan_in 580 - 445,
+# scan_out 640 - 445). Hold as in the functional mode. Shift version 2 had
+# added only the functional changes to the 4 ns of version 1.
 set_input_delay {*}$outside -max 4135 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4195 [get_ports scan_out*]
 set_input_delay {*}$outside -max 4110 [get_ports cl_tready*]

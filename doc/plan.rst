@@ -577,6 +577,28 @@ below), and the top is built on that outline.
 .. image:: ../runs/slice_place_2.png
    :width: 320
 
+Block port budgets
+~~~~~~~~~~~~~~~~~~
+
+The block's port delays are the specification's. Each is the time taken
+outside the block, counted from the mean clock arrival at the block's
+registers, with a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every
+output.
+
+====================================  ==========  ==========
+Ports                                 ``func``    ``shift``
+====================================  ==========  ==========
+``in_*``                              400 ps      4 ns
+``cl_*``, ``st_*``                    445 ps      4 ns
+``cap_in``, ``cap_out``               355 ps      4 ns
+``rst_n``, ``scan_in``, ``scan_out``  445 ps      4 ns
+====================================  ==========  ==========
+
+The requirements give the client and status streams 445 ps on their outputs.
+``cl_tready`` and ``st_ready`` are the inputs of those same streams, so they
+take the same 445 ps. Both reach the egress load without a register, which
+makes them the block's tightest inputs.
+
 Slice port budgets, version 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -589,7 +611,8 @@ ends, middle slices next to each other, and both orientations.
 Version 1 of the constraint set is the one at freeze. It stood in
 ``constraints/mdf_slice.func.sdc``, ``constraints/mdf_slice.shift.sdc`` and the
 port timing of ``signoff/mdf_slice.toml`` up to commit 20b7af5; those files
-now hold version 2, whose comments give both values. Each delay is the time taken
+now hold functional version 2 and shift version 3, whose comments give the
+earlier values. Each delay is the time taken
 outside the slice, counted from the mean clock arrival at the slice's
 registers, as sign-off counts it. Every minimum delay is 0 ps, and every input
 is driven by a ``BUFx4_ASAP7_75t_L``.
@@ -653,13 +676,23 @@ placer's sign-off aim, by 2.0 ps (runs/slice_route_1.rst), and the first whole
 sign-off of that layout read +37.5 ps of setup slack at SS
 (runs/slice_signoff_1.rst).
 
-Slice port budgets, version 2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Slice port budget revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets are revised exactly once, from the first flat run
-(runs/flat_1.rst), and the slice is then closed again on version 2. In the
-final flat run at both corners, no slice port path may have a slack more than
-20 ps worse than the slice's own sign-off gave for that port.
+The budgets are to be revised exactly once, from the first flat run
+(runs/flat_1.rst), and the slice then closed again. In the final flat run at
+both corners, no slice port path may have a slack more than 20 ps worse than
+the slice's own sign-off gave for that port.
+
+The functional budgets were revised once, to functional version 2 (commit
+d53492a). The shift-mode budgets were revised twice, so the rule of one
+revision is missed for the shift mode. Shift version 2 (commit d53492a) came
+from the first flat run with the functional rule alone, and shift version 3
+(commit eafeced) followed the second flat run (runs/flat_2.rst), which showed
+that shift version 2 had left out the top's wires and buffers on every port
+that crosses to a block pin. The functional budgets did not change after the
+first flat run, and the budgets are not to change again. The slice was closed
+on functional version 2 and shift version 3.
 
 A port whose flat slack was L ps worse than the slice sign-off gave, with
 L over 20 ps, is tightened by L - 20 ps plus 10 ps of margin, rounded up to
@@ -669,16 +702,16 @@ that lost 20 ps or less keep version 1. In the shift mode a port that crosses
 the top to a block pin takes, on top of the block's 4 ns, what the functional
 mode gives the slice beyond the block's functional budget (for example
 4,110 ps for ``cl_tready``, 555 - 445 ps more than 4 ns), because the same
-wires and buffers lie between them. Version 1 gave the shift mode the block's
-4 ns unchanged, and the first draft of version 2 only added the functional
-changes to it; the second flat run showed the client and capture ports losing
-up to 97 ps there (runs/flat_2.rst).
+wires and buffers lie between them. Shift version 1 gave the shift mode the
+block's 4 ns unchanged, and shift version 2 only added the functional changes
+to it. The second flat run showed the client and capture ports losing up to
+97 ps there (runs/flat_2.rst), and shift version 3 applies the rule above.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 14 14 48
 
-   * - Ports
+   * - Ports (``func``)
      - Version 1
      - Version 2
      - Figure of the first flat run

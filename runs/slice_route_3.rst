@@ -3,7 +3,7 @@ Slice closed again on version 2 of the budgets
 
 This run takes the synthesized slice (RTL of commit 404fe90, prefetch depth 8)
 through the slice flow of commit 9676477 with version 2 of the port budgets
-(Bagheria-MDF plan, section Slice port budgets, version 2), from the
+(Bagheria-MDF plan, section Slice port budget revisions), from the
 floorplan to the routed views. It is trial D of runs/slice_budgets_2.rst. You
 can repeat it with::
 

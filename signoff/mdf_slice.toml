@@ -19,8 +19,8 @@ sdc = ["constraints/mdf_slice.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Slice budgets, version 2 (Bagheria-MDF plan, Budgets): version 1 revised
-# once from the first flat run, with the reasons in the SDC of each mode
+# Slice budgets, functional version 2 and shift version 3 (Bagheria-MDF plan,
+# Slice port budget revisions), with the reasons in the SDC of each mode
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
