@@ -12,11 +12,12 @@ top-route-3,966bd86,mdf_top,routed and filled,5.5,0,-24.3,0,0,2221,13902,"routed
 slice-route-2,cb7d2d9,mdf_slice,routed and filled,-0.4,-0.4,5.7,0,0,5391,38457,"same netlist as slice-route-1; SRAM clock buffers named apart from their nets, scan enable tree repaired with its case analysis lifted; extracted, SS and FF together, WNS/TNS at SS and hold at FF by the placer's sign-off aim (plain +36.0 setup, +11.8 hold); sign-off rtl, structure, crossings, equiv, parasitics, electrical, slack and clocks pass (setup +39.4, hold +11.5); 12138 hold buffers; area is standard cells with taps, cells count taps and macros (runs/slice_route_2.rst)"
 top-route-4,85b0f09,mdf_top,routed and filled,-40.2,-735,-2.8,0,0,3103,20913,"re-closed slice views (cb7d2d9); trunk named apart from its nets; all ports buffered, client buffers locked in widened outer gap rows; north tap behind a run back from the spine middle; extracted, SS and FF; WNS is SS on 32 cl_tready (FF +166.9), hold is FF on one cl_tready (SS +29.5); tap skew 7.1 ps SS and 6.3 ps FF; top registers 1.5 ps and 3.4 ps early of the slice registers; 8019 hold buffers, 6888 of them padding ends that met the margin; superseded by top-route-5 (runs/top_route_3.rst)"
 top-route-5,f7f4366,mdf_top,routed and filled,-42.3,-822,0.3,0,0,2544,14275,"as top-route-4 with hold repair on missed ends only; extracted, SS and FF; WNS is SS on 32 cl_tready and 2 scan_in by under 1 ps (FF +166.1); hold is FF (SS +24.0), none failing; tap skew 7.3 ps SS and 6.3 ps FF; top registers 1.2 ps and 3.2 ps early of the slice registers; 1464 hold buffers and 2869 port buffers; area is standard cells with taps, cells count no taps or fill (runs/top_route_3.rst)"
+slice-signoff-1,8cf6757,mdf_slice,signoff,37.5,0,11.6,0,0,,35120,"SIGNOFF FAIL, 16 checks passed: the final netlist did not read (an SRAM clock buffer named as its net), 6 nets without parasitics, 46 scan enable pins over their slew limit, coverage 83.8% lines and 77.7% branches, 21 of 30 mutants; setup is SS and hold FF; runs/slice_signoff_1.rst"
 slice-signoff-2,cb7d2d9,mdf_slice,signoff,39.4,0,11.5,0,0,5297.6,35246,"SIGNOFF PASS; sign-off's own extraction at SS and FF; runs/slice_signoff_2.rst"
 top-signoff-1,85b0f09,mdf_top,signoff,-23.4,-299.9,-6.4,0,,,,"slack fails on cl_tready setup and in_data hold; drc not finished when recorded; runs/top_signoff_1.rst"
 flat-1,85b0f09,mdf_top+8x mdf_slice,flat timing,6.6,0,17.0,,,,,"worst slice port slack flat at SS and FF; 9766 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_1.rst"
 slice-route-3,9676477,mdf_slice,routed and filled,7.1,0,4.0,0,0,5237.2,34429,"version 2 budgets (client 555 in / 565 out, capture 510 / 490 with -40 hold, scan 580 / 640); repair cells on capture paths kept in a 4.32 um band; 14 hold pads on branches with setup slack; extracted, SS and FF together, at the placer's sign-off aim; register skew 20.0 ps SS, 16.9 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/slice_route_3.rst)"
-slice-signoff-3,9676477,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"SIGNOFF PASS on version 2 budgets; sign-off's own extraction at SS and FF; runs/slice_signoff_3.rst"
+slice-signoff-3,eafeced,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"SIGNOFF PASS on functional version 2 and shift version 3 budgets; layout of slice-route-3 (9676477), run on the tree committed as eafeced; sign-off's own extraction at SS and FF; runs/slice_signoff_3.rst"
 top-route-6,87732e6,mdf_top,routed and filled,5.5,0,4.1,0,0,1933.9,14020,"version 2 slice views (runs/slice_route_3.rst); ECO stage on the routed top: 34 late-path buffers swapped (before: -13.1 setup at the aim, -7.7 at sign-off on 16 cl_tready ends) and 466 on the column-end cap_in and scan_in paths; extracted, SS and FF, at the placer's sign-off aim; taps within 2.1 ps SS and 2.5 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/top_route_4.rst)"
 top-signoff-2,87732e6,mdf_top,signoff,11.1,0,1.3,0,0,1933.9,14020,"SIGNOFF PASS; DRC on the 516 windows the command drew; static drop 1.68%; runs/top_signoff_2.rst"
 flat-2,87732e6,mdf_top+8x mdf_slice,flat timing,16.3,0,3.4,,,,,"worst slack of the flat design at SS and FF; worst slice port slack +33.5 setup SS, +18.2 hold FF; 0 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_2.rst"
