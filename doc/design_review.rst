@@ -7,12 +7,15 @@ concrete cases through the plan, recomputed its budgets and reported only
 faults that it could show with a failing case. The plan was
 then changed for every finding except the one marked open.
 
-Each row names the test or run that covers the finding, with its result where
-a run record or the protocol models page holds one. Bench runs are named by
-the test that the testbench selects (``test=NAME``), and ``make bench`` runs
-them all. Only ``test=workload`` has a recorded result, because it is the bench
-check of sign-off. The results of the other bench runs are not recorded yet.
-A check that has not been made is marked "not covered yet".
+Each row names the test or run that covers the finding, with its result.
+Bench runs are named by the test that the testbench selects (``test=NAME``),
+and ``make bench`` runs them all. Every bench run named here is a run of the
+sign-off's bench check, which passed every run on the RTL and, in its
+gate-level check, on the synthesized and final netlists from three random
+starts and from all ones, in the whole sign-off of both levels
+(runs/slice_signoff_3.rst, runs/top_signoff_2.rst). A row that says "passes"
+refers to those runs. A check that has not been made is marked "not covered
+yet".
 
 First review
 ------------
@@ -36,7 +39,7 @@ First review
        release directly.
      - ``test=tready``, with ready held high over a backlog, toggled every cycle,
        and held low in long stalls with short releases, each beat checked once
-       against the reference model. Result not recorded yet.
+       against the reference model. Passes.
    * - 2
      - With ``st_ready`` low and six or seven words in the status FIFO, three
        packets decoded back to back each see room. Their answers arrive later
@@ -46,8 +49,7 @@ First review
        words and the answers in flight make 8.
      - ``test=config``, with packets back to back until ``in_ready`` falls, gaps
        in ``in_valid`` so that the ingress runs dry while ``in_ready`` is low, and
-       packets mixed with ticks while status is taken at random. Result not
-       recorded yet.
+       packets mixed with ticks while status is taken at random. Passes.
    * - 3
      - A slot freed when its last beat is accepted turns around in 7 cycles,
        so depth 2 gives 2/7 of an entry a cycle and depth 3 gives 3/7, below
@@ -67,7 +69,7 @@ First review
      - The bound is the largest timestamp of the log entries read, filtered
        or not, and becomes at least ``T_R`` after a pass.
      - ``test=replay``, a second replay on a channel that has been quiet since the
-       first, which must replay no entry. Result not recorded yet.
+       first, which must replay no entry. Passes.
    * - 5
      - A client that stalls for about 2^31 ticks makes the sequence
        difference wrap. The cursor then skips its replay, or rejoins at a
@@ -90,8 +92,7 @@ First review
        logged, delivered and counted, and moves no bound. ``T_R`` is the
        newest in-order timestamp.
      - ``test=replay``, a backward and an equal timestamp during a slow pass, and
-       ``test=reset``, timestamp zero as the first tick after reset. Results not
-       recorded yet.
+       ``test=reset``, timestamp zero as the first tick after reset. Both pass.
    * - 7
      - With every tick on even instruments, four replaying cursors on
        different rows need 1,024 reads of one snapshot bank, which take
@@ -104,8 +105,7 @@ First review
        reduced sweep ends 15 writes after its start, within the scaled margin of 15,
        and the fault run without the join is found (Bagheria-MDF protocol models,
        section Replay sweep). ``test=replay_four``, eight clients in slices 2 and 5
-       replaying under load on even instruments, each of which must rejoin. Result
-       not recorded yet.
+       replaying under load on even instruments, each of which must rejoin. Passes.
    * - 8
      - A mask behind a clock gate that opens only on a register write is not
        reached by the synchronous reset, so from an all-ones start it stays
@@ -114,11 +114,11 @@ First review
      - Gates in front of reset registers open while reset is asserted, or
        those registers stay on the free clock.
      - ``test=reset``, reset in mid-traffic at the minimum length and every
-       register read at its reset value after the snapshot clear (result not
-       recorded yet), and the sign-off gate-level simulation from all ones. That
-       simulation could not run in the slice's first whole sign-off, because the
-       final netlist did not read (runs/slice_signoff_1.rst), so the gate-level run
-       on the final netlist has not passed yet.
+       register read at its reset value after the snapshot clear, and the
+       sign-off's gate-level simulation from all ones. Both pass, the
+       gate-level run on the final netlists of both levels. That simulation
+       could not run in the slice's first whole sign-off, because the final
+       netlist did not read (runs/slice_signoff_1.rst).
    * - 9
      - Row clock taps in series along one trunk clock row 3 about 240 ps
        after row 0, and slice 3's ``cl_tdata`` slack falls from 281 ps at the
@@ -216,7 +216,7 @@ snapshot bank priority and the clock's delay to the slices.
      - The upper limit at ``T_R`` is removed, so a pass delivers every
        subscribed entry newer than the bound.
      - ``test=replay``, a slow client with an instrument that keeps changing
-       through its pass. Result not recorded yet.
+       through its pass. Passes.
    * - 2
      - The block's output budgets leave out the clock's delay from the north
        pin to the slices, about 284 ps at 0.4 ps/um over 710 um. A ``cl_*``
@@ -238,8 +238,8 @@ snapshot bank priority and the clock's delay to the slices.
      - ``test=replay``, a late out-of-order tick for an instrument behind a
        stalled client, and the pipeline model's update run, which ends without an
        error while its fault run with out-of-order ticks writing the snapshot is
-       found (Bagheria-MDF protocol models, section Results). Bench result not
-       recorded yet.
+       found (Bagheria-MDF protocol models, section Results). The bench run
+       passes.
    * - 4
      - Four replaying cursors drift apart once one of them stalls, share no
        reads, and a pass can outlast the log.
@@ -248,7 +248,7 @@ snapshot bank priority and the clock's delay to the slices.
        first.
      - ``model/protocol/pipeline.m``, the sweep run of four cursors
        (Bagheria-MDF protocol models, section Replay sweep), and ``test=replay_four``
-       (result not recorded yet).
+       (passes).
 
 Case 2 is closed by the final flat run. The port budgets of both levels count
 from the mean clock arrival at the registers, which is the sign-off
