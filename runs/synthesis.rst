@@ -108,6 +108,31 @@ slices are black boxes without a timing view, so the paths into and out of
 them rest on default guesses and the top must be synthesized again once the
 slice's Liberty view exists.
 
+At the RTL freeze
+-----------------
+
+The RTL frozen at commit 404fe90 (prefetch depth 8, the top of the range
+tried above) is what ``make slice-synth top-synth`` builds, and what both
+levels were laid out and signed off from. Synthesized from a fresh clone at
+commit ba6acca, both netlists were identical, byte for byte, to those of the
+signed-off layouts. ``counts.rpt`` of each level gives:
+
+=====  ======  ===============  ==========  ======  =====  ========
+Level  Cells   Standard cells   Flip-flops  Clock   SLVT   Area
+                                            gates          (um2)
+=====  ======  ===============  ==========  ======  =====  ========
+slice  19,111  19,105           7,064       53      5.4%   3,359.3
+top    6,755   6,747            2,517       4       1.3%   1,108.0
+=====  ======  ===============  ==========  ======  =====  ========
+
+Cells count the six SRAM macros of the slice and the eight slices of the top.
+The sign-off's ``synth_cells`` figure is the standard cell count. Against the
+plan's estimates of 26,000 cells a slice and 14,000 for the top, the slice
+reaches 73% and the top 48%; the whole block synthesizes to 159,587 standard
+cells (eight slices and the top) against about 222,000. Depth 8 gives 19,111
+cells here against the 18,941 of commit 64704f6 above, because commit 4b7c664
+changed the cursor's ``cl_tready`` logic before the freeze.
+
 Not run
 -------
 
