@@ -1,93 +1,6 @@
 # Flat timing across the top and its slices
 
-set platform $::env(PLATFORM_DIR)
-set mode $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
-set out_dir $::env(FLAT_OUT)
-set parasitics $::env(FLAT_PARASITICS)
-set clocks $::env(FLAT_CLOCKS)
-set_thread_count $::env(LAYOUT_THREADS)
-file mkdir $out_dir
-
-# Stop at once on a missing input, before the long reads
-set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF) \
-    constraints/mdf_top.$mode.sdc]
-foreach file $inputs {
-    if {![file readable $file]} {
-        error "flat: $file is missing"
-    }
-}
-puts "flat: $mode at $corner, parasitics $parasitics, clocks $clocks"
-
-# Read the cells of the corner, with the clock gates from the copies that drop the test enable condition
-foreach vt {LVT SLVT RVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-    }
-    read_liberty $::env(FLAT_LIBERTY)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-
-# Read the SRAM view, which is typical only
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-
-# Link both levels
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design mdf_top
-set slices [lsort [lmap cell [get_cells u_slice_*] {get_full_name $cell}]]
-if {[llength $slices] != 8} {
-    error "flat: found [llength $slices] slice instances, expected 8"
-}
-puts "flat: [llength [get_cells -hierarchical *]] cells, slices $slices"
-
-# Annotate the top and every slice copy
-proc read_parasitics {slices} {
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach slice $slices {
-        read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-    }
-}
-read_parasitics $slices
-
-# Apply the top's constraints of the mode. Ideal clocks serve only a slice without its tree,
-# whose one clock net would otherwise be timed as a wire to every register.
-set ::clock_tree_built [expr {$clocks eq "propagated"}]
-source constraints/mdf_top.$mode.sdc
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
-
-# Widen the derate on the SRAM macros, as the slice constraints do, because their view is typical only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-
-# Read the parasitics again, because loads set after the first timing are not seen until then
-read_parasitics $slices
-
-# Stop where a driver with loads has no parasitics, as a SPEF of another netlist would leave it
-report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
-set bare {}
-foreach line [split [exec grep -E {^ +[^ ]+$} $out_dir/annotation.rpt] \n] {
-    set pin [get_pins -quiet [string trim $line]]
-    if {![llength $pin] || [$pin net] eq "NULL"} {
-        continue
-    }
-    set iterator [[$pin net] connected_pin_iterator]
-    set count 0
-    while {[$iterator has_next]} {
-        $iterator next
-        incr count
-    }
-    $iterator finish
-    if {$count > 1} {
-        lappend bare [get_full_name $pin]
-    }
-}
-if {[llength $bare]} {
-    error "flat: [llength $bare] drivers with loads have no parasitics, such as [lrange $bare 0 4]"
-}
-puts "flat: every driver with loads has parasitics"
+source scripts/flat_design.tcl
 
 # Report the worst paths
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out_dir/setup.rpt
@@ -95,6 +8,26 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Write the worst path of every path group, with its ends
+set part $out_dir/worst.tsv.part
+set summary [open $part w]
+puts $summary "side\tgroup\tslack_ps\tstartpoint\tendpoint"
+file delete $out_dir/worst_paths.rpt
+foreach side {max min} {
+    foreach group [sta::path_group_names] {
+        foreach end [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1] {
+            set start [get_full_name [get_property $end startpoint]]
+            set finish [get_full_name [get_property $end endpoint]]
+            puts $summary [join [list $side $group [get_property $end slack] $start $finish] \t]
+            puts "flat: worst $side in group $group [format %.1f [get_property $end slack]] ps, $start to $finish"
+            report_checks -path_delay $side -path_group [list $group] -format full_clock_expanded \
+                -fields {slew cap fanout} >> $out_dir/worst_paths.rpt
+        }
+    }
+}
+close $summary
+file rename -force $part $out_dir/worst.tsv
 
 # Worst slack over leaf pins, or empty where no path passes
 proc worst_slack {pins property} {
@@ -168,23 +101,6 @@ foreach slice $slices {
     puts [format "flat: %s worst port slack setup %s ps, hold %s ps" $slice [lindex $worst_setup 0] [lindex $worst_hold 0]]
 }
 close $table
-
-# List the endpoints behind each input of one slice. The slice sign-off names a path's startpoint only
-# at the endpoints where that path is the worst, so some inputs are found only by their endpoints.
-set slice [lindex $slices 0]
-set cones [open $out_dir/cones.tsv w]
-foreach pin [get_pins $slice/*] {
-    set port [string range [get_full_name $pin] [string length $slice/] end]
-    set loads [far_pins $pin $slice]
-    if {$port eq "clk" || [get_property $pin direction] ne "input" || ![llength $loads]} {
-        continue
-    }
-    set ends [lmap end [get_fanout -from $loads -flat -endpoints_only] {
-        string range [get_full_name $end] [string length $slice/] end
-    }]
-    puts $cones [join [concat [list $port] $ends] \t]
-}
-close $cones
 
 # Write the late clock arrival at every flop, and at the row taps
 set arrivals [open $out_dir/clocks.tsv w]
