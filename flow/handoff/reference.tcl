@@ -1,0 +1,29 @@
+# Clock arrival at a level's budget reference
+
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_DESIGN)
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+
+# Measure the early and late arrival at the register that sign-off counted the budgets from
+set fields [split [exec grep -m1 -P "^reference\t" $::env(HANDOFF_SIGNOFF_TIMING)] \t]
+set name [lindex $fields 2]
+report_arrival -digits 3 [get_pins $name] > $::env(HANDOFF_OUT).report
+set source [open $::env(HANDOFF_OUT).report]
+set text [read $source]
+close $source
+if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "reference: no rising clock arrival at $name"
+}
+set table [open $::env(HANDOFF_OUT) w]
+puts $table "register\tearly_ps\tlate_ps"
+puts $table "$name\t$early\t$late"
+close $table
+puts "reference: $name clocked at $early to $late ps"
