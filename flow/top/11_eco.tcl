@@ -104,6 +104,36 @@ set ends [find_timing_paths -from [get_ports $eco_column_inputs] -path_delay max
 set seen [dict create]
 puts "eco: [swap_path_buffers $ends $eco_buffers $eco_hold_margin seen] buffers swapped on column-end inputs"
 
+# Pad the scan enable's branches for hold. Both modes hold scan_en by case
+# analysis, so no other stage times it, and the top registers beside the north
+# edge are clocked about 60 ps after the port's reference: the flat run's scan
+# enable pass read up to 74 ps of hold missing on 44 of their SE pins. With the
+# case analysis lifted, the same input delays hold as in the shift mode. The
+# repair keeps the margin of every other end, which they already meet, so that
+# only the scan enable's ends are padded; scan_en arrives the extra margin
+# early while it runs, because sign-off's extraction read these ends about 4 ps
+# worse than the flow's.
+if {![info exists ::outside]} {
+    error "eco: the constraints set no port reference (outside)"
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$::outside -min [expr {-$eco_scan_enable_margin}] [get_ports scan_en]
+set scan_enables [get_pins -hierarchical */SE]
+proc worst_hold {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set worst [expr {min($worst, [pin_slack $pin min])}]
+    }
+    return $worst
+}
+puts [format "eco: scan enable hold before, worst %.1f ps over %d SE pins, %.0f ps early" \
+    [worst_hold $scan_enables] [llength $scan_enables] $eco_scan_enable_margin]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook hold_repair_options]
+puts [format "eco: scan enable hold after, worst %.1f ps" [worst_hold $scan_enables]]
+set_input_delay {*}$::outside -min 0 [get_ports scan_en]
+puts [format "eco: scan enable hold at the constraints' delay, worst %.1f ps" [worst_hold $scan_enables]]
+set_case_analysis 0 [get_ports scan_en]
+
 # Legalize and route the changed cells again
 global_route -start_incremental
 detailed_placement

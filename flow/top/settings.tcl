@@ -111,6 +111,8 @@ set eco_buffers {
 }
 # Block inputs whose paths to the column-end slices the ECO makes fast
 set eco_column_inputs {cap_in* scan_in*}
+# Extra hold on the scan enable's branches, which the ECO alone repairs
+set eco_scan_enable_margin 6.0
 
 # Routing
 set route_adjustment 0.25
