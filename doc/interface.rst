@@ -161,7 +161,12 @@ the earliest, for every target. A status word is reserved when its packet is
 decoded. While the status FIFO's
 words and the answers in flight make 8, a configuration packet waits at the
 decode stage. Ticks behind it wait too, in order, and ``in_ready`` falls when
-the ingress skid buffer is full. Ticks alone never lower ``in_ready``.
+the ingress skid buffer is full. Ticks alone never lower ``in_ready``. If
+``st_ready`` is held low from a cycle in which ``st_valid`` is low and only
+configuration packets are offered, exactly 11 packets are accepted before
+``in_ready`` stays low, because one status word waits at ``st_data``, eight
+fill the FIFO and the answers in flight, one packet waits at the decode stage
+and one in the skid buffer.
 
 Block registers (target 8)
 --------------------------
@@ -257,6 +262,13 @@ Configuration packet between ticks             handled in order; it never delays
                                                of it and never drops one
 ``st_ready`` low                               status words wait in the FIFO; see above
 =============================================  ===================================================
+
+A ``SUB_LO`` or ``SUB_HI`` write whose packet is accepted at edge p, while
+fewer than 8 earlier packets wait for their status word, is written at edge
+p+5, and the entry of a tick accepted at edge t is filtered after edge t+8 at
+the earliest and at least three edges before its first beat is taken, so a
+client that keeps up with the log filters every tick accepted from edge p-3 on
+with the new mask.
 
 Reset
 -----

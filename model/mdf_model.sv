@@ -9,6 +9,14 @@ package mdf_model;
     localparam int WATERMARK_DISTANCE = 1008;
     localparam int SNAPSHOT_CLEAR_CYCLES = 256;
 
+    // Edges from an accepted word to the point where it acts in a slice
+    localparam int MASK_WRITE_EDGES = 5;
+    localparam int FILTER_EDGES = 8;
+    localparam int BEAT_EDGES = 3;
+    localparam int STATUS_EDGES = 9;
+    localparam int STATUS_WORDS = 8;
+    localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
     localparam logic [7:0] OPCODE_READ = 8'h01;
     localparam logic [7:0] OPCODE_WRITE = 8'h02;
     localparam logic [7:0] CONFIG_CHANNEL = 8'hFF;
@@ -63,7 +71,15 @@ package mdf_model;
         bit           quiescent;
         logic [7:0]   target;
         logic [7:0]   address;
+        longint       accepted;
     } status_expect_t;
+
+    // A mask write lands at one edge between its first and last edge
+    typedef struct {
+        longint       first_edge;
+        longint       last_edge;
+        logic [63:0]  mask;
+    } mask_change_t;
 
     // Word fields
     function automatic int instrument_of(logic [127:0] word);
@@ -146,6 +162,7 @@ package mdf_model;
         int            last_live;
         int            position_low;
         int            enable_floor;
+        int            chain_floor;
         int            disable_head;
         longint        delivered;
         logic [47:0]   last_timestamp [NUM_INSTRUMENTS];
@@ -175,6 +192,7 @@ package mdf_model;
             last_live = -1;
             position_low = 0;
             enable_floor = 0;
+            chain_floor = 0;
             disable_head = 0;
             delivered = 0;
             foreach (last_timestamp[i]) last_timestamp[i] = '0;
@@ -208,6 +226,7 @@ package mdf_model;
 
         // Log by sequence number, and the sequence numbers that wrote each snapshot entry
         logic [127:0] log_data [$];
+        longint       log_accepted [$];
         bit           log_in_order [$];
         logic [47:0]  log_newest_after [$];
         int           tag_to_sequence [logic [31:0]];
@@ -217,6 +236,7 @@ package mdf_model;
         logic [31:0]  sub_lo [NUM_CLIENTS];
         logic [31:0]  sub_hi [NUM_CLIENTS];
         bit           enable [NUM_CLIENTS];
+        mask_change_t mask_changes [NUM_CLIENTS][$];
 
         mdf_client    clients [NUM_CLIENTS];
 
@@ -251,6 +271,7 @@ package mdf_model;
             order_errors = '0;
             packet_errors = '0;
             log_data.delete();
+            log_accepted.delete();
             log_in_order.delete();
             log_newest_after.delete();
             tag_to_sequence.delete();
@@ -259,6 +280,7 @@ package mdf_model;
                 sub_lo[c] = '0;
                 sub_hi[c] = '0;
                 enable[c] = 1;
+                restart_masks(c);
                 clients[c].reset();
                 foreach (last_read[c][a]) last_read[c][a] = '0;
             end
@@ -270,6 +292,44 @@ package mdf_model;
 
         function logic [63:0] mask_of(int client);
             return {sub_hi[client], sub_lo[client]};
+        endfunction
+
+        function void restart_masks(int client);
+            mask_change_t change;
+            change.first_edge = 0;
+            change.last_edge = 0;
+            change.mask = mask_of(client);
+            mask_changes[client].delete();
+            mask_changes[client].push_back(change);
+        endfunction
+
+        // Masks that can be in the register in the cycle after some edge from first to last
+        function void masks_between(int client, longint first, longint last, output logic [63:0] any,
+                                    output logic [63:0] sure);
+            int count;
+            count = mask_changes[client].size();
+            any = '0;
+            sure = '1;
+            for (int k = 0; k < count; k++) begin
+                if (mask_changes[client][k].first_edge > last) continue;
+                if (k + 1 < count && mask_changes[client][k + 1].last_edge <= first) continue;
+                any |= mask_changes[client][k].mask;
+                sure &= mask_changes[client][k].mask;
+            end
+        endfunction
+
+        // Earliest edge after which a live read of the entry is filtered
+        function longint filter_edge(int seq);
+            return log_accepted[seq] + FILTER_EDGES;
+        endfunction
+
+        // Filter outcome for a client that reads the log as the tick is written
+        function bit passes_caught_up(int client, int seq, output bit decided);
+            logic [63:0] any;
+            logic [63:0] sure;
+            masks_between(client, filter_edge(seq), filter_edge(seq), any, sure);
+            decided = any[channel_of(log_data[seq])] == sure[channel_of(log_data[seq])];
+            return any[channel_of(log_data[seq])];
         endfunction
 
         // Channel first, then instrument, then timestamp order
@@ -333,6 +393,7 @@ package mdf_model;
             if (tag_to_sequence.exists(tag_of(word))) error($sformatf("bench reused tag %0h", tag_of(word)));
             tag_to_sequence[tag_of(word)] = head;
             log_data.push_back(word);
+            log_accepted.push_back(cycle);
             log_in_order.push_back(in_order);
             log_newest_after.push_back(newest);
             head++;
@@ -358,6 +419,7 @@ package mdf_model;
             expect_entry.quiescent = quiescent;
             expect_entry.target = target;
             expect_entry.address = address;
+            expect_entry.accepted = cycle;
             packets_accepted++;
 
             if ((opcode != OPCODE_READ && opcode != OPCODE_WRITE) || int'(target) > TARGET_BLOCK) begin
@@ -406,12 +468,17 @@ package mdf_model;
             expected_status.push_back(expect_entry);
         endfunction
 
-        // Entries filtered around a mask write may use either mask
+        // The write lands MASK_WRITE_EDGES after the packet unless status words can hold it at decode
         function void write_mask(int client, logic [63:0] mask);
+            mask_change_t change;
             sub_lo[client] = mask[31:0];
             sub_hi[client] = mask[63:32];
             clients[client].mask_any |= mask;
             clients[client].mask_sure &= mask;
+            change.first_edge = cycle + MASK_WRITE_EDGES;
+            change.last_edge = expected_status.size() < STATUS_WORDS ? change.first_edge : FOREVER;
+            change.mask = mask;
+            mask_changes[client].push_back(change);
         endfunction
 
         function void write_control(int client, bit value);
@@ -441,6 +508,9 @@ package mdf_model;
                 return;
             end
             expect_entry = expected_status.pop_front();
+            if (cycle <= expect_entry.accepted + STATUS_EDGES)
+                error($sformatf("status word %08h taken %0d edges after its packet, %0d at the earliest",
+                                word, cycle - expect_entry.accepted, STATUS_EDGES + 1));
             if (expect_entry.client >= 0) begin
                 last_read[expect_entry.client][expect_entry.address[2:0]] = word;
                 state = clients[expect_entry.client];
@@ -510,9 +580,11 @@ package mdf_model;
         endfunction
 
         // One entry taken at a client port
-        function void client_entry(int client, logic [127:0] entry, bit replayed);
+        function void client_entry(int client, logic [127:0] entry, bit replayed, longint first_beat);
             mdf_client state;
             int seq;
+            logic [63:0] any;
+            logic [63:0] sure;
             state = clients[client];
             state.delivered++;
             if (!tag_to_sequence.exists(tag_of(entry))) begin
@@ -527,25 +599,34 @@ package mdf_model;
             end
             if (!enable[client] && seq >= state.disable_head)
                 error($sformatf("client %0d received sequence %0d, logged after it was disabled", client, seq));
-            if (!state.mask_any[channel_of(entry)])
+            if (replayed && !state.mask_any[channel_of(entry)])
                 error($sformatf("client %0d received sequence %0d on channel %0d, not subscribed",
                                 client, seq, channel_of(entry)));
+            if (!replayed && first_beat - BEAT_EDGES < filter_edge(seq))
+                error($sformatf("client %0d took the first beat of sequence %0d %0d edges after its tick, %0d at the earliest",
+                                client, seq, first_beat - log_accepted[seq], FILTER_EDGES + BEAT_EDGES));
+            else if (!replayed) begin
+                masks_between(client, filter_edge(seq), first_beat - BEAT_EDGES, any, sure);
+                if (!any[channel_of(entry)])
+                    error($sformatf("client %0d received sequence %0d on channel %0d, not subscribed between edges %0d and %0d",
+                                    client, seq, channel_of(entry), filter_edge(seq), first_beat - BEAT_EDGES));
+            end
             if (client == trace_client)
                 $display("trace cycle %0d client %0d %s seq %0d instrument %0d channel %0d ts %0d head %0d",
                          cycle, client, replayed ? "replay" : "live", seq, instrument_of(entry),
                          channel_of(entry), timestamp_of(entry), head);
             if (replayed) replay_entry(state, seq, entry);
-            else live_entry(state, seq, entry);
+            else live_entry(state, seq, entry, first_beat);
         endfunction
 
-        function void live_entry(mdf_client state, int seq, logic [127:0] entry);
+        function void live_entry(mdf_client state, int seq, logic [127:0] entry, longint first_beat);
             if (state.in_run) begin
                 close_run(state, seq);
             end else begin
                 if (seq <= state.last_live)
                     error($sformatf("client %0d received sequence %0d after %0d", state.index, seq, state.last_live));
                 else
-                    account_gap(state, state.last_live + 1, seq);
+                    account_gap(state, state.last_live + 1, seq, first_beat - BEAT_EDGES, 1'b1);
             end
             if (seq > state.last_live) state.last_live = seq;
             if (seq + 1 > state.position_low) state.position_low = seq + 1;
@@ -557,12 +638,27 @@ package mdf_model;
                 state.last_timestamp[instrument_of(entry)] = timestamp_of(entry);
         endfunction
 
+        // The log is read in order, one entry a cycle at most, so an entry read before the live entry
+        // at last was filtered at least one edge per entry between them before it.
+        function bit sure_in_gap(mdf_client state, int seq, int last, longint last_filter, bit chained);
+            longint first_edge;
+            longint last_edge;
+            logic [63:0] any;
+            logic [63:0] sure;
+            if (seq < state.chain_floor || seq < state.enable_floor) return is_sure(state.index, seq);
+            first_edge = filter_edge(seq);
+            last_edge = chained ? last_filter - longint'(last - seq) : last_filter;
+            if (last_edge < first_edge) last_edge = first_edge;
+            masks_between(state.index, first_edge, last_edge, any, sure);
+            return sure[channel_of(log_data[seq])];
+        endfunction
+
         // Every subscribed entry between two live entries must have been delivered
-        function void check_gap(mdf_client state, int first, int last);
+        function void check_gap(mdf_client state, int first, int last, longint last_filter, bit chained);
             int missed;
             missed = 0;
             for (int seq = first; seq < last; seq++) begin
-                if (seq >= state.enable_floor && is_sure(state.index, seq)) begin
+                if (seq >= state.enable_floor && sure_in_gap(state, seq, last, last_filter, chained)) begin
                     if (missed == 0)
                         error($sformatf("client %0d missed sequence %0d (channel %0d) before %0d",
                                         state.index, seq, channel_of(log_data[seq]), last));
@@ -578,9 +674,9 @@ package mdf_model;
         endfunction
 
         // A pass that delivered nothing is only visible as a jump of more than the watermark distance
-        function void account_gap(mdf_client state, int first, int last);
+        function void account_gap(mdf_client state, int first, int last, longint last_filter, bit chained);
             if (last - first < WATERMARK_DISTANCE || !has_sure(state, first, last)) begin
-                check_gap(state, first, last);
+                check_gap(state, first, last, last_filter, chained);
                 return;
             end
             open_run(state, first);
@@ -659,6 +755,7 @@ package mdf_model;
             if (missing > 1) error($sformatf("client %0d lost %0d instruments in one replay", state.index, missing));
             state.runs_since_sync.push_back(state.run_max);
             state.in_run = 0;
+            state.chain_floor = rejoined;
             if (rejoin_low > state.position_low) state.position_low = rejoin_low;
             if (rejoin_low - 1 > state.last_live) state.last_live = rejoin_low - 1;
         endfunction
@@ -670,7 +767,7 @@ package mdf_model;
                 state = clients[c];
                 if (enable[c]) begin
                     if (state.in_run) close_run(state, head);
-                    else account_gap(state, state.last_live + 1, head);
+                    else account_gap(state, state.last_live + 1, head, cycle, 1'b0);
                     state.last_live = head - 1;
                     state.position_low = head;
                 end else begin
@@ -679,6 +776,7 @@ package mdf_model;
                 check_passes(state);
                 state.mask_sure = mask_of(c);
                 state.mask_any = mask_of(c);
+                restart_masks(c);
             end
         endfunction
 

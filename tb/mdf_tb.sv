@@ -9,12 +9,23 @@ module mdf_tb;
     localparam int RESET_CYCLES = 8;
     localparam int CLEAR_LIMIT = SNAPSHOT_CLEAR_CYCLES + 40;
     localparam int LATENCY_LIMIT = 14;
+    localparam int SLICE_RESET_EDGES = 5;
+    localparam int PREFETCH_DEPTH = 8;
+
+    // The slices leave reset five edges after rst_n rises, write the 256 snapshot rows from that
+    // edge on, and the cleared flag then passes three registers on its way to in_ready.
+    localparam int READY_RISE_EDGES = SLICE_RESET_EDGES + SNAPSHOT_CLEAR_CYCLES - 1 + 3;
+
+    // Status words held with st_ready low: st_data, the FIFO and answers in flight, the decode stage, the skid buffer
+    localparam int STATUS_PACKETS_HELD = 1 + 8 + 1 + 1;
 
     localparam int READY_HIGH = 0;
     localparam int READY_LOW = 1;
     localparam int READY_TOGGLE = 2;
     localparam int READY_RANDOM = 3;
     localparam int READY_PERIODIC = 4;
+    localparam int READY_FIRST_BEAT = 5;
+    localparam int READY_COUNT = 6;
 
     // Clock
     real period_ns = 0.888;
@@ -81,7 +92,26 @@ module mdf_tb;
     longint rise_edge = -1;
     int     resets_seen = 0;
     int     reset_hold = 0;
+    bit     releasing = 1'b0;
     bit     outputs_idle_seen = 1'b0;
+    longint ready_rise_cycle = -1;
+    longint first_accept = -1;
+
+    // Words offered in the first edge of a reset, which the block must not take
+    bit           offer_at_reset = 1'b0;
+    logic [127:0] reset_offer_word = '0;
+    int           reset_offers = 0;
+    logic [31:0]  reset_offer_tags [$];
+
+    // Port values of the first cycle after rst_n rises and of the first cycle with in_ready high
+    bit           first_cycle_ports = 1'b0;
+    bit           hold_ingress_in_reset = 1'b0;
+    logic [31:0]  release_ready = '0;
+    logic [31:0]  open_ready = '0;
+    bit           release_status_ready = 1'b0;
+    bit           open_status_ready = 1'b0;
+    logic [255:0] capture_marker = '0;
+    longint       capture_marker_cycle = -1;
 
     // Ingress driver
     logic [127:0] ingress_words [$];
@@ -99,6 +129,7 @@ module mdf_tb;
     int     ready_percent [32];
     int     ready_period [32];
     int     ready_high_cycles [32];
+    int     ready_count [32];
     int     status_mode = READY_HIGH;
     int     status_percent = 50;
 
@@ -106,6 +137,7 @@ module mdf_tb;
     bit           beat_second [32];
     logic [63:0]  beat_low [32];
     bit           beat_user [32];
+    longint       first_beat_cycle [32];
     bit           held_valid [32];
     logic [63:0]  held_data [32];
     bit           held_last [32];
@@ -147,6 +179,7 @@ module mdf_tb;
     // Status back-pressure
     bit     watch_ready_fall = 1'b0;
     longint ready_fall_packets = -1;
+    longint last_packet_accept = -1;
 
     // Capture bus history, as sampled
     logic [255:0] capture_history [5];
@@ -171,7 +204,9 @@ module mdf_tb;
             ready_percent[c] = 100;
             ready_period[c] = 2;
             ready_high_cycles[c] = 1;
+            ready_count[c] = 0;
             beat_second[c] = 1'b0;
+            first_beat_cycle[c] = 0;
             beat_low[c] = '0;
             beat_user[c] = 1'b0;
             held_valid[c] = 1'b0;
@@ -215,6 +250,7 @@ module mdf_tb;
 
     // Hold rst_n low for exactly the requested number of edges
     function automatic void drive_reset();
+        releasing = reset_hold == 0 && rst_n === 1'b0;
         if (reset_hold > 0) begin
             rst_n <= 1'b0;
             reset_hold--;
@@ -228,6 +264,13 @@ module mdf_tb;
         for (int i = 4; i > 0; i--) capture_history[i] = capture_history[i - 1];
         capture_history[0] = cap_in;
         capture_samples++;
+        if (capture_marker_cycle >= 0 && cycle == capture_marker_cycle + 5) begin
+            if (cap_out !== capture_marker)
+                fail($sformatf("cap_out %064h four cycles after the first cycle out of reset, expected %064h",
+                               cap_out, capture_marker));
+            else
+                progress("capture word of the first cycle out of reset left four cycles later");
+        end
         if (capture_samples > 5 && cap_out !== capture_history[4]) begin
             if (cap_out[127:0] !== capture_history[4][127:0])
                 fail($sformatf("cap_out west %032h, expected cap_in of four cycles before %032h",
@@ -239,7 +282,17 @@ module mdf_tb;
     endfunction
 
     function automatic void drive_capture();
+        if (first_cycle_ports && releasing) begin
+            cap_in <= capture_marker;
+            capture_marker_cycle = cycle;
+            return;
+        end
         cap_in <= {traffic_rng.word64(), traffic_rng.word64(), traffic_rng.word64(), traffic_rng.word64()};
+    endfunction
+
+    // The edge that drives the first cycle in which in_ready is high after a reset
+    function automatic bit opening();
+        return clearing && rise_edge >= 0 && cycle == rise_edge + longint'(READY_RISE_EDGES);
     endfunction
 
     // No port moves while the block is in reset or clearing its snapshot
@@ -251,16 +304,16 @@ module mdf_tb;
         end
         if (st_valid !== 1'b0) fail("st_valid high during reset or the snapshot clear");
         if (rise_edge < 0 && in_ready !== 1'b0) fail("in_ready high while rst_n is low");
-        if ((reset_low_edges >= RESET_CYCLES || rise_edge >= 0) && cl_tvalid !== '0)
-            fail($sformatf("cl_tvalid %08h during reset or the snapshot clear", cl_tvalid));
+        if ((reset_low_edges > SLICE_RESET_EDGES || rise_edge >= 0) && cl_tvalid !== '0)
+            fail($sformatf("cl_tvalid %08h %0d edges into reset or in the snapshot clear", cl_tvalid, reset_low_edges));
         if (rise_edge >= 0 && in_ready === 1'b1) begin
             longint clear_cycles;
             clear_cycles = cycle - 1 - rise_edge;
-            if (clear_cycles < longint'(SNAPSHOT_CLEAR_CYCLES))
-                fail($sformatf("in_ready rose %0d cycles after reset, before the snapshot could be cleared", clear_cycles));
-            if (clear_cycles > longint'(CLEAR_LIMIT))
-                fail($sformatf("in_ready rose %0d cycles after reset", clear_cycles));
-            progress($sformatf("in_ready rose %0d cycles after rst_n", clear_cycles));
+            if (clear_cycles != longint'(READY_RISE_EDGES))
+                fail($sformatf("in_ready rose %0d cycles after rst_n, expected %0d", clear_cycles, READY_RISE_EDGES));
+            progress($sformatf("in_ready rose %0d cycles after rst_n%s", clear_cycles,
+                               in_valid ? ", with a word waiting" : ""));
+            ready_rise_cycle = cycle;
             clearing = 1'b0;
             active = 1'b1;
         end else if (rise_edge >= 0 && cycle - rise_edge > longint'(CLEAR_LIMIT) + 2 && !active) begin
@@ -282,6 +335,7 @@ module mdf_tb;
                 end
                 held_status = 1'b0;
                 ready_fall_packets = -1;
+                first_accept = -1;
             end
             if (!clearing) outputs_idle_seen = 1'b0;
             clearing = 1'b1;
@@ -298,9 +352,16 @@ module mdf_tb;
     // Ingress: every accepted word goes to the model in order
     function automatic void check_ingress();
         word_kind_e kind;
-        if (in_valid && in_ready === 1'b1) begin
+        if (in_valid && in_ready === 1'b1 && rst_n === 1'b0) begin
+            // The block drops a word offered at the first edge that samples rst_n low
+            reset_offers++;
+            if (channel_of(in_data) != 255) reset_offer_tags.push_back(tag_of(in_data));
+            progress($sformatf("word %032h offered at the first edge of reset", in_data));
+        end else if (in_valid && in_ready === 1'b1) begin
             model.quiescent = presented_quiet;
+            if (first_accept < 0) first_accept = cycle;
             kind = model.accept(in_data);
+            if (kind == WORD_CONFIG) last_packet_accept = cycle;
             if (kind != WORD_CONFIG && kind != WORD_CHANNEL_ERROR && kind != WORD_INSTRUMENT_ERROR) begin
                 last_tick_accept = cycle;
                 ticks_accepted++;
@@ -328,6 +389,8 @@ module mdf_tb;
             fail($sformatf("status word %08h changed to %08h before it was taken", held_status_data, st_data));
         held_status = st_valid === 1'b1 && st_ready !== 1'b1;
         held_status_data = st_data;
+        if (st_valid === 1'b1 && model.pending_status() == 0)
+            fail($sformatf("status word %08h offered with no packet waiting for one", st_data));
         if (st_valid === 1'b1 && st_ready === 1'b1) model.status(st_data);
     endfunction
 
@@ -344,7 +407,17 @@ module mdf_tb;
             user = cl_tuser[c] === 1'b1;
             if (probe_armed && valid && first_valid[c] == 0) first_valid[c] = cycle;
             if (!active) begin
-                held_valid[c] = 1'b0;
+                // The slices run on for SLICE_RESET_EDGES edges into a reset, so a held beat stays until then
+                if (clearing && rise_edge < 0 && reset_low_edges > 0 && reset_low_edges <= SLICE_RESET_EDGES) begin
+                    if (held_valid[c] && (!valid || data !== held_data[c] || last != held_last[c]))
+                        fail($sformatf("client %0d dropped a held beat %0d edges into reset, before the slices see it",
+                                       c, reset_low_edges));
+                    held_valid[c] = valid && cl_tready[c] !== 1'b1;
+                    held_data[c] = data;
+                    held_last[c] = last;
+                end else begin
+                    held_valid[c] = 1'b0;
+                end
                 beat_second[c] = 1'b0;
                 continue;
             end
@@ -361,12 +434,15 @@ module mdf_tb;
                 if (last) fail($sformatf("client %0d first beat with tlast set", c));
                 beat_low[c] = data;
                 beat_user[c] = user;
+                first_beat_cycle[c] = cycle;
                 beat_second[c] = 1'b1;
             end else begin
                 if (!last) fail($sformatf("client %0d second beat without tlast", c));
                 if (user != beat_user[c]) fail($sformatf("client %0d tuser differs between the beats of one entry", c));
                 if (user) replay_beats += 2;
-                model.client_entry(c, {data, beat_low[c]}, user);
+                if (offered_at_reset(tag_of({data, beat_low[c]})))
+                    fail($sformatf("client %0d received the tick offered at the first edge of reset", c));
+                model.client_entry(c, {data, beat_low[c]}, user, first_beat_cycle[c]);
                 note_replay(c, {data, beat_low[c]}, user);
                 if (measure_on && measured[c] && !user) note_complete(c, {data, beat_low[c]});
                 if (c == watch_client && model.tag_to_sequence.exists(tag_of({data, beat_low[c]})))
@@ -374,6 +450,11 @@ module mdf_tb;
                 beat_second[c] = 1'b0;
             end
         end
+    endfunction
+
+    function automatic bit offered_at_reset(logic [31:0] entry_tag);
+        foreach (reset_offer_tags[i]) if (reset_offer_tags[i] == entry_tag) return 1'b1;
+        return 1'b0;
     endfunction
 
     // Follow each replay run, and its entry order where every snapshot entry is due
@@ -421,6 +502,17 @@ module mdf_tb;
     endfunction
 
     function automatic void drive_ingress();
+        if (offer_at_reset && reset_hold > 0 && rst_n === 1'b1) begin
+            in_data <= reset_offer_word;
+            in_valid <= 1'b1;
+            offer_at_reset = 1'b0;
+            drop_presented = 1'b1;
+            return;
+        end
+        if (hold_ingress_in_reset && (rst_n === 1'b0 || clearing) && !opening()) begin
+            in_valid <= 1'b0;
+            return;
+        end
         if (drop_presented) begin
             in_valid <= 1'b0;
             drop_presented = 1'b0;
@@ -449,8 +541,15 @@ module mdf_tb;
                 READY_TOGGLE: next_ready[c] = ~cl_tready[c];
                 READY_RANDOM: next_ready[c] = traffic_rng.chance(ready_percent[c]);
                 READY_PERIODIC: next_ready[c] = (cycle % longint'(ready_period[c])) < longint'(ready_high_cycles[c]);
+                READY_FIRST_BEAT: next_ready[c] = !beat_second[c];
+                READY_COUNT: next_ready[c] = replay_entries[c] < ready_count[c];
                 default: next_ready[c] = 1'b1;
             endcase
+        end
+        if (first_cycle_ports && (releasing || opening())) begin
+            cl_tready <= releasing ? release_ready : open_ready;
+            st_ready <= releasing ? release_status_ready : open_status_ready;
+            return;
         end
         cl_tready <= next_ready;
         case (status_mode)
@@ -602,17 +701,39 @@ module mdf_tb;
     endtask
 
     // Reset for the given length, with every register read queued from the first cycle after it
-    task automatic apply_reset(int length);
+    task automatic start_reset(int length, bit offering, logic [127:0] offer);
         ingress_words.delete();
         ingress_gaps.delete();
         ingress_quiet.delete();
-        drop_presented = 1'b1;
+        if (offering) begin
+            reset_offer_word = offer;
+            offer_at_reset = 1'b1;
+            reset_offers = 0;
+        end else begin
+            drop_presented = 1'b1;
+        end
         reset_hold = length;
         send_all_reads(1'b1);
         while (reset_hold > 0) @(posedge clk);
+    endtask
+
+    // The reads queued at reset wait at the ingress, so the first is taken in the first cycle with in_ready high
+    task automatic finish_reset();
         wait_answers();
+        if (first_accept != ready_rise_cycle)
+            fail($sformatf("first word after reset taken at cycle %0d, in_ready rose at %0d", first_accept, ready_rise_cycle));
         model.settle();
         progress("registers read their reset values after the snapshot clear");
+    endtask
+
+    task automatic check_offer_dropped();
+        if (reset_offers != 1)
+            fail($sformatf("%0d words offered with in_ready high at the first edge of reset, expected one", reset_offers));
+    endtask
+
+    task automatic apply_reset(int length);
+        start_reset(length, 1'b0, '0);
+        finish_reset();
     endtask
 
     function automatic logic [63:0] random_mask(int percent);
@@ -1245,6 +1366,54 @@ module mdf_tb;
         set_ready(21, READY_HIGH);
         settle();
         check_replays_seen(21, 1);
+        replay_abandoned_late();
+    endtask
+
+    // A pass abandoned after all but its last read, then a whole pass
+    task automatic replay_abandoned_late();
+        int client;
+        int taken;
+        longint start;
+        client = 19;
+        progress($sformatf("client %0d abandons a pass before its last read", client));
+        write_mask(client, '1);
+        settle();
+        set_ready(client, READY_LOW);
+        flood_instruments(1100, 0, NUM_INSTRUMENTS, 0);
+        wait_cycles(20);
+        check_left_log(client);
+
+        // With every snapshot entry due, a client held after N entries has had N + PREFETCH_DEPTH read
+        clear_replay_notes();
+        taken = NUM_INSTRUMENTS - 1 - PREFETCH_DEPTH;
+        ready_count[client] = taken;
+        set_ready(client, READY_COUNT);
+        start = cycle;
+        while (replay_entries[client] < taken && cycle - start < 4000) @(posedge clk);
+        if (replay_entries[client] != taken) fail($sformatf("client %0d took %0d replayed entries, expected %0d",
+                                                            client, replay_entries[client], taken));
+        wait_cycles(40);
+        send_write(client / 4, 8 * (client % 4) + CURSOR_CONTROL, 32'h0, 0);
+        wait_answers();
+        set_ready(client, READY_HIGH);
+        settle();
+        if (replay_entries[client] != NUM_INSTRUMENTS - 1)
+            fail($sformatf("client %0d delivered %0d entries of its abandoned pass, expected the %0d read",
+                           client, replay_entries[client], NUM_INSTRUMENTS - 1));
+
+        // Enable the client again and let it fall behind once more
+        send_write(client / 4, 8 * (client % 4) + CURSOR_CONTROL, 32'h1, 0);
+        settle();
+        set_ready(client, READY_LOW);
+        flood_instruments(1100, 0, NUM_INSTRUMENTS, 0);
+        wait_cycles(20);
+        check_left_log(client);
+        clear_replay_notes();
+        set_ready(client, READY_HIGH);
+        settle();
+        if (replay_entries[client] != NUM_INSTRUMENTS)
+            fail($sformatf("client %0d replayed %0d entries in the pass after an abandoned one, expected %0d",
+                           client, replay_entries[client], NUM_INSTRUMENTS));
     endtask
 
     function automatic void note_rejoins(int clients [$], ref longint rejoined [32]);
@@ -1300,6 +1469,93 @@ module mdf_tb;
                 progress($sformatf("client %0d rejoined %0d cycles after release", clients[i], rejoined[clients[i]] - start));
         end
         settle();
+        replay_join_waiting();
+        replay_dropped_entries();
+    endtask
+
+    // A pass that starts while the earlier pass waits on a snapshot bank that the writes hold
+    task automatic replay_join_waiting();
+        int first;
+        int second;
+        int first_last;
+        int expected_entry;
+        int even_ticks;
+        longint start;
+        first = 3;
+        second = 0;
+        progress($sformatf("client %0d starts a pass while client %0d waits for a written bank", second, first));
+        for (int c = 0; c < 4; c++) write_mask(c, c == first || c == second ? '1 : '0);
+        settle();
+
+        // Stall both clients at different points so that the first leaves the log well before the second
+        set_ready(first, READY_LOW);
+        flood_instruments(600, 0, NUM_INSTRUMENTS, 0);
+        set_ready(second, READY_LOW);
+        flood_instruments(500, 0, NUM_INSTRUMENTS, 0);
+        check_left_log(first);
+        clear_replay_notes();
+        set_ready(first, READY_HIGH);
+        flood_instruments(600, 0, NUM_INSTRUMENTS, 0);
+        check_left_log(second);
+
+        // Ticks of even instruments claim snapshot bank 0 in every cycle, so the first pass stops at its next even entry
+        even_ticks = ticks_accepted;
+        for (int i = 0; i < 160; i++) send_tick(2 * (i % (NUM_INSTRUMENTS / 2)), channel_for(2 * (i % (NUM_INSTRUMENTS / 2))), 0);
+        start = cycle;
+        while (ticks_accepted - even_ticks < 50 && cycle - start < 200) @(posedge clk);
+        first_last = replay_last[first];
+        if (!replay_open[first] || first_last % 2 == 0)
+            fail($sformatf("client %0d was not waiting on an even entry of its pass, last entry %0d", first, first_last));
+        set_ready(second, READY_HIGH);
+        wait_ingress();
+        start = cycle;
+        while (replay_entries[second] == 0 && cycle - start < 500) @(posedge clk);
+        expected_entry = (first_last + 1) % NUM_INSTRUMENTS;
+        if (replay_entries[second] == 0) fail($sformatf("client %0d replayed nothing", second));
+        else if (replay_first[second] != expected_entry)
+            fail($sformatf("client %0d began its pass at entry %0d, client %0d was waiting on entry %0d",
+                           second, replay_first[second], first, expected_entry));
+        else progress($sformatf("client %0d began its pass at entry %0d, shared with client %0d", second,
+                                replay_first[second], first));
+        settle();
+    endtask
+
+    // A pass that drops most entries reads the snapshot back to back
+    task automatic replay_dropped_entries();
+        int client;
+        int kept_channel;
+        int other_channel;
+        int kept [$];
+        client = 15;
+        kept_channel = 63;
+        other_channel = 62;
+        kept = '{0, 500, 501, 502, 503, 504, 505, 506, 507};
+        progress($sformatf("client %0d replays a pass that drops most entries", client));
+        write_mask(client, 64'h1 << kept_channel);
+        settle();
+
+        // Fill the stalled client's slots, then leave the kept instruments last written on its channel
+        set_ready(client, READY_LOW);
+        for (int i = 0; i < 12; i++) send_tick(100 + i, kept_channel, 0);
+        for (int i = 0; i < 600; i++) send_tick(i % NUM_INSTRUMENTS, other_channel, 0);
+        foreach (kept[i]) send_tick(kept[i], kept_channel, 0);
+        for (int i = 0; i < 560; i++) begin
+            send_tick(1 + i % 499, other_channel, 0);
+            if (ingress_words.size() > 256) wait_cycles(64);
+        end
+        wait_ingress();
+        wait_cycles(20);
+        check_left_log(client);
+
+        // No ticks during the pass, so no write holds a snapshot bank
+        clear_replay_notes();
+        set_ready(client, READY_HIGH);
+        settle();
+        if (replay_entries[client] != kept.size())
+            fail($sformatf("client %0d replayed %0d entries, expected %0d", client, replay_entries[client], kept.size()));
+        else if (replay_first[client] != kept[0] || replay_last[client] != kept[kept.size() - 1])
+            fail($sformatf("client %0d replayed entries %0d to %0d, expected %0d to %0d", client, replay_first[client],
+                           replay_last[client], kept[0], kept[kept.size() - 1]));
     endtask
 
     // Status back-pressure: packets until in_ready falls, then release
@@ -1333,12 +1589,12 @@ module mdf_tb;
         wait_cycles(300);
         accepted = model.packets_accepted;
         if (ready_fall_packets < 0) fail("in_ready never fell with the status stream held");
-        else begin
-            ready_fall_packets -= packets_before;
-            progress($sformatf("in_ready fell after %0d packets", ready_fall_packets));
-            if (ready_fall_packets < 9 || ready_fall_packets > 16)
-                fail($sformatf("in_ready fell after %0d packets with the status stream held", ready_fall_packets));
-        end
+        else progress($sformatf("in_ready fell first after %0d packets, %0d taken in all", ready_fall_packets - packets_before,
+                                accepted - packets_before));
+        if (accepted - packets_before != longint'(STATUS_PACKETS_HELD))
+            fail($sformatf("%0d packets taken with the status stream held, expected %0d", accepted - packets_before,
+                           STATUS_PACKETS_HELD));
+        if (in_ready !== 1'b0) fail("in_ready high with the status path and the ingress full");
         if (model.status_received != received) fail("status words taken while st_ready was low");
         wait_cycles(100);
         if (model.packets_accepted != accepted) fail("packets accepted while the status FIFO and answers made 8");
@@ -1381,6 +1637,55 @@ module mdf_tb;
         status_mode = READY_HIGH;
         settle();
         mask_while_buffered();
+        mask_switch(1, CURSOR_SUB_LO, 10);
+        mask_switch(30, CURSOR_SUB_HI, 40);
+    endtask
+
+    // A mask write between ticks that alternate between the old and the new channel, to a client that
+    // reads each tick as it is written, so that every tick shows which mask filtered it
+    task automatic mask_switch(int client, int offset, int old_channel);
+        int first_seq;
+        int last_seq;
+        int new_mask_early;
+        bit expected;
+        bit decided;
+        bit delivered [int];
+        longint packet_cycle;
+        logic [31:0] half;
+        progress($sformatf("mask write between ticks of the old and new channel, client %0d", client));
+        write_mask(client, 64'h1 << old_channel);
+        settle();
+        watch_client = client;
+        watched.delete();
+        first_seq = model.head;
+        for (int i = 0; i < 24; i++) begin
+            send_tick(rng.below(NUM_INSTRUMENTS), old_channel + i % 2, 0);
+            if (i == 12) begin
+                half = 32'h1 << ((old_channel + 1) % 32);
+                send_write(client / 4, 8 * (client % 4) + offset, half, 0);
+            end
+        end
+        wait_ingress();
+        packet_cycle = last_packet_accept;
+        wait_answers();
+        wait_quiet(32);
+        watch_client = -1;
+        last_seq = first_seq + 24;
+
+        foreach (watched[i]) delivered[watched[i]] = 1'b1;
+        new_mask_early = 0;
+        for (int seq = first_seq; seq < last_seq; seq++) begin
+            expected = model.passes_caught_up(client, seq, decided);
+            if (!decided) fail($sformatf("the model cannot tell which mask filtered sequence %0d", seq));
+            if (expected != delivered.exists(seq))
+                fail($sformatf("client %0d %s sequence %0d (channel %0d) accepted %0d cycles from the mask write",
+                               client, delivered.exists(seq) ? "received" : "missed", seq,
+                               channel_of(model.log_data[seq]), model.log_accepted[seq] - packet_cycle));
+            if (model.log_accepted[seq] < packet_cycle && channel_of(model.log_data[seq]) == old_channel + 1
+                && delivered.exists(seq)) new_mask_early++;
+        end
+        progress($sformatf("%0d ticks accepted before the mask write took the new mask", new_mask_early));
+        settle();
     endtask
 
     // Buffered entries keep the old mask, entries read after the write use the new one
@@ -1423,7 +1728,6 @@ module mdf_tb;
 
     // Reset in mid-traffic at the minimum length
     task automatic test_reset();
-        longint wait_start;
         for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(60) | 64'h1);
         send_write(0, CURSOR_CONTROL + 8, 32'h0, 0);
         send_write(4, CURSOR_CONTROL + 16, 32'h0, 0);
@@ -1438,20 +1742,7 @@ module mdf_tb;
         set_ready(13, READY_HIGH);
         settle();
 
-        progress("reset while beats and status words are in flight");
-        for (int c = 0; c < NUM_CLIENTS; c++) begin
-            ready_mode[c] = READY_RANDOM;
-            ready_percent[c] = 50;
-        end
-        status_mode = READY_RANDOM;
-        for (int i = 0; i < 400; i++) begin
-            if (rng.chance(15)) send_read(rng.below(9), rng.below(35), 0);
-            else send_random_tick(0);
-        end
-        wait_start = cycle;
-        while (!(cl_tvalid != 0 && st_valid === 1'b1) && cycle - wait_start < 2000) @(posedge clk);
-        progress($sformatf("cl_tvalid %08h st_valid %0b at reset", cl_tvalid, st_valid));
-        apply_reset(RESET_CYCLES);
+        reset_in_traffic();
 
         progress("traffic after reset");
         for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(40));
@@ -1472,10 +1763,93 @@ module mdf_tb;
         ready_period[7] = 5;
         ready_high_cycles[7] = 1;
         wait_cycles(100);
-        apply_reset(RESET_CYCLES);
+        start_reset(RESET_CYCLES, 1'b1, make_packet(OPCODE_WRITE, 8'd0, 8'(CURSOR_SUB_LO), 32'hFFFF_FFFF, rng.word64()));
+        finish_reset();
+        check_offer_dropped();
         set_ready_all(READY_HIGH);
         for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(40));
         for (int i = 0; i < 300; i++) send_random_tick(rng.below(2));
+        settle();
+
+        reset_first_cycle();
+    endtask
+
+    // Reset of the minimum length with a replay running, a beat half taken, status words held and ticks arriving
+    task automatic reset_in_traffic();
+        int replaying;
+        int halfway;
+        longint start;
+        bit set_up;
+        replaying = 7;
+        halfway = 2;
+        progress("reset in mid-traffic");
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(50));
+        write_mask(replaying, '1);
+        write_mask(halfway, '1);
+        settle();
+
+        // Start a slow replay
+        set_ready(replaying, READY_LOW);
+        flood_instruments(1150, 0, NUM_INSTRUMENTS, 0);
+        wait_cycles(20);
+        clear_replay_notes();
+        ready_mode[replaying] = READY_PERIODIC;
+        ready_period[replaying] = 5;
+        ready_high_cycles[replaying] = 1;
+        start = cycle;
+        while (replay_entries[replaying] < 4 && cycle - start < 2000) @(posedge clk);
+
+        // Hold status words, stop one client between the beats of an entry and keep ticks coming
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+            if (c == replaying || c == halfway) continue;
+            ready_mode[c] = READY_RANDOM;
+            ready_percent[c] = 50;
+        end
+        status_mode = READY_LOW;
+        for (int i = 0; i < 4; i++) send_read(TARGET_BLOCK, rng.below(5), 0);
+        set_ready(halfway, READY_FIRST_BEAT);
+        for (int i = 0; i < 120; i++) send_random_tick(0);
+        start = cycle;
+        set_up = 1'b0;
+        while (!set_up && cycle - start < 100) begin
+            @(posedge clk);
+            set_up = beat_second[halfway] && cl_tvalid[halfway] === 1'b1 && st_valid === 1'b1
+                     && model.pending_status() >= 3 && replay_open[replaying] && in_valid && in_ready === 1'b1;
+        end
+        if (!set_up) fail("traffic for the reset never reached a replay, a half-taken entry and held status words together");
+        progress($sformatf("client %0d between beats, client %0d %0d entries into its replay, %0d status words held",
+                           halfway, replaying, replay_entries[replaying], model.pending_status()));
+
+        // Offer a tick at the first edge of the reset, which the block must drop
+        start_reset(RESET_CYCLES, 1'b1, tick_at(rng.below(NUM_INSTRUMENTS), 0, timestamp + 48'd1));
+        status_mode = READY_RANDOM;
+        set_ready_all(READY_HIGH);
+        finish_reset();
+        check_offer_dropped();
+    endtask
+
+    // Every port in the first cycle after rst_n rises and in the first cycle with in_ready high
+    task automatic reset_first_cycle();
+        progress("accesses in the first cycle after reset");
+        set_ready_all(READY_HIGH);
+        status_mode = READY_HIGH;
+        release_ready = 32'h5555_5555;
+        open_ready = 32'hAAAA_AAAA;
+        release_status_ready = 1'b1;
+        open_status_ready = 1'b0;
+        capture_marker = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+        first_cycle_ports = 1'b1;
+        hold_ingress_in_reset = 1'b1;
+        start_reset(RESET_CYCLES, 1'b0, '0);
+        while (clearing) @(posedge clk);
+        first_cycle_ports = 1'b0;
+        hold_ingress_in_reset = 1'b0;
+        if (capture_marker_cycle < 0) fail("no capture word was driven in the first cycle after reset");
+        finish_reset();
+
+        // Traffic to clients whose tready was low in the first cycles
+        for (int c = 0; c < NUM_CLIENTS; c++) write_mask(c, random_mask(50));
+        for (int i = 0; i < 200; i++) send_random_tick(rng.below(2));
         settle();
     endtask
 
