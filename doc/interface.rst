@@ -282,7 +282,9 @@ first sampled low is not taken. After
 ``rst_n`` rises, each slice writes timestamp zero into all 512 snapshot
 entries, which takes 256 cycles, and then sets ``rsp_cleared``. ``in_ready``
 rises three cycles after the last slice reports it, because the report
-passes the row's return register and the north register on its way. Reset sets the head, the
+passes the row's return register and the north register on its way. In all,
+``in_ready`` rises 263 cycles after the first edge that samples ``rst_n`` high
+(five for the reset pipeline, 255 more for the clear, and three). Reset sets the head, the
 newest in-order timestamp, every counter, mask and cursor to the values in
 the tables above. The log contents are not cleared. The capture bus is not
 reset and keeps moving.
