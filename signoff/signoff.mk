@@ -33,7 +33,7 @@ ci: lock slice-place slice-check flow-equiv early-slice early-top function-slice
 # Whole sign-off of each level; each runs again only when its inputs' content changed
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff-slice signoff-top signoff-checks check-clocks
+.PHONY: signoff-slice signoff-top check-clocks release
 
 signoff-slice:
 	@scripts/signoff_level.sh signoff/mdf_slice.toml $(SIGNOFF_OUT)/mdf_slice $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -77,3 +77,7 @@ signoff:
 	$(call signoff_step,taps and clock alignment,check-clocks)
 	@column -t -s '	' $(SIGNOFF_STEPS_FILE)
 	@echo "make signoff: every step passed"
+
+# The release: make signoff with the release bars, under which nothing may be open
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release"
