@@ -78,6 +78,8 @@ signoff:
 	@column -t -s '	' $(SIGNOFF_STEPS_FILE)
 	@echo "make signoff: every step passed"
 
-# The release: make signoff with the release bars, under which nothing may be open
+# The release: make signoff again with the release bars, under which nothing may
+# be open. The sign-off compares a release's figures with the record, which a
+# make signoff run writes, so the two flags never go into one run.
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release"
