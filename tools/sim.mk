@@ -26,3 +26,8 @@ SIM_FOURSTATE ?= poppy sim
 
 # $(call sim_fourstate,TOP,FILELIST,SEED,PLUSARGS)
 sim_fourstate = $(SIM_FOURSTATE) --threads 1 --build-threads $(SIM_THREADS) -f $(2) --top $(1) --seed $(3) $(4)
+
+# Two-state build and run with every register and memory started at random,
+# one start a seed: $(call sim_run_random,TOP,FOLDER,SEED,PLUSARGS)
+SIM_RANDOM_OPTIONS ?= --x-initial unique --x-assign unique
+sim_run_random = $(2)/$(1) +verilator+rand+reset+2 +verilator+seed+$(3) $(4)
