@@ -17,6 +17,23 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
+-include tests/wrap_bench.mk
+-include tests/random_start.mk
+-include tests/survivors/proof.mk
+
+# The project's own tests beside the sign-off's bench: the wrap bench, the runs
+# from a random start state, the surviving mutants against the benches that kill
+# them, and the equivalence proofs of the others
+SURVIVOR_WRAP = slice_delivered_bit19 slice_position_bit27 top_delivered_add_bit30
+
+.PHONY: survivor-runs survivor-wrap
+survivor-runs:
+	scripts/survivor_runs.sh
+
+survivor-wrap:
+	scripts/survivor_runs.sh $(SURVIVOR_WRAP)
+
+test: bench wrap-bench random-start survivor-proofs survivor-runs
 
 clean:
 	rm -rf $(BUILD)/*

@@ -28,7 +28,8 @@ early-top: top-synth
 flow-equiv: slice-place
 	$(MAKE) slice-equiv SLICE_EQUIV_NETLIST=$(SLICE_FLOW_NETLIST)
 
-ci: lock slice-place slice-check flow-equiv early-slice early-top function-slice function-top
+ci: lock slice-place slice-check flow-equiv early-slice early-top function-slice function-top \
+	wrap-bench survivor-wrap survivor-proofs random-start
 
 # Whole sign-off of each level; each runs again only when its inputs' content changed
 SIGNOFF_FLAGS ?= --record
