@@ -14,7 +14,7 @@ The whole run took 5 minutes 16 seconds on four threads.
 
 You can repeat it with::
 
-   make flat-timing FLAT_DIR=build/h3/flat FLAT_CPUS=8-11 FLAT_THREADS=4
+   make flat-timing FLAT_DIR=build/flat FLAT_CPUS=8-11 FLAT_THREADS=4
 
 and the bad-input cases of the checks with ``make flat-bad-inputs`` on the
 same ``FLAT_DIR``.
@@ -115,7 +115,11 @@ directly on the ``scan_en`` port (0.85 ps of wire to
 reference register's early one at SS. Hold repair never saw these paths, because
 ``scan_en`` is held in every mode of the flow and the sign-off. A fix needs
 hold buffers on the ``scan_en`` branches to these registers, or a written
-reason for a different input delay on ``scan_en`` in the shift mode.
+reason for a different input delay on ``scan_en`` in the shift mode. The
+top's ECO stage now pads these branches (commit 2abfbbe), and
+runs/make_signoff_1.rst gives the figures after it. The
+top's ECO stage now pads these branches (commit 2abfbbe), and
+runs/make_signoff_1.rst gives the figures after it.
 
 What was not run
 ----------------
@@ -125,5 +129,5 @@ SRAMs are read by their typical view with the 10% derate, so figures on SRAM
 paths are estimates. The scan enable pass holds ``scan_en`` at no value and
 times it against the shift clock only. Its transition between shift and
 capture, which the capture clock would see, is not timed. The per-port
-tables are in ``build/h3/flat/flat_timing.rpt``, and the scan enable pins
-that miss hold in ``build/h3/flat/scan_enable/CORNER/negative.tsv``.
+tables are in ``flat_timing.rpt`` of the run's folder, and the scan enable
+pins that miss hold in ``scan_enable/CORNER/negative.tsv``.

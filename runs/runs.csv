@@ -21,3 +21,8 @@ slice-signoff-3,eafeced,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"SIGNOFF P
 top-route-6,87732e6,mdf_top,routed and filled,5.5,0,4.1,0,0,1933.9,14020,"version 2 slice views (runs/slice_route_3.rst); ECO stage on the routed top: 34 late-path buffers swapped (before: -13.1 setup at the aim, -7.7 at sign-off on 16 cl_tready ends) and 466 on the column-end cap_in and scan_in paths; extracted, SS and FF, at the placer's sign-off aim; taps within 2.1 ps SS and 2.5 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/top_route_4.rst)"
 top-signoff-2,87732e6,mdf_top,signoff,11.1,0,1.3,0,0,1933.9,14020,"SIGNOFF PASS; DRC on the 516 windows the command drew; static drop 1.68%; runs/top_signoff_2.rst"
 flat-2,87732e6,mdf_top+8x mdf_slice,flat timing,16.3,0,3.4,,,,,"worst slack of the flat design at SS and FF; worst slice port slack +33.5 setup SS, +18.2 hold FF; 0 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_2.rst"
+flat-3,2768973,mdf_top+8x mdf_slice,flat timing,18.4,0,1.3,,,,,"stricter flat check on the outputs of slice-signoff-3 and top-signoff-2: whole design and ports pass (0 of 49536 port checks over 20 ps); the new scan enable pass fails on 44 SE pins of top registers at the north edge, -74.0 ps hold at SS and -54.2 ps at FF; runs/flat_3.rst"
+slice-signoff-4,d112c28,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"make signoff from a fresh clone; SIGNOFF PASS, 28 checks; layout identical to slice-route-3; mutants 100% and 80%; runs/make_signoff_1.rst"
+top-route-7,d112c28,mdf_top,routed and filled,5.5,0,4.1,0,0,1938.7,14078,"make signoff from a fresh clone; ECO stage also pads the scan enable branches (58 hold buffers, scan enable hold +12.3 ps at the aim); extracted, SS and FF, at the placer's sign-off aim; runs/make_signoff_1.rst"
+top-signoff-3,d112c28,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make signoff from a fresh clone; SIGNOFF PASS, 29 checks; DRC on the 516 windows the command drew; static drop 1.68%; mutants 100% and 95%; runs/make_signoff_1.rst"
+flat-4,d112c28,mdf_top+8x mdf_slice,flat timing,18.2,0,1.6,,,,,"make signoff from a fresh clone; whole design at SS and FF in both modes; worst slice port +35.6 setup SS, +16.1 hold FF; 0 of 49536 port checks over 20 ps; scan enable hold +56.1 SS, +8.9 FF; runs/make_signoff_1.rst"

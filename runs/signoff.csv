@@ -17,15 +17,15 @@ mdf_slice,wire_length_um,314186
 mdf_top,bench_cursor_cycles_per_entry,2
 mdf_top,bench_cycles,28127
 mdf_top,bench_tick_latency_cycles,10
-mdf_top,cell_area_um2,1933.93
+mdf_top,cell_area_um2,1938.67
 mdf_top,core_area_um2,253274
 mdf_top,die_area_um2,255763
 mdf_top,excepted_endpoints,0
 mdf_top,exceptions,2
-mdf_top,hold_slack_ns,0.001319
+mdf_top,hold_slack_ns,0.001601
 mdf_top,period_ns,0.888
-mdf_top,power_mw,481.073
+mdf_top,power_mw,481.074
 mdf_top,setup_slack_ns,0.011052
 mdf_top,synth_cells,6747
 mdf_top,timed_endpoints,20404
-mdf_top,wire_length_um,301247
+mdf_top,wire_length_um,301342

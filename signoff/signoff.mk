@@ -28,6 +28,8 @@ early-top: top-synth
 flow-equiv: slice-place
 	$(MAKE) slice-equiv SLICE_EQUIV_NETLIST=$(SLICE_FLOW_NETLIST)
 
+# The landing has the machine to itself, so the simulator builds take more threads
+ci: SIM_THREADS = 12
 ci: lock slice-place slice-check flow-equiv early-slice early-top function-slice function-top \
 	wrap-bench survivor-wrap survivor-proofs random-start
 
