@@ -117,8 +117,6 @@ reference register's early one at SS. Hold repair never saw these paths, because
 hold buffers on the ``scan_en`` branches to these registers, or a written
 reason for a different input delay on ``scan_en`` in the shift mode. The
 top's ECO stage now pads these branches (commit 2abfbbe), and
-runs/make_signoff_1.rst gives the figures after it. The
-top's ECO stage now pads these branches (commit 2abfbbe), and
 runs/make_signoff_1.rst gives the figures after it.
 
 What was not run
