@@ -2,18 +2,43 @@ Hand-off build 1
 ================
 
 Bagheria-MDF is handed over as two levels: ``mdf_slice``, the hardened
-partition, and ``mdf_top``, which places eight copies of it. This run builds
-the views of both from the signed-off layouts (runs/slice_signoff_3.rst and
-runs/top_signoff_2.rst) and the flat run of runs/flat_3.rst. It was run on the
-working tree after commit 2768973, with::
-
-   make handoff HANDOFF_DIR=build/h5/handoff FLAT_DIR=build/h3/flat LAYOUT_CPUS=12-14 LAYOUT_THREADS=3
-
-From an empty folder it took 117 s of wall time on three CPUs. The view checks
-and the manifest passed::
+partition, and ``mdf_top``, which places eight copies of it. ``make handoff``
+built the views of both on the fresh clone of runs/make_signoff_1.rst
+(commit d112c28), from the layouts, sign-off runs and flat run that make
+signoff had just built, before ``make release`` ran there. It took 128 s of
+wall time on 8 threads. The view checks and the manifest passed::
 
    view checks: PASS
-   manifest: 55 files in build/h5/handoff/manifest.tsv
+   manifest: 56 files in build/handoff/manifest.tsv
+   manifest: PASS
+
+An excerpt of ``manifest.tsv`` (file, bytes, the start of its sha256, the
+script that made it):
+
+================================  ===========  ============  ===================================
+File                              Bytes        sha256        Made by
+================================  ===========  ============  ===================================
+``mdf_top/mdf_top.gds``           212,053,798  d0c230d1...   copy of the top's ``final.gds``
+``mdf_top/mdf_top.lef``           454,289      2a68706a...   ``flow/top/13_views.tcl``, slow
+``mdf_top/mdf_top.slow.lib``      6,953,229    d567e1fd...   ``flow/top/13_views.tcl``
+``mdf_top/mdf_top.func.sdc``      1,152,363    ccebc9d1...   ``flow/handoff/sdc.tcl``
+``mdf_top/mdf_top.rc_max.spef``   31,418,218   5b0d2f45...   ``flow/handoff/spef.tcl``
+``mdf_slice/mdf_slice.gds``       60,357,928   daf12fef...   copy of the slice's ``final.gds``
+``mdf_slice/mdf_slice.slow.lib``  2,306,562    a39a5289...   ``flow/handoff/slice_views.tcl``
+================================  ===========  ============  ===================================
+
+The first lines of the view checks::
+
+   gds: mdf_top.gds is the GDS of the sign-off with verdict PASS
+   gds: mdf_top.gds places mdf_slice 8 times; the merged mdf_slice holds
+   647349 instances of 171 cells (158 of 158 standard cells drawn), its own GDS 647349
+   netlist: mdf_top.v has 14086 instances, connected as in the netlist that sign-off read
+   spef: mdf_top 17986 nets at max RC, 17986 at min RC, the same parasitics (one set of rules)
+   sdc: mdf_top.func.sdc has 5748 port delays as sign-off read them
+
+The checks were developed on the signed-off layouts of the previous records
+(runs/slice_signoff_3.rst, runs/top_signoff_2.rst); the figures below are
+those of this build, which equal them except where noted.
 
 What was built
 --------------
@@ -153,6 +178,5 @@ Known limits
   functional mode only.
 - Some ``in_data`` inputs read up to 33 ps worse than sign-off for setup at SS.
   This was not examined, since pessimism only costs margin.
-- The flat reports came from ``build/h3/flat``. The default ``build/flat`` has
-  no worst-path or scan-enable reports yet, so ``make handoff`` stops there
-  until the flat run is repeated into it.
+- ``make handoff`` copies the flat reports of the last flat run, and stops
+  if one of them is missing.
