@@ -10,66 +10,108 @@ chip's. The block's outline, layers and power grid are derived in
 Bagheria-MDF plan, section Floorplan, and its ports and registers are given in
 Bagheria-MDF interface.
 
+The die is 299.106 x 855.090 um. Signals use M1 to M7, and M8 and M9 carry
+the power mesh. Every figure below names the run that made it. The block was
+rebuilt from a clean checkout and signed off by ``make signoff``
+(runs/make_signoff_1.rst), and released by ``make release``
+(runs/release_1.rst).
+
 Ports by edge
 -------------
 
 The slices stand in two columns of four, with the top logic in a spine
 between them. Each client's pins lie on the outer edge beside the slice that
 serves it, so clients 0 to 3 are at the north end of the west edge and
-clients 28 to 31 at the south end of the east edge.
+clients 28 to 31 at the south end of the east edge. The table gives each
+port's pins on each edge and the span they cover along it, read from the
+final DEF of the top by ``scripts/pin_table.py``. The hand-off's
+``mdf_top/mdf_top.pins.csv`` gives every pin's place.
 
-===================  ========================================================  =====
-Edge                 Ports                                                     Pins
-===================  ========================================================  =====
-north, at the spine  ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,           177
-                     ``in_data``, ``st_valid``, ``st_ready``, ``st_data``,
-                     ``scan_en``, ``scan_in``
-north, west column   ``cap_in[127:0]``                                         128
-north, east column   ``cap_in[255:128]``                                       128
-south, west column   ``cap_out[127:0]``                                        128
-south, east column   ``cap_out[255:128]``                                      128
-south, at the spine  ``scan_out``                                              10
-west                 ``cl_*`` of clients 0 to 15 (``cl_tdata[1023:0]``         1,088
-                     and bits 15:0 of the others)
-east                 ``cl_*`` of clients 16 to 31 (``cl_tdata[2047:1024]``     1,088
-                     and bits 31:16 of the others)
-===================  ========================================================  =====
+=====  ===================  ====  =====  ====================
+Edge   Port                 Pins  Layer  Span (um)
+=====  ===================  ====  =====  ====================
+north  ``cap_in[255:0]``    256   M5     x 45.852 to 253.260
+north  ``clk``              1     M5     x 149.532
+north  ``in_data[127:0]``   128   M5     x 131.100 to 149.388
+north  ``in_ready``         1     M5     x 130.812
+north  ``in_valid``         1     M5     x 130.956
+north  ``rst_n``            1     M5     x 149.676
+north  ``scan_en``          1     M5     x 149.820
+north  ``scan_in[9:0]``     10    M5     x 149.964 to 151.260
+north  ``st_data[31:0]``    32    M5     x 151.692 to 156.156
+north  ``st_ready``         1     M5     x 151.548
+north  ``st_valid``         1     M5     x 151.404
+west   ``cl_tdata[1023:0]`` 1024  M4     y 70.620 to 786.540
+west   ``cl_tlast[15:0]``   16    M4     y 91.260 to 778.956
+west   ``cl_tready[15:0]``  16    M4     y 91.644 to 778.572
+west   ``cl_tuser[15:0]``   16    M4     y 90.396 to 779.532
+west   ``cl_tvalid[15:0]``  16    M4     y 91.740 to 778.476
+east   ``cl_tdata[2047:1024]`` 1024 M4   y 70.620 to 786.540
+east   ``cl_tlast[31:16]``  16    M4     y 91.260 to 778.956
+east   ``cl_tready[31:16]`` 16    M4     y 91.644 to 778.572
+east   ``cl_tuser[31:16]``  16    M4     y 90.396 to 779.532
+east   ``cl_tvalid[31:16]`` 16    M4     y 91.740 to 778.476
+south  ``cap_out[255:0]``   256   M5     x 45.852 to 253.260
+south  ``scan_out[9:0]``    10    M5     x 148.812 to 150.108
+=====  ===================  ====  =====  ====================
 
-Timing at the ports is the specification's. The delays below are outside the
-block, and every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF
-load.
+Bits 127:0 of the capture bus lie above and below the west column, and bits
+255:128 above and below the east column.
 
-===============================  ==========  ==========
-Ports                            ``func``    ``shift``
-===============================  ==========  ==========
-``in_*``                         400 ps      4 ns
-``cl_*``, ``st_*``               445 ps      4 ns
-``cap_in``, ``cap_out``          355 ps      4 ns
-``rst_n``, ``scan_in``,          445 ps      4 ns
-``scan_out``
-===============================  ==========  ==========
+Port timing
+-----------
+
+Timing at the ports is the specification's. The delays below are the time
+taken outside the block, counted from the mean clock arrival at the block's
+registers, and every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a
+5 fF load. Every minimum delay is 0 ps.
+
+===================================  ==========  ==========
+Ports                                ``func``    ``shift``
+===================================  ==========  ==========
+``in_*``                             400 ps      4 ns
+``cl_*``, ``st_*``                   445 ps      4 ns
+``cap_in``, ``cap_out``              355 ps      4 ns
+``rst_n``, ``scan_in``, ``scan_out`` 445 ps      4 ns
+===================================  ==========  ==========
 
 ``cl_tready`` and ``st_ready`` reach the load enable of the block's output
 register in the same cycle, so a beat is taken in the cycle in which you drive
 ready. If you put a register stage between the block and a MAC or the host, it
-must be a full register slice that holds the data as well as ready.
+must be a full register slice that holds the data as well as ready. The
+block's Liberty views (``mdf_top.slow.lib``, ``typical``, ``fast``) carry the
+timing of every port with the clock's insertion delay inside them.
 
-Clock and reset
----------------
+Clock
+-----
 
 ``clk`` runs at 888 ps in functional operation and at 10 ns in scan shift.
-Inside the block the clock crosses the spine to four row taps before it
-reaches the slices, so the insertion delay from the pin to the registers is
-large. On the routed top the slices' registers are clocked 532.6 ps after the
-pin at SS and 341.3 ps at FF (runs/top_route_2.rst). The block's own Liberty
-view, which is to give the port timing with that delay, is not built yet. How
-the block's port budgets count the delay is still open (Bagheria-MDF design
-review, second review, case 2), so the table above is not yet the whole port
-timing.
+Inside the block the clock crosses the spine to four row taps, one for each
+pair of slices, and the top's own registers are held back to line up with the
+slices' registers. The insertion delay from the pin to the registers is
+therefore large, and both levels count their port budgets from the mean
+arrival at their own registers. In the flat timing of the signed-off block
+(runs/make_signoff_1.rst):
+
+======================================  ==============  ==============
+Figure                                  SS              FF
+======================================  ==============  ==============
+Mean clock arrival, top registers       563.7 ps        362.0 ps
+Slices' registers after the top's       +5.1 to +12.4   +2.1 to +9.3
+                                        ps              ps
+Spread of the four row taps             5.8 ps          5.9 ps
+======================================  ==============  ==============
+
+``make signoff`` fails if the taps spread by more than 10 ps or a slice's
+registers sit more than 20 ps from the top's (``make check-clocks``).
+
+Reset
+-----
 
 ``rst_n`` is active low and synchronous, so both its assertion and its
 release must meet setup and hold at ``clk``. The timing below is that of
-Bagheria-MDF interface, section Reset.
+Bagheria-MDF interface, section Reset, and the block bench checks each
+point.
 
 * ``rst_n`` must stay low for at least 8 cycles.
 * From the first edge that samples it low, ``in_ready`` and ``st_valid`` are 0,
@@ -78,27 +120,26 @@ Bagheria-MDF interface, section Reset.
 * The slices see the reset five cycles later, and every ``cl_tvalid`` is 0
   from then on.
 * After ``rst_n`` rises, each slice writes timestamp zero into its 512
-  snapshot entries, which takes 256 cycles, and then reports that it is
-  cleared.
-* ``in_ready`` rises three cycles after the last slice reports.
+  snapshot entries, which takes 256 cycles. ``in_ready`` rises 263 cycles
+  after the first edge that samples ``rst_n`` high, and the first word
+  offered in that cycle is taken.
 
-You should wait for ``in_ready`` rather than count cycles. The first word sent
-when it rises is taken normally.
+You should wait for ``in_ready`` rather than count cycles. Reset does not
+clear the log's contents, which no port can read before they are written
+again, and does not stop the capture bus, whose registers have no reset and
+keep moving.
 
 Scan
 ----
 
 The block has full scan with ten chains, eight through the slice columns and
-two through the top's own registers. Bagheria-MDF interface, section Block
-ports, gives the bits of ``scan_in`` and ``scan_out`` that belong to each. A
-column chain runs through its four slices from north to south.
-
-Shift runs at 100 MHz with ``scan_en`` held at 1. In functional operation
-``scan_en`` must be held at 0, since it is not timed as a signal there. There
+two through the top's own registers. A column chain runs through its four
+slices from north to south. Shift runs at 100 MHz (10 ns) with ``scan_en``
+held at 1, and in functional operation ``scan_en`` must be held at 0. There
 is no at-speed capture mode and no compression. The clock gates take their
-test enable from ``scan_en``, so every register shifts. The chains are
-stitched in the layout, so in an RTL simulation of the block ``scan_out`` is
-driven low.
+test enable from ``scan_en``, so every register shifts. In an RTL simulation
+of the block ``scan_out`` is driven low, because the chains are stitched in
+the layout.
 
 =========  ======================  ==============================
 Chains     Through                 Length (flops)
@@ -109,79 +150,104 @@ Chains     Through                 Length (flops)
 9          top                     1,259
 =========  ======================  ==============================
 
-A slice chain holds 1,766 flops (runs/slice_place_1.rst), and the top's own
-chains are those of runs/top_place_1.rst. The scan shift simulation
-(``make scan-sim-slice scan-sim-top``) shifted every chain with these lengths
-and no mismatch, with the slice's placed netlist in the slice and in the top.
-It has not been run on the slice's final netlist.
-
-Capture bus
------------
-
-The capture bus passes through the block with nothing but registers. Each
-128-bit half enters on the north edge above its column, has one register stage
-in each of the column's four slices, and leaves on the south edge below it.
-``cap_out`` is therefore ``cap_in`` delayed by four cycles. You must count
-those cycles in the capture path from the feed handler to the recording block.
-The capture registers are not reset and keep moving while ``rst_n`` is low. The
-bus is unrelated to the log and to the client streams.
+The scan shift simulation of ``make signoff`` shifted every chain of both
+levels on their final netlists with no mismatch (runs/make_signoff_1.rst).
+The sign-off's shift mode holds ``scan_en`` at 1, so the flat timing times
+its own distribution with ``scan_en`` free at the shift period: from the pin
+to all 59,029 scan flops and 428 clock gates, the worst setup slack is
++2,624 ps at SS and the worst hold slack +8.9 ps at FF, within the port
+budget of the shift mode.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh runs on
 M8 and M9, and its supply pins are the M9 straps. Static IR drop inside the
-block is held to 3% on each rail, from the bumps to the cells. That figure
-assumes a bump on each rail every 50 um over the whole block, each bump
-landing on the M9 straps under it as a 16 um pad. Your bump map must be at
-least that dense over the block, or the block's drop must be checked again
-with your map. Drop in the package and in the chip's bump feed is not part of
-the block's figure.
+block is held to 3% on each rail, from the bumps to the cells, shared as 2%
+in the top and 1% inside each slice. The figure assumes a bump on each rail
+every 50 um over the whole block, VDD and VSS staggered, each landing on the
+M9 straps under it as a 16 um pad (``signoff/mdf_top.sources.toml``, made by
+``make top-sources``). Your bump map must be at least that dense over the
+block, or the block's drop must be checked again with your map. Drop in the
+package and in the chip's bump feed is not part of the block's figure.
+
+==========================  ============  ==========================
+Level                       Worst rail    Run
+==========================  ============  ==========================
+Top, from the bumps         1.68%         runs/make_signoff_1.rst
+Slice, from its M6 pins     0.63%         runs/make_signoff_1.rst
+Both levels added           2.32% of 3%   ``make check-ir-share``
+==========================  ============  ==========================
+
+The power figure is 481 mW at the typical corner from the bench's workload,
+with each SRAM counted at 5 mW.
+
+SRAM timing
+-----------
+
+The 48 SRAMs (``fakeram_256x128``) have only a typical timing view. Sign-off
+times them with that view at every corner and widens the derate on them to
+10% early and late, against 5% on every other cell. Their timing figures are
+therefore estimates. The slice's GDS holds them as empty cells, which sign-off
+takes as black boxes by their LEF pins, so neither GDS contains the memory
+layouts: you must merge the memory layouts yourself.
+
+Sign-off coverage
+-----------------
+
+Both levels pass the whole sign-off and the release bars. The kit has no
+DRC sign-off deck of its own, so DRC is the flow's KLayout deck, and on a die
+of this size the sign-off command checks a sample of its windows of 10 um:
+516 of the top's 2,580 and 52 of the slice's 260, drawn the same way on each
+run (``--seed`` draws others). No other window was checked. Markers of the
+rules that the kit's stock blocks also break are counted apart and not
+judged. LVS traces metal and vias
+to every cell and slice pin, since the kit has no transistor-level deck.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout into the build directory
-(``build/`` unless ``BUILD`` is set). The slice's views are written to
-``mdf_slice/layout`` and the top's to ``mdf_top/layout`` under it.
+``make handoff`` builds ``build/handoff/`` from the signed-off layouts, with a
+folder for each level, and fails on any view that is missing or empty. Its
+``manifest.tsv`` gives each file's size, sha256 and the command that made it
+(runs/handoff_1.rst).
 
-=============================  =========  ===================  ==================================
-View                           Level      Target               Status
-=============================  =========  ===================  ==================================
-``final.def``                  slice      ``slice-final``      signed off (runs/slice_signoff_3.rst)
-``final.gds``                  slice      ``slice-final``      signed off, SRAMs as empty cells
-``final.v``                    slice      ``slice-final``      signed off
-``mdf_slice.lef``              slice      ``slice-views``      read by the top's sign-off
-``mdf_slice.*.lib``            slice      ``slice-views``      slow, typical and fast, each
-                                                               written in a session of its own,
-                                                               read by the top's sign-off
-``final.def``                  top        ``top-final``        signed off (runs/top_signoff_2.rst)
-``final.gds``                  top        ``top-final``        signed off, with the slices merged
-``final.v``                    top        ``top-final``        signed off
-LEF abstract and Liberty       top        none                 not built
-SPEF, maximum and minimum RC   both       sign-off run         written by each level's sign-off
-                                                               run (``parasitics/SS.spef``,
-                                                               ``FF.spef``), not by the flow
-Slice budgets, version 2       slice      ``constraints/``     applied, slice closed again
-Flat timing reports            top        ``flat-timing``      clean at SS and FF, 20 ps
-                                                               correlation holds
-                                                               (runs/flat_2.rst)
-=============================  =========  ===================  ==================================
+=========================================  =======  ==============================================
+View                                       Level    Notes
+=========================================  =======  ==============================================
+``LEVEL.odb``                              both     routed database after the last stage
+``LEVEL.gds``                              both     the top's with the slice GDS merged
+``LEVEL.lef``                              both     abstract
+``LEVEL.slow.lib``, ``typical``, ``fast``  both     one session a corner, from an SDC without a
+                                                    driving cell
+``LEVEL.v``                                both     final netlist
+``LEVEL.rc_max.spef``, ``rc_min``          both     from the final database; this kit has one
+                                                    set of extraction rules
+``LEVEL.func.sdc``, ``shift``              both     standalone, every number resolved
+``budgets/``                               slice    every version of the slice budgets, with
+                                                    the figure and reason of each change
+``flat/``                                  block    flat timing reports and the scan enable pass
+``mdf_top.pins.csv``                       top      every pin with its edge, layer and place
+=========================================  =======  ==============================================
 
-The routed databases stay beside the views (``9_finish.odb`` for the slice,
-``12_finish.odb`` for the top, after its timing ECO stage ``11_eco``). The
-finish stage of each level writes one extraction (``final.spef``) for its own
-reports, which is not the pair of RC corners for hand-off. The constraints of
-both levels and both modes are in ``constraints/``. Version 1 of the slice
-budgets is in Bagheria-MDF plan, section RTL freeze, and version 2 beside it,
-with the figure of the first flat run for each change.
+The block's Liberty views read the sign-off's parasitics of their corner and
+lie within about 1 ps of the sign-off at the outputs and within 6.4 ps at the
+inputs (runs/handoff_1.rst). The slice's views are the ones the top was
+closed on, and read 3 to 77 ps pessimistic against the slice's sign-off. The
+hand-off SPEF comes from the flow's extraction, which clocks the top's
+registers about 10 ps earlier than the sign-off's parasitics do.
 
-The slice's GDS holds the SRAMs as empty cells, which sign-off takes as black
-boxes by their LEF pins (runs/slice_route_1.rst), so neither GDS contains the
-memory layouts.
+Open items
+----------
 
-Both levels are signed off (SIGNOFF PASS). The top's DRC ran on the 516 of the
-die's 2,580 windows that the sign-off command drew, and its LVS traced metal
-and vias to the cells' and slices' pins, since the kit has no LVS deck. The
-die is 299.106 x 855.090 um (runs/top_place_1.rst), and the pin positions are
-those of the top's ``final.def``.
+Nothing is open in ``signoff/pending``. These points stand:
+
+- The slice port budgets of the shift mode were revised twice, against the
+  plan's rule of one revision (Bagheria-MDF plan, Slice port budget
+  revisions).
+- Five mutants of the sign-off's draw survive its benches, under its bars.
+  The two stuck values of ``cancel & pending_log`` in the slice's cursor are
+  proved equivalent. Three counter bits (the slice's ``delivered_word[19]``
+  and ``position[27]``, the top's ``delivered_word[30]``) are killed only by
+  the wrap bench, which the sign-off does not run (runs/make_signoff_1.rst).
+- The top's DRC is sampled, as above.

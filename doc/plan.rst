@@ -521,9 +521,9 @@ On this kit at that density, one source point a bump gives about 2.7% of
 drop, and the pad model about 1.3% (first design review, finding 11). The
 source points of the top's drop analysis are in
 ``signoff/mdf_top.sources.toml``. These figures rest on the abstract macro
-power and are estimates. The top's sign-off IR check has not run, and the
-slice's could not run in its first whole sign-off, because the final netlist
-did not read (runs/slice_signoff_1.rst).
+power and are estimates. In the sign-off of ``make signoff``
+(runs/make_signoff_1.rst) the worst rail drops 1.68% in the top and
+0.63% in a slice, 2.32% together against the 3% allowed.
 
 Protocol models
 ---------------
