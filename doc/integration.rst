@@ -27,33 +27,33 @@ port's pins on each edge and the span they cover along it, read from the
 final DEF of the top by ``scripts/pin_table.py``. The hand-off's
 ``mdf_top/mdf_top.pins.csv`` gives every pin's place.
 
-=====  ===================  ====  =====  ====================
-Edge   Port                 Pins  Layer  Span (um)
-=====  ===================  ====  =====  ====================
-north  ``cap_in[255:0]``    256   M5     x 45.852 to 253.260
-north  ``clk``              1     M5     x 149.532
-north  ``in_data[127:0]``   128   M5     x 131.100 to 149.388
-north  ``in_ready``         1     M5     x 130.812
-north  ``in_valid``         1     M5     x 130.956
-north  ``rst_n``            1     M5     x 149.676
-north  ``scan_en``          1     M5     x 149.820
-north  ``scan_in[9:0]``     10    M5     x 149.964 to 151.260
-north  ``st_data[31:0]``    32    M5     x 151.692 to 156.156
-north  ``st_ready``         1     M5     x 151.548
-north  ``st_valid``         1     M5     x 151.404
-west   ``cl_tdata[1023:0]`` 1024  M4     y 70.620 to 786.540
-west   ``cl_tlast[15:0]``   16    M4     y 91.260 to 778.956
-west   ``cl_tready[15:0]``  16    M4     y 91.644 to 778.572
-west   ``cl_tuser[15:0]``   16    M4     y 90.396 to 779.532
-west   ``cl_tvalid[15:0]``  16    M4     y 91.740 to 778.476
-east   ``cl_tdata[2047:1024]`` 1024 M4   y 70.620 to 786.540
-east   ``cl_tlast[31:16]``  16    M4     y 91.260 to 778.956
-east   ``cl_tready[31:16]`` 16    M4     y 91.644 to 778.572
-east   ``cl_tuser[31:16]``  16    M4     y 90.396 to 779.532
-east   ``cl_tvalid[31:16]`` 16    M4     y 91.740 to 778.476
-south  ``cap_out[255:0]``   256   M5     x 45.852 to 253.260
-south  ``scan_out[9:0]``    10    M5     x 148.812 to 150.108
-=====  ===================  ====  =====  ====================
+=====  =======================  ====  =====  ====================
+Edge   Port                     Pins  Layer  Span (um)
+=====  =======================  ====  =====  ====================
+north  ``cap_in[255:0]``        256   M5     x 45.852 to 253.260
+north  ``clk``                  1     M5     x 149.532
+north  ``in_data[127:0]``       128   M5     x 131.100 to 149.388
+north  ``in_ready``             1     M5     x 130.812
+north  ``in_valid``             1     M5     x 130.956
+north  ``rst_n``                1     M5     x 149.676
+north  ``scan_en``              1     M5     x 149.820
+north  ``scan_in[9:0]``         10    M5     x 149.964 to 151.260
+north  ``st_data[31:0]``        32    M5     x 151.692 to 156.156
+north  ``st_ready``             1     M5     x 151.548
+north  ``st_valid``             1     M5     x 151.404
+west   ``cl_tdata[1023:0]``     1024  M4     y 70.620 to 786.540
+west   ``cl_tlast[15:0]``       16    M4     y 91.260 to 778.956
+west   ``cl_tready[15:0]``      16    M4     y 91.644 to 778.572
+west   ``cl_tuser[15:0]``       16    M4     y 90.396 to 779.532
+west   ``cl_tvalid[15:0]``      16    M4     y 91.740 to 778.476
+east   ``cl_tdata[2047:1024]``  1024  M4     y 70.620 to 786.540
+east   ``cl_tlast[31:16]``      16    M4     y 91.260 to 778.956
+east   ``cl_tready[31:16]``     16    M4     y 91.644 to 778.572
+east   ``cl_tuser[31:16]``      16    M4     y 90.396 to 779.532
+east   ``cl_tvalid[31:16]``     16    M4     y 91.740 to 778.476
+south  ``cap_out[255:0]``       256   M5     x 45.852 to 253.260
+south  ``scan_out[9:0]``        10    M5     x 148.812 to 150.108
+=====  =======================  ====  =====  ====================
 
 Bits 127:0 of the capture bus lie above and below the west column, and bits
 255:128 above and below the east column.
@@ -66,14 +66,14 @@ taken outside the block, counted from the mean clock arrival at the block's
 registers, and every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a
 5 fF load. Every minimum delay is 0 ps.
 
-===================================  ==========  ==========
-Ports                                ``func``    ``shift``
-===================================  ==========  ==========
-``in_*``                             400 ps      4 ns
-``cl_*``, ``st_*``                   445 ps      4 ns
-``cap_in``, ``cap_out``              355 ps      4 ns
-``rst_n``, ``scan_in``, ``scan_out`` 445 ps      4 ns
-===================================  ==========  ==========
+====================================  ==========  ==========
+Ports                                 ``func``    ``shift``
+====================================  ==========  ==========
+``in_*``                              400 ps      4 ns
+``cl_*``, ``st_*``                    445 ps      4 ns
+``cap_in``, ``cap_out``               355 ps      4 ns
+``rst_n``, ``scan_in``, ``scan_out``  445 ps      4 ns
+====================================  ==========  ==========
 
 ``cl_tready`` and ``st_ready`` reach the load enable of the block's output
 register in the same cycle, so a beat is taken in the cycle in which you drive
