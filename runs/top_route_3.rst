@@ -156,7 +156,8 @@ placement, macros, grid, lvs,   pass                         pass
 corners, sdc, constrained,
 exceptions
 parasitics                      fail, 30 nets                pass
-electrical                      fail, 2,222 ports unbuffered pass
+electrical                      fail, 2,222 ports            pass
+                                unbuffered
 clocks                          fail, port skew 110.6 ps     pass
 slack                           fail, 13 of 36 items         fail, 3 of 36 items
 routing                         pass                         pass
