@@ -9,26 +9,37 @@ patches in ``tests/survivors/``, each applied only in the named instance, and
 bench that should kill it and runs it, after checking that the same bench
 passes on the unchanged RTL. The runs below used commit 4795801.
 
-========================================  =======  =====================================================
-Mutant                                    Answer   Failing line
-========================================  =======  =====================================================
-slice, ``~granted[cursor]`` stuck at 0    killed,  ``client 0 began its pass at entry 309, client 3 was
-(``mdf_arbiter.sv:192``)                  bench    waiting on entry 308`` (``test=replay_four``)
-top, ``~fresh`` stuck at 0 in slice 4     killed,  ``client 19 lost 511 instruments in one replay``
-cursor 3 (``mdf_cursor.sv:139``)          bench    (``test=replay``)
-top, ``snapshot_count[6]`` inverted in    killed,  ``client 15 lost 8 instruments in one replay``
-slice 3 cursor 3 (``mdf_cursor.sv:149``)  bench    (``test=workload`` and ``test=replay_four``)
-slice, ``delivered_word[19]`` stuck at 0  killed,  ``slice 0 cursor 0 DELIVERED reads fff7ff00, expected
-(``mdf_registers.sv:165``)                wrap     ffffff00``
-slice, bit 27 of ``position + 1`` stuck   killed,  ``client 3 entry 0 ... was not expected``
-at 0 (``mdf_cursor.sv:175``)              wrap
-top, bit 30 of ``delivered_word + 1``     killed,  ``slice 4 cursor 2 DELIVERED reads 800006fa, expected
-stuck at 0 in slice 4 (``mdf_registers``) wrap     000006fa``
-slice, ``cancel & pending_log`` stuck at  proved   base case and induction pass
-1 (``mdf_cursor.sv:178``)                 equal
-slice, ``cancel & pending_log`` stuck at  proved   base case and induction pass
-0 (``mdf_cursor.sv:178``)                 equal
-========================================  =======  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Mutant
+     - Answer
+     - Failing line
+   * - slice, ``~granted[cursor]`` stuck at 0 (``mdf_arbiter.sv:192``)
+     - killed by the bench
+     - ``client 0 began its pass at entry 309, client 3 was waiting on entry 308`` (``test=replay_four``)
+   * - top, ``~fresh`` stuck at 0 in slice 4 cursor 3 (``mdf_cursor.sv:139``)
+     - killed by the bench
+     - ``client 19 lost 511 instruments in one replay`` (``test=replay``)
+   * - top, ``snapshot_count[6]`` inverted in slice 3 cursor 3 (``mdf_cursor.sv:149``)
+     - killed by the bench
+     - ``client 15 lost 8 instruments in one replay`` (``test=workload`` and ``test=replay_four``)
+   * - slice, ``delivered_word[19]`` stuck at 0 (``mdf_registers.sv:165``)
+     - killed by the wrap bench
+     - ``slice 0 cursor 0 DELIVERED reads fff7ff00, expected ffffff00``
+   * - slice, bit 27 of ``position + 1`` stuck at 0 (``mdf_cursor.sv:175``)
+     - killed by the wrap bench
+     - ``client 3 entry 0 ... was not expected``
+   * - top, bit 30 of ``delivered_word + 1`` stuck at 0 in slice 4 (``mdf_registers.sv:169``)
+     - killed by the wrap bench
+     - ``slice 4 cursor 2 DELIVERED reads 800006fa, expected 000006fa``
+   * - slice, ``cancel & pending_log`` stuck at 1 (``mdf_cursor.sv:178``)
+     - proved equivalent
+     - base case and induction pass
+   * - slice, ``cancel & pending_log`` stuck at 0 (``mdf_cursor.sv:178``)
+     - proved equivalent
+     - base case and induction pass
 
 The sign-off's own mutant runs on the bench of commit c6098b9 agree for the
 first three: the slice catches all 30 of its first draw (the arbiter mutant
