@@ -12,53 +12,76 @@ The top level `mdf_top` holds eight placed copies of the hardened partition
 `mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
 so the block has 48.
 
-<img src="runs/top_route_4.png" alt="Routed top level" width="160">
+<img src="runs/make_signoff_1_top.png" alt="Routed top level" width="160">
 
-Both levels are signed off: the slice's and the top's whole sign-off runs end
-in SIGNOFF PASS (runs/slice_signoff_3.rst, runs/top_signoff_2.rst). The flat
-timing across both levels has positive slack at both corners, and no slice
-port path is more than 20 ps worse flat than in the slice's own sign-off
-(runs/flat_2.rst). The table gives the specification's targets against what
-has been measured, and the run that each figure comes from.
+## Release 1.0
+
+Release 1.0 is commit dae3a13. `make signoff` rebuilt both levels from a
+clean checkout at commit d112c28 and signed them off (runs/make_signoff_1.rst),
+and `make release` then passed the release bars on the same layouts at commit
+dae3a13 (runs/release_1.rst). The commits between add only tests, their make
+targets, the simulator's options for them and the landing checks, none of
+which the layout or the sign-off reads, and the commits after change only
+documents, records and the landing checks. Both
+levels end in SIGNOFF PASS in both runs, the flat timing across both levels
+is clean at both corners in both modes, and every check of the project's own
+passes. Nothing is open in `signoff/pending`. The RTL has been frozen since
+commit 404fe90 (Bagheria-MDF plan, RTL freeze). The figures below come from
+the run of commit d112c28 unless their row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/slice_signoff_3.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/top_signoff_2.rst |
-| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.5 ps | runs/slice_signoff_3.rst |
-| Slice hold at SS and FF | no violation | +19.3 ps and +9.2 ps | runs/slice_signoff_3.rst |
-| Top setup at SS, hold at FF | no violation | +11.1 ps and +1.3 ps | runs/top_signoff_2.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/make_signoff_1.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/make_signoff_1.rst |
+| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_1.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.5 ps | runs/make_signoff_1.rst |
+| Slice hold at FF | no violation | +9.2 ps | runs/make_signoff_1.rst |
+| Top setup at SS, hold at FF | no violation | +11.1 ps and +1.6 ps | runs/make_signoff_1.rst |
+| Flat timing, whole design, both modes | no violation at SS and FF | +18.2 ps setup, +1.6 ps hold | runs/make_signoff_1.rst |
+| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/make_signoff_1.rst |
+| Scan enable, flat, shift period | no violation | +8.9 ps hold at FF | runs/make_signoff_1.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
-| Slice utilization at RTL freeze | 53% | 53.2% placed, 58.1% routed | runs/slice_place_2.rst, runs/slice_signoff_3.rst |
-| Slice outline | about 1:1.6 | 121.7 x 194.4 um core, 1:1.597 | runs/slice_place_2.rst |
+| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/make_signoff_1.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | 9.4% of the whole block | `make check-shares` |
-| Slice cells | about 26,000 | 19,105 at synthesis (depth 8), 34,429 routed | runs/synthesis.rst, runs/slice_signoff_3.rst |
-| Static IR drop, slice share | at most 1% | 0.63% (abstract SRAM model) | runs/slice_signoff_3.rst |
-| Static IR drop, top share | at most 2% | 1.68% | runs/top_signoff_2.rst |
-| Static IR drop, both levels | at most 3% | 2.32% | `make check-ir-share` |
-| Row clock taps | within 10 ps at SS and FF | 2.1 ps and 2.5 ps | runs/top_route_4.rst |
-| Flat timing, slice port slack | no violation at SS and FF | +33.5 ps setup, +18.2 ps hold | runs/flat_2.rst |
-| Flat timing, whole design | no violation at SS and FF | +16.3 ps setup, +3.4 ps hold | runs/flat_2.rst |
-| Flat timing correlation | 20 ps at all eight instances | 0 of 49,536 port checks over | runs/flat_2.rst |
+| SLVT share of cells | at most 35% | 9.5% of the whole block | runs/make_signoff_1.rst |
+| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.63% / 1.68% / 2.32% | runs/make_signoff_1.rst |
+| Row clock taps | within 10 ps at SS and FF | 5.8 ps and 5.9 ps | runs/make_signoff_1.rst |
 
-The SRAMs are timed and powered by the macro's typical view, and the DRC of
-the top ran on the 516 of its 2,580 windows that the sign-off command drew;
-the run records say what else each check left out.
+The SRAMs are timed and powered by the macro's typical view, with a 10%
+derate, and those figures are estimates. The DRC of each level ran on the
+windows that the sign-off command draws, 516 of the top's 2,580 and 52 of the
+slice's 260.
 
-## RTL freeze
+## Size
 
-The RTL is frozen at commit 404fe90, which set the prefetch depth to 8. A later
-RTL change needs a reason from a report, a review or a failing test; none has
-been made. At the freeze the slice outline for 53% utilization is a core of
-121.716 x 194.4 um (runs/slice_place_2.rst), and the slice port budgets were
-version 1 of the constraint set. They were revised once, from the first flat
-run (runs/flat_1.rst), to version 2, and the slice was closed again on it
-(runs/slice_budgets_2.rst). Both versions, with the reason for each value and
-each change, are in the plan (doc/plan.rst, RTL freeze) and in the comments
-of `constraints/mdf_slice.func.sdc` and `constraints/mdf_slice.shift.sdc`.
+The plan sized the block at about 222,000 cells: 26,000 for each slice and
+14,000 for the top. Synthesized at the frozen RTL (prefetch depth 8, the top
+of its range), a slice has 19,105 standard cells and the top 6,747, so the
+block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout the
+slice has 34,429 placed cells and the top 14,078, so the block has 289,510.
+Hold buffers are 33.6% of the slice's cells and 8.7% of the top's
+(runs/make_signoff_1.rst).
+
+## What is open
+
+Nothing fails a check. These points stand, each with its reason in the run
+records:
+
+- The slice port budgets were to be revised exactly once. The functional
+  budgets were; the shift-mode budgets were revised twice, because the first
+  revision left out the top's wires on ports that cross to a block pin
+  (Bagheria-MDF plan, Slice port budget revisions).
+- Of the eight mutants that survived the earlier sign-offs, the bench now
+  catches three, and the two stuck values of `cancel & pending_log` in the
+  cursor are proved equivalent (`make survivor-proofs`). Three counter bits
+  (the slice's `delivered_word[19]` and `position[27]`, the top's
+  `delivered_word[30]`) need 2^19 or more deliveries: the wrap bench kills each
+  of them (`make survivor-wrap`), but the sign-off does not run it, so they
+  remain survivors in its count, under its bars.
+- The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
+  layout.
 
 ## Using the repository
 
@@ -67,26 +90,24 @@ every landing, is:
 
     make ci
 
-It checks the project's copy of the locked limits, places the slice through
-detailed placement and holds it to its floorplan and scan targets, proves the
-placed netlist equal to the RTL, runs the early sign-off checks of both
-levels, and runs the bench of both levels through the sign-off command.
+It checks the project's copy of the locked limits, places the slice and holds
+it to its floorplan and scan targets, proves the placed netlist equal to the
+RTL, runs the early sign-off checks of both levels, runs the bench, coverage
+and mutants of both levels through the sign-off command, and runs the
+project's own tests that need no layout.
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; 98 minutes from a clean checkout |
+| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes |
+| `make handoff` | the views for chip integration in `build/handoff/` |
+| `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
 | `make bench` | every bench run in the simulator |
-| `make depth-runs` | the slice's rate at prefetch depths 2, 3 and 4 |
-| `make model` | the protocol models (outside CI) |
-| `make slice-synth`, `make top-synth` | synthesis of each level |
-| `make slice-place`, `make top-place` | layout through detailed placement |
-| `make slice-check`, `make top-check` | the floorplan and scan targets |
-| `make slice-final slice-views` | the slice routed to GDS, with its LEF and Liberty views |
-| `make top-final` | the top routed to GDS, with its timing ECO stage |
+| `make slice`, `make top` | each level to GDS |
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
-| `make scan-sim-slice scan-sim-top`, `make fourstate` | scan shift and four-state reset simulations |
-| `make check-shares`, `make check-ir-share` | SLVT share, utilization and the IR split |
 
 Results go to `build/`, which you can point at a cache folder with a link.
+Each step runs again only when the content of its inputs changes.
 
 ## Tools
 
@@ -98,14 +119,8 @@ step. Everything that names those tools stays in `tools/`.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
+- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers and ordering rules
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/](runs/): the run table and a record of each run that decided something
-
-## Open items
-
-Every check that is not met stands in `signoff/pending` with its figure and
-reason; the file is empty at present. Mutants that survive the bench, all
-under the bars, are listed in the sign-off records of both levels.
