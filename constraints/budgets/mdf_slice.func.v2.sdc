@@ -1,4 +1,4 @@
-# mdf_slice, functional mode
+# mdf_slice, functional mode, budget version 2 (constraints/mdf_slice.func.sdc)
 
 source /opt/signoff/sdc.tcl
 

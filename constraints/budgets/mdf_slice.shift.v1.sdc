@@ -1,4 +1,4 @@
-# mdf_slice, scan shift mode
+# mdf_slice, scan shift mode, budget version 1 (as committed up to 20b7af5)
 
 source /opt/signoff/sdc.tcl
 

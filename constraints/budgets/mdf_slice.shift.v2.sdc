@@ -1,4 +1,4 @@
-# mdf_slice, scan shift mode
+# mdf_slice, scan shift mode, budget version 2 (as committed at d53492a)
 
 source /opt/signoff/sdc.tcl
 

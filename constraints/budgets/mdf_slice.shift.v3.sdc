@@ -1,4 +1,4 @@
-# mdf_slice, scan shift mode
+# mdf_slice, scan shift mode, budget version 3 (constraints/mdf_slice.shift.sdc)
 
 source /opt/signoff/sdc.tcl
 
