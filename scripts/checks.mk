@@ -71,3 +71,16 @@ IR_TOTAL_PCT = 3.0
 check-ir-share:
 	python3 scripts/check_ir_share.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT) \
 		--slice-limits signoff/mdf_slice.limits.toml --top-limits signoff/mdf_top.limits.toml --total $(IR_TOTAL_PCT)
+
+# GDS against an earlier stream of the same level, on content, since GDS
+# files written before the dates were fixed hold the time of their stream
+GDS_OLD ?=
+GDS_NEW ?= $(CHECK_SLICE_LAYOUT)/final.gds
+
+.PHONY: gds-compare gds-bad-inputs
+gds-compare:
+	@[ -n "$(GDS_OLD)" ] || { echo "gds compare: give GDS_OLD"; exit 1; }
+	python3 scripts/gds_compare.py $(GDS_OLD) $(GDS_NEW)
+
+gds-bad-inputs:
+	python3 tests/gds/bad_inputs.py --gds $(GDS_NEW) --work $(CHECKS_FOLDER)/gds_bad_inputs

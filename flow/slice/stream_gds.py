@@ -71,5 +71,9 @@ for index in layout.layer_indexes():
         top.shapes(drawn).insert(shapes)
 print(f"gds: {pins} pin shapes copied to the drawn layers")
 
-layout.write(out)
+# Write zero dates into the library and structure headers, so that the same
+# layout always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"gds: wrote {out} with {len(replaced & used)} cell layouts")

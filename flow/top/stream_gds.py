@@ -78,5 +78,9 @@ if missing:
     print(f"gds: no layout for {', '.join(missing)}")
     sys.exit(1)
 
-layout.write(out)
+# Write zero dates into the library and structure headers, so that the same
+# layout always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"gds: wrote {out} with {len(replaced & used)} cell layouts")
