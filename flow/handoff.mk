@@ -14,10 +14,9 @@ HANDOFF_SLICE_WORK = $(HANDOFF_WORK)/mdf_slice
 HANDOFF_TOP_WORK = $(HANDOFF_WORK)/mdf_top
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-
-# The ASAP7 platform has one set of extraction rules, so both RC corners read it
-HANDOFF_RULES_max ?= $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_RULES_min ?= $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_SHORT_slow = SS
+HANDOFF_SHORT_typical = TT
+HANDOFF_SHORT_fast = FF
 
 # Flat timing reports, relative to FLAT_DIR
 HANDOFF_FLAT_CORNERS ?= SS FF
@@ -37,10 +36,10 @@ HANDOFF_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 HANDOFF_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/mdf_slice,.odb .gds .lef .v .rc_max.spef .rc_min.spef \
-	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
-HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/mdf_top,.odb .gds .lef .v .rc_max.spef .rc_min.spef \
-	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/mdf_slice,.odb .gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/mdf_top,.odb .gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
 .PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty FORCE
 
@@ -88,71 +87,112 @@ $(HANDOFF_TOP)/mdf_top.pins.csv: $(HANDOFF_TOP_LAYOUT)/final.def scripts/pin_tab
 $(HANDOFF_TOP)/mdf_top.v: FORCE
 	$(call handoff_copy,$(HANDOFF_TOP_LAYOUT)/final.v)
 
-# Parasitics of each final database, one session for each RC corner
-$(HANDOFF_SLICE)/mdf_slice.rc_%.spef: $(HANDOFF_SLICE)/mdf_slice.odb flow/handoff/spef.tcl
-	@mkdir -p $(HANDOFF_SLICE_WORK)
-	@echo "handoff: slice SPEF at $* RC (log in $(HANDOFF_SLICE_WORK)/spef.$*.log)"
-	@HANDOFF_DB=$< HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_OUT=$@.part \
-		$(call layout_run,flow/handoff/spef.tcl,$(HANDOFF_SLICE_WORK)/spef.$*.log)
-	@mv $@.part $@
-	$(call handoff_record,$@,flow/handoff/spef.tcl,HANDOFF_DB=$(notdir $<) HANDOFF_RULES=$(HANDOFF_RULES_$*) layout_run flow/handoff/spef.tcl)
+# The parasitics that sign-off timed at each corner
+$(HANDOFF_SLICE)/mdf_slice.%.spef: FORCE
+	$(call handoff_copy,$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/$(HANDOFF_SHORT_$*).spef)
+$(HANDOFF_TOP)/mdf_top.%.spef: FORCE
+	$(call handoff_copy,$(HANDOFF_SIGNOFF)/mdf_top/parasitics/$(HANDOFF_SHORT_$*).spef)
 
-$(HANDOFF_TOP)/mdf_top.rc_%.spef: $(HANDOFF_TOP)/mdf_top.odb flow/handoff/spef.tcl
-	@mkdir -p $(HANDOFF_TOP_WORK)
-	@echo "handoff: top SPEF at $* RC (log in $(HANDOFF_TOP_WORK)/spef.$*.log)"
-	@HANDOFF_DB=$< HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_OUT=$@.part \
-		$(call layout_run,flow/handoff/spef.tcl,$(HANDOFF_TOP_WORK)/spef.$*.log)
-	@mv $@.part $@
-	$(call handoff_record,$@,flow/handoff/spef.tcl,HANDOFF_DB=$(notdir $<) HANDOFF_RULES=$(HANDOFF_RULES_$*) layout_run flow/handoff/spef.tcl)
+# Time a Liberty view as a black box with its level's own constraints, measure the
+# clock at the register that sign-off counted the budgets from, and put a margin
+# on every port check that reads better than sign-off: (level, corner, view, out)
+HANDOFF_PORTS = $(HANDOFF_WORK)/ports
+handoff_cells = $(subst _SS_,_$(HANDOFF_SHORT_$(1))_,$(HANDOFF_CELL_LIBS_SS))
+handoff_parts_mdf_slice = $(HANDOFF_SRAM_LIB)
+handoff_parts_mdf_top = $(HANDOFF_TOP_LAYOUT)/slice/mdf_slice.$(1).lib
+handoff_lefs_mdf_slice = $(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF)
+handoff_lefs_mdf_top = $(HANDOFF_CELL_LEFS) $(HANDOFF_TOP_LAYOUT)/slice/mdf_slice.lef
 
-# Slice Liberty, one session for each corner, with the LEF abstract from the slow one
+define handoff_reference
+@mkdir -p $(HANDOFF_PORTS)
+@echo "handoff: $(1) $(2) budget reference on the sign-off's parasitics (log in $(HANDOFF_PORTS)/$(1).$(2).reference.log)"
+@HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_LIBS="$(call handoff_cells,$(2)) $(call handoff_parts_$(1),$(2))" \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_DESIGN=$(1) \
+	HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SHORT_$(2)).spef HANDOFF_SDC=constraints/$(1).func.sdc \
+	HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(1)/timing/func/$(HANDOFF_SHORT_$(2))/sta.tsv \
+	HANDOFF_OUT=$(HANDOFF_PORTS)/$(1).$(2).reference.tsv \
+	$(call layout_run,flow/handoff/reference.tcl,$(HANDOFF_PORTS)/$(1).$(2).reference.log)
+endef
+
+define handoff_black_box
+@mkdir -p $(HANDOFF_PORTS)
+@echo "handoff: $(3) as a black box at $(2) (log in $(4:.tsv=.log))"
+@HANDOFF_LIBS="$(call handoff_cells,$(2)) $(HANDOFF_SRAM_LIB) $(3)" \
+	HANDOFF_WRAPPER=$(HANDOFF_PORTS)/$(1).wrapper.v HANDOFF_WRAPPER_TOP=$(1)_view_check \
+	HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_OUT=$(4) \
+	$(call layout_run,flow/handoff/port_timing.tcl,$(4:.tsv=.log))
+endef
+
+define handoff_margin
+$(call handoff_reference,$(1),$(2))
+$(call handoff_black_box,$(1),$(2),$(3),$(HANDOFF_PORTS)/$(1).$(2).raw.tsv)
+@python3 scripts/view_margin.py --liberty $(3) --out $@.part \
+	--ports $(HANDOFF_PORTS)/$(1).$(2).raw.tsv --reference $(HANDOFF_PORTS)/$(1).$(2).reference.tsv \
+	--signoff-timing $(HANDOFF_SIGNOFF)/$(1)/timing/func/$(HANDOFF_SHORT_$(2))/sta.tsv \
+	--sdc constraints/$(1).func.sdc --table $(HANDOFF_PORTS)/$(1).$(2).margins.tsv
+@mv $@.part $@
+endef
+
+$(HANDOFF_PORTS)/mdf_slice.wrapper.v: $(HANDOFF_SLICE)/mdf_slice.v scripts/check_handoff.py
+	@mkdir -p $(@D)
+	@python3 scripts/check_handoff.py wrapper --netlist $< --module mdf_slice --out $@
+$(HANDOFF_PORTS)/mdf_top.wrapper.v: $(HANDOFF_TOP)/mdf_top.v scripts/check_handoff.py
+	@mkdir -p $(@D)
+	@python3 scripts/check_handoff.py wrapper --netlist $< --module mdf_top --out $@
+
+# Slice Liberty, one session for each corner on the sign-off's parasitics of that
+# corner, with the LEF abstract from the slow one
 HANDOFF_SLICE_SDC ?= constraints/mdf_slice.func.sdc
 HANDOFF_SLICE_FLOW = flow/handoff/slice_views.tcl flow/slice/load.tcl flow/slice/settings.tcl $(LAYOUT_HOOKS)
+HANDOFF_MARGIN_FLOW = scripts/view_margin.py scripts/check_handoff.py flow/handoff/reference.tcl flow/handoff/port_timing.tcl
 
-$(HANDOFF_SLICE)/mdf_slice.%.lib: $(HANDOFF_SLICE)/mdf_slice.odb $(HANDOFF_SLICE_FLOW) $(HANDOFF_SLICE_SDC)
+$(HANDOFF_SLICE_WORK)/mdf_slice.%.lib: $(HANDOFF_SLICE)/mdf_slice.odb $(HANDOFF_SLICE)/mdf_slice.%.spef \
+		$(HANDOFF_SLICE_FLOW) $(HANDOFF_SLICE_SDC)
 	@mkdir -p $(HANDOFF_SLICE_WORK)
 	@ln -sf $(abspath $<) $(HANDOFF_SLICE_WORK)/9_finish.odb
-	@rm -f $(HANDOFF_SLICE_WORK)/mdf_slice.$*.lib
+	@rm -f $@
 	@echo "handoff: slice $* views (log in $(HANDOFF_SLICE_WORK)/views.$*.log)"
 	@SLICE_BUILD=$(HANDOFF_SLICE_WORK) SLICE_SDC=$(HANDOFF_SLICE_SDC) SLICE_CORNER=$* \
+		SLICE_SPEF=$(HANDOFF_SLICE)/mdf_slice.$*.spef \
 		$(call layout_run,flow/handoff/slice_views.tcl,$(HANDOFF_SLICE_WORK)/views.$*.log)
 	@grep -h "^Clock:" $(HANDOFF_SLICE_WORK)/views.$*.log
-	@cp $(HANDOFF_SLICE_WORK)/mdf_slice.$*.lib $@
-	$(call handoff_record,$@,flow/handoff/slice_views.tcl,SLICE_CORNER=$* SLICE_SDC=$(HANDOFF_SLICE_SDC) layout_run flow/handoff/slice_views.tcl)
 
-$(HANDOFF_SLICE)/mdf_slice.lef: $(HANDOFF_SLICE)/mdf_slice.slow.lib
+$(HANDOFF_SLICE)/mdf_slice.%.lib: $(HANDOFF_SLICE_WORK)/mdf_slice.%.lib $(HANDOFF_PORTS)/mdf_slice.wrapper.v \
+		$(HANDOFF_MARGIN_FLOW) $(HANDOFF_SLICE)/mdf_slice.v
+	$(call handoff_margin,mdf_slice,$*,$<)
+	$(call handoff_record,$@,flow/handoff/slice_views.tcl scripts/view_margin.py,SLICE_CORNER=$* SLICE_SDC=$(HANDOFF_SLICE_SDC) SLICE_SPEF=mdf_slice/mdf_slice.$*.spef layout_run flow/handoff/slice_views.tcl then view_margin.py against sign-off)
+
+$(HANDOFF_SLICE)/mdf_slice.lef: $(HANDOFF_SLICE_WORK)/mdf_slice.slow.lib
 	@cp $(HANDOFF_SLICE_WORK)/mdf_slice.lef $@
 	$(call handoff_record,$@,flow/handoff/slice_views.tcl,SLICE_CORNER=slow SLICE_SDC=$(HANDOFF_SLICE_SDC) layout_run flow/handoff/slice_views.tcl)
 
-# Top Liberty, each corner timed with the slice Liberty and the sign-off's parasitics of
-# the same corner. The parasitics are no prerequisite when missing, so that make never
-# reruns the sign-off, and the rule fails on them instead.
+# Top Liberty, each corner timed with the sign-off's parasitics of the same corner and
+# the slice views that the top was closed and signed off with
 HANDOFF_TOP_SDC ?= constraints/mdf_top.func.sdc
 HANDOFF_TOP_FLOW = flow/top/13_views.tcl flow/top/load.tcl flow/top/settings.tcl $(LAYOUT_HOOKS)
-HANDOFF_SLICE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mdf_slice.$(corner).lib)
-HANDOFF_TOP_SPEF_slow ?= $(HANDOFF_SIGNOFF)/mdf_top/parasitics/SS.spef
-HANDOFF_TOP_SPEF_typical ?= $(HANDOFF_SIGNOFF)/mdf_top/parasitics/TT.spef
-HANDOFF_TOP_SPEF_fast ?= $(HANDOFF_SIGNOFF)/mdf_top/parasitics/FF.spef
-HANDOFF_TOP_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SPEF_$(corner)))
+HANDOFF_TOP_SLICE_VIEWS = $(HANDOFF_TOP_LAYOUT)/slice
 
-$(HANDOFF_TOP)/mdf_top.%.lib: $(HANDOFF_TOP)/mdf_top.odb $(HANDOFF_TOP_FLOW) $(HANDOFF_TOP_SDC) \
-		$(HANDOFF_SLICE_LIBS) $(HANDOFF_SLICE)/mdf_slice.lef $(wildcard $(HANDOFF_TOP_SPEFS))
-	@[ -s "$(HANDOFF_TOP_SPEF_$*)" ] || { echo "handoff: top $* parasitics $(HANDOFF_TOP_SPEF_$*) are missing or empty"; exit 1; }
+$(HANDOFF_TOP_WORK)/mdf_top.%.lib: $(HANDOFF_TOP)/mdf_top.odb $(HANDOFF_TOP)/mdf_top.%.spef \
+		$(HANDOFF_TOP_FLOW) $(HANDOFF_TOP_SDC)
 	@mkdir -p $(HANDOFF_TOP_WORK)
 	@ln -sf $(abspath $<) $(HANDOFF_TOP_WORK)/12_finish.odb
-	@rm -f $(HANDOFF_TOP_WORK)/mdf_top.$*.lib
-	@echo "handoff: top $* views on $(HANDOFF_TOP_SPEF_$*) (log in $(HANDOFF_TOP_WORK)/13_views.$*.log)"
+	@rm -f $@
+	@echo "handoff: top $* views (log in $(HANDOFF_TOP_WORK)/13_views.$*.log)"
 	@TOP_BUILD=$(HANDOFF_TOP_WORK) TOP_CORNER=$* TOP_NETLIST=$(HANDOFF_TOP_LAYOUT)/final.v TOP_FUNC_SDC=$(HANDOFF_TOP_SDC) \
-		TOP_SPEF=$(HANDOFF_TOP_SPEF_$*) \
-		SLICE_LEF=$(HANDOFF_SLICE)/mdf_slice.lef SLICE_LIBS_SLOW=$(HANDOFF_SLICE)/mdf_slice.slow.lib \
-		SLICE_LIBS_TYPICAL=$(HANDOFF_SLICE)/mdf_slice.typical.lib SLICE_LIBS_FAST=$(HANDOFF_SLICE)/mdf_slice.fast.lib \
+		TOP_SPEF=$(HANDOFF_TOP)/mdf_top.$*.spef SLICE_LEF=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.lef \
+		SLICE_LIBS_SLOW=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.slow.lib \
+		SLICE_LIBS_TYPICAL=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.typical.lib \
+		SLICE_LIBS_FAST=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.fast.lib \
 		$(call layout_run,flow/top/13_views.tcl,$(HANDOFF_TOP_WORK)/13_views.$*.log)
-	@cp $(HANDOFF_TOP_WORK)/mdf_top.$*.lib $@
-	$(call handoff_record,$@,flow/top/13_views.tcl,TOP_CORNER=$* TOP_FUNC_SDC=$(HANDOFF_TOP_SDC) TOP_SPEF=$(HANDOFF_TOP_SPEF_$*) layout_run flow/top/13_views.tcl with mdf_slice/mdf_slice.$*.lib)
 
-$(HANDOFF_TOP)/mdf_top.lef: $(HANDOFF_TOP)/mdf_top.slow.lib
+$(HANDOFF_TOP)/mdf_top.%.lib: $(HANDOFF_TOP_WORK)/mdf_top.%.lib $(HANDOFF_PORTS)/mdf_top.wrapper.v \
+		$(HANDOFF_MARGIN_FLOW) $(HANDOFF_TOP)/mdf_top.v
+	$(call handoff_margin,mdf_top,$*,$<)
+	$(call handoff_record,$@,flow/top/13_views.tcl scripts/view_margin.py,TOP_CORNER=$* TOP_FUNC_SDC=$(HANDOFF_TOP_SDC) TOP_SPEF=mdf_top/mdf_top.$*.spef layout_run flow/top/13_views.tcl with the top's own slice views then view_margin.py against sign-off)
+
+$(HANDOFF_TOP)/mdf_top.lef: $(HANDOFF_TOP_WORK)/mdf_top.slow.lib
 	@cp $(HANDOFF_TOP_WORK)/mdf_top.lef $@
-	$(call handoff_record,$@,flow/top/13_views.tcl,TOP_CORNER=slow TOP_FUNC_SDC=$(HANDOFF_TOP_SDC) TOP_SPEF=$(HANDOFF_TOP_SPEF_slow) layout_run flow/top/13_views.tcl)
+	$(call handoff_record,$@,flow/top/13_views.tcl,TOP_CORNER=slow TOP_FUNC_SDC=$(HANDOFF_TOP_SDC) TOP_SPEF=mdf_top/mdf_top.slow.spef layout_run flow/top/13_views.tcl)
 
 # Standalone SDC of each mode, on the final netlist and the sign-off's SS parasitics
 $(HANDOFF_SLICE)/mdf_slice.%.sdc: $(HANDOFF_SLICE)/mdf_slice.v constraints/mdf_slice.%.sdc flow/handoff/sdc.tcl
@@ -164,12 +204,11 @@ $(HANDOFF_SLICE)/mdf_slice.%.sdc: $(HANDOFF_SLICE)/mdf_slice.v constraints/mdf_s
 		$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_SLICE_WORK)/sdc.$*.log)
 	$(call handoff_record,$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/mdf_slice.$*.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef layout_run flow/handoff/sdc.tcl)
 
-$(HANDOFF_TOP)/mdf_top.%.sdc: $(HANDOFF_TOP)/mdf_top.v constraints/mdf_top.%.sdc flow/handoff/sdc.tcl \
-		$(HANDOFF_SLICE)/mdf_slice.slow.lib $(HANDOFF_SLICE)/mdf_slice.lef
+$(HANDOFF_TOP)/mdf_top.%.sdc: $(HANDOFF_TOP)/mdf_top.v constraints/mdf_top.%.sdc flow/handoff/sdc.tcl
 	@echo "handoff: top $* SDC (log in $(HANDOFF_TOP_WORK)/sdc.$*.log)"
 	@mkdir -p $(HANDOFF_TOP_WORK)
-	@HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_SLICE)/mdf_slice.lef" \
-		HANDOFF_LIBS="$(HANDOFF_CELL_LIBS_SS) $(HANDOFF_SLICE)/mdf_slice.slow.lib" \
+	@HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.lef" \
+		HANDOFF_LIBS="$(HANDOFF_CELL_LIBS_SS) $(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.slow.lib" \
 		HANDOFF_NETLIST=$< HANDOFF_DESIGN=mdf_top HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_top/parasitics/SS.spef \
 		HANDOFF_SDC=constraints/mdf_top.$*.sdc HANDOFF_OUT=$@ \
 		$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_TOP_WORK)/sdc.$*.log)
@@ -192,69 +231,37 @@ handoff-copies:
 	done; [ $$missing -eq 0 ]
 	@echo "handoff: budget sets and $(words $(HANDOFF_FLAT_FILES)) flat timing reports copied"
 
-# Time each Liberty view as a black box with its level's own constraints, and measure
-# the clock at the register that sign-off counted the budgets from. Then check every
-# view against the sign-off and the views that the top was signed off with.
-HANDOFF_PORTS = $(HANDOFF_WORK)/ports
-
+# Time each view as a black box again, with the slice views that the top was closed
+# with beside the hand-off's, and check every view against the sign-off
 define handoff_check_steps
-@mkdir -p $(HANDOFF_PORTS)
-@for level in mdf_slice mdf_top; do \
-		[ -s $(HANDOFF_DIR)/$$level/$$level.v ] || continue; \
-		python3 scripts/check_handoff.py wrapper --netlist $(HANDOFF_DIR)/$$level/$$level.v --module $$level \
-			--out $(HANDOFF_PORTS)/$$level.wrapper.v || continue; \
-		for corner in $(HANDOFF_CORNERS); do \
-			case $$corner in slow) short=SS;; typical) short=TT;; fast) short=FF;; esac; \
-			liberty=$(HANDOFF_DIR)/$$level/$$level.$$corner.lib; \
-			[ -s $$liberty ] || continue; \
-			cells="$$(echo $(HANDOFF_CELL_LIBS_SS) | sed s/_SS_/_$${short}_/g)"; \
-			case $$level in \
-				mdf_slice) lefs="$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF)"; parts="$(HANDOFF_SRAM_LIB)";; \
-				mdf_top) lefs="$(HANDOFF_CELL_LEFS) $(HANDOFF_SLICE)/mdf_slice.lef"; \
-					parts=$(HANDOFF_SLICE)/mdf_slice.$$corner.lib;; \
-			esac; \
-			rm -f $(HANDOFF_PORTS)/$$level.$$corner.tsv $(HANDOFF_PORTS)/$$level.$$corner.reference.tsv; \
-			log=$(HANDOFF_PORTS)/$$level.$$corner.reference.log; \
-			echo "handoff: $$level $$corner budget reference on the sign-off's parasitics (log in $$log)"; \
-			( HANDOFF_LEFS="$$lefs" HANDOFF_LIBS="$$cells $$parts" HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level/$$level.v \
-			  HANDOFF_DESIGN=$$level HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$short.spef \
-			  HANDOFF_SDC=constraints/$$level.func.sdc \
-			  HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$$level/timing/func/$$short/sta.tsv \
-			  HANDOFF_OUT=$(HANDOFF_PORTS)/$$level.$$corner.reference.tsv \
-			  $(call layout_run,flow/handoff/reference.tcl,$$log) ) || true; \
-			log=$(HANDOFF_PORTS)/$$level.$$corner.log; \
-			echo "handoff: $$level $$corner Liberty as a black box (log in $$log)"; \
-			( HANDOFF_LIBS="$$cells $(HANDOFF_SRAM_LIB) $$liberty" \
-			  HANDOFF_WRAPPER=$(HANDOFF_PORTS)/$$level.wrapper.v HANDOFF_WRAPPER_TOP=$${level}_view_check \
-			  HANDOFF_SDC=constraints/$$level.func.sdc \
-			  HANDOFF_OUT=$(HANDOFF_PORTS)/$$level.$$corner.tsv \
-			  $(call layout_run,flow/handoff/port_timing.tcl,$$log) ) || true; \
-		done; \
-	done
+$(foreach level,mdf_slice mdf_top,$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_black_box,$(level),$(corner),$(HANDOFF_DIR)/$(level)/$(level).$(corner).lib,$(HANDOFF_PORTS)/$(level).$(corner).tsv)))
+$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_black_box,mdf_slice,$(corner),$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.$(corner).lib,$(HANDOFF_PORTS)/mdf_slice.flow.$(corner).tsv))
 @python3 scripts/check_handoff.py check --handoff $(HANDOFF_DIR) --ports $(HANDOFF_PORTS) \
-		--signoff $(HANDOFF_SIGNOFF) --budgets $(HANDOFF_BUDGETS) --top-slice-views $(HANDOFF_TOP_LAYOUT)/slice \
+		--signoff $(HANDOFF_SIGNOFF) --budgets $(HANDOFF_BUDGETS) --top-slice-views $(HANDOFF_TOP_SLICE_VIEWS) \
 		--top-def $(HANDOFF_TOP_LAYOUT)/final.def --flat-files $(HANDOFF_FLAT_FILES) \
 		--report $(HANDOFF_DIR)/view_checks.rpt
 $(call handoff_record,$(HANDOFF_DIR)/view_checks.rpt,scripts/check_handoff.py,make handoff-check)
 endef
 
-handoff-check:
+handoff-check: handoff-views
 	$(handoff_check_steps)
 
-# Move one value of a slice arc by 3 ps in a copy of the slow view, which the Liberty check
-# must reject, then compare the real views. The arc's table differs in shape between the two
-# writes, so a shape change alone must pass.
+# Make one port check of the top's slow view 3 ps better than its sign-off in a copy,
+# time the copy as a black box, and see the Liberty check reject it
 HANDOFF_PLANTED = $(HANDOFF_WORK)/planted
-HANDOFF_PLANTED_ARC ?= --pin 'cl_tdata[119]' --table cell_rise --shift 3
+HANDOFF_PLANTED_PORT ?= scan_in[2] input min 3
 
-handoff-check-liberty:
-	@mkdir -p $(HANDOFF_PLANTED)
-	@python3 scripts/check_handoff.py liberty-plant --liberty $(HANDOFF_SLICE)/mdf_slice.slow.lib $(HANDOFF_PLANTED_ARC) \
-		--out $(HANDOFF_PLANTED)/mdf_slice.slow.lib
-	@if python3 scripts/check_handoff.py liberty-diff --old $(HANDOFF_TOP_LAYOUT)/slice/mdf_slice.slow.lib \
-		--new $(HANDOFF_PLANTED)/mdf_slice.slow.lib; then echo "handoff: the planted move passed"; exit 1; fi
-	@python3 scripts/check_handoff.py liberty-diff \
-		--old $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LAYOUT)/slice/mdf_slice.$(corner).lib) \
-		--new $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mdf_slice.$(corner).lib)
+handoff-check-liberty: handoff-views
+	@mkdir -p $(HANDOFF_PLANTED)/mdf_top
+	@python3 scripts/view_margin.py --liberty $(HANDOFF_TOP)/mdf_top.slow.lib --out $(HANDOFF_PLANTED)/mdf_top/mdf_top.slow.lib \
+		--shift $(HANDOFF_PLANTED_PORT)
+	$(call handoff_black_box,mdf_top,slow,$(HANDOFF_PLANTED)/mdf_top/mdf_top.slow.lib,$(HANDOFF_PLANTED)/mdf_top.slow.tsv)
+	@if python3 scripts/check_handoff.py port-slack --label "planted mdf_top.slow.lib" --short SS \
+		--table $(HANDOFF_PLANTED)/mdf_top.slow.tsv --reference $(HANDOFF_PORTS)/mdf_top.slow.reference.tsv \
+		--signoff-timing $(HANDOFF_SIGNOFF)/mdf_top/timing/func/SS/sta.tsv; then \
+		echo "handoff: the planted optimism passed"; exit 1; fi
+	@echo "handoff: the planted optimism was rejected"
 
 FORCE:

@@ -7,6 +7,7 @@ import fnmatch
 import glob
 import hashlib
 import json
+import math
 import os
 import re
 import sys
@@ -248,13 +249,10 @@ def describe_arc(key):
 
 # Tolerances of the Liberty check against sign-off, in ps. A view that reads a
 # port better than sign-off hides a miss from the level above, so optimism is
-# held to 10 ps. The top's scan inputs read up to 6.4 ps better for hold at SS.
-# Their port nets hold 10 to 16 fF, which the view gives as one lumped pin
-# capacitance, so the driver ahead of the view is slower than ahead of the
-# routed net, whose resistance hides part of it. Pessimism only
-# costs margin. The slice views carry the placer's sign-off forecast, which
-# reads the long capture wires up to 77 ps slower at SS, and 100 ps bounds it.
-OPTIMISM_PS = 10.0
+# held to 1 ps. Pessimism only costs margin. The slice views that the top was
+# closed with carry the placer's sign-off aim, which reads the long capture
+# wires up to 77 ps slower at SS, and 100 ps bounds them.
+OPTIMISM_PS = 1.0
 PESSIMISM_PS = 100.0
 # Largest change of any arc from the slice views that the top was signed off with
 SLICE_ARC_PS = 1.0
@@ -283,8 +281,8 @@ def sha256(path):
 
 
 def view_names(level):
-    names = [f"{level}.odb", f"{level}.gds", f"{level}.lef", f"{level}.v",
-             f"{level}.rc_max.spef", f"{level}.rc_min.spef"]
+    names = [f"{level}.odb", f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    names += [f"{level}.{corner}.spef" for corner, _ in CORNERS]
     names += [f"{level}.{corner}.lib" for corner, _ in CORNERS]
     names += [f"{level}.{mode}.sdc" for mode in MODES]
     return names
@@ -528,24 +526,30 @@ def check_lefs(failures, handoff, top_slice_views, top_def):
                        f"mdf_top.lef is {size} um, the die {die} um")
 
 
-def check_spef(failures, handoff):
+def check_spef(failures, handoff, signoff):
     for level in LEVELS:
         digests = []
-        for corner in ("max", "min"):
-            path = usable(handoff, level, f"{level}.rc_{corner}.spef")
+        for corner, short in CORNERS:
+            path = usable(handoff, level, f"{level}.{corner}.spef")
             if not path:
                 continue
             with open(path) as handle:
                 head = handle.read(4096)
-            failures.check(f'*DESIGN "{level}"' in head, f"{level}.rc_{corner}.spef is not of {level}")
+            failures.check(f'*DESIGN "{level}"' in head, f"{level}.{corner}.spef is not of {level}")
             with open(path) as handle:
                 nets = sum(1 for line in handle if line.startswith("*D_NET"))
-            failures.check(nets > 0, f"{level}.rc_{corner}.spef holds no nets")
-            digests.append((nets, sha256(path)))
-        if len(digests) == 2:
-            failures.note(f"spef: {level} {digests[0][0]} nets at max RC, {digests[1][0]} at min RC, "
-                          + ("the same parasitics (one set of rules)" if digests[0][1] == digests[1][1]
-                             else "files differ"))
+            failures.check(nets > 0, f"{level}.{corner}.spef holds no nets")
+            timed = os.path.join(signoff, level, "parasitics", f"{short}.spef")
+            if failures.check(os.path.isfile(timed), f"{level}: no sign-off parasitics at {timed}"):
+                digest = sha256(path)
+                failures.check(digest == sha256(timed),
+                               f"{level}.{corner}.spef is not the parasitics that sign-off timed at {short}")
+                digests.append((corner, nets, digest))
+        if digests:
+            same = len({digest for _, _, digest in digests}) == 1
+            failures.note(f"spef: {level} " + ", ".join(f"{corner} {nets} nets" for corner, nets, _ in digests)
+                          + ", each the file that sign-off timed at its corner"
+                          + (" (one set of extraction rules, so the corners hold the same parasitics)" if same else ""))
 
 
 def strip_braces(text):
@@ -651,42 +655,62 @@ def check_liberty_views(failures, handoff, ports_dir, signoff, top_slice_views):
             failures.check(library[2].get("time_unit") == "1ps", f"{level}.{corner}.lib: time unit is not 1ps")
             failures.check([cell[1][0] for cell in cells] == [level], f"{level}.{corner}.lib: cells {[c[1][0] for c in cells]}")
             failures.check(bits <= pins, f"{level}.{corner}.lib lacks {len(bits - pins)} ports of the netlist")
-            if netlist:
-                check_port_slack(failures, level, corner, short, os.path.join(ports_dir, f"{level}.{corner}.tsv"),
-                                 os.path.join(signoff, level, "timing", "func", short, "sta.tsv"))
+            if not netlist:
+                continue
+            record = os.path.join(signoff, level, "timing", "func", short, "sta.tsv")
+            reference = os.path.join(ports_dir, f"{level}.{corner}.reference.tsv")
+            check_port_slack(failures, f"{level}.{corner}.lib", short,
+                             os.path.join(ports_dir, f"{level}.{corner}.tsv"), reference, record)
+            report_margins(failures, f"{level}.{corner}.lib", os.path.join(ports_dir, f"{level}.{corner}.margins.tsv"))
+
+            # The top was closed and signed off with the flow's own slice views
             if level == "mdf_slice":
                 used = os.path.join(top_slice_views, f"mdf_slice.{corner}.lib")
                 if failures.check(os.path.isfile(used), f"no slice view of the top at {used}"):
-                    (largest, key), count, unmatched = liberty_difference(used, liberty)
-                    failures.note(f"liberty: mdf_slice.{corner}.lib against the view the top was signed off with: "
-                                  f"{count} tables, largest difference {largest:.2f} ps at {describe_arc(key)}")
-                    failures.check(largest <= SLICE_ARC_PS and not unmatched,
-                                   f"mdf_slice.{corner}.lib: an arc differs by {largest:.2f} ps from the view "
-                                   f"the top was signed off with, over {SLICE_ARC_PS} ps")
+                    check_port_slack(failures, f"top's mdf_slice.{corner}.lib", short,
+                                     os.path.join(ports_dir, f"mdf_slice.flow.{corner}.tsv"), reference, record)
 
 
-def check_port_slack(failures, level, corner, short, table, record_path):
-    """Each port's slack from the Liberty view against sign-off's for that port."""
-    if not failures.check(os.path.isfile(table), f"{level}.{corner}.lib: no black-box timing at {table}"):
-        return
-    record = read_signoff_timing(record_path)
-    measured = table.replace(".tsv", ".reference.tsv")
-    if not failures.check(os.path.isfile(measured), f"{level} {short}: no reference arrival at {measured}"):
-        return
+# Largest amount by which the whole-level session may read an input better than the
+# sign-off's record of the same port, as in the flat check's correlation of its timer
+SESSION_PS = 2.0
+
+
+def read_port_table(path):
+    """Setup and hold slack (ps) of each port, from a port timing table."""
+    slacks = {"max": {}, "min": {}}
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle][1:]
+    for port, _, *values in rows:
+        for side, value in zip(("max", "min"), values):
+            if value != "" and math.isfinite(float(value)):
+                slacks[side][port] = float(value)
+    return rows, slacks
+
+
+def port_differences(table, measured, record):
+    """View minus sign-off slack of every port check, in ps.
+
+    Sign-off's record keeps the worst path of each end, so an input whose worst path
+    ends where another start binds has no figure of its own there. Each input's
+    figure is the lower of the record's and that of a session of the whole level
+    on the sign-off's parasitics, written beside the reference arrival. Each output
+    is an end of its own, so the record holds its worst path."""
     with open(measured) as handle:
         name, early, late = handle.read().splitlines()[1].split("\t")
     early, late = float(early), float(late)
-    distance = abs((early + late) / 2 - record["reference"][1])
-    failures.check(name.replace("\\", "") == record["reference"][0] and distance <= REFERENCE_PS,
-                   f"{level} {short}: reference {name} at {(early + late) / 2:.2f} ps, sign-off "
-                   f"{record['reference'][0]} at {record['reference'][1]:.2f} ps")
-    with open(table) as handle:
-        rows = [line.rstrip("\n").split("\t") for line in handle][1:]
-    groups = {}
+    rows, _ = read_port_table(table)
+    session_path = os.path.splitext(measured)[0] + ".ports.tsv"
+    if not os.path.isfile(session_path):
+        raise LookupError(f"no whole-level port slack at {session_path}")
+    _, session = read_port_table(session_path)
+    differences = []
     unlisted = 0
+    disagreements = []
+    lower = 0
     for port, direction, *slacks in rows:
         for side, value in zip(("max", "min"), slacks):
-            if value == "":
+            if value == "" or not math.isfinite(float(value)):
                 continue
             # The view counts budgets from its clock port. Sign-off counts them from its
             # reference register, at the register's late clock arrival for setup and its
@@ -697,25 +721,72 @@ def check_port_slack(failures, level, corner, short, table, record_path):
             else:
                 view = float(value) + shift if side == "max" else float(value) - shift
             signed = (record["starts"] if direction == "input" else record["outputs"])[side].get(port)
-            if signed is None:
+            whole = session[side].get(port) if direction == "input" else None
+            if signed is not None and whole is not None:
+                if whole > signed + SESSION_PS:
+                    disagreements.append((whole - signed, port, side))
+                if whole < signed - SESSION_PS:
+                    lower += 1
+            figures = [figure for figure in (signed, whole) if figure is not None]
+            if not figures:
                 unlisted += 1
                 continue
-            groups.setdefault((direction, side), []).append((view - signed, port))
-    if not failures.check(groups, f"{level}.{corner}.lib: no port matched the sign-off's"):
+            differences.append((direction, side, port, view - min(figures)))
+    summary = {"lower": lower, "disagreements": sorted(disagreements, reverse=True)}
+    return (name, early, late), differences, unlisted, summary
+
+
+def check_port_slack(failures, label, short, table, measured, record_path):
+    """Each port's slack from a Liberty view against sign-off's for that port."""
+    if not failures.check(os.path.isfile(table), f"{label}: no black-box timing at {table}"):
         return
-    for (direction, side), differences in sorted(groups.items()):
-        differences.sort()
-        low, high = differences[0], differences[-1]
-        mean = sum(value for value, _ in differences) / len(differences)
-        failures.note(f"liberty: {level} {short} {direction} {'setup' if side == 'max' else 'hold'}: "
-                      f"{len(differences)} ports, view minus sign-off {low[0]:+.1f} ({low[1]}) to "
-                      f"{high[0]:+.1f} ({high[1]}) ps, mean {mean:+.1f} ps")
-        failures.check(high[0] <= OPTIMISM_PS, f"{level}.{corner}.lib reads {high[1]} {high[0]:.1f} ps better "
+    if not failures.check(os.path.isfile(measured), f"{label}: no reference arrival at {measured}"):
+        return
+    record = read_signoff_timing(record_path)
+    (name, early, late), differences, unlisted, summary = port_differences(table, measured, record)
+    failures.note(f"liberty: {label} {short}: the whole-level session reads {summary['lower']} port checks more than "
+                  f"{SESSION_PS} ps below sign-off's record, whose path for them is not their worst")
+    worst = summary["disagreements"][:1]
+    failures.check(not worst, f"{label} {short}: the whole-level session reads {len(summary['disagreements'])} port "
+                   f"checks better than sign-off's record by over {SESSION_PS} ps, first "
+                   + (f"{worst[0][1]} {worst[0][2]} by {worst[0][0]:.1f} ps" if worst else ""))
+    distance = abs((early + late) / 2 - record["reference"][1])
+    failures.check(name.replace("\\", "") == record["reference"][0] and distance <= REFERENCE_PS,
+                   f"{label} {short}: reference {name} at {(early + late) / 2:.2f} ps, sign-off "
+                   f"{record['reference'][0]} at {record['reference'][1]:.2f} ps")
+    groups = {}
+    for direction, side, port, difference in differences:
+        groups.setdefault((direction, side), []).append((difference, port))
+    if not failures.check(groups, f"{label}: no port matched the sign-off's"):
+        return
+    for (direction, side), values in sorted(groups.items()):
+        values.sort()
+        low, high = values[0], values[-1]
+        mean = sum(value for value, _ in values) / len(values)
+        failures.note(f"liberty: {label} {short} {direction} {'setup' if side == 'max' else 'hold'}: "
+                      f"{len(values)} ports, view minus sign-off {low[0]:+.1f} ({low[1]}) to "
+                      f"{high[0]:+.1f} ({high[1]}) ps, mean {mean:+.1f} ps, against sign-off or the whole level")
+        failures.check(high[0] <= OPTIMISM_PS, f"{label} reads {high[1]} {high[0]:.1f} ps better "
                        f"than sign-off, over {OPTIMISM_PS} ps")
-        failures.check(low[0] >= -PESSIMISM_PS, f"{level}.{corner}.lib reads {low[1]} {-low[0]:.1f} ps worse "
+        failures.check(low[0] >= -PESSIMISM_PS, f"{label} reads {low[1]} {-low[0]:.1f} ps worse "
                        f"than sign-off, over {PESSIMISM_PS} ps")
     if unlisted:
-        failures.note(f"liberty: {level} {short}: {unlisted} port checks have no path of their own in sign-off's record")
+        failures.note(f"liberty: {label} {short}: {unlisted} port checks have no path in either")
+
+
+def report_margins(failures, label, path):
+    """Count the margins that the view's generator put on its arcs."""
+    if not failures.check(os.path.isfile(path), f"{label}: no margin table at {path}"):
+        return
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    kinds = {}
+    for row in rows:
+        key = f"{row['direction']} {'setup' if row['side'] == 'max' else 'hold'}"
+        kinds.setdefault(key, []).append((float(row["margin_ps"]), row["port"]))
+    parts = [f"{key} {len(values)} ports up to {max(values)[0]:.1f} ps ({max(values)[1]})"
+             for key, values in sorted(kinds.items())]
+    failures.note(f"liberty: {label} margins: " + ("; ".join(parts) if parts else "none"))
 
 
 # Budget sets
@@ -806,7 +877,7 @@ def command_check(arguments):
         ("gds", lambda: check_gds(failures, arguments.handoff)),
         ("netlists", lambda: check_netlists(failures, arguments.handoff, arguments.signoff)),
         ("lef", lambda: check_lefs(failures, arguments.handoff, arguments.top_slice_views, arguments.top_def)),
-        ("spef", lambda: check_spef(failures, arguments.handoff)),
+        ("spef", lambda: check_spef(failures, arguments.handoff, arguments.signoff)),
         ("sdc", lambda: check_sdc(failures, arguments.handoff, arguments.signoff)),
         ("liberty", lambda: check_liberty_views(failures, arguments.handoff, arguments.ports, arguments.signoff,
                                                 arguments.top_slice_views)),
@@ -871,6 +942,13 @@ def command_liberty_diff(arguments):
     return failures.close("liberty difference")
 
 
+def command_port_slack(arguments):
+    failures = Failures(None)
+    check_port_slack(failures, arguments.label, arguments.short, arguments.table, arguments.reference,
+                     arguments.signoff_timing)
+    return failures.close("port slack")
+
+
 def command_liberty_plant(arguments):
     with open(arguments.liberty) as handle:
         text = handle.read()
@@ -926,6 +1004,14 @@ def main():
     difference.add_argument("--tolerance", type=float, default=SLICE_ARC_PS, help="ps")
     difference.add_argument("--report")
     difference.set_defaults(run=command_liberty_diff)
+
+    slack = commands.add_parser("port-slack", help="one view's black-box port slack against sign-off")
+    slack.add_argument("--label", required=True)
+    slack.add_argument("--short", required=True, help="corner: SS, TT or FF")
+    slack.add_argument("--table", required=True)
+    slack.add_argument("--reference", required=True)
+    slack.add_argument("--signoff-timing", required=True)
+    slack.set_defaults(run=command_port_slack)
 
     plant = commands.add_parser("liberty-plant", help="a copy of a Liberty file with one table value moved")
     plant.add_argument("--liberty", required=True)

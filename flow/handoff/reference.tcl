@@ -27,3 +27,21 @@ puts $table "register\tearly_ps\tlate_ps"
 puts $table "$name\t$early\t$late"
 close $table
 puts "reference: $name clocked at $early to $late ps"
+
+# Write each port's worst setup and hold slack in the whole level, on the same
+# parasitics. Sign-off keeps one path for each end, so a port whose worst path
+# ends where another start binds has no figure of its own there.
+set part $::env(HANDOFF_OUT).ports.part
+set table [open $part w]
+puts $table "port\tdirection\tsetup_ps\thold_ps"
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set row [list [get_full_name $port] [get_property $port direction]]
+    foreach property {slack_max slack_min} {
+        set slack [get_property $port $property]
+        lappend row [expr {[string is double -strict $slack] ? [format %.3f $slack] : ""}]
+    }
+    puts $table [join $row \t]
+}
+close $table
+file rename -force $part [file rootname $::env(HANDOFF_OUT)].ports.tsv
+puts "reference: port slack of the whole level written"

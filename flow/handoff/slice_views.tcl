@@ -19,14 +19,12 @@ foreach line [split $text \n] {
 close $copy
 read_constraints $views_sdc
 
-# Extract the corner's own parasitics from the final database, after the
-# constraints, so that the budgets' reference register is picked as for the
-# views the top was closed on. The ASAP7 platform has one set of extraction
-# rules, so every corner extracts with the same file.
-extract_parasitics -ext_model_file [file join $platform(dir) $platform(rc_rules)]
-set spef [file join $build_dir views.$corner.spef]
-write_spef $spef
-read_spef $spef
+# Read the parasitics that sign-off timed at this corner, after the constraints,
+# so that the budgets' reference register is picked on the annotated tree. Time
+# them as the tables give them, without the placer's aim at sign-off, which
+# would count crosstalk on top of the sign-off's own wires.
+read_spef $::env(SLICE_SPEF)
+run_hook plain_timing
 
 write_timing_model -library_name mdf_slice_$corner [file join $build_dir mdf_slice.$corner.lib]
 
