@@ -758,11 +758,19 @@ def check_budgets(failures, handoff, budgets):
     if not failures.check(os.path.isfile(table), f"no budget table at {table}"):
         return
     with open(table) as handle:
-        rows = list(csv.DictReader(handle))
+        reader = csv.DictReader(handle)
+        rows = list(reader)
+        columns = reader.fieldnames or []
+
+    # Version columns, in order
+    known = ("v1", "v2_draft", "v2", "v3")
+    listed = columns[columns.index("check") + 1:columns.index("figure")] if {"check", "figure"} <= set(columns) else []
+    failures.check(tuple(listed) == known, f"budgets.csv: version columns {listed}, expected {list(known)}")
+
     checked = 0
     versions = {}
     for row in rows:
-        for version in ("v1", "v2", "v3"):
+        for version in known:
             if not row.get(version):
                 continue
             path = os.path.join(budgets, f"mdf_slice.{row['mode']}.{version}.sdc")
@@ -779,6 +787,8 @@ def check_budgets(failures, handoff, budgets):
                                f"{os.path.basename(path)} gives {value}")
                 checked += 1
     failures.note(f"budgets: {len(rows)} port groups, {checked} values checked against {len(versions)} budget sets")
+    for path in sorted(glob.glob(os.path.join(budgets, "mdf_slice.*.sdc"))):
+        failures.check(path in versions, f"{os.path.basename(path)} has no column in budgets.csv")
     for mode, latest in (("func", "v2"), ("shift", "v3")):
         current = f"constraints/mdf_slice.{mode}.sdc"
         path = os.path.join(budgets, f"mdf_slice.{mode}.{latest}.sdc")
