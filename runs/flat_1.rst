@@ -79,24 +79,30 @@ came from stage B beside the row.
 Budget revision
 ---------------
 
-Version 2 of the slice budgets takes these losses into the slice, so that the
-slice closes against what the flat design gives it. These values follow from
-the table above with 10 ps of margin. They are not applied yet, and the slice
-has not been closed again against them.
+The first table of version 2 below is superseded and was never signed off.
+It added the whole loss of each port plus 10 ps of margin, which left
+``cap_out`` no window between setup and hold. The slice was closed and signed
+off on functional version 2 of commit d53492a, which adds the loss less the
+20 ps that the flat correlation allows, plus 10 ps
+(``constraints/budgets/mdf_slice.func.v2.sdc``, and Bagheria-MDF plan, section
+Slice port budget revisions). Of the first table, only the client ports'
+580 ps of setup was committed, as the draft of commit 0acffd5
+(``constraints/budgets/mdf_slice.func.v2_draft.sdc``). The trials that decided
+between them are in runs/slice_budgets_2.rst.
 
-===========================  ===========  ===========  =============================
-Ports                        Version 1    Version 2    Reason
-===========================  ===========  ===========  =============================
-cl_* in and out, setup       520 ps       580 ps       top port buffer 40 ps more than
-                                                       planned, 8 ps of clock offset
-cl_* out, hold               0 ps         -35 ps       output hold lost 33 ps flat
-cap_in                       430 ps       530 ps       north strip wire and buffer
-cap_out, setup               430 ps       500 ps       south strip wire and buffer
-cap_out, hold                0 ps         -60 ps       hold lost 49 ps at FF
-scan_in, func                300 ps       600 ps       block pin to the column end
-scan_out, func               300 ps       660 ps       column end to the block pin
-rsp_cleared, hold            0 ps         -35 ps       hold lost 27 ps
-===========================  ===========  ===========  =============================
+===========================  =========  ===========  ============  =============================
+Ports                        Version 1  First table  Signed off    Reason of the first table
+===========================  =========  ===========  ============  =============================
+cl_* in and out, setup       520 ps     580 ps       555 in,       top port buffer 40 ps more than
+                                                     565 out       planned, 8 ps of clock offset
+cl_* out, hold               0 ps       -35 ps       -15 ps        output hold lost 33 ps flat
+cap_in                       430 ps     530 ps       510 ps        north strip wire and buffer
+cap_out, setup               430 ps     500 ps       490 ps        south strip wire and buffer
+cap_out, hold                0 ps       -60 ps       -40 ps        hold lost 49 ps at FF
+scan_in, func                300 ps     600 ps       580 ps        block pin to the column end
+scan_out, func               300 ps     660 ps       640 ps        column end to the block pin
+rsp_cleared, hold            0 ps       -35 ps       -20 ps        hold lost 27 ps
+===========================  =========  ===========  ============  =============================
 
 What was not run
 ----------------
