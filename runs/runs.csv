@@ -16,6 +16,13 @@ slice-signoff-1,8cf6757,mdf_slice,signoff,37.5,0,11.6,0,0,,35120,"SIGNOFF FAIL, 
 slice-signoff-2,cb7d2d9,mdf_slice,signoff,39.4,0,11.5,0,0,5297.6,35246,"SIGNOFF PASS; sign-off's own extraction at SS and FF; runs/slice_signoff_2.rst"
 top-signoff-1,85b0f09,mdf_top,signoff,-23.4,-299.9,-6.4,0,,,,"slack fails on cl_tready setup and in_data hold; drc not finished when recorded; runs/top_signoff_1.rst"
 flat-1,85b0f09,mdf_top+8x mdf_slice,flat timing,6.6,0,17.0,,,,,"worst slice port slack flat at SS and FF; 9766 of 49536 port checks over 20 ps from the slice sign-off; runs/flat_1.rst"
+slice-budgets-A1,,mdf_slice,"clock tree, stopped",-287,,,,,,,"trial A1: first table of runs/flat_1.rst (client 580/-35, cap_in 530, cap_out 500/-60, scan 600 and 660, rsp_cleared -35), flow of runs/slice_route_2.rst; WNS is cap_out at SS after the tree; placement hold buffers legalized beyond the macros; hold repair at its cap of 40% at 10388 buffers; runs/slice_budgets_2.rst"
+slice-budgets-A2,,mdf_slice,"clock tree, stopped",-70,,-28.5,,,,,"trial A2: budgets of A1, repair cells on capture paths join the capture band; WNS is cl_tready after the tree, hold is cap_out; hold repair at its cap at 10380 buffers; runs/slice_budgets_2.rst"
+slice-budgets-A3,,mdf_slice,"global route, stopped",-13.4,,-35.9,,,,,"trial A3: budgets of A1, flow of A2 with delay cells HB1 to HB4 free for repair after the tree; WNS is cap_out at SS, hold is cl_tready (cap_out -17.0 at FF on the same layout); delay cells not kept; runs/slice_budgets_2.rst"
+slice-budgets-B,,mdf_slice,"global route, stopped",,,-40.4,,,,,"trial B: only the client setup budgets moved, to 580 ps; flow of A2; hold is cl_tready to registers 48 ps after the mean; repair gave its pads back for setup; runs/slice_budgets_2.rst"
+slice-budgets-B2,0acffd5,mdf_slice,routed,23.6,,10.6,,,,,"trial B2: budgets of B, committed as the draft of version 2 (0acffd5); flow of A2 plus a pad on the branch of each hold end with the most setup slack; setup and hold from sign-off's slack check; runs/slice_budgets_2.rst"
+slice-budgets-C,,mdf_slice,"detailed placement, failed",,,,,,,,"trial C: version 2 but client ports at 580 ps; flow of B2; detailed placement failed in the capture band, 147 sites short; runs/slice_budgets_2.rst"
+slice-budgets-C2,,mdf_slice,"global route, stopped",-7.4,,-12.7,,,,,"trial C2: budgets of C; flow of B2 with the capture band 4.32 um high; setup and hold both on cl_tready registers; version 2 with 555 in and 565 out then routed as slice-route-3 (trial D); runs/slice_budgets_2.rst"
 slice-route-3,9676477,mdf_slice,routed and filled,7.1,0,4.0,0,0,5237.2,34429,"version 2 budgets (client 555 in / 565 out, capture 510 / 490 with -40 hold, scan 580 / 640); repair cells on capture paths kept in a 4.32 um band; 14 hold pads on branches with setup slack; extracted, SS and FF together, at the placer's sign-off aim; register skew 20.0 ps SS, 16.9 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/slice_route_3.rst)"
 slice-signoff-3,eafeced,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"SIGNOFF PASS on functional version 2 and shift version 3 budgets; layout of slice-route-3 (9676477), run on the tree committed as eafeced; sign-off's own extraction at SS and FF; runs/slice_signoff_3.rst"
 top-route-6,87732e6,mdf_top,routed and filled,5.5,0,4.1,0,0,1933.9,14020,"version 2 slice views (runs/slice_route_3.rst); ECO stage on the routed top: 34 late-path buffers swapped (before: -13.1 setup at the aim, -7.7 at sign-off on 16 cl_tready ends) and 466 on the column-end cap_in and scan_in paths; extracted, SS and FF, at the placer's sign-off aim; taps within 2.1 ps SS and 2.5 ps FF; area is sign-off's cell area, cells are sign-off's placed cells (runs/top_route_4.rst)"
