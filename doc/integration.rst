@@ -224,8 +224,9 @@ View                                       Level    Notes
 ``LEVEL.rc_max.spef``, ``rc_min``          both     from the final database; this kit has one
                                                     set of extraction rules
 ``LEVEL.func.sdc``, ``shift``              both     standalone, every number resolved
-``budgets/``                               slice    every version of the slice budgets, with
-                                                    the figure and reason of each change
+``budgets/``                               slice    every version of the slice budgets and the
+                                                    draft of functional version 2, with the
+                                                    figure and reason of each change
 ``flat/``                                  block    flat timing reports and the scan enable pass
 ``mdf_top.pins.csv``                       top      every pin with its edge, layer and place
 =========================================  =======  ==============================================
@@ -242,9 +243,13 @@ Open items
 
 Nothing is open in ``signoff/pending``. These points stand:
 
-- The slice port budgets of the shift mode were revised twice, against the
-  plan's rule of one revision (Bagheria-MDF plan, Slice port budget
-  revisions).
+- The slice port budgets of both modes were revised twice, against the plan's
+  rule of one revision (Bagheria-MDF plan, Slice port budget revisions). In
+  the functional mode a draft that gave the client ports 580 ps was timed and
+  replaced by version 2, because it no longer closed once the other ports were
+  revised. In the shift mode the first revision left out the top's wires on
+  ports that cross to a block pin. The slice is signed off on functional
+  version 2 and shift version 3.
 - Five mutants of the sign-off's draw survive its benches, under its bars.
   The two stuck values of ``cancel & pending_log`` in the slice's cursor are
   proved equivalent. Three counter bits (the slice's ``delivered_word[19]``

@@ -684,15 +684,24 @@ The budgets are to be revised exactly once, from the first flat run
 both corners, no slice port path may have a slack more than 20 ps worse than
 the slice's own sign-off gave for that port.
 
-The functional budgets were revised once, to functional version 2 (commit
-d53492a). The shift-mode budgets were revised twice, so the rule of one
-revision is missed for the shift mode. Shift version 2 (commit d53492a) came
-from the first flat run with the functional rule alone, and shift version 3
-(commit eafeced) followed the second flat run (runs/flat_2.rst), which showed
-that shift version 2 had left out the top's wires and buffers on every port
-that crosses to a block pin. The functional budgets did not change after the
-first flat run, and the budgets are not to change again. The slice was closed
-on functional version 2 and shift version 3.
+The rule of one revision is missed in both modes, because each mode's budgets
+were revised twice. In the functional mode, the draft of version 2 (commit
+0acffd5) moved only the client ports, from 520 to 580 ps in and out, which is
+the first table's value in runs/flat_1.rst. It was committed first so that
+the top's 23.4 ps miss into ``cl_tready`` could be cleared, and the slice met
+it on its own (trial B2, +23.6 ps of setup and +10.6 ps of hold at sign-off's
+slack check). With the other ports revised by the rule below, 580 ps no
+longer closed (trial C2, -7.4 ps of setup and -12.7 ps of hold on the
+``cl_tready`` registers). Functional version 2 (commit d53492a) replaced the
+draft with 555 ps in and 565 ps out, which closed (trial D,
+runs/slice_route_3.rst). In the shift mode, shift version 2 (commit d53492a)
+came from the first flat run with the functional rule alone, and shift
+version 3 (commit eafeced) followed the second flat run (runs/flat_2.rst),
+which showed that shift version 2 had left out the top's wires and buffers on
+every port that crosses to a block pin. The slice was closed on functional
+version 2 and shift version 3, neither has changed since, and the budgets are
+not to change again. Every set, the draft included, is kept in
+``constraints/budgets/`` with ``budgets.csv``.
 
 A port whose flat slack was L ps worse than the slice sign-off gave, with
 L over 20 ps, is tightened by L - 20 ps plus 10 ps of margin, rounded up to

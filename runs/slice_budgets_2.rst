@@ -41,6 +41,10 @@ C2      as C                                as B2, capture band 4.32 um high    
 D       version 2 as in the plan            as C2                                        routed (runs/slice_route_3.rst)
 ======  ==================================  ===========================================  =======================================
 
+Trial B2's budgets were committed as the draft of version 2 (commit 0acffd5,
+kept as ``constraints/budgets/mdf_slice.func.v2_draft.sdc``). After trial C2
+they were replaced by version 2 (commit d53492a), on which trial D routed.
+
 What the trials decided
 -----------------------
 

@@ -69,10 +69,13 @@ Hold buffers are 33.6% of the slice's cells and 8.7% of the top's
 Nothing fails a check. These points stand, each with its reason in the run
 records:
 
-- The slice port budgets were to be revised exactly once. The functional
-  budgets were; the shift-mode budgets were revised twice, because the first
-  revision left out the top's wires on ports that cross to a block pin
-  (Bagheria-MDF plan, Slice port budget revisions).
+- The slice port budgets were to be revised exactly once, and both modes were
+  revised twice (Bagheria-MDF plan, Slice port budget revisions). In the
+  functional mode a draft that gave the client ports 580 ps (commit 0acffd5)
+  was timed in the slice and then replaced by version 2 (commit d53492a),
+  because 580 ps no longer closed once the other ports were revised. In the
+  shift mode the first revision left out the top's wires on ports that cross
+  to a block pin.
 - Of the eight mutants that survived the earlier sign-offs, the bench now
   catches three, and the two stuck values of `cancel & pending_log` in the
   cursor are proved equivalent (`make survivor-proofs`). Three counter bits
