@@ -62,9 +62,10 @@ Port timing
 -----------
 
 Timing at the ports is the specification's. The delays below are the time
-taken outside the block, counted from the mean clock arrival at the block's
-registers, and every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a
-5 fF load. Every minimum delay is 0 ps.
+taken outside the block, counted from the clock arrival at the block's
+registers as section Clock gives it. Every port is timed with a
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load, and every minimum delay is
+0 ps.
 
 ====================================  ==========  ==========
 Ports                                 ``func``    ``shift``
@@ -89,21 +90,107 @@ Clock
 Inside the block the clock crosses the spine to four row taps, one for each
 pair of slices, and the top's own registers are held back to line up with the
 slices' registers. The insertion delay from the pin to the registers is
-therefore large, and both levels count their port budgets from the mean
-arrival at their own registers. In the flat timing of the signed-off block
-(runs/make_signoff_1.rst):
+therefore large. Both levels count their port delays from the clock at one
+register of their own, the one whose arrival lies nearest the mean of them
+all. The timer takes that register's late arrival for the maximum delays and
+its early arrival for the minimum delays. The flat timing reports late
+arrivals only, with the 5% derate on every clock cell and wire:
 
 ======================================  ==============  ==============
 Figure                                  SS              FF
 ======================================  ==============  ==============
-Mean clock arrival, top registers       563.7 ps        362.0 ps
+Late clock arrival, mean of the top's   563.7 ps        362.0 ps
+registers
 Slices' registers after the top's       +5.1 to +12.4   +2.1 to +9.3
                                         ps              ps
 Spread of the four row taps             5.8 ps          5.9 ps
 ======================================  ==============  ==============
 
-``make signoff`` fails if the taps spread by more than 10 ps or a slice's
-registers sit more than 20 ps from the top's (``make check-clocks``).
+The mean arrivals are those of the final flat run (runs/flat_2.rst). The
+flat timing of ``make signoff`` gave the same offsets and tap spread
+(runs/make_signoff_1.rst). ``make signoff`` fails if the taps spread by more
+than 10 ps or a slice's registers sit more than 20 ps from the top's (``make
+check-clocks``). The slices' offset lies inside the block, and the block's
+figures already include it.
+
+Clock at the neighbouring blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays of the block are what its neighbours get only when their
+registers see each clock edge when the block's registers do. Each port's
+partner is given below with the figure from Port timing.
+
+==================  ============================================  =========  ======
+Neighbour           Ports                                         Direction  Figure
+==================  ============================================  =========  ======
+feed handler        ``in_valid``, ``in_data``                     in         400 ps
+feed handler        ``in_ready``                                  out        400 ps
+feed handler        ``cap_in``                                    in         355 ps
+client MACs         ``cl_tready``                                 in         445 ps
+client MACs         ``cl_tdata``, ``cl_tvalid``, ``cl_tlast``,    out        445 ps
+                    ``cl_tuser``
+status receiver     ``st_ready``                                  in         445 ps
+status receiver     ``st_valid``, ``st_data``                     out        445 ps
+recording block     ``cap_out``                                   out        355 ps
+==================  ============================================  =========  ======
+
+Every arrival below is counted from the edge at the block's ``clk`` pin. The
+early arrivals of the block are derived from the late ones (0.95 / 1.05 of
+them), since no run reports them.
+
+====================================  ========================  ========================
+Neighbour register                    Setup at SS               Hold at FF
+====================================  ========================  ========================
+drives a block input                  late arrival at most      early arrival at least
+                                      563.7 ps                  327.5 ps
+takes a block output                  early arrival at least    late arrival at most
+                                      563.7 ps                  327.5 ps
+====================================  ========================  ========================
+
+With these arrivals each figure is exactly what the neighbour has for its
+clock-to-output, wire and setup, and a path needs no minimum delay beyond the
+hold time of the register that takes it. If a neighbour register's arrival
+differs from the one in the table by d ps, positive when it is later, the
+budget moves by d:
+
+====================================  ========================  ========================
+Neighbour register                    Setup at SS               Hold at FF
+====================================  ========================  ========================
+drives a block input                  figure - d                needs -d ps of minimum
+                                                                delay when d is negative
+takes a block output                  figure + d                needs d ps of minimum
+                                                                delay when d is positive
+====================================  ========================  ========================
+
+For example, MAC registers whose arrivals are all 20 ps after those of the
+table have 425 ps on ``cl_tready`` and 465 ps on the client outputs at SS, and
+at FF their paths from the client outputs need 20 ps of minimum delay as
+well as the registers' hold time. The block's latency grows by a factor of
+1.56 from FF to SS (563.7 / 362.0). A neighbour whose clock scales by another
+factor can meet its arrival at one corner only, and the difference at the
+other corner is the d of the rule.
+
+On-chip variation on a latency this long is large. 5% of 563.7 ps is 28.2 ps
+at SS and 5% of 362.0 ps is 18.1 ps at FF (26.8 ps and 17.2 ps of the
+latency without derate). The block's sign-off has already taken its own
+share, because the table holds the neighbours to the block's late arrival
+for setup and its early arrival for hold. A neighbour register has the same spread between its own late and early
+arrival, so it cannot meet both rows of the table at once. Take a neighbour
+whose clock path from the chip's last common point is as long as the block's
+and whose late arrival at SS is 563.7 ps. Its early arrival is then about
+510.0 ps, and the setup figures of the block's outputs shrink by about 54 ps
+(445 ps to about 391 ps, ``cap_out`` 355 ps to about 301 ps, ``in_ready`` 400
+ps to about 346 ps), while the inputs keep theirs. At FF the same neighbour's
+late arrival is 362.0 ps, 34.5 ps after the block's early arrival, so its
+paths from the block's outputs need about 34 ps of minimum delay, and those
+into the block need none. Clocking the neighbour earlier moves part of this
+onto the inputs, by the rule above, but the sum stays. Only the clock path
+above the chip's last common point is free of it, because the timer removes
+the pessimism on a common path.
+
+No timing of the chip was run. The arrivals, the rule and the figures under
+on-chip variation follow from the block's port delays, the arrivals that the
+flat run reports and the way the timer counts from a reference register.
 
 Reset
 -----
