@@ -783,3 +783,54 @@ run the slices' registers sit 5.1 to 12.4 ps after the top's at SS and 2.1
 to 9.3 ps at FF, the four taps agree within 5.9 ps, every slice port path has
 positive slack at both corners, and none is more than 20 ps worse than the
 slice's own sign-off (runs/flat_2.rst).
+
+Top port buffers
+~~~~~~~~~~~~~~~~
+
+The top buffers every port that switches with a ``BUFx2_ASAP7_75t_R``
+(``port_buffer`` in ``flow/top/settings.tcl``). The floorplan stage inserts
+the buffers and marks each one do-not-touch (``flow/top/1_floorplan.tcl``),
+and global placement locks each client port's buffer in the outer gap in line
+with its pin (``flow/top/4_global_place.tcl``). The mark keeps every repair
+from resizing or removing a port buffer, and the ECO stage's buffer swaps
+pass over them as well (``flow/top/11_eco.tcl``).
+
+The buffers were added because the sign-off's electrical check failed on
+2,222 ports without one, and the mark was set because the repairs would
+otherwise have taken them out again (runs/top_route_3.rst, and the comment in
+the floorplan stage). No record gives a reason for the cell or for fixing
+its size, and the choice was not weighed against the budget cost at the time.
+The design shows the engineering reason. ``BUFx2`` is the smallest buffer
+that the flow may use (0.27 um, five sites), and the gap placement gives each
+of the 2,176 client buffers a slot of six sites in the 3.5 um outer gap. RVT
+is the slowest threshold, and the client outputs had missed hold by 24.3 ps
+at SS before the buffers were added (runs/top_route_3.rst). The fixed size is a side effect of
+the mark, which stops resizing as well as removal.
+
+Version 1 of the slice budgets allowed 46 ps for the top's port buffer. The
+first flat run put about 40 ps of the client ports' loss on the buffer, and
+part of the 90.1 ps that ``cap_in`` lost at the column ends with the north
+strip's wire (runs/flat_1.rst). Version 2 took this out of the slice budgets.
+
+=================================  ============  ============  ============
+Ports                              Version 1     Version 2     Taken from
+                                                               the slice
+=================================  ============  ============  ============
+``cl_tready``, setup               520 ps        555 ps        35 ps
+client outputs, setup              520 ps        565 ps        45 ps
+``cap_in``, setup                  430 ps        510 ps        80 ps
+=================================  ============  ============  ============
+
+The slice met the tighter client budgets only with the flow's new hold pads
+(trials B and B2 in runs/slice_budgets_2.rst), because ``cl_tready`` then
+both missed hold and was setup-critical. The ECO stage later gave the
+column-end ``cap_in`` and ``scan_in`` paths faster buffers (466 swaps,
+runs/top_route_4.rst), but not the port buffers themselves.
+
+A derivative would choose the port buffer with the budgets. It would time
+the routed cell in the outer gap before version 1 is set, and budget that
+delay. It would keep the buffers from removal but leave their size to the
+repairs and the ECO stage, with a slot wide enough for a ``BUFx4``, so that
+setup-critical ports (``cl_tready``, and ``cap_in`` at the column ends) get
+a faster cell and the client outputs keep a slow one only where their hold
+needs it.
