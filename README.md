@@ -14,20 +14,10 @@ so the block has 48.
 
 <img src="runs/make_signoff_1_top.png" alt="Routed top level" width="160">
 
-## Release 1.0
+## Results
 
-Release 1.0 is commit dae3a13. `make signoff` rebuilt both levels from a
-clean checkout at commit d112c28 and signed them off (runs/make_signoff_1.rst),
-and `make release` then passed the release bars on the same layouts at commit
-dae3a13 (runs/release_1.rst). The commits between add only tests, their make
-targets, the simulator's options for them and the landing checks, none of
-which the layout or the sign-off reads, and the commits after change only
-documents, records and the landing checks. Both
-levels end in SIGNOFF PASS in both runs, the flat timing across both levels
-is clean at both corners in both modes, and every check of the project's own
-passes. Nothing is open in `signoff/pending`. The RTL has been frozen since
-commit 404fe90 (Bagheria-MDF plan, RTL freeze). The figures below come from
-the run of commit d112c28 unless their row names another.
+The figures below come from `make signoff` at commit d112c28, the build of
+release 1.0, unless their row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,6 +43,45 @@ The SRAMs are timed and powered by the macro's typical view, with a 10%
 derate, and those figures are estimates. The DRC of each level ran on the
 windows that the sign-off command draws, 516 of the top's 2,580 and 52 of the
 slice's 260.
+
+## Releases
+
+A release is named by the commit at which its layouts, sign-off and hand-off
+views were built, and by the commit at which `make release` ran on them.
+
+| Release | Layouts, sign-off and hand-off | Release run | Records |
+|---|---|---|---|
+| 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
+| 1.0.1 | not yet built | not yet run | see Release 1.0.1 below |
+
+### Release 1.0
+
+`make signoff` rebuilt both levels on a fresh clone of commit d112c28 and
+signed them off (runs/make_signoff_1.rst), and `make handoff` built the views
+there from the same layouts (runs/handoff_1.rst). The clone was then brought
+to commit dae3a13, and `make release` passed the release bars on the same
+layouts (runs/release_1.rst). Both levels end in SIGNOFF PASS in both runs,
+the flat timing across both levels is clean at both corners in both modes,
+and every check of the project's own passes. Nothing is open in
+`signoff/pending`. The RTL has been frozen since commit 404fe90
+(Bagheria-MDF plan, RTL freeze).
+
+These commits came after d112c28. None of them changes the RTL, the
+constraints' timing, the layout scripts or the sign-off configuration.
+
+| Commits | What changed |
+|---|---|
+| 7e53030, 4795801 | the wrap bench, the survivor runs and proofs, the runs from a random start, their make targets and the simulator's options for them (before the release run) |
+| dae3a13 | the packages that the landing checks install (the release run's commit) |
+| 10c74f7 | the record of make signoff, `runs/signoff.csv` as its `--record` wrote it, and the simulator threads of the landing checks |
+| edcdb49, 9100159, fbbc3e0, ed3e6a9, f2ed30a, 0b0dab5, 52ab3ee, b666037, 594f77f | run records, the integration notes, the plan, the tools page and this README |
+| b7c829e | the title line, a comment, of each budget set in `constraints/budgets/`. The hand-off check compares these files with the hand-off's copies, so the hand-off of release 1.0 no longer passes it |
+
+### Release 1.0.1
+
+Release 1.0.1 corrects the records, hand-off views and integration notes of
+release 1.0 and does not change the layouts. Its commits, runs and records
+are entered here when it is built.
 
 ## Size
 
