@@ -35,3 +35,6 @@ top-signoff-3,d112c28,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make signoff 
 flat-4,d112c28,mdf_top+8x mdf_slice,flat timing,18.2,0,1.6,,,,,"make signoff from a fresh clone; whole design at SS and FF in both modes; worst slice port +35.6 setup SS, +16.1 hold FF; 0 of 49536 port checks over 20 ps; scan enable hold +56.1 SS, +8.9 FF; runs/make_signoff_1.rst"
 slice-release-1,dae3a13,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"make release on the layouts of slice-signoff-4; SIGNOFF PASS under the release bars, 29 checks, record check within bounds; mutants 96.7% and 80% without the extra bench; runs/release_1.rst"
 top-release-1,dae3a13,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make release on the layouts of top-signoff-3; SIGNOFF PASS under the release bars, 30 checks, record check within bounds; DRC on the 516 windows the command drew; runs/release_1.rst"
+slice-signoff-5,b7c829e,mdf_slice,signoff,33.5,0,9.2,,,5237.2,34429,"make signoff from a fresh clone, alone on 15 cores; SIGNOFF PASS, 28 checks; sign-off 633 s; figures as printed by the run, logs not committed; runs/make_signoff_2.rst"
+top-signoff-4,b7c829e,mdf_top,signoff,11.1,0,1.6,,,,,"make signoff from a fresh clone, alone on 15 cores; SIGNOFF PASS, 29 checks; sign-off 2107 s; figures as printed by the run, logs not committed; runs/make_signoff_2.rst"
+flat-5,b7c829e,mdf_top+8x mdf_slice,flat timing,18.2,0,1.6,,,,,"make signoff from a fresh clone, alone on 15 cores; whole design at SS and FF; 0 of 49536 port checks over 20 ps; scan enable hold +56.1 SS, +8.9 FF; make signoff 3324 s in all; runs/make_signoff_2.rst"

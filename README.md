@@ -17,7 +17,9 @@ so the block has 48.
 ## Results
 
 The figures below come from `make signoff` at commit d112c28, the build of
-release 1.0, unless their row names another.
+release 1.0, unless their row names another. A second `make signoff`, on a
+fresh clone of commit b7c829e, gave the same sign-off verdicts and the same
+slice, top and flat timing figures (runs/make_signoff_2.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -130,7 +132,7 @@ project's own tests that need no layout.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; 98 minutes from a clean checkout |
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst) and 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst) |
 | `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes |
 | `make handoff` | the views for chip integration in `build/handoff/` |
 | `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
