@@ -687,9 +687,9 @@ the slice's own sign-off gave for that port.
 The rule of one revision is missed in both modes, because each mode's budgets
 were revised twice. In the functional mode, the draft of version 2 (commit
 0acffd5) moved only the client ports, from 520 to 580 ps in and out, which is
-the first table's value in runs/flat_1.rst. It was committed first so that
-the top's 23.4 ps miss into ``cl_tready`` could be cleared, and the slice met
-it on its own (trial B2, +23.6 ps of setup and +10.6 ps of hold at sign-off's
+the first table's value in runs/flat_1.rst. It answered the top's 23.4 ps
+miss into ``cl_tready`` (runs/top_signoff_1.rst), and the slice met it on its
+own (trial B2, +23.6 ps of setup and +10.6 ps of hold at sign-off's
 slack check). With the other ports revised by the rule below, 580 ps no
 longer closed (trial C2, -7.4 ps of setup and -12.7 ps of hold on the
 ``cl_tready`` registers). Functional version 2 (commit d53492a) replaced the
