@@ -2,7 +2,7 @@ First flat run
 ==============
 
 This is the first flat timing run across both levels, from which the slice
-budgets are revised once. ``make flat-timing`` read the signed-off slice
+budgets were revised. ``make flat-timing`` read the signed-off slice
 (``runs/slice_signoff_2.rst``: its final netlist and its SS and FF SPEF from
 that sign-off run, under each of the eight instance paths) and the routed top
 of ``runs/top_route_3.rst`` (its final netlist and SPEF from the sign-off
