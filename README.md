@@ -14,20 +14,12 @@ so the block has 48.
 
 <img src="runs/make_signoff_1_top.png" alt="Routed top level" width="160">
 
-## Release 1.0
+## Results
 
-Release 1.0 is commit dae3a13. `make signoff` rebuilt both levels from a
-clean checkout at commit d112c28 and signed them off (runs/make_signoff_1.rst),
-and `make release` then passed the release bars on the same layouts at commit
-dae3a13 (runs/release_1.rst). The commits between add only tests, their make
-targets, the simulator's options for them and the landing checks, none of
-which the layout or the sign-off reads, and the commits after change only
-documents, records and the landing checks. Both
-levels end in SIGNOFF PASS in both runs, the flat timing across both levels
-is clean at both corners in both modes, and every check of the project's own
-passes. Nothing is open in `signoff/pending`. The RTL has been frozen since
-commit 404fe90 (Bagheria-MDF plan, RTL freeze). The figures below come from
-the run of commit d112c28 unless their row names another.
+The figures below come from `make signoff` at commit d112c28, the build of
+release 1.0, unless their row names another. A second `make signoff`, on a
+fresh clone of commit b7c829e, gave the same sign-off verdicts and the same
+slice, top and flat timing figures (runs/make_signoff_2.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,6 +46,45 @@ derate, and those figures are estimates. The DRC of each level ran on the
 windows that the sign-off command draws, 516 of the top's 2,580 and 52 of the
 slice's 260.
 
+## Releases
+
+A release is named by the commit at which its layouts, sign-off and hand-off
+views were built, and by the commit at which `make release` ran on them.
+
+| Release | Layouts, sign-off and hand-off | Release run | Records |
+|---|---|---|---|
+| 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
+| 1.0.1 | not yet built | not yet run | see Release 1.0.1 below |
+
+### Release 1.0
+
+`make signoff` rebuilt both levels on a fresh clone of commit d112c28 and
+signed them off (runs/make_signoff_1.rst), and `make handoff` built the views
+there from the same layouts (runs/handoff_1.rst). The clone was then brought
+to commit dae3a13, and `make release` passed the release bars on the same
+layouts (runs/release_1.rst). Both levels end in SIGNOFF PASS in both runs,
+the flat timing across both levels is clean at both corners in both modes,
+and every check of the project's own passes. Nothing is open in
+`signoff/pending`. The RTL has been frozen since commit 404fe90
+(Bagheria-MDF plan, RTL freeze).
+
+These commits came after d112c28. None of them changes the RTL, the
+constraints' timing, the layout scripts or the sign-off configuration.
+
+| Commits | What changed |
+|---|---|
+| 7e53030, 4795801 | the wrap bench, the survivor runs and proofs, the runs from a random start, their make targets and the simulator's options for them (before the release run) |
+| dae3a13 | the packages that the landing checks install (the release run's commit) |
+| 10c74f7 | the record of make signoff, `runs/signoff.csv` as its `--record` wrote it, and the simulator threads of the landing checks |
+| edcdb49, 9100159, fbbc3e0, ed3e6a9, f2ed30a, 0b0dab5, 52ab3ee, b666037, 594f77f | run records, the integration notes, the plan, the tools page and this README |
+| b7c829e | the title line, a comment, of each budget set in `constraints/budgets/`. The hand-off check compares these files with the hand-off's copies, so the hand-off of release 1.0 no longer passes it |
+
+### Release 1.0.1
+
+Release 1.0.1 corrects the records, hand-off views and integration notes of
+release 1.0 and does not change the layouts. Its commits, runs and records
+are entered here when it is built.
+
 ## Size
 
 The plan sized the block at about 222,000 cells: 26,000 for each slice and
@@ -69,10 +100,13 @@ Hold buffers are 33.6% of the slice's cells and 8.7% of the top's
 Nothing fails a check. These points stand, each with its reason in the run
 records:
 
-- The slice port budgets were to be revised exactly once. The functional
-  budgets were; the shift-mode budgets were revised twice, because the first
-  revision left out the top's wires on ports that cross to a block pin
-  (Bagheria-MDF plan, Slice port budget revisions).
+- The slice port budgets were to be revised exactly once, and both modes were
+  revised twice (Bagheria-MDF plan, Slice port budget revisions). In the
+  functional mode a draft that gave the client ports 580 ps (commit 0acffd5)
+  was timed in the slice and then replaced by version 2 (commit d53492a),
+  because 580 ps no longer closed once the other ports were revised. In the
+  shift mode the first revision left out the top's wires on ports that cross
+  to a block pin.
 - Of the eight mutants that survived the earlier sign-offs, the bench now
   catches three, and the two stuck values of `cancel & pending_log` in the
   cursor are proved equivalent (`make survivor-proofs`). Three counter bits
@@ -98,7 +132,7 @@ project's own tests that need no layout.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; 98 minutes from a clean checkout |
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst) and 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst) |
 | `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes |
 | `make handoff` | the views for chip integration in `build/handoff/` |
 | `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
