@@ -10,6 +10,7 @@ import json
 import math
 import os
 import re
+import subprocess
 import sys
 
 LEVELS = ("mdf_slice", "mdf_top")
@@ -905,8 +906,22 @@ def command_check(arguments):
 
 # Manifest
 
+def source_commit():
+    """The commit of the checkout, which must hold no uncommitted change to a tracked file."""
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                             text=True, check=True).stdout.split("\n")
+    changed = [line for line in changed if line.strip()]
+    return commit, changed
+
+
 def command_manifest(arguments):
     failures = Failures(None)
+    try:
+        commit, changed = source_commit()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise LookupError(f"no commit for the manifest: {error}")
+    failures.check(not changed, f"the checkout has {len(changed)} uncommitted changes, first {changed[:1]}")
     records = {}
     for path in sorted(glob.glob(os.path.join(arguments.records, "*.tsv"))):
         with open(path) as handle:
@@ -934,10 +949,11 @@ def command_manifest(arguments):
     for relative in sorted(set(records) - set(files)):
         failures.fail(f"{relative} was made but is not in the hand-off")
     with open(arguments.out, "w") as handle:
+        handle.write(f"# hand-off built at commit {commit}\n")
         handle.write("file\tbytes\tsha256\tscript\tcommand\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
-    failures.note(f"manifest: {len(rows)} files in {arguments.out}")
+    failures.note(f"manifest: {len(rows)} files in {arguments.out}, built at commit {commit}")
     return failures.close("manifest")
 
 
