@@ -296,34 +296,101 @@ Hand-off views
 
 ``make handoff`` builds ``build/handoff/`` from the signed-off layouts, with a
 folder for each level, and fails on any view that is missing or empty. Its
-``manifest.tsv`` gives each file's size, sha256 and the command that made it
-(runs/handoff_1.rst).
+``manifest.tsv`` names the commit it was built at and gives each file's size,
+sha256 and the command that made it (runs/handoff_2.rst). It refuses a
+checkout with uncommitted changes.
 
-=========================================  =======  ==============================================
-View                                       Level    Notes
-=========================================  =======  ==============================================
-``LEVEL.odb``                              both     routed database after the last stage
-``LEVEL.gds``                              both     the top's with the slice GDS merged
-``LEVEL.lef``                              both     abstract
-``LEVEL.slow.lib``, ``typical``, ``fast``  both     one session a corner, from an SDC without a
-                                                    driving cell
-``LEVEL.v``                                both     final netlist
-``LEVEL.rc_max.spef``, ``rc_min``          both     from the final database; this kit has one
-                                                    set of extraction rules
-``LEVEL.func.sdc``, ``shift``              both     standalone, every number resolved
-``budgets/``                               slice    every version of the slice budgets and the
-                                                    draft of functional version 2, with the
-                                                    figure and reason of each change
-``flat/``                                  block    flat timing reports and the scan enable pass
-``mdf_top.pins.csv``                       top      every pin with its edge, layer and place
-=========================================  =======  ==============================================
+==========================================  =======  ==============================================
+View                                        Level    Notes
+==========================================  =======  ==============================================
+``LEVEL.odb``                               both     routed database after the last stage
+``LEVEL.gds``                               both     the top's with the slice GDS merged, written
+                                                     with zero header dates
+``LEVEL.lef``                               both     abstract
+``LEVEL.slow.lib``, ``typical``, ``fast``   both     functional mode, one session a corner, from
+                                                     the sign-off's parasitics and an SDC without
+                                                     a driving cell, with margins against sign-off
+``LEVEL.v``                                 both     final netlist
+``LEVEL.slow.spef``, ``typical``, ``fast``  both     the parasitics that sign-off timed at SS, TT
+                                                     and FF
+``LEVEL.func.sdc``, ``shift``               both     standalone, every number resolved
+``budgets/``                                slice    every version of the slice budgets and the
+                                                     draft of functional version 2, with the
+                                                     figure and reason of each change
+``flat/``                                   block    flat timing reports and the scan enable pass
+``mdf_top.pins.csv``                        top      every pin with its edge, layer and place
+==========================================  =======  ==============================================
 
-The block's Liberty views read the sign-off's parasitics of their corner and
-lie within about 1 ps of the sign-off at the outputs and within 6.4 ps at the
-inputs (runs/handoff_1.rst). The slice's views are the ones the top was
-closed on, and read 3 to 77 ps pessimistic against the slice's sign-off. The
-hand-off SPEF comes from the flow's extraction, which clocks the top's
-registers about 10 ps earlier than the sign-off's parasitics do.
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. Each is the file that sign-off timed at its corner,
+and the hand-off check compares them byte for byte. The GDS files are written
+without dates, so a rebuilt GDS has the sha256 of the manifest. A GDS from
+before release 1.0.1 carries its stream's date and must be compared on
+content (``make gds-compare``).
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each view is checked as a black box in its level's functional constraints
+against the sign-off of the same corner, port by port. No view may read a
+port better than sign-off by more than 1 ps, for setup or hold. The Liberty
+pin gives a port net as one lumped capacitance, so the driving cell ahead of
+a view is slower than ahead of the routed net, whose resistance hides part
+of the load. Input hold then reads better in the view than in sign-off, by
+up to 8.8 ps on the slice's long ``cap_in`` nets (24 fF) and 6.9 ps on the
+top's ``scan_in`` nets. The views' generator times each raw view against
+sign-off and moves every port check that reads better than sign-off less
+0.5 ps by the difference: the setup and hold tables of inputs, and the
+clock-to-output tables of outputs. The figures below are from
+runs/handoff_2.rst, as view minus sign-off, so a negative figure is
+pessimistic.
+
+=================================  ======  ===============  ===============  ===============  ===============
+View                               Corner  Input setup      Input hold       Output setup     Output hold
+=================================  ======  ===============  ===============  ===============  ===============
+hand-off ``mdf_slice``             SS      -9.8 to -0.5     -2.7 to -0.5     -3.3 to -2.7     -0.5
+                                   FF      -5.4 to -0.5     -2.6 to -0.5     -2.9 to -2.6     -0.5
+``mdf_top``                        SS      -7.3 to -0.5     -0.5             -1.2 to -0.5     -0.5
+                                   FF      -4.6 to -0.5     -0.5             -0.8 to -0.5     -0.5
+slice views the top was closed on  SS      -59.9 to -9.6    -53.6 to -6.1    -49.0 to -4.0    -76.9 to -9.5
+                                   FF      -38.6 to -4.8    -31.3 to -4.6    -27.5 to -2.7    -65.2 to -7.9
+=================================  ======  ===============  ===============  ===============  ===============
+
+The margins hold for the driving cell and load of the level's SDC
+(``BUFx4_ASAP7_75t_L``). A weaker driver on a long input net widens the
+lumped-capacitance error, so you should time such an input flat.
+
+There are two sets of slice views. The hand-off's ``mdf_slice`` views are
+written from the slice's sign-off parasitics and are the ones you should
+use. The flow's own views (``build/mdf_top/layout/slice/``), which the top
+was closed and signed off with, carry the placer's aim at sign-off, which
+counts crosstalk on long wires, and read 3 to 77 ps pessimistic. The top's
+views are written with those flow views, since they are what the top's
+sign-off read. The hand-off check times both sets against the slice's
+sign-off.
+
+Sign-off keeps the worst path of each end, so an input whose worst path ends
+at a register that another start binds has no figure of its own in the
+sign-off's record. For ``in_data[86]`` the record holds the path to
+``u_ingress.word_data[86]`` (154.7 ps at SS) while the port's worst path
+goes to ``u_ingress.skid_data[86]`` (121.7 ps). The check therefore compares
+each input with the lower of the record and a timing session of the whole
+level on the sign-off's parasitics. In release 1.0 this made the top's view
+look up to 33 ps pessimistic on ``in_data``, which it was not.
+
+Scan shift
+~~~~~~~~~~
+
+There are no shift-mode Liberty views. You must time scan shift flat, with
+both levels' netlists and parasitics, as ``make flat`` does. The release run
+of 1.0.1 gave these flat shift-mode figures (runs/make_signoff_3.rst).
+
+======  ============  ===========  ================================================
+Corner  Setup (ps)    Hold (ps)    Worst hold path
+======  ============  ===========  ================================================
+SS      +5,530.2      +19.3        ``u_slice_5`` ``access_valid`` to ``rsp_rdata[0]/SI``
+FF      +5,737.9      +1.6         ``scan_in[9]`` to ``u_status.st_valid/SI``
+======  ============  ===========  ================================================
 
 Open items
 ----------
@@ -343,3 +410,9 @@ Nothing is open in ``signoff/pending``. These points stand:
   and ``position[27]``, the top's ``delivered_word[30]``) are killed only by
   the wrap bench, which the sign-off does not run (runs/make_signoff_1.rst).
 - The top's DRC is sampled, as above.
+- The Liberty views' margins hold for the driving cell and load of each
+  level's SDC. On a long input net a weaker driver reads hold further from
+  the view, so such an input must be timed flat.
+- There are no shift-mode Liberty views, and scan shift must be timed flat.
+- The top's worst hold at FF is +1.6 ps (``scan_in[9]`` to
+  ``u_status.st_valid/SI``), in sign-off and flat.
