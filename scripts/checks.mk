@@ -71,3 +71,22 @@ IR_TOTAL_PCT = 3.0
 check-ir-share:
 	python3 scripts/check_ir_share.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT) \
 		--slice-limits signoff/mdf_slice.limits.toml --top-limits signoff/mdf_top.limits.toml --total $(IR_TOTAL_PCT)
+
+# Hold census of the slice: the ends that miss hold at each corner and the
+# hold buffers, each by the kind of end (scan input, SRAM input, port, other).
+# A reading is stage:wires:unpadded, where unpadded takes the hold buffers out.
+CENSUS_LAYOUT ?= $(CHECK_SLICE_LAYOUT)
+CENSUS_FOLDER ?= $(CHECKS_FOLDER)/census
+CENSUS_READINGS ?= 7_clock_tree:placement:1 7_clock_tree:placement:0 8_global_route:global:0 9_finish:spef:0
+
+.PHONY: hold-census
+hold-census:
+	@mkdir -p $(CENSUS_FOLDER)
+	@for reading in $(CENSUS_READINGS); do \
+		set -- $$(echo $$reading | tr : ' '); \
+		name=$$1.$$2$$([ "$$3" = 1 ] && echo .unpadded); \
+		CENSUS_DB=$(CENSUS_LAYOUT)/$$1.odb CENSUS_WIRES=$$2 CENSUS_UNPADDED=$$3 \
+		CENSUS_OUT=$(CENSUS_FOLDER)/$$name.tsv SLICE_SDC=$(SLICE_SDC) \
+		$(call layout_run,scripts/hold_census.tcl,$(CENSUS_FOLDER)/$$name.log); \
+		grep -h "^census: .*\(ends miss\|serve\)" $(CENSUS_FOLDER)/$$name.log; \
+	done
