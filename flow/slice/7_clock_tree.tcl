@@ -135,6 +135,190 @@ foreach pin $macro_clocks {
     puts [format "Clock: %s from %s through %s on %s, beside %s %.1f um away" [[$pin getInst] getName] [$feed getName] \
         [$buffer getName] [[$pin getNet] getName] [$nearest getName] [microns $distance]]
 }
+
+# Re-order each chain by clock leaf, so that most hops join two flops of one
+# leaf and need no hold padding. Each chain keeps its flops and its first and
+# last flop, so its ports and length stay as they were.
+set hop_master [[ord::get_db] findMaster $scan(hop_buffer)]
+set hop_limit [dbu $scan(hop_limit)]
+
+# Find the flop whose scan input a net reaches through buffers and inverters
+proc next_flop {net} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach pin [$current getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            if {[[$inst getMaster] isSequential] && [[$pin getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+proc leaf_net {flop} {
+    return [[$flop findITerm CLK] getNet]
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Take out buffers and inverters left with no load, back along their inputs
+proc prune_net {net} {
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                return $removed
+            }
+            set driver [$pin getInst]
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
+            return $removed
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+set hop_count 0
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    # Walk the chain from its scan input
+    set flops {}
+    set flop [next_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {$flop ne "NULL"} {
+        lappend flops $flop
+        set flop [next_flop [[$flop findITerm QN] getNet]]
+    }
+    if {[llength $flops] == 0} {
+        error "scan: chain $chain has no flops"
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set crossings 0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        if {[leaf_net [lindex $flops $index]] ne [leaf_net [lindex $flops [expr {$index - 1}]]]} {
+            incr crossings
+        }
+    }
+
+    # Gather each leaf's flops, the leaves in the order in which the old chain met them
+    set groups [dict create]
+    set position 0
+    foreach flop $flops {
+        dict lappend groups [leaf_net $flop] [list $flop $position]
+        incr position
+    }
+    set leaves {}
+    dict for {leaf members} $groups {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 1]
+        }
+        lappend leaves [list $leaf [expr {double($sum) / [llength $members]}]]
+    }
+    set leaves [lmap item [lsort -real -index 1 $leaves] {lindex $item 0}]
+    set leaves [concat [list [leaf_net $first]] [lsearch -all -inline -not -exact $leaves [leaf_net $first]]]
+    if {[leaf_net $last] ne [leaf_net $first]} {
+        set leaves [concat [lsearch -all -inline -not -exact $leaves [leaf_net $last]] [list [leaf_net $last]]]
+    }
+
+    # Order each leaf's flops by nearest neighbour, from the last flop placed
+    set order [list $first]
+    set previous $first
+    foreach leaf $leaves {
+        set members {}
+        foreach member [dict get $groups $leaf] {
+            set flop [lindex $member 0]
+            if {$flop ne $first && $flop ne $last} {
+                lappend members $flop
+            }
+        }
+        while {[llength $members] > 0} {
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach member $members {
+                set here [distance $previous $member]
+                if {$here < $best_distance} {
+                    set best_distance $here
+                    set best $index
+                }
+                incr index
+            }
+            set previous [lindex $members $best]
+            lappend order $previous
+            set members [lreplace $members $best $best]
+        }
+    }
+    if {$last ne $first} {
+        lappend order $last
+    }
+    if {[llength $order] != [llength $flops]} {
+        error "scan: chain $chain re-ordered to [llength $order] flops from [llength $flops]"
+    }
+
+    # Thread the hops that changed, through a buffer beside the driving flop where a hop is long
+    set old_previous [dict create]
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        dict set old_previous [lindex $flops $index] [lindex $flops [expr {$index - 1}]]
+    }
+    set changed 0
+    set removed 0
+    set new_crossings 0
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set from [lindex $order [expr {$index - 1}]]
+        set to [lindex $order $index]
+        if {[leaf_net $from] ne [leaf_net $to]} {
+            incr new_crossings
+        }
+        if {[dict get $old_previous $to] eq $from} {
+            continue
+        }
+        set scan_input [$to findITerm SI]
+        set old_net [$scan_input getNet]
+        $scan_input disconnect
+        incr removed [prune_net $old_net]
+        set net [[$from findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$from getName]_scan"]
+            [$from findITerm QN] connect $net
+        }
+        if {[distance $from $to] > $hop_limit} {
+            set name "scan_hop_[incr hop_count]_$chain"
+            set buffer [odb::dbInst_create $block $hop_master $name]
+            lassign [$from getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set hop_net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $hop_net
+            set net $hop_net
+        }
+        $scan_input connect $net
+        incr changed
+    }
+    puts "Scan: chain $chain, [llength $order] flops on [llength $leaves] leaves, $new_crossings hops between leaves (was $crossings), $changed hops changed, $removed buffers left without load removed"
+}
+puts "Scan: $hop_count buffers on long hops after re-ordering"
 detailed_placement
 global_connect
 
@@ -144,6 +328,7 @@ read_constraints $::env(SLICE_SDC)
 set_wire_rc -clock -layer $clock(wire_layer)
 estimate_parasitics -placement
 report_stage 7_clock_tree.tree
+
 report_clock_skew > [file join $build_dir reports 7_clock_tree.skew.rpt]
 foreach scene $clock(corners) {
     report_clock_latency -scenes $scene >> [file join $build_dir reports 7_clock_tree.skew.rpt]
