@@ -383,8 +383,9 @@ foreach scene $clock(corners) {
 with_scan_enable_free {
     repair_design -slew_margin $repair(slew_margin) -max_utilization $repair(max_utilization)
 }
-repair_timing -setup_margin $repair(setup_margin) -hold_margin $repair(hold_margin) \
-    -max_buffer_percent $repair(hold_buffer_percent) -max_utilization $repair(max_utilization)
+repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
+repair_hold_with_delay_cells [list -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) \
+    -max_utilization $repair(max_utilization)]
 puts "Capture: [group_capture_cells] new cells join the band"
 detailed_placement
 improve_placement

@@ -18,8 +18,9 @@ global_route -start_incremental
 with_scan_enable_free {
     repair_design -slew_margin $repair(slew_margin) -max_utilization $repair(max_utilization)
 }
-repair_timing -setup_margin $repair(route_setup_margin) -hold_margin $repair(hold_margin) \
-    -max_buffer_percent $repair(hold_buffer_percent) -max_utilization $repair(max_utilization)
+repair_timing -setup -setup_margin $repair(route_setup_margin) -max_utilization $repair(max_utilization)
+repair_hold_with_delay_cells [list -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) \
+    -max_utilization $repair(max_utilization)]
 # Pad the hold ends that repair left on branches with setup slack to spare,
 # first with a plain buffer, then with a faster one where slack is shorter
 foreach {cell floor rounds} $repair(hold_pads) {

@@ -83,6 +83,37 @@ proc with_scan_enable_free {script} {
     return -code $code $result
 }
 
+# Repair hold with the delay cells free. The port nets and the cells on them
+# are held meanwhile, so that no delay cell takes a port buffer's place or
+# meets a port, as the port check asks.
+proc repair_hold_with_delay_cells {options} {
+    global repair floorplan
+    set objects {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq $floorplan(clock_port)} {
+            continue
+        }
+        lappend objects $net
+        foreach pin [$net getITerms] {
+            lappend objects [$pin getInst]
+        }
+    }
+    set held {}
+    foreach object [lsort -unique $objects] {
+        if {![$object isDoNotTouch]} {
+            $object setDoNotTouch 1
+            lappend held $object
+        }
+    }
+    unset_dont_use $repair(delay_cells)
+    repair_timing -hold {*}$options
+    set_dont_use $repair(delay_cells)
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
 # Count the pins over their slew limit, the scan enable tree included
 proc slew_violations {} {
     with_scan_enable_free {

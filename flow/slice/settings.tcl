@@ -112,6 +112,9 @@ set clock(macro_setup_floor) 40
 # inside the top than the slice alone.
 set repair(hold_margin) 4
 set repair(hold_buffer_percent) 40
+# Delay cells that hold repair may use after the tree. The platform's don't-use
+# list bars them, and no port net may meet one.
+set repair(delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Hold pads after repair on global routes: cell, least setup slack left at the
 # padded pin (ps) and rounds. The client ready inputs fan out to registers
 # that both miss hold and are setup-critical, where repair gives its pads back.
