@@ -385,7 +385,7 @@ with_scan_enable_free {
 }
 repair_timing -setup -setup_margin $repair(setup_margin) -max_utilization $repair(max_utilization)
 repair_hold_with_delay_cells [list -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) \
-    -max_utilization $repair(max_utilization)]
+    -max_utilization $repair(max_utilization) {*}[run_hook hold_repair_options]]
 puts "Capture: [group_capture_cells] new cells join the band"
 detailed_placement
 improve_placement

@@ -20,7 +20,7 @@ with_scan_enable_free {
 }
 repair_timing -setup -setup_margin $repair(route_setup_margin) -max_utilization $repair(max_utilization)
 repair_hold_with_delay_cells [list -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) \
-    -max_utilization $repair(max_utilization)]
+    -max_utilization $repair(max_utilization) {*}[run_hook hold_repair_options]]
 # Pad the hold ends that repair left on branches with setup slack to spare,
 # first with a plain buffer, then with a faster one where slack is shorter
 foreach {cell floor rounds} $repair(hold_pads) {
