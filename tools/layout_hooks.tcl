@@ -19,7 +19,7 @@ proc after_detailed_route {rules} {
     repair_routed_timing \
         -setup_margin $repair(route_setup_margin) \
         -hold_margin $repair(hold_margin) \
-        -hold_args [list -max_buffer_percent $repair(hold_buffer_percent)] \
+        -hold_args [list -max_buffer_percent $repair(hold_buffer_percent) {*}[hold_repair_options]] \
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -droute_time_limit $route(time_limit)]
 }
