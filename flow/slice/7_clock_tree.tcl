@@ -106,7 +106,6 @@ proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set macro_master [[ord::get_db] findMaster $clock(macro_buffer)]
-set macro_buffers {}
 foreach pin $macro_clocks {
     lassign [center [$pin getBBox]] pin_x pin_y
     set nearest ""
@@ -133,7 +132,6 @@ foreach pin $macro_clocks {
         -location $location -buffer_name clkbuf_macro_$macro -net_name clknet_macro_$macro
     set buffer [[[$pin getNet] getFirstOutput] getInst]
     [$pin getNet] setSigType CLOCK
-    lappend macro_buffers [list [$pin getInst] $buffer $feed]
     puts [format "Clock: %s from %s through %s on %s, beside %s %.1f um away" [[$pin getInst] getName] [$feed getName] \
         [$buffer getName] [[$pin getNet] getName] [$nearest getName] [microns $distance]]
 }
@@ -330,49 +328,6 @@ read_constraints $::env(SLICE_SDC)
 set_wire_rc -clock -layer $clock(wire_layer)
 estimate_parasitics -placement
 report_stage 7_clock_tree.tree
-
-# Move each SRAM's clock buffer up the tree a level at a time while its inputs
-# miss hold at the fast corner, as long as they keep the setup floor at the
-# slow one. A level gives about 20 ps of hold at FF for about 27 ps of setup at
-# SS, where hold buffers on every input would take more setup and many cells.
-proc worst_macro_slack {macro delay scene} {
-    set pins {}
-    foreach pin [$macro getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ne "CLOCK"} {
-            lappend pins [get_pins [$macro getName]/[[$pin getMTerm] getName]]
-        }
-    }
-    set ends [find_timing_paths -path_delay $delay -scenes $scene -to $pins -group_path_count 1 -endpoint_path_count 1]
-    return [get_property [lindex $ends 0] slack]
-}
-foreach item $macro_buffers {
-    lassign $item macro buffer feed
-    set levels 0
-    while {[worst_macro_slack $macro min fast] < $repair(hold_margin)} {
-        set driver [$feed getFirstOutput]
-        if {$driver eq "NULL" || ![dict exists $ungated [$driver getInst]]} {
-            break
-        }
-        set upper [dict get $ungated [$driver getInst]]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upper
-        estimate_parasitics -placement
-        if {[worst_macro_slack $macro max slow] < $clock(macro_setup_floor)} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $feed
-            estimate_parasitics -placement
-            break
-        }
-        set feed $upper
-        incr levels
-    }
-    set read_setup [find_timing_paths -path_delay max -scenes slow -from [get_pins [$macro getName]/clk] -group_path_count 1]
-    set read_hold [find_timing_paths -path_delay min -scenes fast -from [get_pins [$macro getName]/clk] -group_path_count 1]
-    puts [format "Clock: %s %d levels higher, on %s, inputs %.1f ps hold at FF and %.1f ps setup at SS,\
-        reads %.1f ps setup at SS and %.1f ps hold at FF" [$macro getName] $levels [$feed getName] \
-        [worst_macro_slack $macro min fast] [worst_macro_slack $macro max slow] \
-        [get_property [lindex $read_setup 0] slack] [get_property [lindex $read_hold 0] slack]]
-}
 
 report_clock_skew > [file join $build_dir reports 7_clock_tree.skew.rpt]
 foreach scene $clock(corners) {

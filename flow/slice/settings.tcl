@@ -104,8 +104,6 @@ set clock(max_skew) 20
 set clock(max_slew) 60
 set clock(macro_buffer) BUFx12_ASAP7_75t_L
 set clock(register_cells) {^SDFHx[0-9]_ASAP7_75t_(L|SL|R)$}
-# Setup that an SRAM's inputs keep at SS when its clock moves up the tree (ps)
-set clock(macro_setup_floor) 40
 
 # Repair after the tree, at both corners
 # Hold keeps 4 ps in hand for flat timing, which reads hold a few ps worse
