@@ -28,3 +28,9 @@ top-signoff-3,d112c28,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make signoff 
 flat-4,d112c28,mdf_top+8x mdf_slice,flat timing,18.2,0,1.6,,,,,"make signoff from a fresh clone; whole design at SS and FF in both modes; worst slice port +35.6 setup SS, +16.1 hold FF; 0 of 49536 port checks over 20 ps; scan enable hold +56.1 SS, +8.9 FF; runs/make_signoff_1.rst"
 slice-release-1,dae3a13,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"make release on the layouts of slice-signoff-4; SIGNOFF PASS under the release bars, 29 checks, record check within bounds; mutants 96.7% and 80% without the extra bench; runs/release_1.rst"
 top-release-1,dae3a13,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make release on the layouts of top-signoff-3; SIGNOFF PASS under the release bars, 30 checks, record check within bounds; DRC on the 516 windows the command drew; runs/release_1.rst"
+slice-route-4,0dda36c,mdf_slice,routed and filled,11.7,0,4.1,0,0,4493.8,25497,"chains re-ordered by leaf, SRAM clocks up to two tree levels earlier, delay cells free for hold repair after the tree, only ends that miss the 4 ps margin padded; 2430 hold buffers; extracted, SS and FF together, at the placer's sign-off aim (plain +37.2 setup, +8.8 hold); sign-off --only slack,electrical +40.8 setup SS, +8.8 hold FF, power 58.3 mW; area is sign-off's cell area, cells are sign-off's placed cells; top and flat failed on its views (top-route-8, flat-5), SRAM clocks taken back (runs/slice_hold_1.rst)"
+top-route-8,0dda36c,mdf_top,routed and filled,0.8,0,3.2,0,0,,,"make top on the views of slice-route-4; after the ECO stage, at the placer's sign-off aim; sign-off --only slack,electrical -3.7 setup SS on cl_tready into u_slice_5, +2.5 hold FF (runs/slice_hold_1.rst)"
+flat-5,0dda36c,mdf_top+8x mdf_slice,flat timing,16.1,0,2.5,,,,,"flat timing on the partial sign-offs of slice-route-4 and top-route-8: no negative slack, but 4336 of 49536 port checks over 20 ps (4096 on cl_tdata) and the slices' registers 42 to 56 ps after the top's at SS, since the views' earliest clock sinks, the SRAMs, moved the top's alignment (runs/slice_hold_1.rst)"
+slice-route-5,36c64fa,mdf_slice,routed and filled,8.2,0,2.6,0,0,4471.0,25431,"as slice-route-4 with the SRAMs clocked as at release; 2549 hold buffers (scan 356, SRAM 670, port 1301, other 222), 2069 of them delay cells; extracted, SS and FF together, at the placer's sign-off aim (plain +33.2 setup, +9.0 hold); sign-off --only slack,electrical +33.8 setup SS, +8.9 hold FF, electrical pass; --only placement,power 58.2 mW; area is sign-off's cell area, cells are sign-off's placed cells (runs/slice_hold_1.rst)"
+top-route-9,36c64fa,mdf_top,routed and filled,-1.2,-1.2,2.4,0,0,,,"make top on the views of slice-route-5; after the ECO stage, at the placer's sign-off aim; 1526 hold buffers; sign-off --only slack,electrical +4.6 setup SS, -1.0 hold FF on the block's cl_tready[2] into u_slice_0: SIGNOFF FAIL on slack (runs/slice_hold_1.rst)"
+flat-6,36c64fa,mdf_top+8x mdf_slice,flat timing,25.5,0,1.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-9: no negative slack in either mode; 10 of 49536 port checks over 20 ps (u_slice_0 cap_in[0] and cap_in[6] hold, up to 20.6 ps); row taps 13.0 ps apart at SS and 11.2 at FF, slices up to 22.7 ps after the top's registers at SS: check-clocks fails (runs/slice_hold_1.rst)"
