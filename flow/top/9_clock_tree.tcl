@@ -104,8 +104,6 @@ foreach group {0 1 2 3 north} {
 }
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set root_y [expr {$die_top - $core_margin - 1.0}]
-set north_input [add_clock_buffer clock_tap_north $trunk_buffer $load_pins(north) $spine_center $north_y]
-set return_input [add_clock_run clock_return $north_input $spine_center $middle_y [expr {$north_y - 1.0}]]
 set branch_inputs {}
 foreach side {north south} {
     set tap_inputs {}
@@ -114,8 +112,19 @@ foreach side {north south} {
     }
     lappend branch_inputs [add_clock_run clock_branch_$side $tap_inputs $spine_center $middle_y $branch_y($side)]
 }
-set middle_input [add_clock_run clock_middle [concat $branch_inputs [list $return_input]] $spine_center $root_y $middle_y]
+set middle_x [expr {$spine_center - $trunk_run_offset}]
+set middle_input [add_clock_run clock_middle $branch_inputs $middle_x $root_y $middle_y]
 add_clock_buffer clock_root $trunk_buffer $middle_input $spine_center $root_y
+
+# Start the return run with a buffer beside the middle buffer, so that its load
+# sits at the root of the middle net and the two branches see alike loads
+set return_x [expr {$spine_center + $trunk_run_offset}]
+set north_input [add_clock_buffer clock_tap_north $trunk_buffer $load_pins(north) $return_x $north_y]
+set return_input [add_clock_run clock_return $north_input $return_x $middle_y [expr {$north_y - 1.0}]]
+add_clock_buffer clock_return_head $trunk_buffer $return_input $return_x $middle_y
+set head_pin [[$block findInst clock_return_head] findITerm A]
+$head_pin disconnect
+$head_pin connect [[[$block findInst clock_middle] findITerm Y] getNet]
 set tap_nets [lmap group {0 1 2 3 north} {[[[$block findInst clock_tap_$group] findITerm Y] getNet] getName}]
 puts "clock: [llength $trunk_cells] trunk buffers of $trunk_buffer"
 

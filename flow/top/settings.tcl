@@ -89,6 +89,10 @@ set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_segment 110.0
 set north_delay_buffer BUFx4_ASAP7_75t_L
+# The middle and return runs stand this far west and east of the branch and tap
+# runs. Along one track beside the north branch they added coupling that the
+# sign-off's extraction read as 13 ps between the north and south taps at SS.
+set trunk_run_offset 2.0
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock(max_skew) 15.0
 set clock(max_slew) 60.0
