@@ -18,10 +18,13 @@ TOP_SLICE_LIB = $(TOP_LAYOUT)/slice/mdf_slice.slow.lib
 TOP_SLICE_LIB_FAST = $(TOP_LAYOUT)/slice/mdf_slice.fast.lib
 TOP_SLICE_LIB_TYPICAL = $(TOP_LAYOUT)/slice/mdf_slice.typical.lib
 TOP_SLICE_GDS = $(TOP_LAYOUT)/slice/mdf_slice.gds
+TOP_SLICE_REGISTERS = $(TOP_LAYOUT)/slice/mdf_slice.slow.registers
+TOP_SLICE_REGISTERS_FAST = $(TOP_LAYOUT)/slice/mdf_slice.fast.registers
 TOP_FINAL = $(TOP_LAYOUT)/final
 export TOP_NETLIST TOP_FUNC_SDC
 TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIBS_SLOW=$(TOP_SLICE_LIB) \
-	SLICE_LIBS_FAST=$(TOP_SLICE_LIB_FAST)
+	SLICE_LIBS_FAST=$(TOP_SLICE_LIB_FAST) SLICE_REGISTERS_SLOW=$(TOP_SLICE_REGISTERS) \
+	SLICE_REGISTERS_FAST=$(TOP_SLICE_REGISTERS_FAST)
 $(TOP_LAYOUT)/%: LAYOUT_THREADS = $(TOP_THREADS)
 $(TOP_LAYOUT)/%: LAYOUT_CPUS = $(TOP_CPUS)
 
@@ -53,6 +56,17 @@ $(TOP_SLICE_LIB_TYPICAL): FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(SLICE_LIBS_TYPICAL) $@ || { cp $(SLICE_LIBS_TYPICAL) $@ && echo "layout: top takes $(SLICE_LIBS_TYPICAL)"; }
 
+# Tabulate where the slice clocks its flops behind the clk pin, from the slice's finished database,
+# in one session a corner as its views were written
+SLICE_FINISHED_DIR = $(dir $(SLICE_VIEW))
+$(TOP_LAYOUT)/slice/mdf_slice.%.registers: $(TOP_FLOW)/slice_registers.tcl $(SLICE_FINISHED_DIR)9_finish.odb \
+		$(SLICE_FINISHED_DIR)final.spef $(SLICE_FINISHED_DIR)mdf_slice.views.%.sdc
+	@mkdir -p $(@D)
+	@echo "layout: slice register latency at the $* corner (log in $(@D)/registers.$*.log)"
+	@SLICE_BUILD=$(SLICE_FINISHED_DIR) SLICE_CORNER=$* SLICE_REGISTERS=$@ \
+		$(call layout_run,$(TOP_FLOW)/slice_registers.tcl,$(@D)/registers.$*.log)
+	@grep -h "^registers:" $(@D)/registers.$*.log | tail -n 1
+
 # The top is streamed with the slice's own GDS, never with its abstract
 $(TOP_SLICE_GDS): FORCE
 	@mkdir -p $(@D)
@@ -63,7 +77,7 @@ $(TOP_SLICE_GDS): FORCE
 # and its further inputs, so that a stage runs again only when one of them changed
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(LAYOUT_HOOKS)
 TOP_INPUTS_1_floorplan = $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
-TOP_INPUTS_9_clock_tree = $(TOP_SLICE_LIB_FAST)
+TOP_INPUTS_9_clock_tree = $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_REGISTERS) $(TOP_SLICE_REGISTERS_FAST)
 $(TOP_LAYOUT)/%.key: FORCE
 	$(call content_key,$(TOP_FLOW)/$*.tcl $(TOP_COMMON) $(TOP_INPUTS_$*),)
 

@@ -151,23 +151,17 @@ report_cts -out_file $report_dir/cts.rpt
 estimate_parasitics -placement
 report_clock_taps $taps_file "tree as built"
 
-# Clock the north cluster later, until the mean of all top registers lines up with the slices' registers.
+# Clock the north cluster later, until the mean of all top registers lines up with the slices' registers,
+# both by their late arrival as the flat check reads them. A slice's registers sit its table's latency
+# behind its pin, at the pin's slew.
 # The row registers hang on the taps and are not moved, so the north cluster carries the rest of the
 # offset. Each step puts one more buffer at the head of the north tree, while the worse corner gains.
-set slice_pins {}
-for {set slice 0} {$slice < 8} {incr slice} {
-    lappend slice_pins u_slice_$slice/clk
-}
 set register_pins [top_register_pins]
-foreach corner {slow fast} lib [list $slice_libs $slice_libs_fast] {
-    set aim($corner) [expr {[mean [lmap pin $slice_pins {clock_midpoint $pin $corner}]] + [slice_insertion $lib]}]
-}
-
 proc register_miss {pins} {
-    global aim
     set miss 0.0
     foreach corner {slow fast} {
-        set miss [expr {max($miss, abs($aim($corner) - [mean [lmap pin $pins {clock_midpoint $pin $corner}]]))}]
+        set slices [mean [lmap slice {0 1 2 3 4 5 6 7} {slice_register_arrival $slice $corner}]]
+        set miss [expr {max($miss, abs($slices - [mean [lmap pin $pins {clock_arrival $pin $corner}]]))}]
     }
     return $miss
 }

@@ -95,21 +95,45 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Mean of the max and min clock tree path of the slice's own tree, from its view
-proc slice_insertion {lib_file} {
-    set channel [open $lib_file]
-    set text [read $channel]
-    close $channel
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\[^\}\]*cell_rise\[^\}\]*values\\((\[^)\]*)\\)" $text -> numbers]} {
-            error "clock: $lib_file states no $kind"
-        }
-        foreach value [split [string map {\" "" \\ "" \n ""} $numbers] ,] {
-            lappend values [string trim $value]
+# Late rising slew at a pin, at one corner
+proc clock_slew {pin corner} {
+    with_output_to_variable text [list report_slews -scene $corner $pin]
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no rising slew at $pin"
+    }
+    return $late
+}
+
+# Mean late clock latency of the slice's flops behind its clk pin, from the
+# table that slice_registers.tcl wrote, at the pin's slew
+proc slice_register_latency {file slew} {
+    set channel [open $file]
+    set rows {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^([0-9.]+) ([0-9.]+) ([0-9.]+)$} $line -> table_slew late]} {
+            lappend rows [list $table_slew $late]
         }
     }
-    return [mean $values]
+    close $channel
+    if {[llength $rows] < 2} {
+        error "clock: $file holds no latency table"
+    }
+    set slew [expr {max([lindex $rows 0 0], min([lindex $rows end 0], $slew))}]
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+        lassign $lower x0 y0
+        lassign $upper x1 y1
+        if {$slew <= $x1} {
+            return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        }
+    }
+}
+
+# Late clock arrival at the flops of one slice, at one corner
+proc slice_register_arrival {slice corner} {
+    global slice_registers
+    set pin u_slice_$slice/clk
+    return [expr {[clock_arrival $pin $corner] \
+        + [slice_register_latency $slice_registers($corner) [clock_slew $pin $corner]]}]
 }
 
 # Row of a clock load by its instance name: a slice's row, a row fence, or the north cluster
@@ -124,15 +148,6 @@ proc clock_row {name} {
         }
     }
     return north
-}
-
-# Rising clock arrival at a pin, midway between early and late, as the port budgets count it
-proc clock_midpoint {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "clock: no rising clock arrival at $pin"
-    }
-    return [expr {($early + $late) / 2.0}]
 }
 
 # Every fifth clock pin of the top's own registers, clock gates left out, enough for a mean
@@ -156,10 +171,9 @@ proc top_register_pins {{group ""}} {
     return $pins
 }
 
-# Arrivals at the row taps and the slice clock pins, and the register means midway between early and
-# late; returns the worse tap skew
+# Arrivals at the row taps, the slice clock pins and the registers of both levels, all late as the flat
+# check reads them; returns the worse tap skew
 proc report_clock_taps {file title} {
-    global slice_libs slice_libs_fast
     set groups {north 0 1 2 3}
     foreach group $groups {
         set group_pins($group) [top_register_pins $group]
@@ -167,25 +181,25 @@ proc report_clock_taps {file title} {
     set worst 0.0
     set channel [open $file a]
     puts $channel "== $title"
-    foreach corner {slow fast} lib [list $slice_libs $slice_libs_fast] {
+    foreach corner {slow fast} {
         set taps {}
         for {set row 0} {$row < 4} {incr row} {
             lappend taps [clock_arrival clock_tap_$row/Y $corner]
         }
         set pins {}
-        set middles {}
+        set slices {}
         for {set slice 0} {$slice < 8} {incr slice} {
             lappend pins [clock_arrival u_slice_$slice/clk $corner]
-            lappend middles [clock_midpoint u_slice_$slice/clk $corner]
+            lappend slices [slice_register_arrival $slice $corner]
         }
         set all {}
         set means {}
         foreach group $groups {
-            set values [lmap pin $group_pins($group) {clock_midpoint $pin $corner}]
+            set values [lmap pin $group_pins($group) {clock_arrival $pin $corner}]
             lappend all {*}$values
             lappend means [format %.1f [mean $values]]
         }
-        set insertion [slice_insertion $lib]
+        set top [mean $all]
         set skew [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
         set worst [expr {max($worst, $skew)}]
         puts $channel [format "%s: taps %s ps, tap skew %.1f ps" $corner \
@@ -193,8 +207,11 @@ proc report_clock_taps {file title} {
         puts $channel [format "%s: slice clock pins %s ps, spread %.1f ps" $corner \
             [join [lmap value $pins {format %.1f $value}] " "] \
             [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
-        puts $channel [format "%s: slice insertion %.1f ps, slice registers at %.1f ps, top registers at %.1f ps (north, rows 0 to 3: %s)" \
-            $corner $insertion [expr {[mean $middles] + $insertion}] [mean $all] [join $means " "]]
+        puts $channel [format "%s: slice registers %s ps, %.1f ps to %.1f ps from the top's" $corner \
+            [join [lmap value $slices {format %.1f $value}] " "] \
+            [expr {[tcl::mathfunc::min {*}$slices] - $top}] [expr {[tcl::mathfunc::max {*}$slices] - $top}]]
+        puts $channel [format "%s: slice registers at %.1f ps, top registers at %.1f ps (north, rows 0 to 3: %s)" \
+            $corner [mean $slices] $top [join $means " "]]
     }
     close $channel
     return $worst

@@ -12,6 +12,8 @@ set func_sdc $::env(TOP_FUNC_SDC)
 set slice_lef $::env(SLICE_LEF)
 set slice_libs $::env(SLICE_LIBS_SLOW)
 set slice_libs_fast $::env(SLICE_LIBS_FAST)
+set slice_registers(slow) $::env(SLICE_REGISTERS_SLOW)
+set slice_registers(fast) $::env(SLICE_REGISTERS_FAST)
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
