@@ -15,11 +15,10 @@ puts "route: global routes"
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the global routes, then route the cells that moved again
+# Repair setup on the global routes, then route the cells that moved again. Hold waits for the
+# extracted wires of the ECO stage, because this estimate clocks the north cluster up to 60 ps later
+# at FF than extraction does.
 repair_timing -setup -setup_margin $setup_margin
-# Pad only the ends that miss the margin, where the hooks say how. Padding those that meet it
-# too filled the outer gaps with 6,888 buffers on the client nets.
-repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_repair_options]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,11 +1,10 @@
 # Top timing ECO on the routed database
 #
-# The first sign-off of the top rebuilt on the version 2 slice views missed
-# setup by up to 7.7 ps into the slices' cl_tready pins, where hold repair on
-# global routes had padded each path to its margin with slow buffers and left
-# up to 19 ps of hold at FF. This stage swaps the buffers on each late path
-# for the variant that gives the most setup slack while hold through the
-# buffer keeps its margin, then routes the changed nets again.
+# The stage repairs hold on extracted wires, then swaps the buffers on each
+# late path for the variant that gives the most setup slack while hold through
+# the buffer keeps its margin, and routes the changed nets again. The swaps
+# come after the hold repair, so that they can trade the hold buffers' delay
+# on the slices' cl_tready paths back for setup.
 
 source [file dirname [info script]]/load.tcl
 load_corner_stage 10_route 1
@@ -26,8 +25,23 @@ read_extraction 11_eco_before
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_before.rpt
 
-# Swap the buffers on late paths. A swap stands if it raises setup slack
-# through the buffer and leaves at least the margin of hold through it.
+# Repair hold on the extracted wires, the scan enable's branches with it. The
+# routing stage repairs only setup, because its global-route estimate clocked
+# the north cluster up to 60 ps later at FF than extraction does, against 29 ps
+# for the slices, and padded client outputs that sign-off reads with 80 ps of
+# hold. Both modes hold scan_en by case analysis, so no other stage times it,
+# and the top registers beside the north edge are clocked about 60 ps after
+# the port's reference: the flat run's scan enable pass read up to 74 ps of
+# hold missing on 44 of their SE pins. With the case analysis lifted, the same
+# input delays hold as in the shift mode, and scan_en arrives the extra margin
+# early while the repair runs, because sign-off's extraction read these ends
+# about 4 ps worse than the flow's.
+if {![info exists ::outside]} {
+    error "eco: the constraints set no port reference (outside)"
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$::outside -min [expr {-$eco_scan_enable_margin}] [get_ports scan_en]
+set scan_enables [get_pins -hierarchical */SE]
 proc pin_slack {pin side} {
     set slack [get_property $pin slack_$side]
     if {$slack eq "INF"} {
@@ -35,6 +49,23 @@ proc pin_slack {pin side} {
     }
     return $slack
 }
+proc worst_hold {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set worst [expr {min($worst, [pin_slack $pin min])}]
+    }
+    return $worst
+}
+puts [format "eco: scan enable hold before, worst %.1f ps over %d SE pins, %.0f ps early" \
+    [worst_hold $scan_enables] [llength $scan_enables] $eco_scan_enable_margin]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook hold_repair_options]
+puts [format "eco: scan enable hold after, worst %.1f ps" [worst_hold $scan_enables]]
+set_input_delay {*}$::outside -min 0 [get_ports scan_en]
+puts [format "eco: scan enable hold at the constraints' delay, worst %.1f ps" [worst_hold $scan_enables]]
+set_case_analysis 0 [get_ports scan_en]
+
+# Swap the buffers on late paths. A swap stands if it raises setup slack
+# through the buffer and leaves at least the margin of hold through it.
 proc swap_path_buffers {ends cells hold_margin seen_name} {
     upvar $seen_name seen
     set changed 0
@@ -103,36 +134,6 @@ set ends [find_timing_paths -from [get_ports $eco_column_inputs] -path_delay max
     -group_path_count 1000 -endpoint_path_count 1]
 set seen [dict create]
 puts "eco: [swap_path_buffers $ends $eco_buffers $eco_hold_margin seen] buffers swapped on column-end inputs"
-
-# Pad the scan enable's branches for hold. Both modes hold scan_en by case
-# analysis, so no other stage times it, and the top registers beside the north
-# edge are clocked about 60 ps after the port's reference: the flat run's scan
-# enable pass read up to 74 ps of hold missing on 44 of their SE pins. With the
-# case analysis lifted, the same input delays hold as in the shift mode. The
-# repair keeps the margin of every other end, which they already meet, so that
-# only the scan enable's ends are padded; scan_en arrives the extra margin
-# early while it runs, because sign-off's extraction read these ends about 4 ps
-# worse than the flow's.
-if {![info exists ::outside]} {
-    error "eco: the constraints set no port reference (outside)"
-}
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$::outside -min [expr {-$eco_scan_enable_margin}] [get_ports scan_en]
-set scan_enables [get_pins -hierarchical */SE]
-proc worst_hold {pins} {
-    set worst 1e9
-    foreach pin $pins {
-        set worst [expr {min($worst, [pin_slack $pin min])}]
-    }
-    return $worst
-}
-puts [format "eco: scan enable hold before, worst %.1f ps over %d SE pins, %.0f ps early" \
-    [worst_hold $scan_enables] [llength $scan_enables] $eco_scan_enable_margin]
-repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook hold_repair_options]
-puts [format "eco: scan enable hold after, worst %.1f ps" [worst_hold $scan_enables]]
-set_input_delay {*}$::outside -min 0 [get_ports scan_en]
-puts [format "eco: scan enable hold at the constraints' delay, worst %.1f ps" [worst_hold $scan_enables]]
-set_case_analysis 0 [get_ports scan_en]
 
 # Legalize and route the changed cells again
 global_route -start_incremental

@@ -103,12 +103,13 @@ set tap_skew_limit 10.0
 # Timing repair
 set setup_margin 0.0
 set hold_margin 10.0
-# Setup and hold slack that the ECO on the routed top aims for. On the
-# client ready pins, sign-off read hold within 0.1 ps of the flow's final
-# report, so the ECO keeps 4 ps of hold in hand, as the slice does, and lets
-# setup repair take the rest of the 10 ps that hold repair padded to.
-set eco_setup_margin 5.0
-set eco_hold_margin 4.0
+# Setup and hold slack that the ECO on the routed top aims for. Sign-off
+# counts the block's port budgets from a reference register of its own choice,
+# and with the top aligned to the slices' flops it read setup into the slices'
+# client ready pins 6 to 8.5 ps worse than the flow's final report, and hold
+# there up to 2.3 ps worse at the south slices.
+set eco_setup_margin 12.0
+set eco_hold_margin 5.0
 # Buffers that the ECO may swap a late path's buffer for
 set eco_buffers {
     BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
