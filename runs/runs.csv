@@ -34,3 +34,7 @@ flat-5,0dda36c,mdf_top+8x mdf_slice,flat timing,16.1,0,2.5,,,,,"flat timing on t
 slice-route-5,36c64fa,mdf_slice,routed and filled,8.2,0,2.6,0,0,4471.0,25431,"as slice-route-4 with the SRAMs clocked as at release; 2549 hold buffers (scan 356, SRAM 670, port 1301, other 222), 2069 of them delay cells; extracted, SS and FF together, at the placer's sign-off aim (plain +33.2 setup, +9.0 hold); sign-off --only slack,electrical +33.8 setup SS, +8.9 hold FF, electrical pass; --only placement,power 58.2 mW; area is sign-off's cell area, cells are sign-off's placed cells (runs/slice_hold_1.rst)"
 top-route-9,36c64fa,mdf_top,routed and filled,-1.2,-1.2,2.4,0,0,,,"make top on the views of slice-route-5; after the ECO stage, at the placer's sign-off aim; 1526 hold buffers; sign-off --only slack,electrical +4.6 setup SS, -1.0 hold FF on the block's cl_tready[2] into u_slice_0: SIGNOFF FAIL on slack (runs/slice_hold_1.rst)"
 flat-6,36c64fa,mdf_top+8x mdf_slice,flat timing,25.5,0,1.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-9: no negative slack in either mode; 10 of 49536 port checks over 20 ps (u_slice_0 cap_in[0] and cap_in[6] hold, up to 20.6 ps); row taps 13.0 ps apart at SS and 11.2 at FF, slices up to 22.7 ps after the top's registers at SS: check-clocks fails (runs/slice_hold_1.rst)"
+top-route-10,75d4ff3,mdf_top,routed and filled,5.9,0,4.9,0,0,,,"make top on the views of slice-route-5 with the taps balanced and the top aligned to the slice flops' late latency; after the ECO stage, at the placer's sign-off aim; 2041 hold buffers, 14301 cells; sign-off --only slack,electrical -1.7 setup SS on cl_tready[22] into u_slice_5, +3.5 hold FF: SIGNOFF FAIL on slack (runs/top_route_5.rst)"
+flat-7,75d4ff3,mdf_top+8x mdf_slice,flat timing,21.6,0,3.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-10: no negative slack; 12 of 49536 port checks over 20 ps (cl_tdata setup SS, up to 20.8 ps, from hold buffers put on global routes); row taps 6.5 ps apart at SS and 5.7 at FF, slices -2.5 to +4.0 ps from the top's registers at SS: check-clocks passes; scan enable pass not run (runs/top_route_5.rst)"
+top-route-11,e3ba05d,mdf_top,routed and filled,15.8,0,5.0,0,0,,,"as top-route-10 with hold repaired on extracted wires in the ECO stage before its setup swaps (12 ps setup, 5 ps hold); 1673 hold buffers, 13933 cells; sign-off --only slack,electrical +8.8 setup SS on cl_tready[22] into u_slice_5, +3.5 hold FF on cl_tready[24] into u_slice_6, electrical pass (runs/top_route_5.rst)"
+flat-8,e3ba05d,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-11: no negative slack in either mode, 0 of 49536 port checks over 20 ps (closest cl_tdata setup SS 17.2 ps), scan enable pass clean (+39.4 SS, +8.6 FF); row taps 6.3 ps apart at SS and 5.6 at FF, slices -3.0 to +3.3 ps from the top's registers at SS and +1.4 to +6.9 at FF: check-clocks passes (runs/top_route_5.rst)"
