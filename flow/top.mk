@@ -57,10 +57,10 @@ $(TOP_SLICE_LIB_TYPICAL): FORCE
 	@cmp -s $(SLICE_LIBS_TYPICAL) $@ || { cp $(SLICE_LIBS_TYPICAL) $@ && echo "layout: top takes $(SLICE_LIBS_TYPICAL)"; }
 
 # Tabulate where the slice clocks its flops behind the clk pin, from the slice's finished database,
-# in one session a corner as its views were written
+# in one session a corner as its views were written. The table follows the top's copy of the views,
+# so that the top never starts a slice stage.
 SLICE_FINISHED_DIR = $(dir $(SLICE_VIEW))
-$(TOP_LAYOUT)/slice/mdf_slice.%.registers: $(TOP_FLOW)/slice_registers.tcl $(SLICE_FINISHED_DIR)9_finish.odb \
-		$(SLICE_FINISHED_DIR)final.spef $(SLICE_FINISHED_DIR)mdf_slice.views.%.sdc
+$(TOP_LAYOUT)/slice/mdf_slice.%.registers: $(TOP_FLOW)/slice_registers.tcl $(TOP_LAYOUT)/slice/mdf_slice.%.lib
 	@mkdir -p $(@D)
 	@echo "layout: slice register latency at the $* corner (log in $(@D)/registers.$*.log)"
 	@SLICE_BUILD=$(SLICE_FINISHED_DIR) SLICE_CORNER=$* SLICE_REGISTERS=$@ \
