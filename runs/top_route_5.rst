@@ -132,7 +132,8 @@ south slices 3.5 to 4.6 ps and 13.8 to 14.4 ps. The flat run has no negative
 slack in either mode, no port check more than 20 ps worse than the slice's
 own, and its scan enable pass reaches all 59,029 scan flops and 428 clock
 gates with none failing. ``make check-clocks``, ``make top-check``, ``make
-scan-sim-top`` and ``signoff lock`` pass.
+scan-sim-top``, ``signoff lock`` and sign-off's clock check (``--only
+clocks``, 10 of 10 items) pass.
 
 What is left
 ------------
