@@ -104,8 +104,6 @@ foreach group {0 1 2 3 north} {
 }
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set root_y [expr {$die_top - $core_margin - 1.0}]
-set north_input [add_clock_buffer clock_tap_north $trunk_buffer $load_pins(north) $spine_center $north_y]
-set return_input [add_clock_run clock_return $north_input $spine_center $middle_y [expr {$north_y - 1.0}]]
 set branch_inputs {}
 foreach side {north south} {
     set tap_inputs {}
@@ -114,8 +112,19 @@ foreach side {north south} {
     }
     lappend branch_inputs [add_clock_run clock_branch_$side $tap_inputs $spine_center $middle_y $branch_y($side)]
 }
-set middle_input [add_clock_run clock_middle [concat $branch_inputs [list $return_input]] $spine_center $root_y $middle_y]
+set middle_x [expr {$spine_center - $trunk_run_offset}]
+set middle_input [add_clock_run clock_middle $branch_inputs $middle_x $root_y $middle_y]
 add_clock_buffer clock_root $trunk_buffer $middle_input $spine_center $root_y
+
+# Start the return run with a buffer beside the middle buffer, so that its load
+# sits at the root of the middle net and the two branches see alike loads
+set return_x [expr {$spine_center + $trunk_run_offset}]
+set north_input [add_clock_buffer clock_tap_north $trunk_buffer $load_pins(north) $return_x $north_y]
+set return_input [add_clock_run clock_return $north_input $return_x $middle_y [expr {$north_y - 1.0}]]
+add_clock_buffer clock_return_head $trunk_buffer $return_input $return_x $middle_y
+set head_pin [[$block findInst clock_return_head] findITerm A]
+$head_pin disconnect
+$head_pin connect [[[$block findInst clock_middle] findITerm Y] getNet]
 set tap_nets [lmap group {0 1 2 3 north} {[[[$block findInst clock_tap_$group] findITerm Y] getNet] getName}]
 puts "clock: [llength $trunk_cells] trunk buffers of $trunk_buffer"
 
@@ -142,23 +151,17 @@ report_cts -out_file $report_dir/cts.rpt
 estimate_parasitics -placement
 report_clock_taps $taps_file "tree as built"
 
-# Clock the north cluster later, until the mean of all top registers lines up with the slices' registers.
+# Clock the north cluster later, until the mean of all top registers lines up with the slices' registers,
+# both by their late arrival as the flat check reads them. A slice's registers sit its table's latency
+# behind its pin, at the pin's slew.
 # The row registers hang on the taps and are not moved, so the north cluster carries the rest of the
 # offset. Each step puts one more buffer at the head of the north tree, while the worse corner gains.
-set slice_pins {}
-for {set slice 0} {$slice < 8} {incr slice} {
-    lappend slice_pins u_slice_$slice/clk
-}
 set register_pins [top_register_pins]
-foreach corner {slow fast} lib [list $slice_libs $slice_libs_fast] {
-    set aim($corner) [expr {[mean [lmap pin $slice_pins {clock_midpoint $pin $corner}]] + [slice_insertion $lib]}]
-}
-
 proc register_miss {pins} {
-    global aim
     set miss 0.0
     foreach corner {slow fast} {
-        set miss [expr {max($miss, abs($aim($corner) - [mean [lmap pin $pins {clock_midpoint $pin $corner}]]))}]
+        set slices [mean [lmap slice {0 1 2 3 4 5 6 7} {slice_register_arrival $slice $corner}]]
+        set miss [expr {max($miss, abs($slices - [mean [lmap pin $pins {clock_arrival $pin $corner}]]))}]
     }
     return $miss
 }

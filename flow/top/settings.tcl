@@ -12,6 +12,8 @@ set func_sdc $::env(TOP_FUNC_SDC)
 set slice_lef $::env(SLICE_LEF)
 set slice_libs $::env(SLICE_LIBS_SLOW)
 set slice_libs_fast $::env(SLICE_LIBS_FAST)
+set slice_registers(slow) $::env(SLICE_REGISTERS_SLOW)
+set slice_registers(fast) $::env(SLICE_REGISTERS_FAST)
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -89,6 +91,10 @@ set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_segment 110.0
 set north_delay_buffer BUFx4_ASAP7_75t_L
+# The middle and return runs stand this far west and east of the branch and tap
+# runs. Along one track beside the north branch they added coupling that the
+# sign-off's extraction read as 13 ps between the north and south taps at SS.
+set trunk_run_offset 2.0
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock(max_skew) 15.0
 set clock(max_slew) 60.0
@@ -97,12 +103,13 @@ set tap_skew_limit 10.0
 # Timing repair
 set setup_margin 0.0
 set hold_margin 10.0
-# Setup and hold slack that the ECO on the routed top aims for. On the
-# client ready pins, sign-off read hold within 0.1 ps of the flow's final
-# report, so the ECO keeps 4 ps of hold in hand, as the slice does, and lets
-# setup repair take the rest of the 10 ps that hold repair padded to.
-set eco_setup_margin 5.0
-set eco_hold_margin 4.0
+# Setup and hold slack that the ECO on the routed top aims for. Sign-off
+# counts the block's port budgets from a reference register of its own choice,
+# and with the top aligned to the slices' flops it read setup into the slices'
+# client ready pins 6 to 8.5 ps worse than the flow's final report, and hold
+# there up to 2.3 ps worse at the south slices.
+set eco_setup_margin 12.0
+set eco_hold_margin 5.0
 # Buffers that the ECO may swap a late path's buffer for
 set eco_buffers {
     BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
