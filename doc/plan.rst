@@ -363,6 +363,19 @@ clocked at 532.6 ps (SS) and 341.3 ps (FF), and the north cluster's registers
 at 584.4 ps and 343.9 ps, so the north cluster is 52 ps late at SS and 3 ps
 late at FF (runs/top_route_2.rst).
 
+The clock stage now sets the north cluster's delay on late arrivals at both
+levels. The slice views' clock-tree paths give the earliest and latest
+sinks, and the earliest are the SRAMs, so their midpoint lies 22.8 ps before
+the slice flops' late arrival at SS. A step of the top's flow
+(``flow/top/slice_registers.tcl``) therefore reads the slice's finished
+database at each corner and writes the mean late clock latency of its flops
+against the slew at its ``clk`` pin, and the clock stage aligns the top's
+registers to that. The middle and return runs of the trunk stand 2 um either
+side of the branch runs, so that the north and south branches see the same
+coupling. On the layout of runs/top_route_5.rst the taps agree within 6.3 ps
+at SS and 5.6 ps at FF, and the slices' registers sit -3.0 to +3.3 ps (SS)
+and +1.4 to +6.9 ps (FF) from the top's.
+
 Scan and clock gating
 ---------------------
 
