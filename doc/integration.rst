@@ -383,7 +383,7 @@ Scan shift
 
 There are no shift-mode Liberty views. You must time scan shift flat, with
 both levels' netlists and parasitics, as ``make flat`` does. The release run
-of 1.0.1 gave these flat shift-mode figures (runs/make_signoff_3.rst).
+of 1.0.1 gave these flat shift-mode figures (runs/release_2.rst).
 
 ======  ============  ===========  ================================================
 Corner  Setup (ps)    Hold (ps)    Worst hold path

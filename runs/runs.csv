@@ -48,3 +48,8 @@ top-route-10,75d4ff3,mdf_top,routed and filled,5.9,0,4.9,0,0,,,"make top on the 
 flat-8,75d4ff3,mdf_top+8x mdf_slice,flat timing,21.6,0,3.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-10: no negative slack; 12 of 49536 port checks over 20 ps (cl_tdata setup SS, up to 20.8 ps, from hold buffers put on global routes); row taps 6.5 ps apart at SS and 5.7 at FF, slices -2.5 to +4.0 ps from the top's registers at SS: check-clocks passes; scan enable pass not run (runs/top_route_5.rst)"
 top-route-11,e3ba05d,mdf_top,routed and filled,15.8,0,5.0,0,0,,,"as top-route-10 with hold repaired on extracted wires in the ECO stage before its setup swaps (12 ps setup, 5 ps hold); 1673 hold buffers, 13933 cells; sign-off --only slack,electrical +8.8 setup SS on cl_tready[22] into u_slice_5, +3.5 hold FF on cl_tready[24] into u_slice_6, electrical pass (runs/top_route_5.rst)"
 flat-9,e3ba05d,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-11: no negative slack in either mode, 0 of 49536 port checks over 20 ps (closest cl_tdata setup SS 17.2 ps), scan enable pass clean (+39.4 SS, +8.6 FF); row taps 6.3 ps apart at SS and 5.6 at FF, slices -3.0 to +3.3 ps from the top's registers at SS and +1.4 to +6.9 at FF: check-clocks passes (runs/top_route_5.rst)"
+slice-signoff-6,48e20a5,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"make signoff from a fresh clone for release 1.0.1; layouts equal to release 1.0 byte for byte, GDS equal on content; SIGNOFF PASS, 28 checks; sign-off 970 s; runs/release_2.rst"
+top-signoff-5,48e20a5,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make signoff from a fresh clone for release 1.0.1; SIGNOFF PASS, 29 checks; sign-off 3412 s; runs/release_2.rst"
+flat-10,48e20a5,mdf_top+8x mdf_slice,flat timing,18.2,0,1.6,,,,,"make signoff for release 1.0.1; 0 of 49536 port checks over 20 ps; scan enable hold +56.1 SS, +8.9 FF; runs/release_2.rst"
+slice-release-2,48e20a5,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"make release for release 1.0.1; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; runs/release_2.rst"
+top-release-2,48e20a5,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make release for release 1.0.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; runs/release_2.rst"

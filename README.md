@@ -17,9 +17,11 @@ so the block has 48.
 ## Results
 
 The figures below come from `make signoff` at commit d112c28, the build of
-release 1.0, unless their row names another. A second `make signoff`, on a
-fresh clone of commit b7c829e, gave the same sign-off verdicts and the same
-slice, top and flat timing figures (runs/make_signoff_2.rst).
+release 1.0, unless their row names another. Two later `make signoff` runs on
+fresh clones gave the same sign-off verdicts and the same slice, top and flat
+timing figures: at commit b7c829e (runs/make_signoff_2.rst) and at commit
+48e20a5, the build of release 1.0.1, whose layouts are those of release 1.0
+byte for byte (runs/release_2.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,7 +56,7 @@ views were built, and by the commit at which `make release` ran on them.
 | Release | Layouts, sign-off and hand-off | Release run | Records |
 |---|---|---|---|
 | 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
-| 1.0.1 | not yet built | not yet run | see Release 1.0.1 below |
+| 1.0.1 | 48e20a5 | 48e20a5 | runs/release_2.rst, runs/handoff_2.rst |
 
 ### Release 1.0
 
@@ -81,9 +83,31 @@ constraints' timing, the layout scripts or the sign-off configuration.
 
 ### Release 1.0.1
 
-Release 1.0.1 corrects the records, hand-off views and integration notes of
-release 1.0 and does not change the layouts. Its commits, runs and records
-are entered here when it is built.
+Release 1.0.1 is commit 48e20a5. On a fresh clone of it with an empty
+`build/`, `make signoff`, `make handoff` and `make release` ran in that order
+(runs/release_2.rst, runs/handoff_2.rst). Both levels end in SIGNOFF PASS in
+both sign-off runs (28 and 29 checks in make signoff, 29 and 30 under the
+release bars), and every figure equals release 1.0's. The layouts are those of release 1.0:
+both levels' databases, DEF and netlists are equal byte for byte, and the GDS
+files, now written without header dates, are equal on content
+(`make gds-compare`). It differs from release 1.0 in its views, records and
+notes:
+
+- The hand-off carries the parasitics that sign-off timed, one file a corner,
+  in place of the router's extraction written twice.
+- The slice's Liberty views come from the slice sign-off's parasitics, and
+  every Liberty view has margins that hold it to at most 1 ps better than
+  sign-off at any port and corner. The check fails at 1 ps, down from 10.
+- The GDS files carry zero dates, and the hand-off manifest names its commit.
+- The budget record holds the committed draft of functional version 2 and the
+  budget trials, and says that both modes were revised twice.
+- The integration notes give the clock arrival that the neighbouring blocks
+  must meet, the hand-off views and which slice views the top was closed on,
+  and that scan shift must be timed flat. The plan gives the reason and cost
+  of the top's fixed port buffers.
+
+The commits after 48e20a5 add the records of this release and, from commit
+22b8428 on, the layout change of release 1.1.
 
 ## Size
 
@@ -116,6 +140,9 @@ records:
   remain survivors in its count, under its bars.
 - The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
   layout.
+- The Liberty views' margins hold for the driving cell and load of each
+  level's SDC, and there are no shift-mode views, so scan shift must be timed
+  flat (Bagheria-MDF integration notes, Hand-off views).
 
 ## Using the repository
 
@@ -133,8 +160,8 @@ project's own tests that need no layout.
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst) and 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst) |
-| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes |
-| `make handoff` | the views for chip integration in `build/handoff/` |
+| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst) |
+| `make handoff` | the views for chip integration in `build/handoff/`, checked against sign-off; about 4 minutes |
 | `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
 | `make bench` | every bench run in the simulator |
 | `make slice`, `make top` | each level to GDS |
