@@ -183,6 +183,8 @@ $(HANDOFF_TOP_WORK)/mdf_top.%.lib: $(HANDOFF_TOP)/mdf_top.odb $(HANDOFF_TOP)/mdf
 		SLICE_LIBS_SLOW=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.slow.lib \
 		SLICE_LIBS_TYPICAL=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.typical.lib \
 		SLICE_LIBS_FAST=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.fast.lib \
+		SLICE_REGISTERS_SLOW=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.slow.registers \
+		SLICE_REGISTERS_FAST=$(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.fast.registers \
 		$(call layout_run,flow/top/13_views.tcl,$(HANDOFF_TOP_WORK)/13_views.$*.log)
 
 $(HANDOFF_TOP)/mdf_top.%.lib: $(HANDOFF_TOP_WORK)/mdf_top.%.lib $(HANDOFF_PORTS)/mdf_top.wrapper.v \
