@@ -12,9 +12,12 @@ Bagheria-MDF interface.
 
 The die is 299.106 x 855.090 um. Signals use M1 to M7, and M8 and M9 carry
 the power mesh. Every figure below names the run that made it. The block was
-rebuilt from a clean checkout and signed off by ``make signoff``
-(runs/make_signoff_1.rst), and released by ``make release``
-(runs/release_1.rst).
+rebuilt from a clean checkout and signed off by ``make signoff`` with the
+layout change of release 1.1 (runs/release_3.rst), which has the outline,
+pins, RTL and budgets of release 1.0, with fewer cells in each slice and the
+top's registers clocked later (section Clock). Release 1.1's release run and
+hand-off are not yet done, so the delivered views are those of release 1.0.1
+(runs/release_2.rst, runs/handoff_2.rst).
 
 Ports by edge
 -------------
@@ -99,16 +102,19 @@ arrivals only, with the 5% derate on every clock cell and wire:
 ======================================  ==============  ==============
 Figure                                  SS              FF
 ======================================  ==============  ==============
-Late clock arrival, mean of the top's   563.7 ps        362.0 ps
+Late clock arrival, mean of the top's   594.0 ps        379.0 ps
 registers
-Slices' registers after the top's       +5.1 to +12.4   +2.1 to +9.3
+Slices' registers after the top's       -3.0 to +3.3    +1.4 to +6.9
                                         ps              ps
-Spread of the four row taps             5.8 ps          5.9 ps
+Spread of the four row taps             6.3 ps          5.6 ps
 ======================================  ==============  ==============
 
-The mean arrivals are those of the final flat run (runs/flat_2.rst). The
-flat timing of ``make signoff`` gave the same offsets and tap spread
-(runs/make_signoff_1.rst). ``make signoff`` fails if the taps spread by more
+The figures are those of the flat run of ``make signoff`` for release 1.1
+(runs/release_3.rst). Release 1.0 clocked the top's registers 30.3 ps
+earlier at SS and 17.0 ps earlier at FF (563.7 and 362.0 ps, runs/flat_2.rst),
+because the top then aligned them to the midpoint of the slice views'
+earliest and latest clock paths, which lies before the slice flops' late
+arrival. ``make signoff`` fails if the taps spread by more
 than 10 ps or a slice's registers sit more than 20 ps from the top's (``make
 check-clocks``). The slices' offset lies inside the block, and the block's
 figures already include it.
@@ -142,9 +148,9 @@ them), since no run reports them.
 Neighbour register                    Setup at SS               Hold at FF
 ====================================  ========================  ========================
 drives a block input                  late arrival at most      early arrival at least
-                                      563.7 ps                  327.5 ps
+                                      594.0 ps                  342.9 ps
 takes a block output                  early arrival at least    late arrival at most
-                                      563.7 ps                  327.5 ps
+                                      594.0 ps                  342.9 ps
 ====================================  ========================  ========================
 
 With these arrivals each figure is exactly what the neighbour has for its
@@ -166,23 +172,23 @@ For example, MAC registers whose arrivals are all 20 ps after those of the
 table have 425 ps on ``cl_tready`` and 465 ps on the client outputs at SS, and
 at FF their paths from the client outputs need 20 ps of minimum delay as
 well as the registers' hold time. The block's latency grows by a factor of
-1.56 from FF to SS (563.7 / 362.0). A neighbour whose clock scales by another
+1.57 from FF to SS (594.0 / 379.0). A neighbour whose clock scales by another
 factor can meet its arrival at one corner only, and the difference at the
 other corner is the d of the rule.
 
-On-chip variation on a latency this long is large. 5% of 563.7 ps is 28.2 ps
-at SS and 5% of 362.0 ps is 18.1 ps at FF (26.8 ps and 17.2 ps of the
+On-chip variation on a latency this long is large. 5% of 594.0 ps is 29.7 ps
+at SS and 5% of 379.0 ps is 19.0 ps at FF (28.3 ps and 18.0 ps of the
 latency without derate). The block's sign-off has already taken its own
 share, because the table holds the neighbours to the block's late arrival
 for setup and its early arrival for hold. A neighbour register has the same spread between its own late and early
 arrival, so it cannot meet both rows of the table at once. Take a neighbour
 whose clock path from the chip's last common point is as long as the block's
-and whose late arrival at SS is 563.7 ps. Its early arrival is then about
-510.0 ps, and the setup figures of the block's outputs shrink by about 54 ps
-(445 ps to about 391 ps, ``cap_out`` 355 ps to about 301 ps, ``in_ready`` 400
-ps to about 346 ps), while the inputs keep theirs. At FF the same neighbour's
-late arrival is 362.0 ps, 34.5 ps after the block's early arrival, so its
-paths from the block's outputs need about 34 ps of minimum delay, and those
+and whose late arrival at SS is 594.0 ps. Its early arrival is then about
+537.4 ps, and the setup figures of the block's outputs shrink by about 57 ps
+(445 ps to about 388 ps, ``cap_out`` 355 ps to about 298 ps, ``in_ready`` 400
+ps to about 343 ps), while the inputs keep theirs. At FF the same neighbour's
+late arrival is 379.0 ps, 36.1 ps after the block's early arrival, so its
+paths from the block's outputs need about 36 ps of minimum delay, and those
 into the block need none. Clocking the neighbour earlier moves part of this
 onto the inputs, by the rule above, but the sum stays. Only the clock path
 above the chip's last common point is free of it, because the timer removes
@@ -238,11 +244,11 @@ Chains     Through                 Length (flops)
 =========  ======================  ==============================
 
 The scan shift simulation of ``make signoff`` shifted every chain of both
-levels on their final netlists with no mismatch (runs/make_signoff_1.rst).
+levels on their final netlists with no mismatch (runs/release_3.rst).
 The sign-off's shift mode holds ``scan_en`` at 1, so the flat timing times
 its own distribution with ``scan_en`` free at the shift period: from the pin
 to all 59,029 scan flops and 428 clock gates, the worst setup slack is
-+2,624 ps at SS and the worst hold slack +8.9 ps at FF, within the port
++2,620.0 ps at SS and the worst hold slack +8.6 ps at FF, within the port
 budget of the shift mode.
 
 Power
@@ -261,12 +267,12 @@ package and in the chip's bump feed is not part of the block's figure.
 ==========================  ============  ==========================
 Level                       Worst rail    Run
 ==========================  ============  ==========================
-Top, from the bumps         1.68%         runs/make_signoff_1.rst
-Slice, from its M6 pins     0.63%         runs/make_signoff_1.rst
-Both levels added           2.32% of 3%   ``make check-ir-share``
+Top, from the bumps         1.66%         runs/release_3.rst
+Slice, from its M6 pins     0.72%         runs/release_3.rst
+Both levels added           2.38% of 3%   ``make check-ir-share``
 ==========================  ============  ==========================
 
-The power figure is 481 mW at the typical corner from the bench's workload,
+The power figure is 474 mW at the typical corner from the bench's workload,
 with each SRAM counted at 5 mW.
 
 SRAM timing
@@ -383,13 +389,13 @@ Scan shift
 
 There are no shift-mode Liberty views. You must time scan shift flat, with
 both levels' netlists and parasitics, as ``make flat`` does. The release run
-of 1.0.1 gave these flat shift-mode figures (runs/release_2.rst).
+of 1.1 gave these flat shift-mode figures (runs/release_3.rst).
 
 ======  ============  ===========  ================================================
 Corner  Setup (ps)    Hold (ps)    Worst hold path
 ======  ============  ===========  ================================================
-SS      +5,530.2      +19.3        ``u_slice_5`` ``access_valid`` to ``rsp_rdata[0]/SI``
-FF      +5,737.9      +1.6         ``scan_in[9]`` to ``u_status.st_valid/SI``
+SS      +5,537.4      +18.8        ``u_slice_1`` ``final_timestamp[29]`` to ``read_entry[80]/SI``
+FF      +5,745.7      +3.5         ``scan_in[8]`` to ``u_ingress.skid_data[127]/SI``
 ======  ============  ===========  ================================================
 
 Open items
@@ -414,5 +420,6 @@ Nothing is open in ``signoff/pending``. These points stand:
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.
 - There are no shift-mode Liberty views, and scan shift must be timed flat.
-- The top's worst hold at FF is +1.6 ps (``scan_in[9]`` to
-  ``u_status.st_valid/SI``), in sign-off and flat.
+- The top's worst hold at FF is +3.5 ps in sign-off and flat, and the
+  south slices' ``cl_tready`` pins keep 3.5 to 4.6 ps of hold at FF
+  (runs/top_route_5.rst).

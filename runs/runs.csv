@@ -53,3 +53,6 @@ top-signoff-5,48e20a5,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make signoff 
 flat-10,48e20a5,mdf_top+8x mdf_slice,flat timing,18.2,0,1.6,,,,,"make signoff for release 1.0.1; 0 of 49536 port checks over 20 ps; scan enable hold +56.1 SS, +8.9 FF; runs/release_2.rst"
 slice-release-2,48e20a5,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"make release for release 1.0.1; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; runs/release_2.rst"
 top-release-2,48e20a5,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make release for release 1.0.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; runs/release_2.rst"
+slice-signoff-7,78d2b61,mdf_slice,signoff,33.8,0,8.9,0,0,4471.0,25431,"make signoff from a fresh clone for release 1.1; hold buffers 2549; power 58.2 mW; SIGNOFF PASS, 28 checks; sign-off 1016 s; runs/release_3.rst"
+top-signoff-6,78d2b61,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make signoff from a fresh clone for release 1.1; hold buffers 1673; block power 474.2 mW; SIGNOFF PASS, 29 checks; sign-off 3678 s; runs/release_3.rst"
+flat-11,78d2b61,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"make signoff for release 1.1; 0 of 49536 port checks over 20 ps; taps 6.3 SS, 5.6 FF; slices within 6.9 ps of the top's registers; scan enable hold +39.4 SS, +8.6 FF; runs/release_3.rst"

@@ -12,36 +12,34 @@ The top level `mdf_top` holds eight placed copies of the hardened partition
 `mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
 so the block has 48.
 
-<img src="runs/make_signoff_1_top.png" alt="Routed top level" width="160">
+<img src="runs/top_route_5.png" alt="Routed top level" width="160">
 
 ## Results
 
-The figures below come from `make signoff` at commit d112c28, the build of
-release 1.0, unless their row names another. Two later `make signoff` runs on
-fresh clones gave the same sign-off verdicts and the same slice, top and flat
-timing figures: at commit b7c829e (runs/make_signoff_2.rst) and at commit
-48e20a5, the build of release 1.0.1, whose layouts are those of release 1.0
-byte for byte (runs/release_2.rst).
+The figures below come from `make signoff` at commit 78d2b61, the build of
+release 1.1 (runs/release_3.rst), unless their row names another run. Release
+1.0's figures are in runs/make_signoff_1.rst, and release 1.1 gives them
+beside its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/make_signoff_1.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/make_signoff_1.rst |
-| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_1.rst |
-| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.5 ps | runs/make_signoff_1.rst |
-| Slice hold at FF | no violation | +9.2 ps | runs/make_signoff_1.rst |
-| Top setup at SS, hold at FF | no violation | +11.1 ps and +1.6 ps | runs/make_signoff_1.rst |
-| Flat timing, whole design, both modes | no violation at SS and FF | +18.2 ps setup, +1.6 ps hold | runs/make_signoff_1.rst |
-| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/make_signoff_1.rst |
-| Scan enable, flat, shift period | no violation | +8.9 ps hold at FF | runs/make_signoff_1.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_3.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_3.rst |
+| Release bars, both levels | SIGNOFF PASS | slice SIGNOFF PASS, 29 checks; top not yet run for 1.1 (30 checks at 1.0.1) | runs/release_3.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.8 ps | runs/release_3.rst |
+| Slice hold at FF | no violation | +8.9 ps | runs/release_3.rst |
+| Top setup at SS, hold at FF | no violation | +8.8 ps and +3.5 ps | runs/release_3.rst |
+| Flat timing, whole design, both modes | no violation at SS and FF | +23.9 ps setup, +3.5 ps hold | runs/release_3.rst |
+| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_3.rst |
+| Scan enable, flat, shift period | no violation | +8.6 ps hold at FF | runs/release_3.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
-| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/make_signoff_1.rst |
+| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_3.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | 9.5% of the whole block | runs/make_signoff_1.rst |
-| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.63% / 1.68% / 2.32% | runs/make_signoff_1.rst |
-| Row clock taps | within 10 ps at SS and FF | 5.8 ps and 5.9 ps | runs/make_signoff_1.rst |
+| SLVT share of cells | at most 35% | 11.4% of the whole block | runs/release_3.rst |
+| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.72% / 1.66% / 2.38% | runs/release_3.rst |
+| Row clock taps | within 10 ps at SS and FF | 6.3 ps and 5.6 ps | runs/release_3.rst |
 
 The SRAMs are timed and powered by the macro's typical view, with a 10%
 derate, and those figures are estimates. The DRC of each level ran on the
@@ -57,6 +55,7 @@ views were built, and by the commit at which `make release` ran on them.
 |---|---|---|---|
 | 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
 | 1.0.1 | 48e20a5 | 48e20a5 | runs/release_2.rst, runs/handoff_2.rst |
+| 1.1 | 78d2b61 (make signoff); hand-off not yet built | not finished | runs/release_3.rst |
 
 ### Release 1.0
 
@@ -109,15 +108,58 @@ notes:
 The commits after 48e20a5 add the records of this release and, from commit
 22b8428 on, the layout change of release 1.1.
 
+### Release 1.1
+
+Release 1.1 recovers the slice's hold buffers, with the RTL, the bench, the
+outline, the pins and both modes' slice budgets of release 1.0. The slice's
+chains are re-ordered by clock leaf after the tree, hold repair may use the
+delay cells after the tree away from the ports, and repair pads only the ends
+that miss its margin (runs/slice_hold_1.rst). The top is closed again on the
+new slice views: its row taps are balanced, and its registers are aligned to
+the slice flops' late clock latency (runs/top_route_5.rst).
+
+Release 1.1 is not yet declared. `make signoff` passed on a fresh clone of
+commit 78d2b61 with an empty `build/`, both levels at SIGNOFF PASS. The
+hand-off then stopped, because the top's view sessions needed the new slice
+register tables, which commit 7c70e1d gives them. On the same clone at
+7c70e1d, `make release` passed the release bars on the slice (29 checks) and
+was still timing the top when this was written, so the top's release run and
+the hand-off of 1.1 remain to be done (runs/release_3.rst). Release 1.0.1
+stays the released block until then.
+
+| Figure | Release 1.0 | 1.1, make signoff | Target |
+|---|---|---|---|
+| Slice hold buffers | 11,572 | 2,549 | at most 4,000 |
+| Slice placed cells | 34,429 | 25,431 | lower |
+| Slice cell area | 5,237.2 um2 | 4,471.0 um2 | lower |
+| Slice power, workload, typical | 59.0 mW | 58.2 mW | lower |
+| Slice setup at SS | +33.5 ps | +33.8 ps | at least +28.5 ps |
+| Slice hold at FF | +9.2 ps | +8.9 ps | at least +4.2 ps |
+| Top setup at SS, hold at FF | +11.1, +1.6 ps | +8.8, +3.5 ps | no violation |
+| Flat, setup at SS, hold at FF, both modes | +18.2, +1.6 ps | +23.9, +3.5 ps | no violation |
+| Port checks more than 20 ps worse flat | 0 of 49,536 | 0 of 49,536 | none |
+| Scan enable, flat, hold at SS and FF | +56.1, +8.9 ps | +39.4, +8.6 ps | no violation |
+| Top hold buffers | 1,224 | 1,673 | not a target |
+| Block cells | 289,510 | 217,373 | not a target |
+
+Release 1.0's figures are from runs/make_signoff_1.rst and release 1.1's from
+runs/release_3.rst. Hold buffers are the instances named `hold` and a number
+in each level's final netlist.
+
+Integrators must note one change: the top's registers, from which the block's
+port budgets count, are now clocked 594.0 ps after `clk` at SS and 379.0 ps at
+FF, 30.3 ps and 17.0 ps later than in release 1.0 (Bagheria-MDF integration
+notes, Clock).
+
 ## Size
 
 The plan sized the block at about 222,000 cells: 26,000 for each slice and
 14,000 for the top. Synthesized at the frozen RTL (prefetch depth 8, the top
 of its range), a slice has 19,105 standard cells and the top 6,747, so the
 block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout the
-slice has 34,429 placed cells and the top 14,078, so the block has 289,510.
-Hold buffers are 33.6% of the slice's cells and 8.7% of the top's
-(runs/make_signoff_1.rst).
+slice has 25,431 placed cells and the top 13,925, so the block has 217,373.
+Hold buffers are 10.0% of the slice's cells and 12.0% of the top's
+(runs/release_3.rst).
 
 ## What is open
 
@@ -140,6 +182,12 @@ records:
   remain survivors in its count, under its bars.
 - The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
   layout.
+- The slice's floorplan and scan check reads the placed layout, before the
+  chains are re-ordered by clock leaf after the tree, so only the scan shift
+  simulation of every chain on the final netlist covers the re-ordered chains.
+- The top has 1,673 hold buffers, up from 1,224, mostly on slice outputs into
+  the north cluster, which is now clocked in line with the slices. Its hold at
+  FF is +3.5 ps, and the south slices' `cl_tready` pins keep 3.5 to 4.6 ps.
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC, and there are no shift-mode views, so scan shift must be timed
   flat (Bagheria-MDF integration notes, Hand-off views).
