@@ -14,7 +14,7 @@ SLICE_VIEWS = $(SLICE_LAYOUT)/mdf_slice.lef $(SLICE_LAYOUT)/mdf_slice.slow.lib \
 SLICE_ENV = SLICE_BUILD=$(SLICE_LAYOUT) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC)
 
 .PHONY: slice slice-floorplan slice-global-place slice-place slice-cts slice-route slice-final slice-views \
-	slice-picture slice-check FORCE
+	slice-picture slice-check slice-check-routed FORCE
 slice: slice-place slice-check slice-final slice-views
 slice-floorplan: $(SLICE_LAYOUT)/2_power.odb
 slice-global-place: $(SLICE_LAYOUT)/4_global_place.odb
@@ -95,4 +95,11 @@ $(SLICE_LAYOUT)/%.png: $(SLICE_LAYOUT)/%.def $(SLICE_FLOW)/picture.tcl $(SLICE_F
 # Hold the placed slice and the settings to the floorplan and scan targets
 slice-check: $(SLICE_PLACED).odb
 	python3 scripts/check_slice_floorplan.py --def $(SLICE_PLACED).def \
+		--settings $(SLICE_FLOW)/settings.tcl --platform $(PLATFORM_DIR)
+
+# Hold the routed slice to the same targets, and its chains to the placed ones:
+# the clock tree stage re-orders the flops inside each chain by clock leaf, and
+# keeps each chain's flops, first and last flop, ports and length
+slice-check-routed: $(SLICE_FINAL).def $(SLICE_PLACED).odb
+	python3 scripts/check_slice_floorplan.py --def $(SLICE_FINAL).def --placed $(SLICE_PLACED).def \
 		--settings $(SLICE_FLOW)/settings.tcl --platform $(PLATFORM_DIR)

@@ -158,11 +158,62 @@ def follow(net, end_net, loads, drivers, components):
     return scan_inputs, reaches_end
 
 
+def trace_chains(components, pins, nets, masters):
+    """Each chain's ports, flops in shift order and the reason it breaks, if it does"""
+    drivers = {}
+    loads = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            direction = masters[components[instance]["master"]]["pins"][pin]["direction"]
+            if direction == "OUTPUT":
+                drivers[(instance, pin)] = net
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+    flops = {name for name, component in components.items() if FLOPS.match(component["master"])}
+    plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"]))
+    chains = []
+    chained = set()
+    for chain in range(CHAINS):
+        port_in = f"scan_in[{chain}]"
+        port_out = f"scan_out[{chain}]"
+        members = []
+        if port_in not in pins or port_out not in pins:
+            chains.append((port_in, port_out, members, f"ports {port_in} and {port_out} missing"))
+            continue
+        net = pins[port_in]["net"]
+        end_net = pins[port_out]["net"]
+        broken = ""
+        while True:
+            scan_inputs, reaches_end = follow(net, end_net, loads, drivers, components)
+            if reaches_end and not scan_inputs:
+                break
+            if len(scan_inputs) != 1:
+                broken = f"net {net} reaches {len(scan_inputs)} scan inputs"
+                break
+            instance = scan_inputs[0]
+            if not SCAN_FLOP.match(components[instance]["master"]) or instance in chained:
+                broken = f"{instance} is no scan flop or sits in two chains"
+                break
+            chained.add(instance)
+            members.append(instance)
+            net = drivers.get((instance, "QN"))
+            if net is None:
+                broken = f"{instance} has no QN net"
+                break
+        chains.append((port_in, port_out, members, broken))
+    return flops, plain, chains
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--placed", metavar="DEF",
+                        help="check a routed DEF: its chains against those of this placed DEF, "
+                             "and no utilization band, which holds for the placed layout")
     arguments = parser.parse_args()
 
     print(f"check: settings {arguments.settings}")
@@ -207,9 +258,13 @@ def main():
     check(unplaced == 0, f"{unplaced} instances unplaced")
     utilization = (cell_area + macro_area) / (width * height)
     low, high = (float(value) for value in settings[("floorplan", "utilization_range")].split())
-    check(low <= utilization <= high,
-          f"utilization {utilization:.1%} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2) "
-          f"within {low:.0%} to {high:.0%}")
+    if arguments.placed:
+        print(f"note  utilization {utilization:.1%} with fill and repair cells: the band of "
+              f"{low:.0%} to {high:.0%} holds for the placed layout only")
+    else:
+        check(low <= utilization <= high,
+              f"utilization {utilization:.1%} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2) "
+              f"within {low:.0%} to {high:.0%}")
 
     # Macros: halos, keep-outs, orientation and columns
     macros = {name: component for name, component in components.items()
@@ -297,51 +352,41 @@ def main():
 
     # Scan chains
     loads = {}
-    drivers = {}
-    for net, connections in nets.items():
-        for instance, pin in connections:
-            if instance == "PIN":
-                continue
-            direction = masters[components[instance]["master"]]["pins"][pin]["direction"]
-            if direction == "OUTPUT":
-                drivers[(instance, pin)] = net
-            else:
-                loads.setdefault(net, []).append((instance, pin))
-    flops = {name for name, component in components.items() if FLOPS.match(component["master"])}
-    plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"]))
+    flops, plain, chains = trace_chains(components, pins, nets, masters)
     check(not plain, f"{len(flops)} registers, {len(plain)} of them without scan {plain[:3]}")
     chained = set()
-    for chain in range(CHAINS):
-        port_in = f"scan_in[{chain}]"
-        port_out = f"scan_out[{chain}]"
-        if port_in not in pins or port_out not in pins:
-            check(False, f"chain {chain}: ports {port_in} and {port_out}")
-            continue
-        net = pins[port_in]["net"]
-        end_net = pins[port_out]["net"]
-        length = 0
-        broken = ""
-        while True:
-            scan_inputs, reaches_end = follow(net, end_net, loads, drivers, components)
-            if reaches_end and not scan_inputs:
-                break
-            if len(scan_inputs) != 1:
-                broken = f"net {net} reaches {len(scan_inputs)} scan inputs"
-                break
-            instance = scan_inputs[0]
-            if not SCAN_FLOP.match(components[instance]["master"]) or instance in chained:
-                broken = f"{instance} is no scan flop or sits in two chains"
-                break
-            chained.add(instance)
-            length += 1
-            net = drivers.get((instance, "QN"))
-            if net is None:
-                broken = f"{instance} has no QN net"
-                break
-        check(not broken and length > 0, f"chain {chain}: {port_in} to {port_out} through {length} scan flops"
+    for chain, (port_in, port_out, members, broken) in enumerate(chains):
+        check(not broken and members, f"chain {chain}: {port_in} to {port_out} through {len(members)} scan flops"
               + (f", broken: {broken}" if broken else ""))
+        chained.update(members)
     missing = len(flops) - len(chained)
     check(missing == 0, f"{len(chained)} of {len(flops)} registers on the chains")
+    lengths = [len(members) for _, _, members, _ in chains]
+    check(lengths and max(lengths) - min(lengths) <= 1,
+          f"chain lengths {lengths} balanced within one flop")
+
+    # A routed layout keeps each chain's flops, first and last flop from placement;
+    # the clock tree stage only re-orders the flops inside a chain
+    if arguments.placed:
+        print(f"check: placed layout {arguments.placed}")
+        _, _, placed_components, placed_pins, placed_nets, _ = read_def(arguments.placed)
+        _, _, placed_chains = trace_chains(placed_components, placed_pins, placed_nets, masters)
+        for chain, (routed, placed) in enumerate(zip(chains, placed_chains)):
+            routed_members, placed_members = routed[2], placed[2]
+            if placed[3] or not placed_members:
+                check(False, f"chain {chain}: the placed layout's chain is broken: {placed[3]}")
+                continue
+            check(set(routed_members) == set(placed_members),
+                  f"chain {chain}: the same {len(placed_members)} flops as placed"
+                  + ("" if set(routed_members) == set(placed_members) else
+                     f", {len(set(routed_members) - set(placed_members))} added and "
+                     f"{len(set(placed_members) - set(routed_members))} gone"))
+            ends = (routed_members[:1], routed_members[-1:])
+            check(ends == (placed_members[:1], placed_members[-1:]),
+                  f"chain {chain}: first and last flop as placed ({placed_members[0]}, {placed_members[-1]})")
+            moved = sum(1 for index, flop in enumerate(routed_members)
+                        if index >= len(placed_members) or placed_members[index] != flop)
+            print(f"note  chain {chain}: {moved} of {len(routed_members)} flops in a new position")
 
     if failures:
         print(f"check: FAIL, {len(failures)} of the checks above")

@@ -85,6 +85,14 @@ gds-compare:
 gds-bad-inputs:
 	python3 tests/gds/bad_inputs.py --gds $(GDS_NEW) --work $(CHECKS_FOLDER)/gds_bad_inputs
 
+# The routed scan check against a cut scan input, chains whose flops and ends
+# differ from the placed layout's, and a missing placed layout
+.PHONY: slice-check-bad-inputs
+slice-check-bad-inputs:
+	python3 tests/floorplan/bad_inputs.py --routed $(CHECK_SLICE_LAYOUT)/final.def \
+		--placed $(CHECK_SLICE_LAYOUT)/6_detail_place.def --settings flow/slice/settings.tcl \
+		--platform $(PLATFORM_DIR) --work $(CHECKS_FOLDER)/floorplan_bad_inputs
+
 # Hold census of the slice: the ends that miss hold at each corner and the
 # hold buffers, each by the kind of end (scan input, SRAM input, port, other).
 # A reading is stage:wires:unpadded, where unpadded takes the hold buffers out.

@@ -71,6 +71,7 @@ signoff:
 	$(call signoff_step,top sign-off,signoff-top)
 	$(call signoff_step,flat timing,flat-timing)
 	$(call signoff_step,slice floorplan check,slice-check)
+	$(call signoff_step,slice routed scan check,slice-check-routed)
 	$(call signoff_step,top floorplan check,top-check)
 	$(call signoff_step,slice scan shift,scan-sim-slice SCAN_SLICE_NETLIST=$(CHECK_SLICE_LAYOUT)/final.v)
 	$(call signoff_step,top scan shift,scan-sim-top SCAN_SLICE_NETLIST=$(CHECK_SLICE_LAYOUT)/final.v SCAN_TOP_NETLIST=$(CHECK_TOP_LAYOUT)/final.v)
