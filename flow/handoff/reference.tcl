@@ -10,11 +10,34 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_DESIGN)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
 
-# Measure the early and late arrival at the register that sign-off counted the budgets from
+# Count the port delays from the register that sign-off counted them from at this
+# corner. Several registers lie within 0.01 ps of the mean arrival, and a session
+# may pick another one, whose early and late arrivals spread differently: at SS
+# that read 678 input checks of the slice 2 to 5 ps better than sign-off.
 set fields [split [exec grep -m1 -P "^reference\t" $::env(HANDOFF_SIGNOFF_TIMING)] \t]
 set name [lindex $fields 2]
+if {[llength [get_pins -quiet $name]] != 1} {
+    error "reference: sign-off's register $name is not in the netlist"
+}
+set source [open $::env(HANDOFF_SDC)]
+set text [read $source]
+close $source
+# The clock is propagated, as the sign-off's own call does once the tree is built
+proc signoff_reference {clock} {
+    set_propagated_clock [get_clocks $clock]
+    return [list -clock $clock -reference_pin [get_pins $::reference_name]]
+}
+set ::reference_name $name
+set count [regsub -all {\[at_mean_arrival clk\]} $text {[signoff_reference clk]} text]
+if {$count != 1} {
+    error "reference: $::env(HANDOFF_SDC) calls at_mean_arrival $count times, not once"
+}
+set session_sdc $::env(HANDOFF_OUT).sdc
+set copy [open $session_sdc w]
+puts -nonewline $copy $text
+close $copy
+read_sdc $session_sdc
 report_arrival -digits 3 [get_pins $name] > $::env(HANDOFF_OUT).report
 set source [open $::env(HANDOFF_OUT).report]
 set text [read $source]
