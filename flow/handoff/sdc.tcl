@@ -10,7 +10,10 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_DESIGN)
 
 # Read the sign-off's own parasitics before the constraints, so that the
-# budgets' reference register is the one that sign-off picked
+# budgets' reference register is picked on the annotated tree. Where several
+# registers lie within 0.01 ps of the mean arrival it may still be another
+# one than sign-off's, whose early and late arrivals spread differently
+# (the slice of release 1.1, runs/handoff_3.rst)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
