@@ -11,13 +11,12 @@ Bagheria-MDF plan, section Floorplan, and its ports and registers are given in
 Bagheria-MDF interface.
 
 The die is 299.106 x 855.090 um. Signals use M1 to M7, and M8 and M9 carry
-the power mesh. Every figure below names the run that made it. The block was
-rebuilt from a clean checkout and signed off by ``make signoff`` with the
-layout change of release 1.1 (runs/release_3.rst), which has the outline,
-pins, RTL and budgets of release 1.0, with fewer cells in each slice and the
-top's registers clocked later (section Clock). Release 1.1's release run and
-hand-off are not yet done, so the delivered views are those of release 1.0.1
-(runs/release_2.rst, runs/handoff_2.rst).
+the power mesh. Every figure below names the run that made it. These notes
+are for release 1.1, which was rebuilt from a clean checkout, signed off by
+``make signoff`` and passed the release bars (runs/release_3.rst), with its
+views from ``make handoff`` at commit ff24a37 (runs/handoff_3.rst). It has the
+outline, pins, RTL and budgets of release 1.0, with fewer cells in each slice
+and the top's registers clocked later (section Clock).
 
 Ports by edge
 -------------
@@ -303,7 +302,7 @@ Hand-off views
 ``make handoff`` builds ``build/handoff/`` from the signed-off layouts, with a
 folder for each level, and fails on any view that is missing or empty. Its
 ``manifest.tsv`` names the commit it was built at and gives each file's size,
-sha256 and the command that made it (runs/handoff_2.rst). It refuses a
+sha256 and the command that made it (runs/handoff_3.rst). It refuses a
 checkout with uncommitted changes.
 
 ==========================================  =======  ==============================================
@@ -319,7 +318,8 @@ View                                        Level    Notes
 ``LEVEL.v``                                 both     final netlist
 ``LEVEL.slow.spef``, ``typical``, ``fast``  both     the parasitics that sign-off timed at SS, TT
                                                      and FF
-``LEVEL.func.sdc``, ``shift``               both     standalone, every number resolved
+``LEVEL.func.sdc``, ``shift``               both     standalone, every number resolved, budgets
+                                                     counted from one register (below)
 ``budgets/``                                slice    every version of the slice budgets and the
                                                      draft of functional version 2, with the
                                                      figure and reason of each change
@@ -343,23 +343,23 @@ port better than sign-off by more than 1 ps, for setup or hold. The Liberty
 pin gives a port net as one lumped capacitance, so the driving cell ahead of
 a view is slower than ahead of the routed net, whose resistance hides part
 of the load. Input hold then reads better in the view than in sign-off, by
-up to 8.8 ps on the slice's long ``cap_in`` nets (24 fF) and 6.9 ps on the
+up to 8.9 ps on the slice's long ``cap_in`` nets (24 fF) and 4.2 ps on the
 top's ``scan_in`` nets. The views' generator times each raw view against
 sign-off and moves every port check that reads better than sign-off less
 0.5 ps by the difference: the setup and hold tables of inputs, and the
 clock-to-output tables of outputs. The figures below are from
-runs/handoff_2.rst, as view minus sign-off, so a negative figure is
+runs/handoff_3.rst, as view minus sign-off, so a negative figure is
 pessimistic.
 
 =================================  ======  ===============  ===============  ===============  ===============
 View                               Corner  Input setup      Input hold       Output setup     Output hold
 =================================  ======  ===============  ===============  ===============  ===============
-hand-off ``mdf_slice``             SS      -9.8 to -0.5     -2.7 to -0.5     -3.3 to -2.7     -0.5
-                                   FF      -5.4 to -0.5     -2.6 to -0.5     -2.9 to -2.6     -0.5
-``mdf_top``                        SS      -7.3 to -0.5     -0.5             -1.2 to -0.5     -0.5
-                                   FF      -4.6 to -0.5     -0.5             -0.8 to -0.5     -0.5
-slice views the top was closed on  SS      -59.9 to -9.6    -53.6 to -6.1    -49.0 to -4.0    -76.9 to -9.5
-                                   FF      -38.6 to -4.8    -31.3 to -4.6    -27.5 to -2.7    -65.2 to -7.9
+hand-off ``mdf_slice``             SS      -9.8 to -0.5     -2.9 to -0.5     -3.4 to -2.8     -0.5
+                                   FF      -5.8 to -0.5     -2.7 to -0.5     -2.9 to -2.6     -0.5
+``mdf_top``                        SS      -4.2 to -0.5     -0.5             -1.3 to -0.5     -0.6 to -0.5
+                                   FF      -3.3 to -0.5     -0.5             -0.8 to -0.5     -0.5
+slice views the top was closed on  SS      -55.5 to -10.1   -52.6 to -4.6    -46.7 to -4.8    -77.1 to -9.3
+                                   FF      -39.5 to -5.4    -32.6 to -4.1    -24.8 to -3.0    -65.3 to -8.0
 =================================  ======  ===============  ===============  ===============  ===============
 
 The margins hold for the driving cell and load of the level's SDC
@@ -382,7 +382,19 @@ sign-off's record. For ``in_data[86]`` the record holds the path to
 goes to ``u_ingress.skid_data[86]`` (121.7 ps). The check therefore compares
 each input with the lower of the record and a timing session of the whole
 level on the sign-off's parasitics. In release 1.0 this made the top's view
-look up to 33 ps pessimistic on ``in_data``, which it was not.
+look up to 33 ps pessimistic on ``in_data``, which it was not. The session
+counts the port delays from the register that sign-off counted them from at
+the same corner.
+
+The standalone SDCs count every port delay from one register's clock
+arrival, picked on the SS parasitics as the register nearest the mean
+arrival. Sign-off picks its register at each corner afresh. The top's SDC
+names sign-off's SS register. The slice's names
+``u_cursor_0.snapshot_count[4]``, within 0.01 ps of sign-off's SS register
+in mean but with its early and late arrivals closer together, so if you time
+the slice's netlist with it at SS its inputs read about 4.5 ps better than in
+sign-off (runs/handoff_3.rst). Allow that margin, or time the slice from the
+register that its sign-off names at each corner.
 
 Scan shift
 ~~~~~~~~~~
@@ -416,6 +428,8 @@ Nothing is open in ``signoff/pending``. These points stand:
   and ``position[27]``, the top's ``delivered_word[30]``) are killed only by
   the wrap bench, which the sign-off does not run (runs/make_signoff_1.rst).
 - The top's DRC is sampled, as above.
+- The slice's standalone SDC reads its inputs about 4.5 ps better than
+  sign-off at SS (section Liberty views).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.

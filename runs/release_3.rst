@@ -4,15 +4,32 @@ Release 1.1
 Release 1.1 recovers the slice's hold buffers. The RTL, the bench, the
 outline, the pins and both modes' slice budgets are those of release 1.0.1;
 the slice's layout flow changes (runs/slice_hold_1.rst), and the top is
-closed again on the new slice views (runs/top_route_5.rst). ``make signoff``
-ran on a fresh clone of commit 78d2b61 with an empty ``build/``. ``make
-handoff`` then stopped at the top's first view session, which needs the
-slice register tables that the top's settings now read. Commit 7c70e1d gives
-the hand-off's view sessions those tables and adds the sign-off record, and
-``make release`` and then ``make handoff`` ran on the same clone at that
-commit. A first ``make release`` at 78d2b61 had started and was stopped in
-the slice sign-off, which empties its folder, so the hand-off reads the
-release run's sign-off outputs.
+closed again on the new slice views (runs/top_route_5.rst).
+
+The runs, all on one clone with an empty ``build/`` at the start:
+
+==========================  =========  ============  =====================================
+Run                         Commit     Seconds       Result
+==========================  =========  ============  =====================================
+``make signoff``            684ce97    5,433         every step PASS
+``make handoff``            684ce97    273           stopped by its session cross-check
+``make release``            684ce97    4,816         every step PASS
+``make handoff``            ff24a37    230           PASS
+``make release``            ff24a37    5,058         every step PASS
+==========================  =========  ============  =====================================
+
+Commit 684ce97 adds the routed scan check to make signoff (section Checks
+added for this release). The first hand-off stopped on a check of its own
+timing session, which commit ff24a37 mends without touching a layout or
+sign-off input (runs/handoff_3.rst), so the clone was brought to ff24a37 for
+the hand-off and the second release run. Release 1.1 is commit ff24a37.
+
+Earlier runs of the same layouts, kept for the record: ``make signoff`` on a
+fresh clone of commit 78d2b61 passed every step in 5,772 seconds (runs.csv
+slice-signoff-7, top-signoff-6, flat-11), and its hand-off stopped because
+the top's view sessions lacked the slice register tables (mended by commit
+7c70e1d). A ``make release`` at 7c70e1d passed the slice and was stopped in
+the top's sign-off at the end of a session.
 
 .. image:: slice_hold_1.png
    :width: 160
@@ -65,25 +82,25 @@ hold repair may now use after the tree, away from the ports.
 make signoff
 ------------
 
-Every step passed in 5,772 seconds (96 minutes). The landing checks and the
-end of release 1.0.1's release run shared the machine during its first 20
-minutes.
+Every step passed in 5,433 seconds (91 minutes), with nothing else running
+on the machine.
 
 ========================  =========  =======
 Step                      Seconds    Verdict
 ========================  =========  =======
-synthesis                 10         PASS
-slice layout              255        PASS
-top layout                301        PASS
-slice sign-off            1,016      PASS
-top sign-off              3,678      PASS
-flat timing               451        PASS
+synthesis                 9          PASS
+slice layout              246        PASS
+top layout                290        PASS
+slice sign-off            1,068      PASS
+top sign-off              3,355      PASS
+flat timing               400        PASS
 slice floorplan check     2          PASS
-top floorplan check       4          PASS
+slice routed scan check   14         PASS
+top floorplan check       3          PASS
 slice scan shift          4          PASS
-top scan shift            41         PASS
+top scan shift            35         PASS
 four-state reset          0          PASS
-cell shares               10         PASS
+cell shares               7          PASS
 IR drop split             0          PASS
 taps and clock alignment  0          PASS
 ========================  =========  =======
@@ -94,10 +111,11 @@ taps and clock alignment  0          PASS
    SIGNOFF PASS mdf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    figures: ... cell_area_um2=2016.2 ... power_mw=474.19 period_ns=0.888 setup_slack_ns=0.008784 hold_slack_ns=0.00346
 
-The slice's and the top's ``final.def`` and ``final.v`` are those of the
-trial layouts of runs/slice_hold_1.rst and runs/top_route_5.rst, byte for
-byte. The slice's mutants are caught at 100% (80% of the control draw) and
-the top's at 100% (95%). ``--record`` wrote ``runs/signoff.csv``.
+The slice's and the top's ``final.def`` and ``final.v`` and their finished
+databases are those of the trial layouts of runs/slice_hold_1.rst and
+runs/top_route_5.rst, and of make signoff at 78d2b61, byte for byte. The slice's mutants are caught at 100% (80% of the control draw) and
+the top's at 100% (95%). ``--record`` wrote ``runs/signoff.csv`` equal to the committed file, byte
+for byte.
 
 The flat run, from ``flat_timing.rpt``::
 
@@ -127,26 +145,94 @@ The mean late clock arrival at the top's registers is now 594.0 ps at SS and
 count from it, and the integration notes give the arrivals that the
 neighbouring blocks must meet.
 
+Checks added for this release
+-----------------------------
+
+The slice's floorplan and scan check read only the placed DEF, which comes
+before the clock tree stage re-orders each chain by clock leaf. Make signoff
+now also runs it on the routed ``final.def`` against the placed DEF (step
+"slice routed scan check", ``make slice-check-routed``): every register on a
+chain, the four chains within one flop of each other in length, and each
+chain with the placed chain's flops and its first and last flop. The
+utilization band holds for the placed layout only and is not applied to the
+routed one (87.2% there with fill and repair cells). On this layout::
+
+   pass  chain lengths [1766, 1766, 1766, 1766] balanced within one flop
+   pass  chain 0: the same 1766 flops as placed
+   pass  chain 0: first and last flop as placed (u_registers.cursors\[2\].replay_word\[24\]$_SDFF_PP0_, ...)
+   note  chain 0: 1754 of 1766 flops in a new position
+   note  chain 1: 1763 of 1766 flops in a new position
+   note  chain 2: 1757 of 1766 flops in a new position
+   note  chain 3: 1761 of 1766 flops in a new position
+   check: PASS
+
+``make slice-check-bad-inputs`` ran on the same clone after the first
+hand-off and saw the check reject each bad input: a routed copy with one
+flop's scan input cut (chain 1 broken, 68 flops off the chains, lengths
+unbalanced, flops and last flop no longer as placed), a placed copy with the
+first flops of chains 0 and 1 swapped (both chains' flops and first flops
+differ), and a placed layout that does not exist (the check stops).
+
+Global routing
+--------------
+
+The slice's global route ends with 1 track over the adjusted capacity on one
+M3 gcell edge, where the router reports free tracks, and detailed routing
+then ends with no violation. The top's ends with none. The records of the
+earlier 1.1 runs (runs.csv slice-signoff-7) give the slice's global-route
+overflow as 0; the router's log read the same 1 track there.
+
 make handoff
 ------------
 
-Not built for release 1.1. The first attempt at 78d2b61 stopped at the top's
-first view session for want of the slice register tables (commit 7c70e1d
-mends the rule). The hand-off runs after ``make release``, which had not
-finished.
+The first ``make handoff``, at 684ce97 right after make signoff, built every
+view and then stopped on its session cross-check of the slice at SS (678
+input checks read more than 2 ps better than the record). Commit ff24a37
+mends the session, and ``make handoff`` on the same clone at ff24a37, after
+the first release run, passed in 230 seconds: every view check, the Liberty
+views within 0.5 ps of sign-off or more pessimistic at every port and
+corner, and the manifest of 59 files naming ff24a37. runs/handoff_3.rst has
+its figures and the cause of the first stop.
 
 make release
 ------------
 
-``make release`` ran on the same clone at commit 7c70e1d. The slice passed
-the release bars::
+``make release`` reran every step with the sign-off command's ``--release``,
+first at 684ce97 after make signoff and then at ff24a37 after the hand-off.
+The synthesis and layout steps found their inputs unchanged and ran nothing,
+so each sign-off judged the layouts that make signoff had built, against the
+figures that its ``--record`` had written. Both runs passed every step::
 
    SIGNOFF PASS mdf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-with the record check 17 of 17 and mutants caught at 96.7% (80% of the
-control draw) by the design's own bench alone, as in release 1.0. The top's
-release sign-off was still running when this record was written, so release
-1.1 is not declared.
+==============================  ============  ============  ============  ============
+Figure                          Slice,        Top,          Slice,        Top,
+                                684ce97       684ce97       ff24a37       ff24a37
+==============================  ============  ============  ============  ============
+Sign-off, seconds               1,082         3,287         1,122         3,507
+Setup, SS                       +33.8 ps      +8.8 ps       +33.8 ps      +8.8 ps
+Hold, FF                        +8.9 ps       +3.5 ps       +8.9 ps       +3.5 ps
+Static drop                     0.72%         1.66%         0.72%         1.66%
+Power, typical                  58.2 mW       474.2 mW      58.2 mW       474.2 mW
+Mutants caught, all / control   96.7% / 80%   100% / 95%    96.7% / 80%   100% / 95%
+Coverage, lines / branches      100% / 100%   100% / 100%   100% / 100%   100% / 100%
+Record check                    17 of 17      17 of 17      17 of 17      17 of 17
+==============================  ============  ============  ============  ============
+
+The whole runs took 4,816 and 5,058 seconds. As at release 1.0.1, the
+slice's mutants are caught at 96.7% under the release bars: there the
+sign-off counts them with the design's own bench alone, and the capture
+stage's ``cap_out[0]`` inversion is caught only by the slice's extra bench.
+The flat run and the project's checks gave the figures of make signoff in
+both release runs.
+
+``make handoff-check-liberty`` then planted 3 ps of optimism on
+``scan_in[2]`` in a copy of the hand-off's slow top view, on the same
+clone after the second release run, and the check rejected it::
+
+   FAIL planted mdf_top.slow.lib reads scan_in[2] 2.5 ps better than sign-off, over 1.0 ps
+   handoff: the planted optimism was rejected
 
 What was not run
 ----------------

@@ -56,3 +56,10 @@ top-release-2,48e20a5,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make release 
 slice-signoff-7,78d2b61,mdf_slice,signoff,33.8,0,8.9,0,0,4471.0,25431,"make signoff from a fresh clone for release 1.1; hold buffers 2549; power 58.2 mW; SIGNOFF PASS, 28 checks; sign-off 1016 s; runs/release_3.rst"
 top-signoff-6,78d2b61,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make signoff from a fresh clone for release 1.1; hold buffers 1673; block power 474.2 mW; SIGNOFF PASS, 29 checks; sign-off 3678 s; runs/release_3.rst"
 flat-11,78d2b61,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"make signoff for release 1.1; 0 of 49536 port checks over 20 ps; taps 6.3 SS, 5.6 FF; slices within 6.9 ps of the top's registers; scan enable hold +39.4 SS, +8.6 FF; runs/release_3.rst"
+slice-signoff-8,684ce97,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"make signoff from a fresh clone for release 1.1, alone on the machine; layouts equal to make signoff at 78d2b61 byte for byte, GDS included; hold buffers 2549; power 58.2 mW; SIGNOFF PASS, 28 checks; sign-off 1068 s; global route ends 1 track over the adjusted capacity on one M3 gcell edge with free tracks (the same in slice-signoff-7, recorded there as 0); routed scan check added; runs/release_3.rst"
+top-signoff-7,684ce97,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make signoff from a fresh clone for release 1.1; hold buffers 1673; block power 474.2 mW; SIGNOFF PASS, 29 checks; sign-off 3355 s; runs/release_3.rst"
+flat-12,684ce97,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"make signoff for release 1.1; 0 of 49536 port checks over 20 ps; taps 6.3 SS, 5.6 FF; slices within 6.9 ps of the top's registers; scan enable hold +39.4 SS, +8.6 FF; runs/release_3.rst"
+slice-release-3,684ce97,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"first make release for release 1.1, after make signoff; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; sign-off 1082 s; runs/release_3.rst"
+top-release-3,684ce97,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"first make release for release 1.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 3287 s; runs/release_3.rst"
+slice-release-4,ff24a37,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"make release at the release commit of 1.1, after make handoff; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; sign-off 1122 s; runs/release_3.rst"
+top-release-4,ff24a37,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make release at the release commit of 1.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 3507 s; runs/release_3.rst"

@@ -16,7 +16,7 @@ so the block has 48.
 
 ## Results
 
-The figures below come from `make signoff` at commit 78d2b61, the build of
+The figures below come from `make signoff` at commit 684ce97, the build of
 release 1.1 (runs/release_3.rst), unless their row names another run. Release
 1.0's figures are in runs/make_signoff_1.rst, and release 1.1 gives them
 beside its own.
@@ -25,7 +25,7 @@ beside its own.
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_3.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_3.rst |
-| Release bars, both levels | SIGNOFF PASS | slice SIGNOFF PASS, 29 checks; top not yet run for 1.1 (30 checks at 1.0.1) | runs/release_3.rst |
+| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_3.rst |
 | Slice setup at SS, 888 ps, 5% OCV | no violation | +33.8 ps | runs/release_3.rst |
 | Slice hold at FF | no violation | +8.9 ps | runs/release_3.rst |
 | Top setup at SS, hold at FF | no violation | +8.8 ps and +3.5 ps | runs/release_3.rst |
@@ -55,7 +55,7 @@ views were built, and by the commit at which `make release` ran on them.
 |---|---|---|---|
 | 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
 | 1.0.1 | 48e20a5 | 48e20a5 | runs/release_2.rst, runs/handoff_2.rst |
-| 1.1 | 78d2b61 (make signoff); hand-off not yet built | not finished | runs/release_3.rst |
+| 1.1 | 684ce97 (make signoff), ff24a37 (hand-off) | 684ce97 and ff24a37 | runs/release_3.rst, runs/handoff_3.rst |
 
 ### Release 1.0
 
@@ -118,16 +118,27 @@ that miss its margin (runs/slice_hold_1.rst). The top is closed again on the
 new slice views: its row taps are balanced, and its registers are aligned to
 the slice flops' late clock latency (runs/top_route_5.rst).
 
-Release 1.1 is not yet declared. `make signoff` passed on a fresh clone of
-commit 78d2b61 with an empty `build/`, both levels at SIGNOFF PASS. The
-hand-off then stopped, because the top's view sessions needed the new slice
-register tables, which commit 7c70e1d gives them. On the same clone at
-7c70e1d, `make release` passed the release bars on the slice (29 checks) and
-was still timing the top when this was written, so the top's release run and
-the hand-off of 1.1 remain to be done (runs/release_3.rst). Release 1.0.1
-stays the released block until then.
+Release 1.1 is commit ff24a37. On a fresh clone of commit 684ce97 with an
+empty `build/`, `make signoff` built and signed off both levels (5,433 s),
+and `make release` passed the release bars on them (4,816 s). The first
+`make handoff` there stopped on its own cross-check of a timing session,
+which picked a budget reference register other than sign-off's; commit
+ff24a37 mends that session and nothing else. On the same clone at ff24a37,
+`make handoff` passed (230 s, runs/handoff_3.rst) and `make release` passed
+again (5,058 s). Both levels end in SIGNOFF PASS in every sign-off run
+(28 and 29 checks in make signoff, 29 and 30 under the release bars, record
+17 of 17), flat timing is clean at both corners in both modes, and every
+check of the project's own passes (runs/release_3.rst). The layouts are
+those of make signoff at 78d2b61, byte for byte, GDS included. Commit 684ce97
+adds a check of the routed slice's scan chains against the placed ones to
+make signoff.
 
-| Figure | Release 1.0 | 1.1, make signoff | Target |
+The commits after ff24a37 add the records of this release and correct a
+comment in the hand-off's SDC script (b6b788a). None of them changes the RTL,
+the constraints, the layout scripts, the sign-off configuration or what the
+hand-off writes.
+
+| Figure | Release 1.0 | Release 1.1 | Target |
 |---|---|---|---|
 | Slice hold buffers | 11,572 | 2,549 | at most 4,000 |
 | Slice placed cells | 34,429 | 25,431 | lower |
@@ -182,9 +193,18 @@ records:
   remain survivors in its count, under its bars.
 - The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
   layout.
-- The slice's floorplan and scan check reads the placed layout, before the
-  chains are re-ordered by clock leaf after the tree, so only the scan shift
-  simulation of every chain on the final netlist covers the re-ordered chains.
+- The hand-off's standalone SDC of each mode names one budget reference
+  register, picked on the SS parasitics, while sign-off picks one at each
+  corner. The slice's names another register than sign-off's SS one, and
+  timing the slice's netlist with it at SS reads its inputs about 4.5 ps
+  better than sign-off (runs/handoff_3.rst).
+- A timing session of a whole level on the sign-off's parasitics reads the
+  outputs 7.5 to 47 ps worse than sign-off's record, setup and hold alike;
+  the cause was not traced, so the hand-off check compares outputs with the
+  record alone (runs/handoff_3.rst).
+- The slice's global route ends with 1 track over the adjusted capacity on
+  one M3 gcell edge, where the router reports free tracks; detailed routing
+  ends clean (runs/release_3.rst).
 - The top has 1,673 hold buffers, up from 1,224, mostly on slice outputs into
   the north cluster, which is now clocked in line with the slices. Its hold at
   FF is +3.5 ps, and the south slices' `cl_tready` pins keep 3.5 to 4.6 ps.
@@ -207,12 +227,13 @@ project's own tests that need no layout.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst) and 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst) |
-| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst) |
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), and 91 minutes alone for release 1.1 (runs/release_3.rst) |
+| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1 (runs/release_3.rst) |
 | `make handoff` | the views for chip integration in `build/handoff/`, checked against sign-off; about 4 minutes |
 | `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
 | `make bench` | every bench run in the simulator |
 | `make slice`, `make top` | each level to GDS |
+| `make slice-check`, `make slice-check-routed` | the slice's floorplan and scan targets on the placed layout, and the routed layout's chains against the placed ones; `make slice-check-bad-inputs` shows the second rejecting bad layouts |
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
 
 Results go to `build/`, which you can point at a cache folder with a link.
