@@ -41,7 +41,7 @@ HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/mdf_slice,.odb .gds .lef .v \
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/mdf_top,.odb .gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
-.PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty FORCE
+.PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty handoff-bad-inputs FORCE
 
 handoff: handoff-views handoff-copies
 	$(handoff_check_steps)
@@ -103,6 +103,12 @@ handoff_parts_mdf_top = $(HANDOFF_TOP_LAYOUT)/slice/mdf_slice.$(1).lib
 handoff_lefs_mdf_slice = $(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF)
 handoff_lefs_mdf_top = $(HANDOFF_CELL_LEFS) $(HANDOFF_TOP_LAYOUT)/slice/mdf_slice.lef
 
+# The session runs in the sign-off's own timer, as the flat check's slice-alone session
+# does: the layout tool's timer counts an output's budget from the reference register's
+# early clock arrival for setup and its late one for hold, and read every output of the
+# slice 24.5 to 35.1 ps worse than the sign-off at SS (runs/handoff_4.rst).
+HANDOFF_TIMER = taskset -c $(LAYOUT_CPUS) openroad -no_splash -threads $(LAYOUT_THREADS) -exit
+
 define handoff_reference
 @mkdir -p $(HANDOFF_PORTS)
 @echo "handoff: $(1) $(2) budget reference on the sign-off's parasitics (log in $(HANDOFF_PORTS)/$(1).$(2).reference.log)"
@@ -111,7 +117,8 @@ define handoff_reference
 	HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SHORT_$(2)).spef HANDOFF_SDC=constraints/$(1).func.sdc \
 	HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(1)/timing/func/$(HANDOFF_SHORT_$(2))/sta.tsv \
 	HANDOFF_OUT=$(HANDOFF_PORTS)/$(1).$(2).reference.tsv \
-	$(call layout_run,flow/handoff/reference.tcl,$(HANDOFF_PORTS)/$(1).$(2).reference.log)
+	$(HANDOFF_TIMER) flow/handoff/reference.tcl > $(HANDOFF_PORTS)/$(1).$(2).reference.log 2>&1 \
+	|| { tail -n 30 $(HANDOFF_PORTS)/$(1).$(2).reference.log; exit 1; }
 endef
 
 define handoff_black_box
@@ -144,7 +151,8 @@ $(HANDOFF_PORTS)/mdf_top.wrapper.v: $(HANDOFF_TOP)/mdf_top.v scripts/check_hando
 # corner, with the LEF abstract from the slow one
 HANDOFF_SLICE_SDC ?= constraints/mdf_slice.func.sdc
 HANDOFF_SLICE_FLOW = flow/handoff/slice_views.tcl flow/slice/load.tcl flow/slice/settings.tcl $(LAYOUT_HOOKS)
-HANDOFF_MARGIN_FLOW = scripts/view_margin.py scripts/check_handoff.py flow/handoff/reference.tcl flow/handoff/port_timing.tcl
+HANDOFF_MARGIN_FLOW = scripts/view_margin.py scripts/check_handoff.py flow/handoff/reference.tcl \
+	flow/handoff/signoff_reference.tcl flow/handoff/port_timing.tcl
 
 $(HANDOFF_SLICE_WORK)/mdf_slice.%.lib: $(HANDOFF_SLICE)/mdf_slice.odb $(HANDOFF_SLICE)/mdf_slice.%.spef \
 		$(HANDOFF_SLICE_FLOW) $(HANDOFF_SLICE_SDC)
@@ -196,25 +204,26 @@ $(HANDOFF_TOP)/mdf_top.lef: $(HANDOFF_TOP_WORK)/mdf_top.slow.lib
 	@cp $(HANDOFF_TOP_WORK)/mdf_top.lef $@
 	$(call handoff_record,$@,flow/top/13_views.tcl,TOP_CORNER=slow TOP_FUNC_SDC=$(HANDOFF_TOP_SDC) TOP_SPEF=mdf_top/mdf_top.slow.spef layout_run flow/top/13_views.tcl)
 
-# Standalone SDC of each mode, on the final netlist and the sign-off's SS parasitics
-$(HANDOFF_SLICE)/mdf_slice.%.sdc: $(HANDOFF_SLICE)/mdf_slice.v constraints/mdf_slice.%.sdc flow/handoff/sdc.tcl
+# Standalone SDC of each mode, on the final netlist and the sign-off's SS parasitics,
+# with the budgets counted from sign-off's own reference register at SS
+$(HANDOFF_SLICE)/mdf_slice.%.sdc: $(HANDOFF_SLICE)/mdf_slice.v constraints/mdf_slice.%.sdc flow/handoff/sdc.tcl flow/handoff/signoff_reference.tcl
 	@echo "handoff: slice $* SDC (log in $(HANDOFF_SLICE_WORK)/sdc.$*.log)"
 	@mkdir -p $(HANDOFF_SLICE_WORK)
 	@HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF)" HANDOFF_LIBS="$(HANDOFF_CELL_LIBS_SS) $(HANDOFF_SRAM_LIB)" \
 		HANDOFF_NETLIST=$< HANDOFF_DESIGN=mdf_slice HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef \
-		HANDOFF_SDC=constraints/mdf_slice.$*.sdc HANDOFF_OUT=$@ \
+		HANDOFF_SDC=constraints/mdf_slice.$*.sdc HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/mdf_slice/timing/$*/SS/sta.tsv HANDOFF_OUT=$@ \
 		$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_SLICE_WORK)/sdc.$*.log)
-	$(call handoff_record,$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/mdf_slice.$*.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef layout_run flow/handoff/sdc.tcl)
+	$(call handoff_record,$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/mdf_slice.$*.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef layout_run flow/handoff/sdc.tcl with sign-off's SS reference register)
 
-$(HANDOFF_TOP)/mdf_top.%.sdc: $(HANDOFF_TOP)/mdf_top.v constraints/mdf_top.%.sdc flow/handoff/sdc.tcl
+$(HANDOFF_TOP)/mdf_top.%.sdc: $(HANDOFF_TOP)/mdf_top.v constraints/mdf_top.%.sdc flow/handoff/sdc.tcl flow/handoff/signoff_reference.tcl
 	@echo "handoff: top $* SDC (log in $(HANDOFF_TOP_WORK)/sdc.$*.log)"
 	@mkdir -p $(HANDOFF_TOP_WORK)
 	@HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.lef" \
 		HANDOFF_LIBS="$(HANDOFF_CELL_LIBS_SS) $(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.slow.lib" \
 		HANDOFF_NETLIST=$< HANDOFF_DESIGN=mdf_top HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_top/parasitics/SS.spef \
-		HANDOFF_SDC=constraints/mdf_top.$*.sdc HANDOFF_OUT=$@ \
+		HANDOFF_SDC=constraints/mdf_top.$*.sdc HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/mdf_top/timing/$*/SS/sta.tsv HANDOFF_OUT=$@ \
 		$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_TOP_WORK)/sdc.$*.log)
-	$(call handoff_record,$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/mdf_top.$*.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_top/parasitics/SS.spef layout_run flow/handoff/sdc.tcl)
+	$(call handoff_record,$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/mdf_top.$*.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_top/parasitics/SS.spef layout_run flow/handoff/sdc.tcl with sign-off's SS reference register)
 
 # Budget sets and flat timing reports
 handoff-copies:
@@ -265,5 +274,38 @@ handoff-check-liberty: handoff-views
 		--signoff-timing $(HANDOFF_SIGNOFF)/mdf_top/timing/func/SS/sta.tsv; then \
 		echo "handoff: the planted optimism passed"; exit 1; fi
 	@echo "handoff: the planted optimism was rejected"
+
+# Show two hand-off checks rejecting what they guard against: the slice's whole-level
+# session at SS run in the layout tool's timer, which counts the outputs' budgets from
+# another clock arrival than sign-off, and the slice's functional SDC written with the
+# session's own pick of the reference register in place of sign-off's
+HANDOFF_OTHER_TIMER = $(HANDOFF_WORK)/bad_inputs
+
+handoff-bad-inputs: handoff-views
+	@mkdir -p $(HANDOFF_OTHER_TIMER)
+	$(call handoff_black_box,mdf_slice,slow,$(HANDOFF_SLICE)/mdf_slice.slow.lib,$(HANDOFF_PORTS)/mdf_slice.slow.tsv)
+	@echo "handoff: mdf_slice slow session in the layout tool's timer (log in $(HANDOFF_OTHER_TIMER)/reference.log)"
+	@HANDOFF_LEFS="$(handoff_lefs_mdf_slice)" HANDOFF_LIBS="$(call handoff_cells,slow) $(call handoff_parts_mdf_slice,slow)" \
+		HANDOFF_NETLIST=$(HANDOFF_SLICE)/mdf_slice.v HANDOFF_DESIGN=mdf_slice \
+		HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef HANDOFF_SDC=constraints/mdf_slice.func.sdc \
+		HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/mdf_slice/timing/func/SS/sta.tsv \
+		HANDOFF_OUT=$(HANDOFF_OTHER_TIMER)/mdf_slice.slow.reference.tsv \
+		$(call layout_run,flow/handoff/reference.tcl,$(HANDOFF_OTHER_TIMER)/reference.log)
+	@if python3 scripts/check_handoff.py port-slack --label "mdf_slice.slow.lib, layout tool's timer" --short SS \
+		--table $(HANDOFF_PORTS)/mdf_slice.slow.tsv --reference $(HANDOFF_OTHER_TIMER)/mdf_slice.slow.reference.tsv \
+		--signoff-timing $(HANDOFF_SIGNOFF)/mdf_slice/timing/func/SS/sta.tsv; then \
+		echo "handoff: the layout tool's session passed"; exit 1; fi
+	@echo "handoff: the layout tool's session was rejected"
+	@echo "handoff: mdf_slice func SDC with the session's own reference register (log in $(HANDOFF_OTHER_TIMER)/sdc.log)"
+	@HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF)" HANDOFF_LIBS="$(HANDOFF_CELL_LIBS_SS) $(HANDOFF_SRAM_LIB)" \
+		HANDOFF_NETLIST=$(HANDOFF_SLICE)/mdf_slice.v HANDOFF_DESIGN=mdf_slice \
+		HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef \
+		HANDOFF_SDC=constraints/mdf_slice.func.sdc HANDOFF_OWN_REFERENCE=1 HANDOFF_OUT=$(HANDOFF_OTHER_TIMER)/mdf_slice.func.sdc \
+		$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_OTHER_TIMER)/sdc.log)
+	@grep -h "^sdc: budgets" $(HANDOFF_OTHER_TIMER)/sdc.log
+	@if python3 scripts/check_handoff.py sdc --sdc $(HANDOFF_OTHER_TIMER)/mdf_slice.func.sdc --label mdf_slice.func.sdc \
+		--signoff-timing $(HANDOFF_SIGNOFF)/mdf_slice/timing/func/SS/sta.tsv; then \
+		echo "handoff: the SDC with the session's own reference passed"; exit 1; fi
+	@echo "handoff: the SDC with the session's own reference was rejected"
 
 FORCE:

@@ -615,25 +615,39 @@ def check_sdc(failures, handoff, signoff):
             path = usable(handoff, level, f"{level}.{mode}.sdc")
             if not path:
                 continue
-            delays, references, period, faults = sdc_delays(path)
-            for fault in faults[:5]:
-                failures.fail(f"{level}.{mode}.sdc does not stand alone: {fault}")
-            record = read_signoff_timing(os.path.join(signoff, level, "timing", mode, "SS", "sta.tsv"))
-            mismatched = [key for key, value in record["delays"].items()
-                          if key not in delays or abs(delays[key] - value) > 0.01]
-            extra = [key for key in delays if key not in record["delays"]]
-            failures.check(not mismatched and not extra,
-                           f"{level}.{mode}.sdc: {len(mismatched)} port delays differ from sign-off's and "
-                           f"{len(extra)} are not in it, first {(mismatched + extra)[:2]}")
-            failures.check(period is not None and abs(period - record["period"]) < 0.01,
-                           f"{level}.{mode}.sdc: clock period {period} ps, sign-off {record['period']} ps")
-            name, latency = record["reference"]
-            distances = [abs(record["sinks"].get(pin, float("inf")) - latency) for pin in references]
-            worst = max(distances) if distances else float("inf")
-            failures.note(f"sdc: {level}.{mode}.sdc has {len(delays)} port delays as sign-off read them, "
-                          f"reference {', '.join(sorted(references))} {worst:.2f} ps from sign-off's {name}")
-            failures.check(worst <= REFERENCE_PS,
-                           f"{level}.{mode}.sdc: reference register {worst:.2f} ps from sign-off's, over {REFERENCE_PS} ps")
+            check_one_sdc(failures, path, f"{level}.{mode}.sdc",
+                          os.path.join(signoff, level, "timing", mode, "SS", "sta.tsv"))
+
+
+def check_one_sdc(failures, path, label, record_path):
+    """A standalone SDC against the sign-off's record of its mode at SS: the same port
+    delays and period, counted from the register that sign-off counted them from."""
+    delays, references, period, faults = sdc_delays(path)
+    level, mode = label.split(".")[:2]
+    for fault in faults[:5]:
+        failures.fail(f"{level}.{mode}.sdc does not stand alone: {fault}")
+    record = read_signoff_timing(record_path)
+    mismatched = [key for key, value in record["delays"].items()
+                  if key not in delays or abs(delays[key] - value) > 0.01]
+    extra = [key for key in delays if key not in record["delays"]]
+    failures.check(not mismatched and not extra,
+                   f"{level}.{mode}.sdc: {len(mismatched)} port delays differ from sign-off's and "
+                   f"{len(extra)} are not in it, first {(mismatched + extra)[:2]}")
+    failures.check(period is not None and abs(period - record["period"]) < 0.01,
+                   f"{level}.{mode}.sdc: clock period {period} ps, sign-off {record['period']} ps")
+    name, latency = record["reference"]
+    distances = [abs(record["sinks"].get(pin, float("inf")) - latency) for pin in references]
+    worst = max(distances) if distances else float("inf")
+    failures.note(f"sdc: {level}.{mode}.sdc has {len(delays)} port delays as sign-off read them, "
+                  f"reference {', '.join(sorted(references))} {worst:.2f} ps from sign-off's {name}")
+    failures.check(worst <= REFERENCE_PS,
+                   f"{level}.{mode}.sdc: reference register {worst:.2f} ps from sign-off's, over {REFERENCE_PS} ps")
+    # Registers within 0.01 ps of the mean can spread their early and late arrivals
+    # differently, so the SDC must name sign-off's own register at SS
+    named = {pin.replace("\\", "") for pin in references}
+    failures.check(named == {name},
+                   f"{level}.{mode}.sdc: budgets count from {', '.join(sorted(named)) or 'no register'}, "
+                   f"sign-off's at SS is {name}")
 
 
 def check_liberty_views(failures, handoff, ports_dir, signoff, top_slice_views):
@@ -673,7 +687,8 @@ def check_liberty_views(failures, handoff, ports_dir, signoff, top_slice_views):
 
 
 # Largest amount by which the whole-level session may read an input better than the
-# sign-off's record of the same port, as in the flat check's correlation of its timer
+# sign-off's record of the same port, or an output either way, as in the flat check's
+# correlation of its timer
 SESSION_PS = 2.0
 
 
@@ -696,7 +711,8 @@ def port_differences(table, measured, record):
     ends where another start binds has no figure of its own there. Each input's
     figure is the lower of the record's and that of a session of the whole level
     on the sign-off's parasitics, written beside the reference arrival. Each output
-    is an end of its own, so the record holds its worst path."""
+    is an end of its own, so the record holds its worst path, and the session must
+    agree with it either way."""
     with open(measured) as handle:
         name, early, late = handle.read().splitlines()[1].split("\t")
     early, late = float(early), float(late)
@@ -722,12 +738,17 @@ def port_differences(table, measured, record):
             else:
                 view = float(value) + shift if side == "max" else float(value) - shift
             signed = (record["starts"] if direction == "input" else record["outputs"])[side].get(port)
-            whole = session[side].get(port) if direction == "input" else None
+            whole = session[side].get(port)
             if signed is not None and whole is not None:
-                if whole > signed + SESSION_PS:
-                    disagreements.append((whole - signed, port, side))
-                if whole < signed - SESSION_PS:
-                    lower += 1
+                if direction == "input":
+                    if whole > signed + SESSION_PS:
+                        disagreements.append((whole - signed, port, side))
+                    if whole < signed - SESSION_PS:
+                        lower += 1
+                elif abs(whole - signed) > SESSION_PS:
+                    disagreements.append((abs(whole - signed), port, side))
+            if direction != "input":
+                whole = None
             figures = [figure for figure in (signed, whole) if figure is not None]
             if not figures:
                 unlisted += 1
@@ -749,7 +770,7 @@ def check_port_slack(failures, label, short, table, measured, record_path):
                   f"{SESSION_PS} ps below sign-off's record, whose path for them is not their worst")
     worst = summary["disagreements"][:1]
     failures.check(not worst, f"{label} {short}: the whole-level session reads {len(summary['disagreements'])} port "
-                   f"checks better than sign-off's record by over {SESSION_PS} ps, first "
+                   f"checks (inputs better, outputs either way) off sign-off's record by over {SESSION_PS} ps, first "
                    + (f"{worst[0][1]} {worst[0][2]} by {worst[0][0]:.1f} ps" if worst else ""))
     distance = abs((early + late) / 2 - record["reference"][1])
     failures.check(name.replace("\\", "") == record["reference"][0] and distance <= REFERENCE_PS,
@@ -975,6 +996,12 @@ def command_port_slack(arguments):
     return failures.close("port slack")
 
 
+def command_sdc(arguments):
+    failures = Failures(None)
+    check_one_sdc(failures, arguments.sdc, arguments.label, arguments.signoff_timing)
+    return failures.close("standalone SDC")
+
+
 def command_liberty_plant(arguments):
     with open(arguments.liberty) as handle:
         text = handle.read()
@@ -1038,6 +1065,12 @@ def main():
     slack.add_argument("--reference", required=True)
     slack.add_argument("--signoff-timing", required=True)
     slack.set_defaults(run=command_port_slack)
+
+    sdc = commands.add_parser("sdc", help="one standalone SDC against sign-off's record of its mode at SS")
+    sdc.add_argument("--sdc", required=True)
+    sdc.add_argument("--label", required=True, help="LEVEL.MODE.sdc")
+    sdc.add_argument("--signoff-timing", required=True)
+    sdc.set_defaults(run=command_sdc)
 
     plant = commands.add_parser("liberty-plant", help="a copy of a Liberty file with one table value moved")
     plant.add_argument("--liberty", required=True)

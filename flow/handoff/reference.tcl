@@ -11,37 +11,15 @@ link_design $::env(HANDOFF_DESIGN)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 
-# Count the port delays from the register that sign-off counted them from at this
-# corner. Several registers lie within 0.01 ps of the mean arrival, and a session
-# may pick another one, whose early and late arrivals spread differently: at SS
-# that read 678 input checks of the slice 2 to 5 ps better than sign-off.
-set fields [split [exec grep -m1 -P "^reference\t" $::env(HANDOFF_SIGNOFF_TIMING)] \t]
-set name [lindex $fields 2]
-if {[llength [get_pins -quiet $name]] != 1} {
-    error "reference: sign-off's register $name is not in the netlist"
-}
-set source [open $::env(HANDOFF_SDC)]
-set text [read $source]
-close $source
-# The clock is propagated, as the sign-off's own call does once the tree is built
-proc signoff_reference {clock} {
-    set_propagated_clock [get_clocks $clock]
-    return [list -clock $clock -reference_pin [get_pins $::reference_name]]
-}
-set ::reference_name $name
-set count [regsub -all {\[at_mean_arrival clk\]} $text {[signoff_reference clk]} text]
-if {$count != 1} {
-    error "reference: $::env(HANDOFF_SDC) calls at_mean_arrival $count times, not once"
-}
+# Count the port delays from the register that sign-off counted them from at this corner
+source [file join [file dirname [info script]] signoff_reference.tcl]
 set session_sdc $::env(HANDOFF_OUT).sdc
-set copy [open $session_sdc w]
-puts -nonewline $copy $text
-close $copy
+set name [write_signoff_reference_sdc $::env(HANDOFF_SDC) $::env(HANDOFF_SIGNOFF_TIMING) $session_sdc]
 read_sdc $session_sdc
-report_arrival -digits 3 [get_pins $name] > $::env(HANDOFF_OUT).report
-set source [open $::env(HANDOFF_OUT).report]
-set text [read $source]
-close $source
+with_output_to_variable text [list report_arrival -digits 3 [get_pins $name]]
+set report [open $::env(HANDOFF_OUT).report w]
+puts -nonewline $report $text
+close $report
 if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "reference: no rising clock arrival at $name"
 }
