@@ -12,9 +12,10 @@ Bagheria-MDF interface.
 
 The die is 299.106 x 855.090 um. Signals use M1 to M7, and M8 and M9 carry
 the power mesh. Every figure below names the run that made it. These notes
-are for release 1.1, which was rebuilt from a clean checkout, signed off by
-``make signoff`` and passed the release bars (runs/release_3.rst), with its
-views from ``make handoff`` at commit ff24a37 (runs/handoff_3.rst). It has the
+are for release 1.1 at commit bc18ae9, which was rebuilt from a clean
+checkout, signed off by ``make signoff`` and passed the release bars
+(runs/release_4.rst), with its views from ``make handoff`` at the same
+commit (runs/handoff_4.rst). It has the
 outline, pins, RTL and budgets of release 1.0, with fewer cells in each slice
 and the top's registers clocked later (section Clock).
 
@@ -109,7 +110,7 @@ Spread of the four row taps             6.3 ps          5.6 ps
 ======================================  ==============  ==============
 
 The figures are those of the flat run of ``make signoff`` for release 1.1
-(runs/release_3.rst). Release 1.0 clocked the top's registers 30.3 ps
+(runs/release_4.rst). Release 1.0 clocked the top's registers 30.3 ps
 earlier at SS and 17.0 ps earlier at FF (563.7 and 362.0 ps, runs/flat_2.rst),
 because the top then aligned them to the midpoint of the slice views'
 earliest and latest clock paths, which lies before the slice flops' late
@@ -243,7 +244,7 @@ Chains     Through                 Length (flops)
 =========  ======================  ==============================
 
 The scan shift simulation of ``make signoff`` shifted every chain of both
-levels on their final netlists with no mismatch (runs/release_3.rst).
+levels on their final netlists with no mismatch (runs/release_4.rst).
 The sign-off's shift mode holds ``scan_en`` at 1, so the flat timing times
 its own distribution with ``scan_en`` free at the shift period: from the pin
 to all 59,029 scan flops and 428 clock gates, the worst setup slack is
@@ -266,8 +267,8 @@ package and in the chip's bump feed is not part of the block's figure.
 ==========================  ============  ==========================
 Level                       Worst rail    Run
 ==========================  ============  ==========================
-Top, from the bumps         1.66%         runs/release_3.rst
-Slice, from its M6 pins     0.72%         runs/release_3.rst
+Top, from the bumps         1.66%         runs/release_4.rst
+Slice, from its M6 pins     0.72%         runs/release_4.rst
 Both levels added           2.38% of 3%   ``make check-ir-share``
 ==========================  ============  ==========================
 
@@ -302,7 +303,7 @@ Hand-off views
 ``make handoff`` builds ``build/handoff/`` from the signed-off layouts, with a
 folder for each level, and fails on any view that is missing or empty. Its
 ``manifest.tsv`` names the commit it was built at and gives each file's size,
-sha256 and the command that made it (runs/handoff_3.rst). It refuses a
+sha256 and the command that made it (runs/handoff_4.rst). It refuses a
 checkout with uncommitted changes.
 
 ==========================================  =======  ==============================================
@@ -348,18 +349,18 @@ top's ``scan_in`` nets. The views' generator times each raw view against
 sign-off and moves every port check that reads better than sign-off less
 0.5 ps by the difference: the setup and hold tables of inputs, and the
 clock-to-output tables of outputs. The figures below are from
-runs/handoff_3.rst, as view minus sign-off, so a negative figure is
+runs/handoff_4.rst, as view minus sign-off, so a negative figure is
 pessimistic.
 
 =================================  ======  ===============  ===============  ===============  ===============
 View                               Corner  Input setup      Input hold       Output setup     Output hold
 =================================  ======  ===============  ===============  ===============  ===============
-hand-off ``mdf_slice``             SS      -9.8 to -0.5     -2.9 to -0.5     -3.4 to -2.8     -0.5
-                                   FF      -5.8 to -0.5     -2.7 to -0.5     -2.9 to -2.6     -0.5
-``mdf_top``                        SS      -4.2 to -0.5     -0.5             -1.3 to -0.5     -0.6 to -0.5
-                                   FF      -3.3 to -0.5     -0.5             -0.8 to -0.5     -0.5
-slice views the top was closed on  SS      -55.5 to -10.1   -52.6 to -4.6    -46.7 to -4.8    -77.1 to -9.3
-                                   FF      -39.5 to -5.4    -32.6 to -4.1    -24.8 to -3.0    -65.3 to -8.0
+hand-off ``mdf_slice``             SS      -9.9 to -0.5     -7.0 to -0.5     -3.3 to -2.7     -0.5
+                                   FF      -5.7 to -0.5     -6.1 to -0.5     -3.0 to -2.6     -0.5
+``mdf_top``                        SS      -4.1 to -0.5     -8.9 to -0.5     -1.4 to -0.5     -0.5
+                                   FF      -3.3 to -0.5     -3.4 to -0.5     -0.9 to -0.5     -0.5
+slice views the top was closed on  SS      -55.6 to -10.3   -52.5 to -4.5    -46.5 to -4.6    -77.2 to -9.4
+                                   FF      -39.5 to -5.3    -32.6 to -4.2    -24.9 to -3.0    -65.2 to -7.9
 =================================  ======  ===============  ===============  ===============  ===============
 
 The margins hold for the driving cell and load of the level's SDC
@@ -384,24 +385,34 @@ each input with the lower of the record and a timing session of the whole
 level on the sign-off's parasitics. In release 1.0 this made the top's view
 look up to 33 ps pessimistic on ``in_data``, which it was not. The session
 counts the port delays from the register that sign-off counted them from at
-the same corner.
+the same corner, and runs in the sign-off's own timer: the layout tool's
+timer counts an output's maximum delay from that register's early clock
+arrival and its minimum delay from the late one, the reverse of sign-off,
+and read the slice's outputs up to 35 ps worse (runs/handoff_4.rst). If you
+time the block's ports against a reference register, check which arrival
+your timer takes.
 
-The standalone SDCs count every port delay from one register's clock
-arrival, picked on the SS parasitics as the register nearest the mean
-arrival. Sign-off picks its register at each corner afresh. The top's SDC
-names sign-off's SS register. The slice's names
-``u_cursor_0.snapshot_count[4]``, within 0.01 ps of sign-off's SS register
-in mean but with its early and late arrivals closer together, so if you time
-the slice's netlist with it at SS its inputs read about 4.5 ps better than in
-sign-off (runs/handoff_3.rst). Allow that margin, or time the slice from the
-register that its sign-off names at each corner.
+The standalone SDCs count every port delay from the clock arrival at the
+register that the level's sign-off counted them from at SS: the slice's
+``u_cursor_1.slots[5].entry[19]`` and the top's
+``u_broadcast.u_row_1.return_rdata[31]``, in both modes. Sign-off picks its
+register at each corner afresh (the slice's
+``u_cursor_0.slots[0].entry[120]`` at TT and ``u_cursor_3.slots[0].entry[46]``
+at FF, the top's ``u_broadcast.stage_tick_data[105]`` and
+``u_sequencer.channel_errors[2]``), and a level timed at TT or FF with the
+standalone SDC was not compared with sign-off (runs/handoff_4.rst). To match
+sign-off at those corners, time from the register it names there. In
+release 1.1 as first built, the slice's SDCs named another register, 0.01 ps
+from the mean but with its early and late arrivals closer together, which
+timed the slice's inputs about 4.5 ps better than sign-off at SS
+(runs/handoff_3.rst).
 
 Scan shift
 ~~~~~~~~~~
 
 There are no shift-mode Liberty views. You must time scan shift flat, with
 both levels' netlists and parasitics, as ``make flat`` does. The release run
-of 1.1 gave these flat shift-mode figures (runs/release_3.rst).
+of 1.1 gave these flat shift-mode figures (runs/release_4.rst).
 
 ======  ============  ===========  ================================================
 Corner  Setup (ps)    Hold (ps)    Worst hold path
@@ -428,8 +439,9 @@ Nothing is open in ``signoff/pending``. These points stand:
   and ``position[27]``, the top's ``delivered_word[30]``) are killed only by
   the wrap bench, which the sign-off does not run (runs/make_signoff_1.rst).
 - The top's DRC is sampled, as above.
-- The slice's standalone SDC reads its inputs about 4.5 ps better than
-  sign-off at SS (section Liberty views).
+- The standalone SDCs name sign-off's budget reference register at SS,
+  and sign-off names others at TT and FF; a level timed at those corners
+  with the SDC was not compared with sign-off (section Liberty views).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.

@@ -1,7 +1,8 @@
 Hand-off build 3
 ================
 
-This build gives release 1.1 its views. ``make handoff`` ran on the clone of
+This build gave release 1.1 its first views; build 4 (runs/handoff_4.rst)
+replaces them at the release commit bc18ae9. ``make handoff`` ran on the clone of
 runs/release_3.rst after its ``make signoff`` (commit 684ce97) and first
 ``make release``, with the clone brought to commit ff24a37, whose only change
 to the flow is the hand-off's timing session (below). It took 230 seconds,

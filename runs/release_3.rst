@@ -22,7 +22,11 @@ Commit 684ce97 adds the routed scan check to make signoff (section Checks
 added for this release). The first hand-off stopped on a check of its own
 timing session, which commit ff24a37 mends without touching a layout or
 sign-off input (runs/handoff_3.rst), so the clone was brought to ff24a37 for
-the hand-off and the second release run. Release 1.1 is commit ff24a37.
+the hand-off and the second release run. Release 1.1 was first declared at
+commit ff24a37. It was then built again at commit bc18ae9, whose hand-off
+times each whole level in the sign-off's own timer and whose standalone
+SDCs name sign-off's reference register, and release 1.1 is now commit
+bc18ae9 (runs/release_4.rst, runs/handoff_4.rst).
 
 Earlier runs of the same layouts, kept for the record: ``make signoff`` on a
 fresh clone of commit 78d2b61 passed every step in 5,772 seconds (runs.csv

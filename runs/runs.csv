@@ -63,3 +63,8 @@ slice-release-3,684ce97,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"first mak
 top-release-3,684ce97,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"first make release for release 1.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 3287 s; runs/release_3.rst"
 slice-release-4,ff24a37,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"make release at the release commit of 1.1, after make handoff; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; sign-off 1122 s; runs/release_3.rst"
 top-release-4,ff24a37,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make release at the release commit of 1.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 3507 s; runs/release_3.rst"
+slice-signoff-9,bc18ae9,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"make signoff from a fresh clone at the release commit of 1.1, alone on the machine; --record wrote runs/signoff.csv back unchanged; hold buffers 2549; power 58.2 mW; SIGNOFF PASS, 28 checks; sign-off 882 s; global route 1 track over on one M3 gcell edge as in slice-signoff-8; runs/release_4.rst"
+top-signoff-8,bc18ae9,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make signoff from a fresh clone at the release commit of 1.1; hold buffers 1673; block power 474.2 mW; SIGNOFF PASS, 29 checks; sign-off 2725 s; runs/release_4.rst"
+flat-13,bc18ae9,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"make signoff at the release commit of 1.1; 0 of 49536 port checks over 20 ps; taps 6.3 SS, 5.6 FF; slices within 6.9 ps of the top's registers; scan enable hold +39.4 SS, +8.6 FF; runs/release_4.rst"
+slice-release-5,bc18ae9,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"make release at the release commit of 1.1, after make handoff; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; sign-off 787 s; runs/release_4.rst"
+top-release-5,bc18ae9,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make release at the release commit of 1.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 2629 s; runs/release_4.rst"

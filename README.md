@@ -16,30 +16,30 @@ so the block has 48.
 
 ## Results
 
-The figures below come from `make signoff` at commit 684ce97, the build of
-release 1.1 (runs/release_3.rst), unless their row names another run. Release
+The figures below come from `make signoff` at commit bc18ae9, the build of
+release 1.1 (runs/release_4.rst), unless their row names another run. Release
 1.0's figures are in runs/make_signoff_1.rst, and release 1.1 gives them
 beside its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_3.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_3.rst |
-| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_3.rst |
-| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.8 ps | runs/release_3.rst |
-| Slice hold at FF | no violation | +8.9 ps | runs/release_3.rst |
-| Top setup at SS, hold at FF | no violation | +8.8 ps and +3.5 ps | runs/release_3.rst |
-| Flat timing, whole design, both modes | no violation at SS and FF | +23.9 ps setup, +3.5 ps hold | runs/release_3.rst |
-| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_3.rst |
-| Scan enable, flat, shift period | no violation | +8.6 ps hold at FF | runs/release_3.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_4.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_4.rst |
+| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_4.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.8 ps | runs/release_4.rst |
+| Slice hold at FF | no violation | +8.9 ps | runs/release_4.rst |
+| Top setup at SS, hold at FF | no violation | +8.8 ps and +3.5 ps | runs/release_4.rst |
+| Flat timing, whole design, both modes | no violation at SS and FF | +23.9 ps setup, +3.5 ps hold | runs/release_4.rst |
+| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_4.rst |
+| Scan enable, flat, shift period | no violation | +8.6 ps hold at FF | runs/release_4.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
-| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_3.rst |
+| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_4.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | 11.4% of the whole block | runs/release_3.rst |
-| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.72% / 1.66% / 2.38% | runs/release_3.rst |
-| Row clock taps | within 10 ps at SS and FF | 6.3 ps and 5.6 ps | runs/release_3.rst |
+| SLVT share of cells | at most 35% | 11.4% of the whole block | runs/release_4.rst |
+| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.72% / 1.66% / 2.38% | runs/release_4.rst |
+| Row clock taps | within 10 ps at SS and FF | 6.3 ps and 5.6 ps | runs/release_4.rst |
 
 The SRAMs are timed and powered by the macro's typical view, with a 10%
 derate, and those figures are estimates. The DRC of each level ran on the
@@ -55,7 +55,7 @@ views were built, and by the commit at which `make release` ran on them.
 |---|---|---|---|
 | 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
 | 1.0.1 | 48e20a5 | 48e20a5 | runs/release_2.rst, runs/handoff_2.rst |
-| 1.1 | 684ce97 (make signoff), ff24a37 (hand-off) | 684ce97 and ff24a37 | runs/release_3.rst, runs/handoff_3.rst |
+| 1.1 | bc18ae9 | bc18ae9 | runs/release_4.rst, runs/handoff_4.rst; first builds in runs/release_3.rst, runs/handoff_3.rst |
 
 ### Release 1.0
 
@@ -118,25 +118,28 @@ that miss its margin (runs/slice_hold_1.rst). The top is closed again on the
 new slice views: its row taps are balanced, and its registers are aligned to
 the slice flops' late clock latency (runs/top_route_5.rst).
 
-Release 1.1 is commit ff24a37. On a fresh clone of commit 684ce97 with an
-empty `build/`, `make signoff` built and signed off both levels (5,433 s),
-and `make release` passed the release bars on them (4,816 s). The first
-`make handoff` there stopped on its own cross-check of a timing session,
-which picked a budget reference register other than sign-off's; commit
-ff24a37 mends that session and nothing else. On the same clone at ff24a37,
-`make handoff` passed (230 s, runs/handoff_3.rst) and `make release` passed
-again (5,058 s). Both levels end in SIGNOFF PASS in every sign-off run
-(28 and 29 checks in make signoff, 29 and 30 under the release bars, record
-17 of 17), flat timing is clean at both corners in both modes, and every
-check of the project's own passes (runs/release_3.rst). The layouts are
-those of make signoff at 78d2b61, byte for byte, GDS included. Commit 684ce97
-adds a check of the routed slice's scan chains against the placed ones to
-make signoff.
+Release 1.1 is commit bc18ae9. On a fresh clone of it with an empty
+`build/`, `make signoff` built and signed off both levels (4,287 s),
+`make handoff` built the views (261 s, runs/handoff_4.rst) and `make release`
+passed the release bars (3,762 s), in that order and alone on the
+machine. Both levels end in SIGNOFF PASS in both sign-off runs (28 and 29
+checks in make signoff, 29 and 30 under the release bars, record 17 of 17),
+flat timing is clean at both corners in both modes, and every check of the
+project's own passes (runs/release_4.rst). `--record` wrote the committed
+`runs/signoff.csv` back unchanged, so every figure that sign-off records
+equals that of the first 1.1 build.
 
-The commits after ff24a37 add the records of this release and correct a
-comment in the hand-off's SDC script (b6b788a). None of them changes the RTL,
-the constraints, the layout scripts, the sign-off configuration or what the
-hand-off writes.
+The first 1.1 build, at commits 684ce97 and ff24a37 (runs/release_3.rst,
+runs/handoff_3.rst), passed make signoff, make handoff and make release with
+the same layouts, but its hand-off timed each whole level in the layout
+tool's timer, which counts an output's budget from the reference register's
+other clock arrival than sign-off does, and its slice SDCs named a register
+other than sign-off's. Commit b8372cc moves that session into OpenROAD's
+timer, which agrees with sign-off at every output, and has the standalone
+SDCs name sign-off's register at SS; nothing else changed between ff24a37
+and bc18ae9 but records, a comment and the tools page.
+
+The commits after bc18ae9 add the records of this release.
 
 | Figure | Release 1.0 | Release 1.1 | Target |
 |---|---|---|---|
@@ -154,7 +157,7 @@ hand-off writes.
 | Block cells | 289,510 | 217,373 | not a target |
 
 Release 1.0's figures are from runs/make_signoff_1.rst and release 1.1's from
-runs/release_3.rst. Hold buffers are the instances named `hold` and a number
+runs/release_4.rst. Hold buffers are the instances named `hold` and a number
 in each level's final netlist.
 
 Integrators must note one change: the top's registers, from which the block's
@@ -170,7 +173,7 @@ of its range), a slice has 19,105 standard cells and the top 6,747, so the
 block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout the
 slice has 25,431 placed cells and the top 13,925, so the block has 217,373.
 Hold buffers are 10.0% of the slice's cells and 12.0% of the top's
-(runs/release_3.rst).
+(runs/release_4.rst).
 
 ## What is open
 
@@ -193,18 +196,22 @@ records:
   remain survivors in its count, under its bars.
 - The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
   layout.
-- The hand-off's standalone SDC of each mode names one budget reference
-  register, picked on the SS parasitics, while sign-off picks one at each
-  corner. The slice's names another register than sign-off's SS one, and
-  timing the slice's netlist with it at SS reads its inputs about 4.5 ps
-  better than sign-off (runs/handoff_3.rst).
-- A timing session of a whole level on the sign-off's parasitics reads the
-  outputs 7.5 to 47 ps worse than sign-off's record, setup and hold alike;
-  the cause was not traced, so the hand-off check compares outputs with the
-  record alone (runs/handoff_3.rst).
+- The hand-off's standalone SDC of each mode counts the port delays from
+  the register that sign-off counted them from at SS. Sign-off picks its
+  register at each corner afresh, so one SDC cannot name sign-off's register
+  at TT and FF (runs/handoff_4.rst).
+- The layout tool's timer counts an output's budget from the reference
+  register's early clock arrival for setup and its late one for hold, where
+  sign-off takes the late arrival for maximum and the early one for minimum
+  delays. It reads the slice's outputs 24.5 to 35.1 ps worse than sign-off at
+  SS and 12.5 to 18.2 ps worse at FF (runs/handoff_3.rst). The sessions that
+  compare ports with sign-off run in OpenROAD's timer, which agrees with it
+  (runs/handoff_4.rst). The layout stages still repair against the tool's
+  own reading, so some of the slice's 1,301 hold buffers on ports pad
+  outputs that sign-off reads as met; they were not counted.
 - The slice's global route ends with 1 track over the adjusted capacity on
   one M3 gcell edge, where the router reports free tracks; detailed routing
-  ends clean (runs/release_3.rst).
+  ends clean (runs/release_4.rst).
 - The top has 1,673 hold buffers, up from 1,224, mostly on slice outputs into
   the north cluster, which is now clocked in line with the slices. Its hold at
   FF is +3.5 ps, and the south slices' `cl_tready` pins keep 3.5 to 4.6 ps.
@@ -227,9 +234,10 @@ project's own tests that need no layout.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), and 91 minutes alone for release 1.1 (runs/release_3.rst) |
-| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1 (runs/release_3.rst) |
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), and 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst) |
+| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1's first build (runs/release_3.rst), 63 minutes at its release commit (runs/release_4.rst) |
 | `make handoff` | the views for chip integration in `build/handoff/`, checked against sign-off; about 4 minutes |
+| `make handoff-check-liberty`, `make handoff-bad-inputs` | after `make handoff`: a Liberty view with 3 ps of planted optimism, a whole-level session in the layout tool's timer and an SDC with another reference register, each of which the hand-off checks must reject |
 | `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
 | `make bench` | every bench run in the simulator |
 | `make slice`, `make top` | each level to GDS |
