@@ -9,8 +9,8 @@ Run                             Commit     Seconds       Result
 ==============================  =========  ============  =====================================
 ``make signoff``                bc18ae9    4,287         every step PASS
 ``make handoff``                bc18ae9    261           PASS (runs/handoff_4.rst)
-``make handoff-bad-inputs``     bc18ae9    under 60      both bad inputs rejected
-``make handoff-check-liberty``  bc18ae9    under 120     the planted optimism rejected
+``make handoff-bad-inputs``     bc18ae9    not timed     both bad inputs rejected
+``make handoff-check-liberty``  bc18ae9    not timed     the planted optimism rejected
 ``make release``                bc18ae9    3,762         every step PASS
 ==============================  =========  ============  =====================================
 
@@ -154,6 +154,17 @@ are caught at 96.7% under the release bars, which count the design's own
 bench alone; the capture stage's ``cap_out[0]`` inversion is caught only by
 the slice's extra bench. The flat run (295 s) and the project's checks
 passed again with the figures of make signoff.
+
+Landing checks and tests
+------------------------
+
+On clean clones with an empty ``HOME``, ``.ci/run`` passed at commit 883fa8c
+(the records of this release) in 1,667 seconds, and at f116f97 in 1,841
+seconds beside a make signoff of f116f97 that was stopped in its top
+sign-off to start this build.
+``make test`` passed at 883fa8c in 4,409 seconds (the bench, the wrap
+bench, the runs from a random start, the survivor proofs and the survivor
+runs), its first 28 minutes beside that landing check.
 
 What was not run
 ----------------
