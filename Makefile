@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/slice.mk
 -include flow/top.mk
 -include scripts/flat.mk
+-include scripts/clock.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk

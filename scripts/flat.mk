@@ -54,10 +54,12 @@ flat-bad-inputs:
 
 # Drop the clock gates' test enable condition, with which the timer passes no clock edge
 # through a gate whose enable or test enable is held at 1 (the scan shift mode)
+FLAT_LIBERTY_COPY = awk '/timing_type : combinational/ { arc = 1 } arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { arc = 0; next } \
+	/^ *}/ { arc = 0 } { print }' $< > $@
+
 $(FLAT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	awk '/timing_type : combinational/ { arc = 1 } arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { arc = 0; next } \
-		/^ *}/ { arc = 0 } { print }' $< > $@
+	$(FLAT_LIBERTY_COPY)
 
 # One flat session for each mode and corner
 $(FLAT_DIR)/%/ports.tsv: scripts/flat_timing.tcl $(FLAT_SCRIPTS) $(FLAT_SEQ_LIBS) FORCE
