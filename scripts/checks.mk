@@ -20,7 +20,7 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/mdf_top/report.json
 
 # The clock gate model comes last, so that it replaces the platform's
 SCAN_MODELS = $(sort $(wildcard $(CHECK_STDCELL_MODELS)/asap7sc7p5t_*.v)) $(CHECK_STDCELL_MODELS)/empty.v \
-	tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
+	tb/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
 
 .PHONY: scan-sim-slice scan-sim-top fourstate check-shares check-ir-share
 

@@ -62,6 +62,17 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [llength $macro_clocks] SRAM clock pins taken off $floorplan(clock_port)"
 
+# Size up the clock gates
+set gate_master [[ord::get_db] findMaster $clock(gate_cell)]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[regexp $scan(clock_gate) [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "Clock: $gates clock gates as $clock(gate_cell)"
+
 # Build the tree on M5 estimates
 set_wire_rc -clock -layer $clock(wire_layer)
 estimate_parasitics -placement

@@ -98,11 +98,14 @@ set ports(capture_buffer) BUFx12f_ASAP7_75t_L
 # Clock tree
 set clock(corners) {slow fast}
 set clock(wire_layer) M5
-set clock(buffers) {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock(root_buffer) BUFx16f_ASAP7_75t_L
+set clock(buffers) {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock(root_buffer) BUFx16f_ASAP7_75t_SL
 set clock(max_skew) 20
 set clock(max_slew) 60
-set clock(macro_buffer) BUFx12_ASAP7_75t_L
+set clock(macro_buffer) BUFx12f_ASAP7_75t_SL
+# The RTL instantiates the smallest RVT clock gate. The tree pads every branch
+# to the gated ones, so a stronger SLVT gate shortens the whole tree.
+set clock(gate_cell) ICGx2_ASAP7_75t_SL
 set clock(register_cells) {^SDFHx[0-9]_ASAP7_75t_(L|SL|R)$}
 
 # Repair after the tree, at both corners
