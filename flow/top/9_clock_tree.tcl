@@ -128,6 +128,19 @@ $head_pin connect [[[$block findInst clock_middle] findITerm Y] getNet]
 set tap_nets [lmap group {0 1 2 3 north} {[[[$block findInst clock_tap_$group] findITerm Y] getNet] getName}]
 puts "clock: [llength $trunk_cells] trunk buffers of $trunk_buffer"
 
+# Route the trunk on wide upper metal
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+set trunk_nets {}
+foreach inst $trunk_cells {
+    set net [[$inst findITerm Y] getNet]
+    if {[$net getName] ni $tap_nets} {
+        lappend trunk_nets [$net getName]
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
+puts "clock: [llength $trunk_nets] trunk nets on $trunk_layers, [join $trunk_width] wide"
+
 # Legalize the trunk and hold it in place
 detailed_placement
 foreach inst $trunk_cells {
@@ -136,10 +149,13 @@ foreach inst $trunk_cells {
     puts [format "clock: %s at %.2f %.2f um" [$inst getName] $x $y]
 }
 
-# Build the trees behind the row clock gates first, so that the tap trees see their delay and balance it
+# Build the trees behind the row clock gates first, so that the tap trees see their delay and balance it.
+# The gates take the slice's gate cell, so that both levels scale alike between corners.
+set gate_master [[ord::get_db] findMaster $gate_cell]
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }

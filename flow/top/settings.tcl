@@ -88,14 +88,23 @@ set max_layer M7
 # Clock tree
 set clock_min_layer M4
 set clock_wire_layer M5
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_segment 110.0
-set north_delay_buffer BUFx4_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_segment 215.0
+# The trunk runs on M7 at the layer's first wide width (0.16 um of its width
+# table), which has a fifth of the resistance of a minimum wire, so a repeater
+# can drive a whole branch of the spine.
+set trunk_layers M6-M7
+set trunk_width {M6:M7 0.16}
+set trunk_spacing {M6:M7 0.072}
+set north_delay_buffer BUFx4_ASAP7_75t_SL
 # The middle and return runs stand this far west and east of the branch and tap
 # runs. Along one track beside the north branch they added coupling that the
 # sign-off's extraction read as 13 ps between the north and south taps at SS.
 set trunk_run_offset 2.0
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The slice's tree is built of SLVT cells. The top's trees and delays use the
+# same flavour, so that they scale alike from SS to FF and stay aligned at both.
+set gate_cell ICGx2_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock(max_skew) 15.0
 set clock(max_slew) 60.0
 set tap_skew_limit 10.0
