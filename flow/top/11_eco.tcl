@@ -25,6 +25,101 @@ read_extraction 11_eco_before
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_before.rpt
 
+# Align the north cluster with the slices on extracted wires. The clock stage sets the north delay
+# on placement estimates, which read each wide trunk stage some 7 ps early, and the north cluster
+# hangs two stages further down the trunk than the slices, so it came out about 10 ps late at SS.
+# A chain buffer is dropped where its measured delay brings the offset nearer zero at the worse
+# corner, and each one left then takes the flavour that does.
+proc north_chain {} {
+    set chain {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_north_delay_* [$inst getName]]} {
+            lappend chain $inst
+        }
+    }
+    return $chain
+}
+proc worst_offset {offsets} {
+    set worst 0.0
+    foreach offset $offsets {
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+proc drop_chain_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set kept_input [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    foreach pin [$output getITerms] {
+        set load [$pin getInst]
+        if {$load ne $inst} {
+            set kept_load [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $pin disconnect
+            $pin connect $input
+            $load setDoNotTouch $kept_load
+        }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+    $input setDoNotTouch $kept_input
+}
+global_route -start_incremental
+set register_pins [top_register_pins]
+set north_share [expr {double([llength [top_register_pins north]]) / [llength $register_pins]}]
+set offsets [lmap corner {slow fast} {register_offset $register_pins $corner}]
+puts [format "eco: top registers %s ps from the slices' (SS, FF), %d north delay buffers" \
+    [join [lmap offset $offsets {format %+.1f $offset}] ", "] [llength [north_chain]]]
+foreach inst [north_chain] {
+    set name [$inst getName]
+    set after [lmap corner {slow fast} offset $offsets {
+        expr {$offset - $north_share * ([clock_arrival $name/Y $corner] - [clock_arrival $name/A $corner])}
+    }]
+    if {abs([worst_offset $after]) >= abs([worst_offset $offsets])} {
+        break
+    }
+    drop_chain_buffer $inst
+    set offsets $after
+    puts [format "eco: %s dropped, offset now %s ps" $name [join [lmap offset $offsets {format %+.1f $offset}] ", "]]
+}
+foreach inst [north_chain] {
+    set name [$inst getName]
+    $inst setDoNotTouch 0
+    set best [[$inst getMaster] getName]
+    set best_offset [worst_offset [lmap corner {slow fast} {register_offset $register_pins $corner}]]
+    foreach cell $north_delay_variants {
+        replace_cell [get_cells $name] $cell
+        set offset [worst_offset [lmap corner {slow fast} {register_offset $register_pins $corner}]]
+        if {abs($offset) < abs($best_offset) - 0.2} {
+            set best $cell
+            set best_offset $offset
+        }
+    }
+    replace_cell [get_cells $name] $best
+    $inst setDoNotTouch 1
+}
+puts "eco: north delay [join [lmap inst [north_chain] {[$inst getMaster] getName}] {, }]"
+
+# Route the chain again and time it on extracted wires, before hold is repaired
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_align_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+read_extraction 11_eco_aligned
+
+# Read the constraints again, so that the port budgets count from the register now at the mean arrival
+read_sdc $func_sdc
+set offsets [lmap corner {slow fast} {register_offset $register_pins $corner}]
+puts [format "eco: top registers %s ps from the slices' (SS, FF) after routing" \
+    [join [lmap offset $offsets {format %+.1f $offset}] ", "]]
+
 # Repair hold on the extracted wires, the scan enable's branches with it. The
 # routing stage repairs only setup, because its global-route estimate clocked
 # the north cluster up to 60 ps later at FF than extraction does, against 29 ps

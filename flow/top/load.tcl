@@ -136,6 +136,12 @@ proc slice_register_arrival {slice corner} {
         + [slice_register_latency $slice_registers($corner) [clock_slew $pin $corner]]}]
 }
 
+# Mean late arrival of the top's registers less that of the slices' flops, at one corner
+proc register_offset {pins corner} {
+    set slices [mean [lmap slice {0 1 2 3 4 5 6 7} {slice_register_arrival $slice $corner}]]
+    return [expr {[mean [lmap pin $pins {clock_arrival $pin $corner}]] - $slices}]
+}
+
 # Row of a clock load by its instance name: a slice's row, a row fence, or the north cluster
 proc clock_row {name} {
     global row_patterns

@@ -97,6 +97,8 @@ set trunk_layers M6-M7
 set trunk_width {M6:M7 0.16}
 set trunk_spacing {M6:M7 0.072}
 set north_delay_buffer BUFx4_ASAP7_75t_SL
+# Flavours of the north delay buffer that the ECO may choose, all of one footprint
+set north_delay_variants {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 # The middle and return runs stand this far west and east of the branch and tap
 # runs. Along one track beside the north branch they added coupling that the
 # sign-off's extraction read as 13 ps between the north and south taps at SS.
