@@ -449,3 +449,9 @@ Nothing is open in ``signoff/pending``. These points stand:
 - The top's worst hold at FF is +3.5 ps in sign-off and flat, and the
   south slices' ``cl_tready`` pins keep 3.5 to 4.6 ps of hold at FF
   (runs/top_route_5.rst).
+- Of the top's 1,673 hold buffers, 981 pad the ingress inputs ``in_*`` on
+  their way to north cluster registers, 280 the block's ``cap_in`` into the
+  column-end slices and 55 the block's ``cl_tready`` into the slices. Only
+  12 sit on slice outputs, all on ``cl_tdata`` and ``cl_tvalid`` paths to
+  the block's outputs (``make top-hold-census`` on the top's ``final.v`` of
+  make signoff at bc18ae9, runs/release_4.rst).

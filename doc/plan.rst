@@ -400,6 +400,44 @@ Flip-flops use LVT. SLVT goes only where a path needs it and stays below the
 specification's share of the cells. It is 8.8% of the placed slice
 (runs/slice_place_2.rst) and 15.0% of the placed top (runs/top_place_1.rst).
 
+Hold delay cells
+~~~~~~~~~~~~~~~~
+
+The platform's don't-use list bars every fractional-drive cell (``*xp*``),
+and the slice's hold repair after the tree frees the four delay cells
+``HB1xp67`` to ``HB4xp67`` for its own run (``repair(delay_cells)`` in
+``flow/slice/settings.tcl``). The bar keeps weak cells with small pins off
+nets that they cannot drive. In the kit's Liberty the output transition of
+every HB cell grows by about 17 ps per fF at SS, three times as fast as that
+of ``BUFx2``, and its tables end at 23.04 fF where those of ``BUFx2`` go to
+92.16 fF. Its output pin in the LEF is an M1 shape 18 nm wide whose stubs
+are 50 nm long, against 107 nm on ``BUFx2``, which leaves the router fewer
+access points.
+
+Hold repair puts the HB cells in chains in front of the ends that miss hold,
+and no port net may meet one. On the routed slice
+of release 1.1 the 2,069 HB cells drive 1.3 fF on average at SS, and the
+largest load is the data input of two SRAMs (``hold6897`` on ``wd_in[49]``
+of log banks 1 and 3). Every figure stays inside the tables, whose load
+index runs from 0.36 to 23.04 fF and slew index from 5 to 320 ps at both
+corners (``make delay-cells`` on the database and parasitics of make signoff
+at bc18ae9, runs/release_4.rst):
+
+======  ============  ==================  ===================
+Corner  Load          Input slew          Output slew
+======  ============  ==================  ===================
+SS      13.33 fF      140.8 ps            247.5 ps
+FF      13.33 fF      101.1 ps            114.1 ps
+======  ============  ==================  ===================
+
+The figures are the largest over all HB cells. The same routed slice ends
+detailed routing with no violation, and sign-off finds no open or short on
+its 26,551 signal nets and no DRC error in the 52 of 260 windows that it
+draws, so the small pins were reached. The router's antenna check also
+reports none, but the kit has no antenna rules and that check proves
+nothing. The functional SDC's 5% cell derate names no cells, so it applies
+to the HB cells as to every other standard cell.
+
 Floorplan
 ---------
 

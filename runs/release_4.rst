@@ -49,8 +49,11 @@ Block power, workload                      481.1 mW            474.2 mW
 Static drop, slice / top                   0.63% / 1.68%       0.72% / 1.66%       1% / 2%
 =========================================  ==================  ==================  ======
 
-Release 1.0's figures are those of runs/make_signoff_1.rst. Hold buffers are
-the instances named ``hold`` and a number in each level's ``final.v``: 2,549
+Release 1.0's figures are those of runs/make_signoff_1.rst. Placed cells are
+sign-off's count of standard cells, without fillers, taps, SRAMs and slices.
+The top's ``final.v`` holds 13,933 instances, the eight slices included.
+Hold buffers are the instances named ``hold`` and a number in each level's
+``final.v``: 2,549
 of the slice's 25,431 placed cells (10.0%) and 1,673 of the top's 13,925
 (12.0%). Their census by kind of end is in runs/release_3.rst and
 runs/slice_hold_1.rst.

@@ -46,7 +46,7 @@ top-route-9,36c64fa,mdf_top,routed and filled,-1.2,-1.2,2.4,0,0,,,"make top on t
 flat-7,36c64fa,mdf_top+8x mdf_slice,flat timing,25.5,0,1.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-9: no negative slack in either mode; 10 of 49536 port checks over 20 ps (u_slice_0 cap_in[0] and cap_in[6] hold, up to 20.6 ps); row taps 13.0 ps apart at SS and 11.2 at FF, slices up to 22.7 ps after the top's registers at SS: check-clocks fails (runs/slice_hold_1.rst)"
 top-route-10,75d4ff3,mdf_top,routed and filled,5.9,0,4.9,0,0,,,"make top on the views of slice-route-5 with the taps balanced and the top aligned to the slice flops' late latency; after the ECO stage, at the placer's sign-off aim; 2041 hold buffers, 14301 cells; sign-off --only slack,electrical -1.7 setup SS on cl_tready[22] into u_slice_5, +3.5 hold FF: SIGNOFF FAIL on slack (runs/top_route_5.rst)"
 flat-8,75d4ff3,mdf_top+8x mdf_slice,flat timing,21.6,0,3.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-10: no negative slack; 12 of 49536 port checks over 20 ps (cl_tdata setup SS, up to 20.8 ps, from hold buffers put on global routes); row taps 6.5 ps apart at SS and 5.7 at FF, slices -2.5 to +4.0 ps from the top's registers at SS: check-clocks passes; scan enable pass not run (runs/top_route_5.rst)"
-top-route-11,e3ba05d,mdf_top,routed and filled,15.8,0,5.0,0,0,,,"as top-route-10 with hold repaired on extracted wires in the ECO stage before its setup swaps (12 ps setup, 5 ps hold); 1673 hold buffers, 13933 cells; sign-off --only slack,electrical +8.8 setup SS on cl_tready[22] into u_slice_5, +3.5 hold FF on cl_tready[24] into u_slice_6, electrical pass (runs/top_route_5.rst)"
+top-route-11,e3ba05d,mdf_top,routed and filled,15.8,0,5.0,0,0,,,"as top-route-10 with hold repaired on extracted wires in the ECO stage before its setup swaps (12 ps setup, 5 ps hold); 1673 hold buffers, 13925 placed cells (13933 instances with the slices); sign-off --only slack,electrical +8.8 setup SS on cl_tready[22] into u_slice_5, +3.5 hold FF on cl_tready[24] into u_slice_6, electrical pass (runs/top_route_5.rst)"
 flat-9,e3ba05d,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"flat timing on the partial sign-offs of slice-route-5 and top-route-11: no negative slack in either mode, 0 of 49536 port checks over 20 ps (closest cl_tdata setup SS 17.2 ps), scan enable pass clean (+39.4 SS, +8.6 FF); row taps 6.3 ps apart at SS and 5.6 at FF, slices -3.0 to +3.3 ps from the top's registers at SS and +1.4 to +6.9 at FF: check-clocks passes (runs/top_route_5.rst)"
 slice-signoff-6,48e20a5,mdf_slice,signoff,33.5,0,9.2,0,0,5237.2,34429,"make signoff from a fresh clone for release 1.0.1; layouts equal to release 1.0 byte for byte, GDS equal on content; SIGNOFF PASS, 28 checks; sign-off 970 s; runs/release_2.rst"
 top-signoff-5,48e20a5,mdf_top,signoff,11.1,0,1.6,0,0,1938.7,14078,"make signoff from a fresh clone for release 1.0.1; SIGNOFF PASS, 29 checks; sign-off 3412 s; runs/release_2.rst"

@@ -64,15 +64,25 @@ All four                                   348    194    921    263    1,726   1
 Chains, delay cells, missed ends (kept)    334    635    895    175    2,039   1,562
 =========================================  =====  =====  =====  =====  ======  ===========
 
-**Scan chains.** The chains are stitched by location before the tree, so
-4,763 of the 7,012 hops joined flops on two different leaves. Of these, 4,014
-kept under 4 ps of hold at FF (down to -17.1 ps), while a hop inside one leaf
-keeps a median of 10.8 ps and only 21 of 2,249 such hops fell under 4 ps.
+**Scan chains.** The chains are stitched by location before the tree. Each
+chain of 1,766 flops has 1,765 hops between flops, 7,060 in the four chains,
+and one hop more at each end, from ``scan_in`` and to ``scan_out``. Of the
+7,060, 4,775 joined flops on two different leaves and 2,285 stayed inside
+one leaf (the clock tree stage's log, below). The hold reading of the hops
+covered 7,012 of them, 4,763 between leaves and 2,249 inside one leaf, and
+does not record which 48 it left out. Of its 4,763, 4,014 kept under 4 ps of
+hold at FF (down to -17.1 ps), while a hop inside one leaf keeps a median of
+10.8 ps and only 21 of its 2,249 fell under 4 ps.
 After the tree, the clock tree stage now walks each chain and threads it again
 leaf by leaf, in the order in which the old chain met the leaves, nearest
 neighbour first inside a leaf. Each chain keeps its 1,766 flops, its first and
 last flop and so its ports; a hop over 20 um gets a buffer, as at stitching
-(71 of them). Hops between leaves fell from 4,775 to 406.
+(71 of them). Hops between leaves fell from 4,775 to 406 of the 7,060::
+
+   Scan: chain 0, 1766 flops on 99 leaves, 99 hops between leaves (was 1312), ...
+   Scan: chain 1, 1766 flops on 112 leaves, 111 hops between leaves (was 1202), ...
+   Scan: chain 2, 1766 flops on 102 leaves, 101 hops between leaves (was 1106), ...
+   Scan: chain 3, 1766 flops on 96 leaves, 95 hops between leaves (was 1155), ...
 
 **cl_tready.** The re-order alone routed to -1.0 ps of hold at FF at the
 placer's aim (+8.8 ps plain), on ``cl_tready[2]`` to

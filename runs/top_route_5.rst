@@ -98,9 +98,11 @@ Figures
 Flow figures are after the ECO stage, on the router's extraction at the
 placer's sign-off aim. Sign-off figures are from ``--only
 slack,electrical``, and flat figures from ``make flat-timing`` on the two
-partial sign-offs (the slice's is that of runs/slice_hold_1.rst). Cells are
-those of ``final.v``, without taps and fill, and the area is the layout
-tool's design area with the slices.
+partial sign-offs (the slice's is that of runs/slice_hold_1.rst). The area
+is the layout tool's design area with the slices. Placed cells are
+sign-off's count, without fillers, taps and the eight slices, and instances
+are those of ``final.v``, which holds no fillers or taps but holds the
+slices.
 
 =========================================  ==============  ==============  ==============  ==============
 Figure                                     Release 1.0     Start           Aligned         Final
@@ -110,7 +112,8 @@ Flow, setup SS / hold (ps)                 +5.5 / +4.1     -1.2 / +2.4     +5.9 
 Sign-off, setup SS (ps)                    +11.1           +4.6            -1.7            +8.8
 Sign-off, hold FF (ps)                     +1.6            -1.0            +3.5            +3.5
 Hold buffers                               1,224           1,526           2,041           1,673
-Cells                                      14,078          14,278          14,301          13,933
+Placed cells (sign-off)                    14,078                                          13,925
+Instances of ``final.v``                                   14,278          14,301          13,933
 Design area (um2)                                          202,934         203,018         202,989
 Row taps, flat, SS / FF (ps)               5.8 / 5.9       13.0 / 11.2     6.5 / 5.7       6.3 / 5.6
 Slices from the top's registers, SS (ps)   +5.1 to +12.4   +8.8 to +22.7   -2.5 to +4.0    -3.0 to +3.3
@@ -120,8 +123,7 @@ Port checks over 20 ps, of 49,536          0               10              12   
 Scan enable, flat hold SS / FF (ps)        +56.1 / +8.9    +46.1 / +6.3    not run         +39.4 / +8.6
 =========================================  ==============  ==============  ==============  ==============
 
-The release column is that of runs/make_signoff_1.rst, whose cells are
-sign-off's placed cells. Release offsets and taps are from runs/flat_2.rst.
+The release column is that of runs/make_signoff_1.rst. Release offsets and taps are from runs/flat_2.rst.
 
 In the final run both partial sign-off checks pass. The worst setup is
 ``cl_tready[22]`` into ``u_slice_5`` (+8.8 ps) and the worst hold
@@ -146,8 +148,12 @@ What is left
   ``cl_tdata[1943]``).
 - Sign-off now reads the south taps last, 6.3 ps after the north ones at SS,
   where the router's extraction read 3.4 ps.
-- The alignment costs hold buffers on slice outputs into the north cluster,
-  which is now clocked with the slices: 1,673 against 1,224 at release.
+- The top has 1,673 hold buffers against 1,224 at release. The census of
+  its final netlist (``make top-hold-census``, run later on the same
+  ``final.v`` in the build of runs/release_4.rst) finds 981 of them on the
+  ``in_*`` inputs into north cluster registers and 12 on slice outputs, all
+  to the block's client outputs. The record had put most of them on slice
+  outputs into the north cluster, which the census does not bear out.
 - The whole sign-off of the top, the flat run's bad-input cases, the
   four-state run, the cell shares and the IR split were not run on this
   layout. Nothing on the slice changed.

@@ -111,3 +111,33 @@ hold-census:
 		$(call layout_run,scripts/hold_census.tcl,$(CENSUS_FOLDER)/$$name.log); \
 		grep -h "^census: .*\(ends miss\|serve\)" $(CENSUS_FOLDER)/$$name.log; \
 	done
+
+# Top hold buffers by the end they pad and what drives them
+TOP_CENSUS_NETLIST ?= $(BUILD)/signoff/mdf_top/layout/final.v
+TOP_CENSUS_FOLDER ?= $(CHECKS_FOLDER)/top_census
+TOP_CENSUS_LEFS = $(CHECK_PLATFORM_LEFS) $(CHECK_SLICE_LAYOUT)/mdf_slice.lef
+
+.PHONY: top-hold-census
+top-hold-census:
+	python3 scripts/top_hold_census.py --netlist $(TOP_CENSUS_NETLIST) \
+		$(addprefix --lef ,$(TOP_CENSUS_LEFS)) --folder $(TOP_CENSUS_FOLDER)
+
+# Loads and slews of the slice's delay cells on the signed-off layout. The
+# limits are the last load and slew index of the HB cells' tables at SS and FF.
+DELAY_CELLS_DB ?= $(BUILD)/signoff/mdf_slice/layout/final.odb
+DELAY_CELLS_SPEF ?= $(BUILD)/signoff/mdf_slice/parasitics
+DELAY_CELLS_FOLDER ?= $(CHECKS_FOLDER)/delay_cells
+DELAY_CELLS_CPUS ?= $(LAYOUT_CPUS)
+DELAY_LOAD_LIMIT = 23.04
+DELAY_SLEW_LIMIT = 320
+
+.PHONY: delay-cells
+delay-cells:
+	@mkdir -p $(DELAY_CELLS_FOLDER)
+	@echo "delay cells: timing $(DELAY_CELLS_DB), log $(DELAY_CELLS_FOLDER)/run.log"
+	@DELAY_DB=$(DELAY_CELLS_DB) DELAY_SDC=$(SLICE_SDC) DELAY_SPEF=$(DELAY_CELLS_SPEF) \
+		DELAY_OUT=$(DELAY_CELLS_FOLDER)/delay_cells.tsv \
+		DELAY_LOAD_LIMIT=$(DELAY_LOAD_LIMIT) DELAY_SLEW_LIMIT=$(DELAY_SLEW_LIMIT) \
+		taskset -c $(DELAY_CELLS_CPUS) openroad -no_splash -threads $(CHECK_THREADS) -exit \
+		scripts/delay_cell_loads.tcl > $(DELAY_CELLS_FOLDER)/run.log 2>&1; \
+		status=$$?; grep "^delay cells:\|^Error" $(DELAY_CELLS_FOLDER)/run.log; exit $$status

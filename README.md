@@ -129,15 +129,18 @@ project's own passes (runs/release_4.rst). `--record` wrote the committed
 `runs/signoff.csv` back unchanged, so every figure that sign-off records
 equals that of the first 1.1 build.
 
-The first 1.1 build, at commits 684ce97 and ff24a37 (runs/release_3.rst,
-runs/handoff_3.rst), passed make signoff, make handoff and make release with
-the same layouts, but its hand-off timed each whole level in the layout
-tool's timer, which counts an output's budget from the reference register's
-other clock arrival than sign-off does, and its slice SDCs named a register
-other than sign-off's. Commit b8372cc moves that session into OpenROAD's
-timer, which agrees with sign-off at every output, and has the standalone
-SDCs name sign-off's register at SS; nothing else changed between ff24a37
-and bc18ae9 but records, a comment and the tools page.
+Release 1.1 was first declared at ff24a37, by the records of commit f116f97
+(runs/release_3.rst, runs/handoff_3.rst). That build passed make signoff,
+make handoff and make release with the same layouts, but its hand-off timed
+each whole level in the layout tool's timer, which counts an output's budget
+from another clock arrival of the reference register than sign-off does, and
+its standalone slice SDCs named a register other than sign-off's. Commit
+b8372cc moves that session into OpenROAD's timer, which agrees with sign-off
+at every output, and has the standalone SDCs name sign-off's register at SS.
+Only records, a comment and the tools page changed besides. Release 1.1 was
+then declared again at bc18ae9 by commit 883fa8c, after a fresh build of
+every level (runs/release_4.rst), so the name 1.1 has stood for two commits.
+From now on a release that is rebuilt with any change gets a new number.
 
 The commits after bc18ae9 add the records of this release.
 
@@ -160,6 +163,24 @@ Release 1.0's figures are from runs/make_signoff_1.rst and release 1.1's from
 runs/release_4.rst. Hold buffers are the instances named `hold` and a number
 in each level's final netlist.
 
+`make top-hold-census` sorts the top's hold buffers by the end that each
+pads, through any further buffers, and by what drives it. On the top's
+`final.v` of make signoff at bc18ae9 (runs/release_4.rst) it gives:
+
+| Path padded | Hold buffers |
+|---|---|
+| `in_*` ports to north cluster registers (most of them the ingress registers), before or behind the ingress logic | 981 |
+| block `cap_in` ports to the column-end slices' `cap_in` | 280 |
+| `scan_en` port to the scan enables of north cluster registers | 161 |
+| scan hops between top registers, or from `scan_in` ports | 84 |
+| row 0 return registers to `north_rdata` in the north cluster | 68 |
+| block `cl_tready` ports to the slices' `cl_tready` | 55 |
+| `st_ready`, `rst_n` and return logic into north cluster registers | 32 |
+| slice outputs (`cl_tdata`, `cl_tvalid`) to the block's outputs | 12 |
+
+The netlist of release 1.0 was not censused, so the table does not say where
+the 449 added buffers went.
+
 Integrators must note one change: the top's registers, from which the block's
 port budgets count, are now clocked 594.0 ps after `clk` at SS and 379.0 ps at
 FF, 30.3 ps and 17.0 ps later than in release 1.0 (Bagheria-MDF integration
@@ -172,6 +193,9 @@ The plan sized the block at about 222,000 cells: 26,000 for each slice and
 of its range), a slice has 19,105 standard cells and the top 6,747, so the
 block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout the
 slice has 25,431 placed cells and the top 13,925, so the block has 217,373.
+Placed cells are sign-off's count of standard cells, without fillers, taps,
+SRAMs and slices. The top's `final.v` holds 13,933 instances, the eight
+slices included.
 Hold buffers are 10.0% of the slice's cells and 12.0% of the top's
 (runs/release_4.rst).
 
@@ -212,9 +236,11 @@ records:
 - The slice's global route ends with 1 track over the adjusted capacity on
   one M3 gcell edge, where the router reports free tracks; detailed routing
   ends clean (runs/release_4.rst).
-- The top has 1,673 hold buffers, up from 1,224, mostly on slice outputs into
-  the north cluster, which is now clocked in line with the slices. Its hold at
-  FF is +3.5 ps, and the south slices' `cl_tready` pins keep 3.5 to 4.6 ps.
+- The top has 1,673 hold buffers, up from 1,224. Most of them (981) pad the
+  ingress inputs `in_*` on their way to north cluster registers, and only
+  12 sit on slice outputs, all on their way to the block's client outputs
+  (section Release 1.1). Its hold at FF is +3.5 ps, and the south slices'
+  `cl_tready` pins keep 3.5 to 4.6 ps.
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC, and there are no shift-mode views, so scan shift must be timed
   flat (Bagheria-MDF integration notes, Hand-off views).
@@ -243,6 +269,7 @@ project's own tests that need no layout.
 | `make slice`, `make top` | each level to GDS |
 | `make slice-check`, `make slice-check-routed` | the slice's floorplan and scan targets on the placed layout, and the routed layout's chains against the placed ones; `make slice-check-bad-inputs` shows the second rejecting bad layouts |
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
+| `make top-hold-census`, `make delay-cells` | the top's hold buffers by the path that each pads, and the slice's delay cells' loads and slews against their tables, in `build/checks/` |
 
 Results go to `build/`, which you can point at a cache folder with a link.
 Each step runs again only when the content of its inputs changes.
