@@ -21,7 +21,7 @@ slice-global-place: $(SLICE_LAYOUT)/4_global_place.odb
 slice-place: $(SLICE_PLACED).odb
 slice-cts: $(SLICE_LAYOUT)/7_clock_tree.odb
 slice-route: $(SLICE_LAYOUT)/8_route.odb
-slice-final: $(SLICE_FINAL).def $(SLICE_FINAL).v $(SLICE_FINAL).gds $(SLICE_FINAL).png
+slice-final: $(SLICE_FINAL).def $(SLICE_FINAL).v $(SLICE_FINAL).gds $(SLICE_FINAL).png $(SLICE_FINAL).clock.png
 slice-views: $(SLICE_VIEWS)
 slice-picture: $(SLICE_PLACED).png $(SLICE_FINAL).png
 
@@ -88,6 +88,12 @@ $(SLICE_FINAL).gds: $(SLICE_FINAL).def $(SLICE_FLOW)/stream_gds.py
 	@grep -h "^gds:" $(SLICE_LAYOUT)/stream_gds.log
 
 $(SLICE_FINAL).png: SLICE_PICTURE_WIRES = 1
+
+# The routed clock tree alone over the floorplan
+$(SLICE_FINAL).clock.png: $(SLICE_FINAL).def $(SLICE_FLOW)/picture.tcl $(SLICE_FLOW)/picture_view.tcl
+	@echo "layout: clock picture $@"
+	@SLICE_DEF=$< SLICE_PICTURE=$@ SLICE_PICTURE_WIRES=clock $(call layout_picture,$(SLICE_FLOW)/picture.tcl,$(SLICE_LAYOUT)/final.clock.picture.log)
+
 $(SLICE_LAYOUT)/%.png: $(SLICE_LAYOUT)/%.def $(SLICE_FLOW)/picture.tcl $(SLICE_FLOW)/picture_view.tcl
 	@echo "layout: picture $@"
 	@SLICE_DEF=$< SLICE_PICTURE=$@ SLICE_PICTURE_WIRES=$(SLICE_PICTURE_WIRES) $(call layout_picture,$(SLICE_FLOW)/picture.tcl,$(SLICE_LAYOUT)/$*.picture.log)

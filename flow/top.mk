@@ -36,6 +36,7 @@ top-picture: $(TOP_PLACED).png
 top-cts: $(TOP_LAYOUT)/9_clock_tree.odb
 top-route: $(TOP_LAYOUT)/10_route.odb
 top-final: $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_LAYOUT)/reports/final_names.rpt $(TOP_FINAL).gds $(TOP_FINAL).png \
+	$(TOP_FINAL).clock.png \
 	$(TOP_SLICE_LIB_TYPICAL)
 top-gds: $(TOP_FINAL).gds
 
@@ -136,6 +137,12 @@ $(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_FLOW)/stream_gds.py $(TOP_SLICE_GDS)
 		-rd platform=$(PLATFORM_DIR) -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) \
 		> $(TOP_LAYOUT)/stream_gds.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/stream_gds.log; exit 1; }
 	@grep -h "^gds:" $(TOP_LAYOUT)/stream_gds.log
+
+# The trunk, taps and trees alone, over the slices
+$(TOP_FINAL).clock.png: $(TOP_FINAL).def $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_clock_view.tcl
+	@echo "layout: top clock picture $@"
+	@$(TOP_ENV) TOP_PICTURE_DEF=$(TOP_FINAL).def TOP_PICTURE=$@ TOP_PICTURE_VIEW=picture_clock_view.tcl \
+		$(call layout_picture,$(TOP_FLOW)/picture.tcl,$(TOP_FINAL).clock.picture.log)
 
 $(TOP_FINAL).png: $(TOP_FINAL).def $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_route_view.tcl
 	@echo "layout: top picture $@"

@@ -15,4 +15,9 @@ if {[info exists ::env(SLICE_PICTURE_WIRES)] && $::env(SLICE_PICTURE_WIRES) eq "
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
 }
+if {[info exists ::env(SLICE_PICTURE_WIRES)] && $::env(SLICE_PICTURE_WIRES) eq "clock"} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+}
 save_image -resolution [expr {$height / 1200}] $::picture
