@@ -617,6 +617,24 @@ def check_sdc(failures, handoff, signoff):
                 continue
             check_one_sdc(failures, path, f"{level}.{mode}.sdc",
                           os.path.join(signoff, level, "timing", mode, "SS", "sta.tsv"))
+            for corner in ("TT", "FF"):
+                compare_sdc_corner(failures, path, f"{level}.{mode}.sdc",
+                                   os.path.join(signoff, level, "timing", mode, corner, "sta.tsv"), corner)
+
+
+def compare_sdc_corner(failures, path, label, record_path, corner):
+    """How far the SDC's register lies from the one that sign-off counts from at another corner.
+    Sign-off picks the register nearest the mean arrival at each corner, and an SDC names one,
+    so the budgets of every port move by this distance there."""
+    _, references, _, _ = sdc_delays(path)
+    record = read_signoff_timing(record_path)
+    name, latency = record["reference"]
+    for pin in sorted(references):
+        pin = pin.replace("\\", "")
+        if not failures.check(pin in record["sinks"], f"{label}: {pin} is not a register of sign-off at {corner}"):
+            continue
+        failures.note(f"sdc: {label} at {corner}: {pin} is {record['sinks'][pin] - latency:+.2f} ps from "
+                      f"sign-off's {name} ({latency:.1f} ps)")
 
 
 def check_one_sdc(failures, path, label, record_path):
