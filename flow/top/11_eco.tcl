@@ -26,8 +26,9 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] 
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_before.rpt
 
 # Align the north cluster with the slices on extracted wires. The clock stage sets the north delay
-# on placement estimates, which read each wide trunk stage some 7 ps early, and the north cluster
-# hangs two stages further down the trunk than the slices, so it came out about 10 ps late at SS.
+# on placement estimates, and the north cluster hangs two trunk stages further from the pin than the
+# slices, so an estimate that reads each stage a few ps off leaves it late or early. On a wide trunk
+# tried for release 1.2 it came out 12.6 ps late at SS.
 # A chain buffer is dropped where its measured delay brings the offset nearer zero at the worse
 # corner, and each one left then takes the flavour that does.
 proc north_chain {} {

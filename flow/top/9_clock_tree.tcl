@@ -128,8 +128,8 @@ $head_pin connect [[[$block findInst clock_middle] findITerm Y] getNet]
 set tap_nets [lmap group {0 1 2 3 north} {[[[$block findInst clock_tap_$group] findITerm Y] getNet] getName}]
 puts "clock: [llength $trunk_cells] trunk buffers of $trunk_buffer"
 
-# Route the trunk on wide upper metal
-create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+# Route the trunk on the upper layers, spaced apart
+create_ndr -name clock_trunk -spacing $trunk_spacing
 set trunk_nets {}
 foreach inst $trunk_cells {
     set net [[$inst findITerm Y] getNet]
@@ -139,7 +139,7 @@ foreach inst $trunk_cells {
     }
 }
 set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
-puts "clock: [llength $trunk_nets] trunk nets on $trunk_layers, [join $trunk_width] wide"
+puts "clock: [llength $trunk_nets] trunk nets on $trunk_layers, spaced [join $trunk_spacing]"
 
 # Legalize the trunk and hold it in place
 detailed_placement

@@ -88,14 +88,15 @@ set max_layer M7
 # Clock tree
 set clock_min_layer M4
 set clock_wire_layer M5
-set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_segment 215.0
-# The trunk runs on M7 at the layer's first wide width (0.16 um of its width
-# table), which has a fifth of the resistance of a minimum wire, so a repeater
-# can drive a whole branch of the spine.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_segment 110.0
+# The trunk keeps minimum-width wires on M6 and M7, at three times the minimum
+# spacing, which cuts their coupling. Sign-off's extraction gives a wire the
+# resistance of its layer's minimum width whatever its width, so a wide trunk
+# that the layout closed on its own extraction read as slow narrow wires in
+# sign-off. Spacing it does read.
 set trunk_layers M6-M7
-set trunk_width {M6:M7 0.16}
-set trunk_spacing {M6:M7 0.072}
+set trunk_spacing {M6:M7 0.096}
 set north_delay_buffer BUFx4_ASAP7_75t_SL
 # Flavours of the north delay buffer that the ECO may choose, all of one footprint
 set north_delay_variants {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
