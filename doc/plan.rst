@@ -331,13 +331,20 @@ Run                         Length      Buffers
 North pin to middle         425.4 um    4
 Middle to each branch       208.7 um    2
 Branch to each tap          104.4 um    1 (the tap)
-Pin to the north cluster    32.1 um     1 and 24 delay
-                                        buffers
+Middle to the north         393.7 um    5, the delay
+cluster's tap                           buffers and the tap
 ==========================  ==========  ==================
 
-The trunk's buffers are BUFx12f cells, placed at most 110 um apart and locked,
-so that no repair moves or resizes them. Each tap drives the two slice clock pins
-of its row, which are at mid-height on the spine edge, and the row's clock
+The trunk's buffers are placed at most 110 um apart and locked, so that no
+repair moves or resizes them. Since release 1.2 they are SLVT BUFx12f cells
+(LVT before), and the trunk's nets keep minimum-width wires on M6 and M7 at
+three times the minimum spacing, which cuts their coupling. A trunk of wide
+M7 wires (0.16 um) with repeaters 215 um apart was tried for release 1.2 and
+dropped, because sign-off's extraction gives a wire the resistance of its
+layer's minimum width whatever its width (runs/clock_1.rst).
+
+Each tap drives the two slice clock pins of its row, which are at mid-height
+on the spine edge, and the row's clock
 gate and its stage B, return and reset registers through a tree of its own.
 The four taps must agree within 10 ps at both corners, and the clock stage
 stops before routing if they do not. Taps in series along one trunk would
@@ -375,6 +382,18 @@ side of the branch runs, so that the north and south branches see the same
 coupling. On the layout of runs/top_route_5.rst the taps agree within 6.3 ps
 at SS and 5.6 ps at FF, and the slices' registers sit -3.0 to +3.3 ps (SS)
 and +1.4 to +6.9 ps (FF) from the top's.
+
+Release 1.2 shortens both trees (runs/clock_1.rst). The slice's tree is
+built of SLVT buffers, and the slice flow swaps each RTL clock gate
+(ICGx1, RVT) for ICGx2_ASAP7_75t_SL before the tree. The tree builder pads
+every ungated branch to the gated ones, so the faster gate shortens the
+whole tree. The top's row trees, north delay and row clock gates use the same
+SLVT cells and gate, so that both levels scale alike from SS to FF. The
+top's ECO stage sets the north delay again on extracted wires, because the
+clock stage sets it on placement estimates: it drops delay buffers and picks
+the flavour of those left until the top's registers lie nearest the slices'
+at the worse corner, routes the chain and reads the constraints again before
+its hold repair.
 
 Scan and clock gating
 ---------------------

@@ -68,3 +68,9 @@ top-signoff-8,bc18ae9,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make signoff f
 flat-13,bc18ae9,mdf_top+8x mdf_slice,flat timing,23.9,0,3.5,,,,,"make signoff at the release commit of 1.1; 0 of 49536 port checks over 20 ps; taps 6.3 SS, 5.6 FF; slices within 6.9 ps of the top's registers; scan enable hold +39.4 SS, +8.6 FF; runs/release_4.rst"
 slice-release-5,bc18ae9,mdf_slice,signoff,33.8,0,8.9,1,0,4471.0,25431,"make release at the release commit of 1.1, after make handoff; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; sign-off 787 s; runs/release_4.rst"
 top-release-5,bc18ae9,mdf_top,signoff,8.8,0,3.5,0,0,2016.2,13925,"make release at the release commit of 1.1; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 2629 s; runs/release_4.rst"
+top-signoff-9,0302922,mdf_top,signoff,,,-13.1,,,,,"make signoff from a fresh clone with the trunk on wide M7 (0.16 um) with BUFx16f SLVT repeaters 215 um apart; slice SIGNOFF PASS as slice-signoff-10; top sign-off missed hold at FF (-13.1 ps, scan_in[9] to u_status.st_data[20] SI, 246 ends) and TT (-5.6 ps), because sign-off's extraction reads wide wires at minimum-width resistance; run stopped in the top sign-off; runs/clock_1.rst"
+slice-signoff-10,0bc2575,mdf_slice,signoff,32.7,0,8.9,2,0,4440.1,24843,"make signoff from a fresh clone for release 1.2, beside make test; SLVT tree, clock gates as ICGx2 SLVT; hold buffers 2038; power 58.4 mW; slice tree 150.8 ps at SS behind the pin; SIGNOFF PASS, 28 checks; sign-off 909 s; global route 2 tracks over on 2 gcell edges; runs/release_5.rst"
+top-signoff-10,0bc2575,mdf_top,signoff,11.3,0,3.5,0,0,1858.0,13201,"make signoff from a fresh clone for release 1.2; trunk of SLVT BUFx12f every 110 um on minimum-width M6/M7 spaced 0.096 um; north cluster aligned in the ECO stage; hold buffers 770; block power 475.3 mW; SIGNOFF PASS, 29 checks; sign-off 2630 s; runs/release_5.rst"
+flat-14,0bc2575,mdf_top+8x mdf_slice,flat timing,28.2,0,3.5,,,,,"make signoff of release 1.2; 0 of 49536 port checks over 20 ps; taps 2.5 SS, 2.5 FF; slices within 5.5 ps of the top's registers; top registers 466.0 ps SS, 375.0 TT, 326.7 FF (make clock-report, runs/clock_tree_1.2.rst); scan enable hold +49.9 SS, +11.4 FF; runs/release_5.rst"
+slice-release-6,6f8846d,mdf_slice,signoff,32.7,0,8.9,2,0,4440.1,24843,"make release of release 1.2 after make handoff, on the clone of slice-signoff-10; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; sign-off 978 s; runs/release_5.rst"
+top-release-6,6f8846d,mdf_top,signoff,11.3,0,3.5,0,0,1858.0,13201,"make release of release 1.2; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 2549 s; runs/release_5.rst"
