@@ -12,12 +12,12 @@ Bagheria-MDF interface.
 
 The die is 299.106 x 855.090 um. Signals use M1 to M7, and M8 and M9 carry
 the power mesh. Every figure below names the run that made it. These notes
-are for release 1.1 at commit bc18ae9, which was rebuilt from a clean
-checkout, signed off by ``make signoff`` and passed the release bars
-(runs/release_4.rst), with its views from ``make handoff`` at the same
-commit (runs/handoff_4.rst). It has the
-outline, pins, RTL and budgets of release 1.0, with fewer cells in each slice
-and the top's registers clocked later (section Clock).
+are for release 1.2, built from a clean checkout and signed off by ``make
+signoff`` at commit 0bc2575, with its views from ``make handoff`` and its
+release run at commit 6f8846d, which adds the sign-off record
+(runs/release_5.rst, runs/handoff_5.rst). It has the outline, pins, RTL and
+budgets of release 1.0, and its registers are clocked earlier than in
+release 1.1 (section Clock).
 
 Ports by edge
 -------------
@@ -95,29 +95,56 @@ pair of slices, and the top's own registers are held back to line up with the
 slices' registers. The insertion delay from the pin to the registers is
 therefore large. Both levels count their port delays from the clock at one
 register of their own, the one whose arrival lies nearest the mean of them
-all. The timer takes that register's late arrival for the maximum delays and
-its early arrival for the minimum delays. The flat timing reports late
-arrivals only, with the 5% derate on every clock cell and wire:
+all, picked again at each corner. The timer takes that register's late
+arrival for the maximum delays and its early arrival for the minimum delays.
 
-======================================  ==============  ==============
-Figure                                  SS              FF
-======================================  ==============  ==============
-Late clock arrival, mean of the top's   594.0 ps        379.0 ps
-registers
-Slices' registers after the top's       -3.0 to +3.3    +1.4 to +6.9
-                                        ps              ps
-Spread of the four row taps             6.3 ps          5.6 ps
-======================================  ==============  ==============
+The table gives the arrivals of release 1.2 as the flat timing session
+reports them, with the sign-off parasitics and the 5% derate on every clock
+cell and wire (``make clock-report`` on ``make signoff`` at 0bc2575,
+runs/clock_tree_1.2.rst):
 
-The figures are those of the flat run of ``make signoff`` for release 1.1
-(runs/release_4.rst). Release 1.0 clocked the top's registers 30.3 ps
-earlier at SS and 17.0 ps earlier at FF (563.7 and 362.0 ps, runs/flat_2.rst),
-because the top then aligned them to the midpoint of the slice views'
-earliest and latest clock paths, which lies before the slice flops' late
-arrival. ``make signoff`` fails if the taps spread by more
-than 10 ps or a slice's registers sit more than 20 ps from the top's (``make
-check-clocks``). The slices' offset lies inside the block, and the block's
-figures already include it.
+======================================  ===========  ===========  ===========
+Figure                                  SS           TT           FF
+======================================  ===========  ===========  ===========
+Top's registers, mean, late             466.0 ps     375.0 ps     326.7 ps
+Top's registers, mean, early            407.1 ps     328.6 ps     287.0 ps
+Reference register, late                464.2 ps     373.1 ps     327.3 ps
+Reference register, early               404.9 ps     328.8 ps     287.2 ps
+Slices' registers, mean, late           463.7 ps     376.1 ps     330.8 ps
+Slices' registers after the top's       -4.1 to      not checked  +2.2 to
+                                        -0.9 ps                   +5.5 ps
+Spread of the four row taps             2.5 ps       2.5 ps       2.5 ps
+======================================  ===========  ===========  ===========
+
+The reference registers are ``u_broadcast.stage_cfg_wdata[13]`` at SS,
+``u_broadcast.u_row_1.return_valid`` at TT and
+``u_broadcast.stage_tick_data[4]`` at FF. ``make signoff`` fails if the
+taps spread by more than 10 ps or a slice's registers sit more than 20 ps
+from the top's at SS or FF (``make check-clocks``). The slices' offset lies
+inside the block, and the block's figures already include it.
+
+Release 1.2 changes the clock arrival that the neighbours must meet. The
+mean late arrival at the top's registers in each release:
+
+=======  ============  ============  ============  ==========================
+Release  SS            TT            FF            Run
+=======  ============  ============  ============  ==========================
+1.0      563.7 ps      not measured  362.0 ps      runs/flat_2.rst
+1.1      594.0 ps      457.2 ps      379.0 ps      runs/clock_tree_1.1.rst
+1.2      466.0 ps      375.0 ps      326.7 ps      runs/clock_tree_1.2.rst
+=======  ============  ============  ============  ==========================
+
+Release 1.2 shortens both clock trees (runs/clock_1.rst). Release 1.1 had
+moved the arrival 30.3 ps later at SS. In release 1.0 the slices' registers
+sat +5.1 to +12.4 ps after the top's, and in release 1.1 -3.0 to +3.3 ps,
+because the top then aligned its registers with the slice flops' late
+arrival, so the alignment gave about 8.6 ps of the 30.3 (runs/flat_2.rst,
+runs/release_4.rst). The other 21.7 ps is the slices' registers themselves,
+which moved from 568.8 to 576.1 ps to 591.0 to 597.3 ps with release 1.1's
+rebalanced taps and new slice tree. The records of release 1.0 do not split
+those 21.7 ps between the taps and the slice's tree. In release 1.1 the early
+arrival at the top's registers was 518.4 ps at SS, 400.0 ps at TT and 332.6
+ps at FF.
 
 Clock at the neighbouring blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,17 +167,17 @@ status receiver     ``st_valid``, ``st_data``                     out        445
 recording block     ``cap_out``                                   out        355 ps
 ==================  ============================================  =========  ======
 
-Every arrival below is counted from the edge at the block's ``clk`` pin. The
-early arrivals of the block are derived from the late ones (0.95 / 1.05 of
-them), since no run reports them.
+Every arrival below is counted from the edge at the block's ``clk`` pin. They
+are the measured late arrival of the reference register at SS and its early
+arrival at FF, from the table above.
 
 ====================================  ========================  ========================
 Neighbour register                    Setup at SS               Hold at FF
 ====================================  ========================  ========================
 drives a block input                  late arrival at most      early arrival at least
-                                      594.0 ps                  342.9 ps
+                                      464.2 ps                  287.2 ps
 takes a block output                  early arrival at least    late arrival at most
-                                      594.0 ps                  342.9 ps
+                                      464.2 ps                  287.2 ps
 ====================================  ========================  ========================
 
 With these arrivals each figure is exactly what the neighbour has for its
@@ -172,27 +199,30 @@ For example, MAC registers whose arrivals are all 20 ps after those of the
 table have 425 ps on ``cl_tready`` and 465 ps on the client outputs at SS, and
 at FF their paths from the client outputs need 20 ps of minimum delay as
 well as the registers' hold time. The block's latency grows by a factor of
-1.57 from FF to SS (594.0 / 379.0). A neighbour whose clock scales by another
+1.43 from FF to SS (466.0 / 326.7). A neighbour whose clock scales by another
 factor can meet its arrival at one corner only, and the difference at the
 other corner is the d of the rule.
 
-On-chip variation on a latency this long is large. 5% of 594.0 ps is 29.7 ps
-at SS and 5% of 379.0 ps is 19.0 ps at FF (28.3 ps and 18.0 ps of the
-latency without derate). The block's sign-off has already taken its own
-share, because the table holds the neighbours to the block's late arrival
-for setup and its early arrival for hold. A neighbour register has the same spread between its own late and early
-arrival, so it cannot meet both rows of the table at once. Take a neighbour
-whose clock path from the chip's last common point is as long as the block's
-and whose late arrival at SS is 594.0 ps. Its early arrival is then about
-537.4 ps, and the setup figures of the block's outputs shrink by about 57 ps
-(445 ps to about 388 ps, ``cap_out`` 355 ps to about 298 ps, ``in_ready`` 400
-ps to about 343 ps), while the inputs keep theirs. At FF the same neighbour's
-late arrival is 379.0 ps, 36.1 ps after the block's early arrival, so its
-paths from the block's outputs need about 36 ps of minimum delay, and those
-into the block need none. Clocking the neighbour earlier moves part of this
-onto the inputs, by the rule above, but the sum stays. Only the clock path
-above the chip's last common point is free of it, because the timer removes
-the pessimism on a common path.
+On-chip variation on a latency this long is large. The reference register's
+late and early arrivals lie 59.3 ps apart at SS, 44.3 ps at TT and 40.1 ps at
+FF, an early arrival of 0.87 to 0.88 of the late one, which is wider than
+the 0.905 that the 5% derates alone give. The block's sign-off has already
+taken its own share, because the table holds the neighbours to the block's
+late arrival for setup and its early arrival for hold. A neighbour register
+has the same spread between its own late and early arrival, so it cannot
+meet both rows of the table at once. Take a neighbour whose clock path from
+the chip's last common point is as long as the block's and whose late
+arrival at SS is 464.2 ps. Its early arrival is then about 404.9 ps, and the
+setup figures of the block's outputs shrink by about 59 ps (445 ps to about
+386 ps, ``cap_out`` 355 ps to about 296 ps, ``in_ready`` 400 ps to about
+341 ps), while the inputs keep theirs. At FF the same neighbour's late
+arrival is 327.3 ps, 40.1 ps after the block's early arrival, so its paths
+from the block's outputs need about 40 ps of minimum delay, and those into
+the block need none. Clocking the neighbour earlier moves part of this onto
+the inputs, by the rule above, but the sum stays. Only the clock path above
+the chip's last common point is free of it, because the timer removes the
+pessimism on a common path. In release 1.1 the same example gave about 57
+ps and 36 ps from arrivals that were derived, not measured.
 
 No timing of the chip was run. The arrivals, the rule and the figures under
 on-chip variation follow from the block's port delays, the arrivals that the
@@ -244,12 +274,12 @@ Chains     Through                 Length (flops)
 =========  ======================  ==============================
 
 The scan shift simulation of ``make signoff`` shifted every chain of both
-levels on their final netlists with no mismatch (runs/release_4.rst).
+levels on their final netlists with no mismatch (runs/release_5.rst).
 The sign-off's shift mode holds ``scan_en`` at 1, so the flat timing times
 its own distribution with ``scan_en`` free at the shift period: from the pin
 to all 59,029 scan flops and 428 clock gates, the worst setup slack is
-+2,620.0 ps at SS and the worst hold slack +8.6 ps at FF, within the port
-budget of the shift mode.
++2,964.6 ps at SS and the worst hold slack +11.4 ps at FF, within the port
+budget of the shift mode (runs/release_5.rst).
 
 Power
 -----
@@ -267,12 +297,12 @@ package and in the chip's bump feed is not part of the block's figure.
 ==========================  ============  ==========================
 Level                       Worst rail    Run
 ==========================  ============  ==========================
-Top, from the bumps         1.66%         runs/release_4.rst
-Slice, from its M6 pins     0.72%         runs/release_4.rst
-Both levels added           2.38% of 3%   ``make check-ir-share``
+Top, from the bumps         1.66%         runs/release_5.rst
+Slice, from its M6 pins     0.61%         runs/release_5.rst
+Both levels added           2.28% of 3%   ``make check-ir-share``
 ==========================  ============  ==========================
 
-The power figure is 474 mW at the typical corner from the bench's workload,
+The power figure is 475 mW at the typical corner from the bench's workload,
 with each SRAM counted at 5 mW.
 
 SRAM timing
@@ -344,23 +374,23 @@ port better than sign-off by more than 1 ps, for setup or hold. The Liberty
 pin gives a port net as one lumped capacitance, so the driving cell ahead of
 a view is slower than ahead of the routed net, whose resistance hides part
 of the load. Input hold then reads better in the view than in sign-off, by
-up to 8.9 ps on the slice's long ``cap_in`` nets (24 fF) and 4.2 ps on the
-top's ``scan_in`` nets. The views' generator times each raw view against
+up to 9.9 ps on the slice's long ``cap_in`` nets (24 fF) and 4.7 ps on the
+top's ``scan_in`` nets (runs/handoff_5.rst). The views' generator times each raw view against
 sign-off and moves every port check that reads better than sign-off less
 0.5 ps by the difference: the setup and hold tables of inputs, and the
 clock-to-output tables of outputs. The figures below are from
-runs/handoff_4.rst, as view minus sign-off, so a negative figure is
+runs/handoff_5.rst, as view minus sign-off, so a negative figure is
 pessimistic.
 
 =================================  ======  ===============  ===============  ===============  ===============
 View                               Corner  Input setup      Input hold       Output setup     Output hold
 =================================  ======  ===============  ===============  ===============  ===============
-hand-off ``mdf_slice``             SS      -9.9 to -0.5     -7.0 to -0.5     -3.3 to -2.7     -0.5
-                                   FF      -5.7 to -0.5     -6.1 to -0.5     -3.0 to -2.6     -0.5
-``mdf_top``                        SS      -4.1 to -0.5     -8.9 to -0.5     -1.4 to -0.5     -0.5
-                                   FF      -3.3 to -0.5     -3.4 to -0.5     -0.9 to -0.5     -0.5
-slice views the top was closed on  SS      -55.6 to -10.3   -52.5 to -4.5    -46.5 to -4.6    -77.2 to -9.4
-                                   FF      -39.5 to -5.3    -32.6 to -4.2    -24.9 to -3.0    -65.2 to -7.9
+hand-off ``mdf_slice``             SS      -11.2 to -0.5    -4.9 to -0.5     -2.7 to -2.2     -0.5
+                                   FF      -6.4 to -0.5     -3.1 to -0.5     -2.8 to -2.4     -0.5
+``mdf_top``                        SS      -4.8 to -0.5     -5.3 to -0.5     -1.1 to -0.5     -0.5
+                                   FF      -3.4 to -0.5     -0.5             -0.9 to -0.5     -0.5
+slice views the top was closed on  SS      -60.4 to -9.1    -49.7 to -5.9    -50.1 to -6.4    -75.8 to -8.5
+                                   FF      -39.0 to -5.9    -33.7 to -4.7    -25.2 to -4.7    -63.1 to -7.6
 =================================  ======  ===============  ===============  ===============  ===============
 
 The margins hold for the driving cell and load of the level's SDC
@@ -371,7 +401,7 @@ There are two sets of slice views. The hand-off's ``mdf_slice`` views are
 written from the slice's sign-off parasitics and are the ones you should
 use. The flow's own views (``build/mdf_top/layout/slice/``), which the top
 was closed and signed off with, carry the placer's aim at sign-off, which
-counts crosstalk on long wires, and read 3 to 77 ps pessimistic. The top's
+counts crosstalk on long wires, and read 4 to 76 ps pessimistic. The top's
 views are written with those flow views, since they are what the top's
 sign-off read. The hand-off check times both sets against the slice's
 sign-off.
@@ -394,31 +424,34 @@ your timer takes.
 
 The standalone SDCs count every port delay from the clock arrival at the
 register that the level's sign-off counted them from at SS: the slice's
-``u_cursor_1.slots[5].entry[19]`` and the top's
-``u_broadcast.u_row_1.return_rdata[31]``, in both modes. Sign-off picks its
+``u_cursor_2.slots[6].entry[90]`` and the top's
+``u_broadcast.stage_cfg_wdata[13]``, in both modes. Sign-off picks its
 register at each corner afresh (the slice's
-``u_cursor_0.slots[0].entry[120]`` at TT and ``u_cursor_3.slots[0].entry[46]``
-at FF, the top's ``u_broadcast.stage_tick_data[105]`` and
-``u_sequencer.channel_errors[2]``), and a level timed at TT or FF with the
-standalone SDC was not compared with sign-off (runs/handoff_4.rst). To match
-sign-off at those corners, time from the register it names there. In
-release 1.1 as first built, the slice's SDCs named another register, 0.01 ps
-from the mean but with its early and late arrivals closer together, which
-timed the slice's inputs about 4.5 ps better than sign-off at SS
-(runs/handoff_3.rst).
+``u_cursor_1.slots[4].entry[70]`` at TT and ``u_cursor_3.slots[5].entry[90]``
+at FF, the top's ``u_broadcast.u_row_1.return_valid`` and
+``u_broadcast.stage_tick_data[4]``). By mean clock latency in sign-off's own
+record, the SDC's register lies +0.65 ps (TT) and +0.85 ps (FF) from
+sign-off's in the slice, and -0.91 ps and -0.07 ps in the top, and every
+port budget of the level moves by that much when you time it at TT or FF
+with the standalone SDC (runs/handoff_5.rst). To match sign-off exactly at
+those corners, time from the register it names there. In release 1.1 as
+first built, the slice's SDCs named another register, 0.01 ps from the mean
+but with its early and late arrivals closer together, which timed the
+slice's inputs about 4.5 ps better than sign-off at SS (runs/handoff_3.rst).
 
 Scan shift
 ~~~~~~~~~~
 
 There are no shift-mode Liberty views. You must time scan shift flat, with
-both levels' netlists and parasitics, as ``make flat`` does. The release run
-of 1.1 gave these flat shift-mode figures (runs/release_4.rst).
+both levels' netlists and parasitics, as ``make flat-timing`` does. ``make
+signoff`` of release 1.2 gave these flat shift-mode figures
+(runs/release_5.rst).
 
 ======  ============  ===========  ================================================
 Corner  Setup (ps)    Hold (ps)    Worst hold path
 ======  ============  ===========  ================================================
-SS      +5,537.4      +18.8        ``u_slice_1`` ``final_timestamp[29]`` to ``read_entry[80]/SI``
-FF      +5,745.7      +3.5         ``scan_in[8]`` to ``u_ingress.skid_data[127]/SI``
+SS      +5,561.1      +24.3        ``u_slice_0`` ``cap_out[38]`` to ``cap_out[39]/SI``
+FF      +5,749.3      +3.5         ``scan_in[8]`` to ``u_ingress.skid_data[5]/SI``
 ======  ============  ===========  ================================================
 
 Open items
@@ -440,18 +473,20 @@ Nothing is open in ``signoff/pending``. These points stand:
   the wrap bench, which the sign-off does not run (runs/make_signoff_1.rst).
 - The top's DRC is sampled, as above.
 - The standalone SDCs name sign-off's budget reference register at SS,
-  and sign-off names others at TT and FF; a level timed at those corners
-  with the SDC was not compared with sign-off (section Liberty views).
+  and sign-off names others at TT and FF, which lie up to 0.91 ps away by
+  mean latency (section Liberty views).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.
 - There are no shift-mode Liberty views, and scan shift must be timed flat.
-- The top's worst hold at FF is +3.5 ps in sign-off and flat, and the
-  south slices' ``cl_tready`` pins keep 3.5 to 4.6 ps of hold at FF
-  (runs/top_route_5.rst).
-- Of the top's 1,673 hold buffers, 981 pad the ingress inputs ``in_*`` on
-  their way to north cluster registers, 280 the block's ``cap_in`` into the
-  column-end slices and 55 the block's ``cl_tready`` into the slices. Only
-  12 sit on slice outputs, all on ``cl_tdata`` and ``cl_tvalid`` paths to
-  the block's outputs (``make top-hold-census`` on the top's ``final.v`` of
-  make signoff at bc18ae9, runs/release_4.rst).
+- The top's worst hold at FF is +3.5 ps in sign-off and flat, on
+  ``scan_in`` paths into the north cluster (runs/release_5.rst).
+- Of the top's 770 hold buffers, 395 pad the ingress inputs ``in_*`` on
+  their way to north cluster registers, 206 the block's ``cap_in`` into the
+  column-end slices and 41 the block's ``cl_tready`` into the slices. None
+  sits on a slice output (``make top-hold-census`` on the top's ``final.v``
+  of make signoff at 0bc2575, runs/release_5.rst). Release 1.1 had 1,673.
+- The top's registers are clocked 466.0 ps after ``clk`` at SS, where
+  release 1.2 aimed at 450 ps. Sign-off's extraction gives every wire the
+  resistance of its layer's minimum width, so the block cannot use wide
+  clock wires to go further (runs/clock_1.rst).

@@ -12,34 +12,34 @@ The top level `mdf_top` holds eight placed copies of the hardened partition
 `mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
 so the block has 48.
 
-<img src="runs/top_route_5.png" alt="Routed top level" width="160">
+<img src="runs/release_5_top.png" alt="Routed top level" width="160">
 
 ## Results
 
-The figures below come from `make signoff` at commit bc18ae9, the build of
-release 1.1 (runs/release_4.rst), unless their row names another run. Release
-1.0's figures are in runs/make_signoff_1.rst, and release 1.1 gives them
-beside its own.
+The figures below come from `make signoff` at commit 0bc2575, the build of
+release 1.2 (runs/release_5.rst), unless their row names another run. Earlier
+releases' figures are in runs/make_signoff_1.rst and runs/release_4.rst, and
+each release section below gives them beside its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_4.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_4.rst |
-| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_4.rst |
-| Slice setup at SS, 888 ps, 5% OCV | no violation | +33.8 ps | runs/release_4.rst |
-| Slice hold at FF | no violation | +8.9 ps | runs/release_4.rst |
-| Top setup at SS, hold at FF | no violation | +8.8 ps and +3.5 ps | runs/release_4.rst |
-| Flat timing, whole design, both modes | no violation at SS and FF | +23.9 ps setup, +3.5 ps hold | runs/release_4.rst |
-| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_4.rst |
-| Scan enable, flat, shift period | no violation | +8.6 ps hold at FF | runs/release_4.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_5.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_5.rst |
+| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_5.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +32.7 ps | runs/release_5.rst |
+| Slice hold at FF | no violation | +8.9 ps | runs/release_5.rst |
+| Top setup at SS, hold at FF | no violation | +11.3 ps and +3.5 ps | runs/release_5.rst |
+| Flat timing, whole design, both modes | no violation at SS and FF | +28.2 ps setup, +3.5 ps hold | runs/release_5.rst |
+| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_5.rst |
+| Scan enable, flat, shift period | no violation | +11.4 ps hold at FF | runs/release_5.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
-| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_4.rst |
+| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_5.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | 11.4% of the whole block | runs/release_4.rst |
-| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.72% / 1.66% / 2.38% | runs/release_4.rst |
-| Row clock taps | within 10 ps at SS and FF | 6.3 ps and 5.6 ps | runs/release_4.rst |
+| SLVT share of cells | at most 35% | 16.7% of the whole block | runs/release_5.rst |
+| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.61% / 1.66% / 2.28% | runs/release_5.rst |
+| Row clock taps | within 10 ps at SS and FF | 2.5 ps and 2.5 ps | runs/release_5.rst |
 
 The SRAMs are timed and powered by the macro's typical view, with a 10%
 derate, and those figures are estimates. The DRC of each level ran on the
@@ -56,6 +56,7 @@ views were built, and by the commit at which `make release` ran on them.
 | 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
 | 1.0.1 | 48e20a5 | 48e20a5 | runs/release_2.rst, runs/handoff_2.rst |
 | 1.1 | bc18ae9 | bc18ae9 | runs/release_4.rst, runs/handoff_4.rst; first builds in runs/release_3.rst, runs/handoff_3.rst |
+| 1.2 | 0bc2575 (layouts, sign-off), 6f8846d (hand-off) | 6f8846d | runs/release_5.rst, runs/handoff_5.rst, runs/clock_1.rst |
 
 ### Release 1.0
 
@@ -186,18 +187,74 @@ port budgets count, are now clocked 594.0 ps after `clk` at SS and 379.0 ps at
 FF, 30.3 ps and 17.0 ps later than in release 1.0 (Bagheria-MDF integration
 notes, Clock).
 
+### Release 1.2
+
+Release 1.2 shortens the clock trees of both levels, with the RTL, the bench,
+the outline, the pins, both modes' slice budgets and the port delays of
+release 1.1 (runs/clock_1.rst). The slice builds its tree of SLVT buffers
+and swaps the RTL's clock gates for a stronger SLVT gate before the tree.
+The top's trunk has SLVT repeaters at most 110 um apart on minimum-width M6
+and M7 wires spaced three tracks apart, its row trees, north delay and row
+gates use the slice's SLVT cells, and its ECO stage aligns the north cluster
+with the slices on extracted wires.
+
+On a fresh clone with an empty `build/`, `make signoff` built and signed off
+both levels at commit 0bc2575 (4,340 s, beside `make test`). Commit 6f8846d
+adds the sign-off record that it wrote (`runs/signoff.csv`), and on the same
+clone at 6f8846d `make handoff` built the views (runs/handoff_5.rst) and
+`make release` passed the release bars (3,944 s, record 17 of 17 at each level). Both levels end in SIGNOFF PASS, flat
+timing is clean at both corners in both modes, and every check of the
+project's own passes (runs/release_5.rst).
+
+| Figure | Release 1.1 | Release 1.2 | Target |
+|---|---|---|---|
+| Top registers, mean late clock arrival, SS | 594.0 ps | 466.0 ps | at most 450 ps (missed) |
+| Top registers, mean late clock arrival, FF | 379.0 ps | 326.7 ps | below 379.0 ps |
+| Slice tree, pin to mean of flops, SS / FF | 220.1 / 128.6 ps | 150.8 / 100.1 ps | given |
+| Row taps, spread at SS / FF | 6.3 / 5.6 ps | 2.5 / 2.5 ps | within 10 ps |
+| Slices' registers from the top's | -3.0 to +6.9 ps | -4.1 to +5.5 ps | within 20 ps |
+| Slice setup at SS / hold at FF | +33.8 / +8.9 ps | +32.7 / +8.9 ps | within 5 ps of 1.1 |
+| Slice hold buffers | 2,549 | 2,038 | at most 3,000 |
+| Slice placed cells, cell area | 25,431, 4,471.0 um2 | 24,843, 4,440.1 um2 | at most 2% above 1.1 |
+| Slice power, workload | 58.2 mW | 58.4 mW | at most 2% above 1.1 |
+| Top setup at SS / hold at FF | +8.8 / +3.5 ps | +11.3 / +3.5 ps | no violation |
+| Top hold buffers | 1,673 | 770 | at most 1,673 |
+| Flat, setup at SS / hold at FF, both modes | +23.9 / +3.5 ps | +28.2 / +3.5 ps | no violation |
+| Port checks more than 20 ps worse flat | 0 of 49,536 | 0 of 49,536 | none |
+| Scan enable, flat, hold at SS / FF | +39.4 / +8.6 ps | +49.9 / +11.4 ps | no violation |
+| Clock network power, workload | 17.250 mW | 16.891 mW | given |
+| Block cells | 217,373 | 211,945 | not a target |
+
+Release 1.1's figures are from runs/release_4.rst and
+runs/clock_tree_1.1.rst, release 1.2's from runs/release_5.rst and
+runs/clock_tree_1.2.rst. The hold buffers of both levels by kind of end are
+in runs/release_5.rst.
+
+The top's registers are clocked 128.0 ps earlier at SS, but 16.0 ps later
+than the 450 ps aimed at. A trunk of wide M7 wires reached 405.9 ps in the
+layout tool's extraction, but sign-off's extraction gives a wire the
+resistance of its layer's minimum width, so sign-off read it as slow narrow
+wires and the top missed hold by 13.1 ps at FF; it was dropped. An inverting
+trunk was slower. On the minimum-width wires that both extractions read
+alike, the trunk takes about 300 ps at SS over the 738 um from the pin to
+each tap, and the slice's tree 150.8 ps (runs/clock_1.rst).
+
+Integrators must note that release 1.2 changes the clock arrival that the
+neighbouring blocks must meet. The top's registers are now clocked 466.0 ps
+after `clk` at SS and 326.7 ps at FF (Bagheria-MDF integration notes,
+Clock, which gives the measured early and late arrivals at SS, TT and FF).
+
 ## Size
 
 The plan sized the block at about 222,000 cells: 26,000 for each slice and
 14,000 for the top. Synthesized at the frozen RTL (prefetch depth 8, the top
 of its range), a slice has 19,105 standard cells and the top 6,747, so the
-block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout the
-slice has 25,431 placed cells and the top 13,925, so the block has 217,373.
-Placed cells are sign-off's count of standard cells, without fillers, taps,
-SRAMs and slices. The top's `final.v` holds 13,933 instances, the eight
-slices included.
-Hold buffers are 10.0% of the slice's cells and 12.0% of the top's
-(runs/release_4.rst).
+block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout,
+in release 1.2, the slice has 24,843 placed cells and the top 13,201, so the
+block has 211,945 (release 1.1: 25,431, 13,925 and 217,373). Placed cells are
+sign-off's count of standard cells, without fillers, taps, SRAMs and slices.
+Hold buffers are 8.2% of the slice's cells and 5.8% of the top's
+(runs/release_5.rst).
 
 ## What is open
 
@@ -220,10 +277,20 @@ records:
   remain survivors in its count, under its bars.
 - The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
   layout.
+- The top's registers are clocked 466.0 ps after `clk` at SS, 16.0 ps later
+  than the 450 ps that release 1.2 aimed at (from 594.0 ps). Sign-off's
+  extraction gives every wire the resistance of its layer's minimum width,
+  so a trunk of wide M7 wires, whose top the layout tool's extraction read
+  40 ps earlier, cannot be signed off as faster; on minimum-width wires the
+  trunk takes about 300 ps over the 738 um from the pin to each tap
+  (runs/clock_1.rst). The SRAMs are still clocked one tree level ahead of
+  their flops.
 - The hand-off's standalone SDC of each mode counts the port delays from
   the register that sign-off counted them from at SS. Sign-off picks its
-  register at each corner afresh, so one SDC cannot name sign-off's register
-  at TT and FF (runs/handoff_4.rst).
+  register at each corner afresh, and at TT and FF the SDC's register lies
+  0.65 and 0.85 ps (slice) and -0.91 and -0.07 ps (top) from sign-off's by
+  mean latency, which moves every port budget by that much there
+  (runs/handoff_5.rst).
 - The layout tool's timer counts an output's budget from the reference
   register's early clock arrival for setup and its late one for hold, where
   sign-off takes the late arrival for maximum and the early one for minimum
@@ -231,16 +298,15 @@ records:
   SS and 12.5 to 18.2 ps worse at FF (runs/handoff_3.rst). The sessions that
   compare ports with sign-off run in OpenROAD's timer, which agrees with it
   (runs/handoff_4.rst). The layout stages still repair against the tool's
-  own reading, so some of the slice's 1,301 hold buffers on ports pad
-  outputs that sign-off reads as met; they were not counted.
-- The slice's global route ends with 1 track over the adjusted capacity on
-  one M3 gcell edge, where the router reports free tracks; detailed routing
-  ends clean (runs/release_4.rst).
-- The top has 1,673 hold buffers, up from 1,224. Most of them (981) pad the
-  ingress inputs `in_*` on their way to north cluster registers, and only
-  12 sit on slice outputs, all on their way to the block's client outputs
-  (section Release 1.1). Its hold at FF is +3.5 ps, and the south slices'
-  `cl_tready` pins keep 3.5 to 4.6 ps.
+  own reading, so some of the slice's 930 hold buffers on ports pad outputs
+  that sign-off reads as met; they were not counted.
+- The slice's global route ends with 2 tracks over the adjusted capacity on
+  2 gcell edges (release 1.1: 1 on 1); detailed routing ends clean
+  (runs/release_5.rst).
+- The top's worst hold at FF is +3.5 ps, on `scan_in[9]` into the north
+  cluster. Its 770 hold buffers pad mostly the `in_*` inputs on their way to
+  north cluster registers (395) and the block's `cap_in` into the
+  column-end slices (206) (runs/release_5.rst).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC, and there are no shift-mode views, so scan shift must be timed
   flat (Bagheria-MDF integration notes, Hand-off views).
@@ -260,8 +326,8 @@ project's own tests that need no layout.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), and 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst) |
-| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1's first build (runs/release_3.rst), 63 minutes at its release commit (runs/release_4.rst) |
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst), and 72 minutes beside `make test` for release 1.2 (runs/release_5.rst) |
+| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1's first build (runs/release_3.rst), 63 minutes at its release commit (runs/release_4.rst), 66 minutes for release 1.2 beside the landing checks (runs/release_5.rst) |
 | `make handoff` | the views for chip integration in `build/handoff/`, checked against sign-off; about 4 minutes |
 | `make handoff-check-liberty`, `make handoff-bad-inputs` | after `make handoff`: a Liberty view with 3 ps of planted optimism, a whole-level session in the layout tool's timer and an SDC with another reference register, each of which the hand-off checks must reject |
 | `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
@@ -269,6 +335,7 @@ project's own tests that need no layout.
 | `make slice`, `make top` | each level to GDS |
 | `make slice-check`, `make slice-check-routed` | the slice's floorplan and scan targets on the placed layout, and the routed layout's chains against the placed ones; `make slice-check-bad-inputs` shows the second rejecting bad layouts |
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
+| `make clock-report` | the clock arrival, stages, wires and power of both levels' trees at SS, TT and FF, from the sign-off outputs, in `build/clock/clock_tree.rst`; make signoff runs it |
 | `make top-hold-census`, `make delay-cells` | the top's hold buffers by the path that each pads, and the slice's delay cells' loads and slews against their tables, in `build/checks/` |
 
 Results go to `build/`, which you can point at a cache folder with a link.
