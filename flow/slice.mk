@@ -31,12 +31,14 @@ SLICE_SETTINGS_2_power = platform constraints power
 SLICE_SETTINGS_3_scan_swap = platform constraints scan
 SLICE_SETTINGS_4_global_place = platform constraints floorplan place
 SLICE_SETTINGS_5_scan_stitch = platform constraints scan
+SLICE_SETTINGS_5_1_spares = platform constraints floorplan spare
 SLICE_SETTINGS_6_detail_place = platform constraints scan repair
 SLICE_SETTINGS_7_clock_tree = platform constraints floorplan scan repair ports clock
 SLICE_SETTINGS_8_route = platform constraints floorplan scan repair clock route
 SLICE_SETTINGS_9_finish = platform constraints scan clock finish
 SLICE_SETTINGS_10_views = platform constraints clock
 SLICE_INPUTS_1_floorplan = $(SLICE_NETLIST) $(SLICE_SDC)
+SLICE_INPUTS_5_1_spares = flow/spares.tcl
 
 # Key each stage by the content of its script, settings and inputs, so that a
 # stage runs again only when one of them really changed
@@ -53,7 +55,8 @@ $(SLICE_LAYOUT)/2_power.odb: $(SLICE_LAYOUT)/2_power.key $(SLICE_LAYOUT)/1_floor
 $(SLICE_LAYOUT)/3_scan_swap.odb: $(SLICE_LAYOUT)/3_scan_swap.key $(SLICE_LAYOUT)/2_power.odb
 $(SLICE_LAYOUT)/4_global_place.odb: $(SLICE_LAYOUT)/4_global_place.key $(SLICE_LAYOUT)/3_scan_swap.odb
 $(SLICE_LAYOUT)/5_scan_stitch.odb: $(SLICE_LAYOUT)/5_scan_stitch.key $(SLICE_LAYOUT)/4_global_place.odb
-$(SLICE_LAYOUT)/6_detail_place.odb: $(SLICE_LAYOUT)/6_detail_place.key $(SLICE_LAYOUT)/5_scan_stitch.odb
+$(SLICE_LAYOUT)/5_1_spares.odb: $(SLICE_LAYOUT)/5_1_spares.key $(SLICE_LAYOUT)/5_scan_stitch.odb
+$(SLICE_LAYOUT)/6_detail_place.odb: $(SLICE_LAYOUT)/6_detail_place.key $(SLICE_LAYOUT)/5_1_spares.odb
 $(SLICE_LAYOUT)/7_clock_tree.odb: $(SLICE_LAYOUT)/7_clock_tree.key $(SLICE_LAYOUT)/6_detail_place.odb
 $(SLICE_LAYOUT)/8_route.odb: $(SLICE_LAYOUT)/8_route.key $(SLICE_LAYOUT)/7_clock_tree.odb
 $(SLICE_FINISHED).odb: $(SLICE_LAYOUT)/9_finish.key $(SLICE_LAYOUT)/8_route.odb
@@ -61,7 +64,7 @@ $(SLICE_FINISHED).odb: $(SLICE_LAYOUT)/9_finish.key $(SLICE_LAYOUT)/8_route.odb
 $(SLICE_LAYOUT)/%.odb:
 	@echo "layout: $* (log in $(SLICE_LAYOUT)/$*.log)"
 	@$(SLICE_ENV) $(call layout_run,$(SLICE_FLOW)/$*.tcl,$(SLICE_LAYOUT)/$*.log)
-	@grep -h -E "^(Macros|Scan|Ports|Clock|route|aim|plain|$*):|^(tns|wns|worst slack|Design area)" $(SLICE_LAYOUT)/$*.log || true
+	@grep -h -E "^(Macros|Scan|Ports|Clock|route|aim|plain|spares|$*):|^(tns|wns|worst slack|Design area)" $(SLICE_LAYOUT)/$*.log || true
 
 # Views of the routed slice at each corner, one session a corner
 $(SLICE_LAYOUT)/mdf_slice.lef $(SLICE_LAYOUT)/mdf_slice.slow.lib: $(SLICE_LAYOUT)/10_views.key $(SLICE_FINISHED).odb

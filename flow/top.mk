@@ -78,6 +78,7 @@ $(TOP_SLICE_GDS): FORCE
 # and its further inputs, so that a stage runs again only when one of them changed
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(LAYOUT_HOOKS)
 TOP_INPUTS_1_floorplan = $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_INPUTS_5_1_spares = flow/spares.tcl
 TOP_INPUTS_9_clock_tree = $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_REGISTERS) $(TOP_SLICE_REGISTERS_FAST)
 $(TOP_LAYOUT)/%.key: FORCE
 	$(call content_key,$(TOP_FLOW)/$*.tcl $(TOP_COMMON) $(TOP_INPUTS_$*),)
@@ -90,7 +91,8 @@ $(TOP_LAYOUT)/2_scan_swap.odb: $(TOP_LAYOUT)/2_scan_swap.key $(TOP_LAYOUT)/1_flo
 $(TOP_LAYOUT)/3_power.odb: $(TOP_LAYOUT)/3_power.key $(TOP_LAYOUT)/2_scan_swap.odb
 $(TOP_LAYOUT)/4_global_place.odb: $(TOP_LAYOUT)/4_global_place.key $(TOP_LAYOUT)/3_power.odb
 $(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_LAYOUT)/5_scan_stitch.key $(TOP_LAYOUT)/4_global_place.odb
-$(TOP_LAYOUT)/6_repair.odb: $(TOP_LAYOUT)/6_repair.key $(TOP_LAYOUT)/5_scan_stitch.odb
+$(TOP_LAYOUT)/5_1_spares.odb: $(TOP_LAYOUT)/5_1_spares.key $(TOP_LAYOUT)/5_scan_stitch.odb
+$(TOP_LAYOUT)/6_repair.odb: $(TOP_LAYOUT)/6_repair.key $(TOP_LAYOUT)/5_1_spares.odb
 $(TOP_LAYOUT)/7_detail_place.odb: $(TOP_LAYOUT)/7_detail_place.key $(TOP_LAYOUT)/6_repair.odb
 $(TOP_LAYOUT)/9_clock_tree.odb: $(TOP_LAYOUT)/9_clock_tree.key $(TOP_LAYOUT)/7_detail_place.odb
 $(TOP_LAYOUT)/10_route.odb: $(TOP_LAYOUT)/10_route.key $(TOP_LAYOUT)/9_clock_tree.odb
@@ -101,7 +103,7 @@ $(TOP_LAYOUT)/%.odb:
 	@mkdir -p $(@D)
 	@echo "layout: top $* (log in $(TOP_LAYOUT)/$*.log)"
 	@$(TOP_ENV) $(call layout_run,$(TOP_FLOW)/$*.tcl,$(TOP_LAYOUT)/$*.log)
-	@grep -h -E "^(floorplan|power|place|scan|clock|route|eco|finish):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
+	@grep -h -E "^(floorplan|power|place|scan|spares|clock|route|eco|finish):|^(tns|worst slack|Design area)" $(TOP_LAYOUT)/$*.log || true
 
 $(TOP_LAYOUT)/reports/summary.rpt: $(TOP_PLACED).odb $(TOP_FLOW)/8_report.tcl $(TOP_COMMON)
 	@echo "layout: top reports (log in $(TOP_LAYOUT)/8_report.log)"

@@ -96,7 +96,7 @@ def flavour(master):
 
 def count(components, masters):
     counts = {"cells": 0, "physical": 0, "macros": {}, "flavours": {}, "cell_area": 0.0, "macro_area": 0.0,
-              "tap_area": 0.0}
+              "tap_area": 0.0, "spares": 0, "spare_area": 0.0}
     for name, master in components:
         if master not in masters:
             fail(f"component {name}: master {master} is in no LEF")
@@ -112,6 +112,9 @@ def count(components, masters):
         elif kind.startswith("CORE"):
             counts["cells"] += 1
             counts["cell_area"] += width * height
+            if name.startswith("spare_"):
+                counts["spares"] += 1
+                counts["spare_area"] += width * height
             label = flavour(master)
             counts["flavours"][label] = counts["flavours"].get(label, 0) + 1
         else:
@@ -191,6 +194,9 @@ def main():
         print(f"{design}: core {right - left:.3f} x {top - bottom:.3f} um, cells {counts['cell_area']:.0f} um2, "
               f"taps {counts['tap_area']:.0f} um2, macros {counts['macro_area']:.0f} um2, "
               f"utilization {used / core:.1%}", flush=True)
+        print(f"{design}: {counts['spares']} spare cells of {counts['spare_area']:.1f} um2, "
+              f"{counts['cells'] - counts['spares']} other cells, "
+              f"utilization {(used - counts['spare_area']) / core:.1%} without the spares", flush=True)
 
     if failures:
         print(f"SHARES FAIL  {len(failures)} failed", flush=True)

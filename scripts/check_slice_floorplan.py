@@ -23,6 +23,7 @@ PIN_SIDE_AFTER = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 FLOPS = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_PREFIX = "spare_"
 
 failures = []
 
@@ -171,7 +172,9 @@ def trace_chains(components, pins, nets, masters):
                 drivers[(instance, pin)] = net
             else:
                 loads.setdefault(net, []).append((instance, pin))
-    flops = {name for name, component in components.items() if FLOPS.match(component["master"])}
+    # Spare flops stay off the chains until an ECO uses one
+    flops = {name for name, component in components.items()
+             if FLOPS.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
     plain = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"]))
     chains = []
     chained = set()

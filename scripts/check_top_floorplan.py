@@ -275,7 +275,8 @@ def main():
         counted, "" if not misplaced else ", away: " + ", ".join(misplaced[:5])))
 
     print("check: scan chains")
-    flops = {n for n, c in components.items() if FLOP.match(c["master"])}
+    # Spare flops stay off the chains until an ECO uses one
+    flops = {n for n, c in components.items() if FLOP.match(c["master"]) and not n.startswith("spare_")}
     plain = sorted(n for n in flops if not components[n]["master"].startswith("SDFH"))
     failures.check(not plain, "%d top flops, every one a scan flop%s" % (
         len(flops), "" if not plain else ", plain: " + ", ".join(plain[:5])))

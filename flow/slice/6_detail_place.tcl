@@ -1,7 +1,7 @@
 # Placement repair and detailed placement
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage 5_scan_stitch
+open_stage 5_1_spares
 
 set block [ord::get_db_block]
 estimate_parasitics -placement

@@ -81,6 +81,31 @@ set scan(hop_buffer) BUFx2_ASAP7_75t_L
 set place(density) 0.60
 set place(seed) 1
 
+# Spare cells
+# Each cluster holds what a metal-only fix of one state bit, compare, select,
+# enable term or polarity needs, and two flops; the plan derives the mix.
+set spare(cells) {
+    dff DFFHQNx1_ASAP7_75t_L 2 flop
+    xor2 XOR2x2_ASAP7_75t_L 1 gate
+    xnor2 XNOR2x2_ASAP7_75t_L 1 gate
+    nand2 NAND2x1_ASAP7_75t_L 2 gate
+    nor2 NOR2x1_ASAP7_75t_L 2 gate
+    ao22 AO22x1_ASAP7_75t_L 1 gate
+    aoi21 AOI21x1_ASAP7_75t_L 1 gate
+    oai21 OAI21x1_ASAP7_75t_L 1 gate
+    inv INVx1_ASAP7_75t_L 2 gate
+    buf BUFx2_ASAP7_75t_L 1 gate
+    tie_lo TIELOx1_ASAP7_75t_L 1 tie
+    tie_hi TIEHIx1_ASAP7_75t_L 1 constant
+}
+set spare(register_cells) {^(DFF|SDF)}
+set spare(reach) 30.0
+# Seeds keep 5 um in hand for the cluster's own spread over its rows
+set spare(seed_radius) 25.0
+set spare(candidate_step) 4
+# Share at placement, in percent; later repairs add about a tenth to the area
+set spare(share) 1.6
+
 # Placement repair
 set repair(max_fanout) 24
 set repair(setup_margin) 0

@@ -1,7 +1,7 @@
 # Top placement repair
 
 source [file dirname [info script]]/load.tcl
-load_stage 5_scan_stitch
+load_stage 5_1_spares
 
 # Lift the fences once global placement has put their cells in place. The legalizer
 # keeps other cells out of a fence's whole bounding box, clock corridor included, and

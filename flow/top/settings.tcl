@@ -61,7 +61,7 @@ set region_density 0.55
 set fence_margin 10.0
 set spine_pins {^(bc_|cfg_|rsp_|rst_n)}
 set north_modules {u_ingress u_sequencer u_config u_status u_reset u_broadcast}
-set row_patterns [list {^u_broadcast[./]u_row_(\d)[./]} {^u_reset[./]row_rst_n\\?\[(\d)\\?\]}]
+set row_patterns [list {^u_broadcast[./]u_row_(\d)[./]} {^u_reset[./]row_rst_n\\?\[(\d)\\?\]} {^spare_row_(\d)_}]
 
 # Power grid
 set rail_width 0.018
@@ -84,6 +84,28 @@ set top_chains {8 9}
 set place_density 0.55
 set min_layer M2
 set max_layer M7
+
+# Spare cells
+# The slice's mix, which the plan derives
+set spare_cells {
+    dff DFFHQNx1_ASAP7_75t_L 2 flop
+    xor2 XOR2x2_ASAP7_75t_L 1 gate
+    xnor2 XNOR2x2_ASAP7_75t_L 1 gate
+    nand2 NAND2x1_ASAP7_75t_L 2 gate
+    nor2 NOR2x1_ASAP7_75t_L 2 gate
+    ao22 AO22x1_ASAP7_75t_L 1 gate
+    aoi21 AOI21x1_ASAP7_75t_L 1 gate
+    oai21 OAI21x1_ASAP7_75t_L 1 gate
+    inv INVx1_ASAP7_75t_L 2 gate
+    buf BUFx2_ASAP7_75t_L 1 gate
+    tie_lo TIELOx1_ASAP7_75t_L 1 tie
+    tie_hi TIEHIx1_ASAP7_75t_L 1 constant
+}
+set spare_register_cells {^(DFF|SDF)}
+set spare_reach 50.0
+set spare_seed_radius 45.0
+set spare_candidate_step 1
+set spare_share 1.6
 
 # Clock tree
 set clock_min_layer M4
