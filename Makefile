@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include tests/wrap_bench.mk
 -include tests/random_start.mk
 -include tests/survivors/proof.mk
