@@ -334,7 +334,8 @@ Hand-off views
 folder for each level, and fails on any view that is missing or empty. Its
 ``manifest.tsv`` names the commit it was built at and gives each file's size,
 sha256 and the command that made it (runs/handoff_4.rst). It refuses a
-checkout with uncommitted changes.
+checkout with uncommitted changes. Release 1.3 adds the two spare cell tables
+to the 59 files of release 1.2 (runs/handoff_5.rst).
 
 ==========================================  =======  ==============================================
 View                                        Level    Notes
@@ -356,6 +357,9 @@ View                                        Level    Notes
                                                      figure and reason of each change
 ``flat/``                                   block    flat timing reports and the scan enable pass
 ``mdf_top.pins.csv``                        top      every pin with its edge, layer and place
+``LEVEL.spares.csv``                        both     every spare cell with its cluster, place,
+                                                     orientation, tie net and tie cell (section
+                                                     Using the spare cells)
 ==========================================  =======  ==============================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
