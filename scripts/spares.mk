@@ -21,7 +21,7 @@ SPARES_SHARE = 1 2
 spares_slice_inputs = --def $(SPARES_SLICE_DEF) --spares $(SPARES_SLICE_LIST) $(addprefix --lef ,$(SPARES_SLICE_LEFS))
 spares_top_inputs = --def $(SPARES_TOP_DEF) --spares $(SPARES_TOP_LIST) $(addprefix --lef ,$(SPARES_TOP_LEFS))
 
-.PHONY: check-spares check-spares-slice check-spares-top spares-bad-inputs
+.PHONY: check-spares check-spares-slice check-spares-top spares-bad-inputs spare-pictures
 
 check-spares: check-spares-slice check-spares-top
 
@@ -40,3 +40,13 @@ spares-bad-inputs:
 	python3 tests/spares/bad_inputs.py --level mdf_top $(spares_top_inputs) \
 		--reach $(SPARES_TOP_REACH) --share $(SPARES_SHARE) --work $(SPARES_FOLDER)/bad_inputs/mdf_top
 
+# Spare clusters over each level's floorplan
+SPARES_PICTURE_FLOW = scripts/spare_picture.py scripts/spare_cells.py
+
+spare-pictures: $(SPARES_SLICE_LAYOUT)/final.spares.png $(SPARES_TOP_LAYOUT)/final.spares.png
+
+$(SPARES_SLICE_LAYOUT)/final.spares.png: $(SPARES_SLICE_DEF) $(SPARES_SLICE_LIST) $(SPARES_PICTURE_FLOW)
+	python3 scripts/spare_picture.py $(spares_slice_inputs) --height 1400 --bar 20 --out $@
+
+$(SPARES_TOP_LAYOUT)/final.spares.png: $(SPARES_TOP_DEF) $(SPARES_TOP_LIST) $(SPARES_PICTURE_FLOW)
+	python3 scripts/spare_picture.py $(spares_top_inputs) --height 2000 --bar 50 --out $@
