@@ -458,6 +458,89 @@ SS      +5,561.1      +24.3        ``u_slice_0`` ``cap_out[38]`` to ``cap_out[39
 FF      +5,749.3      +3.5         ``scan_in[8]`` to ``u_ingress.skid_data[5]/SI``
 ======  ============  ===========  ================================================
 
+Using the spare cells
+---------------------
+
+From release 1.3 both levels carry clusters of unused cells for a metal-only
+ECO. The placement stage puts them in after scan stitching, fixes them in
+place and writes the list that the spare check and the hand-off tables read.
+The mix and the number of clusters are derived in Bagheria-MDF plan,
+section Spare cells. Every cluster holds the same 16 cells, all LVT, in
+1.87 um2:
+
+==============  =====  ========
+Cell            Count  Role
+==============  =====  ========
+``NAND2x1``     2      gate
+``NOR2x1``      2      gate
+``INVx1``       2      gate
+``BUFx2``       1      gate
+``AO22x1``      1      gate
+``AOI21x1``     1      gate
+``OAI21x1``     1      gate
+``XOR2x2``      1      gate
+``XNOR2x2``     1      gate
+``DFFHQNx1``    2      flop
+``TIELOx1``     1      tie
+``TIEHIx1``     1      constant
+==============  =====  ========
+
+The cluster's ``TIELOx1`` drives its tie net, which holds every gate input
+and each flop's ``D`` at 0. The flops' ``CLK`` pins are on clock tree leaf
+nets, and no spare output drives anything.
+
+Every register of the slice lies within 30 um of every cell of one whole
+cluster, and every register of the top within 50 um, both measured
+Manhattan from centre to centre. The spares take 1 to 2% of each level's
+standard-cell area. ``make check-spares`` holds each level's final DEF to
+these targets and to its spare list, and ``make spares-bad-inputs`` shows
+it rejecting a removed, moved or resized spare, an untied input, an output
+on a functional net, an input on another cluster's tie net, an unclocked
+flop and a missing list.
+
+======  ========  ===========  ================  ================  ====================
+Level   Clusters  Spare cells  Area              Share             Worst register reach
+======  ========  ===========  ================  ================  ====================
+slice   36        576          67.18 um2         1.49%             18.4 um
+top     16        256          29.86 um2         1.54%             35.5 um
+======  ========  ===========  ================  ================  ====================
+
+These figures are from the first release 1.3 layouts (runs/spares_1.rst).
+Note that a slice ECO changes all eight slices, because they are one
+partition, so the block holds 304 clusters but only 52 different ones.
+
+The hand-off's ``mdf_slice/mdf_slice.spares.csv`` and
+``mdf_top/mdf_top.spares.csv`` give every spare with its cell, cluster,
+lower-left corner in um, orientation, tie net and tie cell, as the final
+DEF holds them. ``make spare-pictures`` draws each level's clusters over
+its floorplan (``final.spares.png`` in the level's layout folder), with
+gates in magenta, flops in orange, tie cells in green and registers in
+light blue. The slice's, from runs/spares_1.rst:
+
+.. image:: ../runs/spares_1_slice.png
+   :width: 320
+
+To make a change with spares, you work in metal and vias only:
+
+#. Choose a whole cluster near the logic that you change, from the table or
+   the picture, and the cells that you need from it.
+#. Disconnect each input that you use from the cluster's tie net. Inputs
+   that you do not use stay on the tie net, which holds them at 0.
+#. Connect those inputs and the cells' outputs to the nets of the change.
+#. Route the changed nets in metal only. The cells, their places and every
+   base layer stay as they are.
+#. Take the cells that you used out of the level's spare list, because the
+   spare check rejects a spare whose inputs left the tie net or whose output
+   drives, and sign the level off again.
+
+A spare flop is already clocked from a clock tree leaf, so you connect only
+``D`` and ``QN``, and its clock arrival is that of its leaf buffer. It has
+no reset and no scan input, and it is in no scan chain, so the chains in
+section Scan keep their lengths and the flop is not tested by scan. While
+its ``D`` is tied low it holds 0 (``QN`` at 1) from the first clock edge.
+Each cluster's ``TIEHIx1`` drives nothing and is a free constant 1 for the
+change. A constant 0 is on the tie net itself.
+
 Open items
 ----------
 

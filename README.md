@@ -336,6 +336,7 @@ project's own tests that need no layout.
 | `make slice-check`, `make slice-check-routed` | the slice's floorplan and scan targets on the placed layout, and the routed layout's chains against the placed ones; `make slice-check-bad-inputs` shows the second rejecting bad layouts |
 | `make flat-timing` | flat timing of both levels from the sign-off outputs |
 | `make clock-report` | the clock arrival, stages, wires and power of both levels' trees at SS, TT and FF, from the sign-off outputs, in `build/clock/clock_tree.rst`; make signoff runs it |
+| `make check-spares`, `make spares-bad-inputs`, `make spare-pictures` | after the layouts: each level's spare cells against its spare list, eight bad inputs of each level that the check must reject, and the clusters drawn over each floorplan (runs/spares_1.rst) |
 | `make top-hold-census`, `make delay-cells` | the top's hold buffers by the path that each pads, and the slice's delay cells' loads and slews against their tables, in `build/checks/` |
 
 Results go to `build/`, which you can point at a cache folder with a link.
