@@ -3,7 +3,7 @@ Spare cell check 1
 
 This run holds the first release 1.3 layouts with spare cells to the spare
 lists that their placement stage wrote, and shows the check rejecting each
-planted fault. It read these files, which the layout stages had just
+planted fault. It read these files, which the layout stages of commit e0b0175 had just
 written and which no sign-off had yet run on:
 
 =========  ======================================  ==================
@@ -15,7 +15,7 @@ top        ``mdf_top/layout/final.def``            beb214ce965cecb2
 top        ``mdf_top/layout/5_1_spares.csv``       eb7875c1318eb56c
 =========  ======================================  ==================
 
-The scripts are those of commit eb1d325, run on one core with the layout
+The scripts are those of commit 0b9a30b, run on one core with the layout
 folders given on the command line::
 
    make check-spares spares-bad-inputs spare-pictures \
