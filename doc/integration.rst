@@ -574,6 +574,7 @@ Nothing is open in ``signoff/pending``. These points stand:
   sits on a slice output (``make top-hold-census`` on the top's ``final.v``
   of make signoff at 0bc2575, runs/release_5.rst). Release 1.1 had 1,673.
 - The top's registers are clocked 466.0 ps after ``clk`` at SS, where
-  release 1.2 aimed at 450 ps. Sign-off's extraction gives every wire the
-  resistance of its layer's minimum width, so the block cannot use wide
-  clock wires to go further (runs/clock_1.rst).
+  release 1.2 aimed at 450 ps. Sign-off's extraction reads every wire at its
+  layer's one width in the rules file, so a wide clock wire gains nothing in
+  sign-off, and the delay lies mostly in the cells of 12 to 13 clock stages
+  (runs/clock_1.rst).

@@ -339,9 +339,13 @@ The trunk's buffers are placed at most 110 um apart and locked, so that no
 repair moves or resizes them. Since release 1.2 they are SLVT BUFx12f cells
 (LVT before), and the trunk's nets keep minimum-width wires on M6 and M7 at
 three times the minimum spacing, which cuts their coupling. A trunk of wide
-M7 wires (0.16 um) with repeaters 215 um apart was tried for release 1.2 and
-dropped, because sign-off's extraction gives a wire the resistance of its
-layer's minimum width whatever its width (runs/clock_1.rst).
+M6 and M7 wires (0.16 um) with repeaters 215 um apart was tried for release
+1.2 and dropped. The layout stages extract with the layout tool's
+``extract_parasitics`` and sign-off with OpenROAD's OpenRCX, both on the
+platform's ``rcx_patterns.rules``. That file gives each layer one width, and
+OpenRCX reads every wire at it, so sign-off read the wide trunk at four
+times the resistance and two thirds of the capacitance that the layout tool
+read (runs/clock_1.rst, section Extraction).
 
 Each tap drives the two slice clock pins of its row, which are at mid-height
 on the spine edge, and the row's clock

@@ -105,15 +105,17 @@ The trunk's length to the farthest tap is set by the pin at the north edge,
 so the trials cut its delay per micron. Each top was routed and extracted by
 its own flow on the new slice's views (the first two on release 1.1's),
 whose extraction read release 1.1's taps at 335.1 to 338.5 ps at SS where
-sign-off read 355.8 to 362.1 ps. Registers are late arrivals at SS, the mean
-of the slices' flops and of the top's registers:
+sign-off read 355.8 to 362.1 ps. The figures below are the layout tool's,
+from the clock check at the end of each top's flow: late arrivals at SS, and
+for the registers the mean of the slices' flops and of the top's registers.
+Section The 450 ps target gives sign-off's figure where one was measured.
 
 ===  ==========================================  ==============  ============  =========
 Run  Trunk                                       Taps (ps)       Slices (ps)   Top (ps)
 ===  ==========================================  ==============  ============  =========
      release 1.1: 8 BUFx12f, 110 um, M7 32 nm    335.1 to 338.5  569.8         569.2
-A    5 BUFx24, 215 um, M7 160 nm wide            291.8 to 292.8  523.7         528.8
-B    5 BUFx16f SLVT, 215 um, M7 160 nm wide      238.2 to 238.7  469.7         482.0
+A    5 BUFx24, 215 um, M6/M7 160 nm wide         291.8 to 292.8  523.7         528.8
+B    5 BUFx16f SLVT, 215 um, M6/M7 160 nm wide   238.2 to 238.7  469.7         482.0
 C    B on the new slice, LVT trees at the top    244.0 to 244.4  406.3         427.5
 D    C with SLVT trees and gates at the top      242.1 to 242.9  404.2         416.8
 E    D with the north cluster aligned in the     242.1 to 242.9  404.2         405.9
@@ -125,14 +127,18 @@ I    7 BUFx12f SLVT, 145 um, M7 32 nm            281.6 to 286.3  446.1         4
 J    G at three times the M7 spacing             280.0 to 281.2  442.9         445.9
 ===  ==========================================  ==============  ============  =========
 
-Wide wires (A to F) carry a non-default rule of the first wide M7 width of
-the kit's width table (0.16 um at 0.072 um spacing). The layout tool's
-extraction read them at about 3.3 ohm/um, a fifth of a minimum wire, so a
-repeater drove a whole 215 um hop and the trunk had five stages to each tap.
-BUFx24 has the input stage of BUFx12f and a slower core at these loads, and
-the SLVT BUFx16f took 10 ps a stage less. An inverting trunk halves the
-stages inside each repeater, but INVx13's input is three times that of
-BUFx16f and the wires' slew slowed it, so its taps came 10 ps later (F).
+Wide wires (A to F) carry the non-default rule ``clock_trunk``, which gives
+both M6 and M7 the first wide width of the kit's width table, 0.16 um at
+0.072 um spacing. The shapes were drawn at that width: in E's routed DEF
+the seven long trunk nets run 196.5 to 417.2 um of 0.160 um M7 each, and
+every trunk net's short M6 pieces (0.5 to 4.2 um a net) are 0.160 um wide
+too (``scripts/net_wire_widths.py``, runs/clock_2.rst). The layout tool's extraction read them at about
+3.3 ohm/um, so a repeater drove a whole 215 um hop and the trunk had five
+stages to each tap. BUFx24 has the input stage of BUFx12f and a slower core
+at these loads, and the SLVT BUFx16f took 10 ps a stage less. An inverting
+trunk halves the stages inside each repeater, but INVx13's input is three
+times that of BUFx16f and the wires' slew slowed it, so its taps came 10 ps
+later (F).
 
 With the faster slice, the row trees, built of LVT cells, no longer scaled
 like the slice's SLVT tree between corners: the top's registers sat 21 ps
@@ -156,24 +162,29 @@ missed hold in both modes::
    fail hold/func/TT: -0.005563 ns (at least 0), scan_in[9] to u_status.st_data[20]$_DFFE_PP_/SI
 
 Sign-off's trunk ran 60 ps a stage at FF, with 139 ps slews at the
-repeaters' inputs. Its extraction gives every wire the resistance of its
-layer's minimum width: the 213 um run from ``clock_middle_1`` to
-``clock_middle`` reads 2,663 ohm in sign-off's SPEF (12.5 ohm/um, the M7
-figure of the platform's layer values) and about 700 ohm in the layout
-tool's. The alignment and the hold repair rested on the layout's reading,
-so the north cluster came late against the register that sign-off counted
-the inputs from. The run was stopped there, and the wide wires were dropped.
+repeaters' inputs, because sign-off's extraction reads the wide wires as
+narrow ones (section Extraction). The alignment and the hold repair rested
+on the layout tool's reading, so the north cluster came late against the
+register that sign-off counted the inputs from. The run was stopped there,
+and the wide wires were dropped. E's 405.9 ps at the top's registers is the
+layout tool's figure. Sign-off's flat session on E's layout puts them at
+487.6 ps and the taps at 311.6 to 316.7 ps, later than J's 466.0 ps and
+298.1 to 300.6 ps (runs/clock_2.rst).
 
-Minimum-width wires read alike in both extractions (G to J). SLVT BUFx12f
-repeaters 110 um apart do best; the larger BUFx16f is slower at these loads
-(H), and 145 um hops gain nothing and spread the taps (I). A spacing-only
-rule of three times the minimum on M6 and M7 cuts the coupling, which
-sign-off's extraction reads, by 4 to 5 ps at the taps (J, commit 0bc2575).
-Sign-off's timing alone (``--only slack,electrical``) on the tops of G and J
-gave:
+SLVT BUFx12f repeaters 110 um apart do best of the minimum-width trunks
+(G to J). The larger BUFx16f is slower at these loads (H), and 145 um hops
+gain nothing and spread the taps (I). A spacing-only rule of three times the
+minimum on M6 and M7 cuts the coupling by 4 to 5 ps at the taps in the
+layout tool's reading and by 5.3 ps at the top's registers in sign-off's
+(J against G, commit 0bc2575). Sign-off's timing alone
+(``--only slack,electrical``) on the tops of G and J gave the figures
+below. The last column is the mean of the reference register's late and
+early arrival, (late + early) / 2, which is how sign-off picks that
+register and not the target's metric:
 
 ===  ==============  ===========  ===================================
-Run  Setup at SS     Hold at FF   Reference register, mean latency SS
+Run  Setup at SS     Hold at FF   Reference register, (late + early)
+                                  / 2 at SS
 ===  ==============  ===========  ===================================
 G    +11.5 ps        +2.4 ps      438.6 ps
 J    +11.3 ps        +3.5 ps      434.5 ps
@@ -182,8 +193,120 @@ J    +11.3 ps        +3.5 ps      434.5 ps
 Release 1.2 takes J. Its figures from ``make signoff`` are in
 runs/release_5.rst and runs/clock_tree_1.2.rst.
 
+Extraction
+----------
+
+Both sides extract with the one rules file of the platform,
+``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``, in OpenRCX's format. The
+layout stages run the layout tool's ``extract_parasitics -ext_model_file``
+on it: the slice in its finish stage (``flow/slice/9_finish.tcl``) and the
+top three times in its ECO stage (``flow/top/11_eco.tcl``), with the file
+named in each level's ``settings.tcl`` (``flow/top/load.tcl`` sets the layer
+values that the stages' estimates use). Sign-off's parasitics step exports
+each level from its DEF and runs OpenROAD's OpenRCX (``extract_parasitics``)
+on the same file, with one process corner for the slow, typical and fast
+timing and the kit's via resistances.
+
+The file gives every layer one width, 0.032 um on M6 and M7, with 12.5
+ohm/um on M7. The two tools read a wider wire differently. The layout tool
+scales its resistance and capacitance to the drawn width, and OpenRCX reads
+it as a wire of the table's width, so on E's 0.16 um trunk sign-off reads
+four times the resistance and about two thirds of the capacitance of the
+layout tool. The layout tool's reading follows the drawn shapes, and sign-
+off's one-width table leaves out both the lower resistance and the larger
+capacitance of a wide wire. E's trunk nets are given below with R from the
+driver to the farthest load, the net's whole C with coupling, and the Elmore
+delay to the farthest load with coupling taken as grounded
+(``scripts/compare_net_parasitics.py`` on the layout tool's SPEF of E's
+finish stage and sign-off's SPEF at SS, runs/clock_2.rst):
+
+===========================  =====  ========  ==========  ========  ==========  ========  ==========
+Net                          Loads  Layout    Sign-off    Layout    Sign-off    Layout    Sign-off
+                                    R (ohm)   R (ohm)     C (fF)    C (fF)      Elmore    Elmore
+                                                                                (ps)      (ps)
+===========================  =====  ========  ==========  ========  ==========  ========  ==========
+``clock_net_root``           1      728       2,899       46.5      29.1        17.3      49.0
+``clock_net_middle_1``       1      704       2,858       45.3      28.9        15.9      52.7
+``clock_net_middle``         3      719       2,839       83.8      52.3        18.5      39.3
+``clock_net_branch_north``   2      433       1,500       41.1      27.6        6.2       14.7
+``clock_net_branch_south``   2      456       1,533       38.7      24.2        6.3       12.8
+``clock_net_return_head``    1      686       2,675       39.7      24.3        14.0      38.9
+``clock_net_return_1``       1      689       2,688       41.4      26.0        13.9      39.4
+``clock_net_return``         1      176       209         0.6       0.3         0.1       0.0
+``clock_net_north_delay_2``  1      171       193         0.4       0.2         0.0       0.0
+===========================  =====  ========  ==========  ========  ==========  ========  ==========
+
+The 213 um run from ``clock_middle_1`` to ``clock_middle`` reads 704 ohm in
+the layout tool's SPEF and 2,858 ohm in sign-off's, of which 2,661 ohm is
+the 212.7 um of M7 at the file's 12.5 ohm/um. Sign-off's SPEF of the make
+signoff run at 0302922 was not kept, and these figures come from sign-off's
+parasitics step run again on E's layout, built by the same scripts.
+
+On J's minimum-width trunk the two extractions agree on each net's totals,
+within 8 ohm and 1.7 fF on every one of its 15 nets, but not on where the
+capacitance lies along the resistance. The Elmore delay from driver to
+farthest load is 8.3 to 10.9 ps a hop in the layout tool's SPEF and 7.3 to
+15.1 ps in sign-off's, up to 4.5 ps more on the hops down the spine (the
+same script on the SPEF files of make signoff at 0bc2575). The layout
+tool's own clock check read J's taps at 280.0 to 281.2 ps where sign-off's
+flat session reads 298.1 to 300.6 ps, and the top's registers at 445.9 ps
+where it reads 466.0 ps. The same flat session run on the layout tool's
+SPEF of both levels gives 278.1 to 279.3 ps and 445.3 ps, within 2 ps of
+the layout tool's check, so the 20 ps lies in the extraction and not in the
+timer (runs/clock_2.rst). Minimum-width wires are therefore not read alike
+by the two extractions. Their totals agree, and their delays do not.
+
+The 450 ps target
+-----------------
+
+Release 1.2 aimed to clock the top's registers at most 450 ps after ``clk``
+at SS, as the mean late arrival at the top's registers in sign-off's flat
+session (``make clock-report``). It reached 466.0 ps, and the target stays
+open. The attempts on the top's trunk, with the layout tool's figure that
+judged each one and sign-off's where it was measured:
+
+===========  ================================  ===========  ============  ===============================
+Attempt      Trunk                             Layout tool  Sign-off      Sign-off run
+===========  ================================  ===========  ============  ===============================
+release 1.1  8 BUFx12f LVT, 110 um, M7 32 nm   569.2 ps     594.0 ps      ``make clock-report``, bc18ae9
+A            5 BUFx24, wide M6/M7              528.8 ps     not measured
+B            5 BUFx16f SLVT, wide M6/M7        482.0 ps     not measured
+C            B on the new slice                427.5 ps     not measured
+D            C with SLVT trees at the top      416.8 ps     not measured
+E            D, north cluster aligned          405.9 ps     487.6 ps      runs/clock_2.rst
+F            E with INVx13 SLVT                417.6 ps     not measured
+G            8 BUFx12f SLVT, 110 um, M7 32 nm  449.8 ps     471.3 ps      runs/clock_2.rst
+H            8 BUFx16f SLVT, 110 um            472.6 ps     not measured
+I            7 BUFx12f SLVT, 145 um            449.4 ps     not measured
+J            G spaced three tracks apart       445.9 ps     466.0 ps      ``make clock-report``, 0bc2575
+===========  ================================  ===========  ============  ===============================
+
+The slice's tree trials were judged by the tree builder's estimate alone,
+and the one taken gives 150.8 ps from the slice pin to the mean of its flops
+in sign-off's reading (runs/clock_tree_1.2.rst).
+
+The balanced trunk's 738 um is already the straight path from the pin to
+the farthest tap. Row 3's tap lies about 740 um below the ``clk`` pin at the
+same x (final DEF of release 1.2), so no trunk topology shortens it, and
+only a move of the pin or the taps could. What limits the arrival is the
+number of stages and the delay of each cell, not the wires' RC. On the way
+to a slice flop at SS the cells take 321.1 ps and the wires 142.6 ps (top
+194.3 ps and 118.5 ps, slice 126.8 ps and 24.1 ps), through 12 to 13 cells
+of 19 to 33 ps each, and a trunk hop's wire takes 13 to 16 ps
+(runs/clock_tree_1.2.rst, sections Wire and cell time and Stage delays).
+
 What was not tried
 ------------------
+
+These directions were not tried:
+
+- inverting repeaters on minimum-width wire at short hops (F used INVx13 on
+  the wide wires at 215 um hops only)
+- parallel minimum-width strands strapped together, which sign-off's
+  extraction reads at their true width, so their lower resistance would
+  count there
+- a slice tree with its clock gates cloned or moved up the tree, so that
+  the tree builder does not pad the ungated branches to the gated ones
 
 The SRAMs are still clocked one tree level ahead of their flops. No trial
 moved the pin, changed the floorplan or the budgets, or used a layer above

@@ -79,10 +79,10 @@ at TT with the workload's activity.
 
 The top's registers are clocked 128.0 ps earlier at SS and 52.3 ps earlier
 at FF, but the mean at SS misses its target by 16.0 ps. runs/clock_1.rst
-gives the three ways tried and what bounds each. The trunk that reached
-405.9 ps in the layout's own extraction used wide M7 wires, whose lower
-resistance sign-off's extraction does not read, and the release keeps
-minimum-width wires, which it reads. On those, the trunk still takes 298.1
+gives the attempts, with sign-off's figure where one was measured. The trunk
+that reached 405.9 ps in the layout tool's reading used wide M6 and M7
+wires, which sign-off's extraction reads at the one width of the rules file,
+and the release keeps minimum-width wires. On those, the trunk takes 298.1
 to 300.6 ps at SS over the 738 um from the pin to each tap, in eight SLVT
 repeater stages of 36 to 44 ps after the root, and the top's wires take
 118.5 ps of the way to a slice flop. The slice's tree takes 150.8 ps behind

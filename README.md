@@ -56,7 +56,7 @@ views were built, and by the commit at which `make release` ran on them.
 | 1.0 | d112c28 | dae3a13 | runs/make_signoff_1.rst, runs/handoff_1.rst, runs/release_1.rst |
 | 1.0.1 | 48e20a5 | 48e20a5 | runs/release_2.rst, runs/handoff_2.rst |
 | 1.1 | bc18ae9 | bc18ae9 | runs/release_4.rst, runs/handoff_4.rst; first builds in runs/release_3.rst, runs/handoff_3.rst |
-| 1.2 | 0bc2575 (layouts, sign-off), 6f8846d (hand-off) | 6f8846d | runs/release_5.rst, runs/handoff_5.rst, runs/clock_1.rst |
+| 1.2 | 0bc2575 (layouts, sign-off), 6f8846d (hand-off) | 6f8846d | runs/release_5.rst, runs/handoff_5.rst, runs/clock_1.rst, runs/clock_2.rst |
 
 ### Release 1.0
 
@@ -230,14 +230,20 @@ runs/clock_tree_1.1.rst, release 1.2's from runs/release_5.rst and
 runs/clock_tree_1.2.rst. The hold buffers of both levels by kind of end are
 in runs/release_5.rst.
 
-The top's registers are clocked 128.0 ps earlier at SS, but 16.0 ps later
-than the 450 ps aimed at. A trunk of wide M7 wires reached 405.9 ps in the
-layout tool's extraction, but sign-off's extraction gives a wire the
-resistance of its layer's minimum width, so sign-off read it as slow narrow
-wires and the top missed hold by 13.1 ps at FF; it was dropped. An inverting
-trunk was slower. On the minimum-width wires that both extractions read
-alike, the trunk takes about 300 ps at SS over the 738 um from the pin to
-each tap, and the slice's tree 150.8 ps (runs/clock_1.rst).
+The top's registers are clocked 128.0 ps earlier at SS, but 16.0 ps later than
+the 450 ps aimed at, and that target stays open. Both the layout stages and
+sign-off extract with the platform's `rcx_patterns.rules`, the layout stages
+with the layout tool's `extract_parasitics` and sign-off with OpenROAD's
+OpenRCX. The file gives each layer one width, and the two tools read a wider
+wire differently: on a trunk of 0.16 um M6 and M7 wires the layout tool read
+the 213 um run from the second repeater at 704 ohm and 45.3 fF, and sign-off
+at 2,858 ohm and 28.9 fF, as a minimum-width wire. That trunk's 405.9 ps is
+the layout tool's figure, sign-off's flat session reads 487.6 ps, and the top
+missed hold in sign-off, so it was dropped. An inverting trunk was slower. The
+balanced trunk's 738 um is already the straight path from the pin to the
+farthest tap, and the time goes to the cells: on the way to a slice flop at SS
+the cells take 321.1 ps and the wires 142.6 ps. The attempts, with sign-off's
+figure where one was measured, are in runs/clock_1.rst.
 
 Integrators must note that release 1.2 changes the clock arrival that the
 neighbouring blocks must meet. The top's registers are now clocked 466.0 ps
@@ -279,10 +285,12 @@ records:
   layout.
 - The top's registers are clocked 466.0 ps after `clk` at SS, 16.0 ps later
   than the 450 ps that release 1.2 aimed at (from 594.0 ps). Sign-off's
-  extraction gives every wire the resistance of its layer's minimum width,
-  so a trunk of wide M7 wires, whose top the layout tool's extraction read
-  40 ps earlier, cannot be signed off as faster; on minimum-width wires the
-  trunk takes about 300 ps over the 738 um from the pin to each tap
+  extraction reads every wire at its layer's one width in the rules file, so
+  a wide trunk gains nothing there. The trunk already runs the straight
+  738 um from the pin to each tap, and the cells take 321.1 ps of the 463.7
+  ps to a slice flop, so the bound is the number of stages times the cell
+  delay. Inverting repeaters at short hops, strapped minimum-width strands
+  and a slice tree whose ungated branches are not padded were not tried
   (runs/clock_1.rst). The SRAMs are still clocked one tree level ahead of
   their flops.
 - The hand-off's standalone SDC of each mode counts the port delays from
