@@ -124,15 +124,21 @@ from the top's at SS or FF (``make check-clocks``). The slices' offset lies
 inside the block, and the block's figures already include it.
 
 Release 1.2 changes the clock arrival that the neighbours must meet. The
-mean late arrival at the top's registers in each release:
+mean late and early arrival at the top's registers in each release:
 
-=======  ============  ============  ============  ==========================
-Release  SS            TT            FF            Run
-=======  ============  ============  ============  ==========================
-1.0      563.7 ps      not measured  362.0 ps      runs/flat_2.rst
-1.1      594.0 ps      457.2 ps      379.0 ps      runs/clock_tree_1.1.rst
-1.2      466.0 ps      375.0 ps      326.7 ps      runs/clock_tree_1.2.rst
-=======  ============  ============  ============  ==========================
+=======  =====================  =====================  =====================  =========================
+Release  SS late / early (ps)   TT late / early (ps)   FF late / early (ps)   Run
+=======  =====================  =====================  =====================  =========================
+1.0      563.7 / not measured   not measured           362.0 / not measured   runs/flat_2.rst
+1.1      594.0 / 518.4          457.2 / 400.0          379.0 / 332.6          runs/clock_tree_1.1.rst
+1.2      466.0 / 407.1          375.0 / 328.6          326.7 / 287.0          runs/clock_tree_1.2.rst
+=======  =====================  =====================  =====================  =========================
+
+The flat run of release 1.0 reported late arrivals at SS and FF only, and no
+build of release 1.0 is left to measure the rest, since its layouts
+(commit d112c28) were not kept and were not rebuilt. The figures of 1.1 and
+1.2 come from ``make clock-report`` on the outputs of make signoff at
+bc18ae9 and 0bc2575.
 
 Release 1.2 shortens both clock trees (runs/clock_1.rst). Release 1.1 had
 moved the arrival 30.3 ps later at SS. In release 1.0 the slices' registers
@@ -142,9 +148,7 @@ arrival, so the alignment gave about 8.6 ps of the 30.3 (runs/flat_2.rst,
 runs/release_4.rst). The other 21.7 ps is the slices' registers themselves,
 which moved from 568.8 to 576.1 ps to 591.0 to 597.3 ps with release 1.1's
 rebalanced taps and new slice tree. The records of release 1.0 do not split
-those 21.7 ps between the taps and the slice's tree. In release 1.1 the early
-arrival at the top's registers was 518.4 ps at SS, 400.0 ps at TT and 332.6
-ps at FF.
+those 21.7 ps between the taps and the slice's tree.
 
 Clock at the neighbouring blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +183,17 @@ drives a block input                  late arrival at most      early arrival at
 takes a block output                  early arrival at least    late arrival at most
                                       464.2 ps                  287.2 ps
 ====================================  ========================  ========================
+
+Correction: the notes of release 1.1 gave this table with two errors. They
+derived the block's early arrival at FF as 0.95 / 1.05 of the late one,
+342.9 ps, where the flat run measured 333.1 ps at the reference register
+(runs/clock_tree_1.1.rst). Their hold row was therefore 9.8 ps optimistic
+for a neighbour that takes block outputs and 9.8 ps pessimistic for one
+that drives block inputs. Their setup row used the mean late arrival of the
+top's registers, 594.0 ps, in place of the reference register's 591.8 ps,
+which was 2.2 ps optimistic for a neighbour that drives block inputs and
+2.2 ps pessimistic for one that takes block outputs. The table above gives
+the reference register's measured arrivals.
 
 With these arrivals each figure is exactly what the neighbour has for its
 clock-to-output, wire and setup, and a path needs no minimum delay beyond the
