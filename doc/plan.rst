@@ -419,9 +419,15 @@ requirements have no at-speed capture mode.
 
 Clock gates sit in front of the prefetch slots, the read registers, the
 register file and broadcast stage B, with their test enable on ``scan_en``.
-Flip-flops use LVT. SLVT goes only where a path needs it and stays below the
-specification's share of the cells. It is 8.8% of the placed slice
-(runs/slice_place_2.rst) and 15.0% of the placed top (runs/top_place_1.rst).
+Flip-flops use LVT, and SLVT must stay below the specification's share of
+the cells. In release 1.2 it is 16.9% of the slice's cells, 13.6% of the
+top's and 16.7% of the block's (``make check-shares`` in make signoff at
+0bc2575, runs/release_5.rst), against 11.4% of the block's in release 1.1.
+Both clock trees are SLVT, and the timing repairs after the slice's tree and
+on its global routes add most of the rest, many of them on paths with slack
+to spare: 27,503 of the block's SLVT cells outside the trees have more than
+100 ps of setup slack at SS, and as LVT they would leak about 395 uW less at
+TT (runs/slvt_1.rst).
 
 Hold delay cells
 ~~~~~~~~~~~~~~~~
