@@ -429,6 +429,20 @@ to spare: 27,503 of the block's SLVT cells outside the trees have more than
 100 ps of setup slack at SS, and as LVT they would leak about 395 uW less at
 TT (runs/slvt_1.rst).
 
+The RTL's gate is ``ICGx1_ASAP7_75t_R``, and the clock tree stage of each
+level swaps every gate for ``ICGx2_ASAP7_75t_SL``, so the final netlists
+carry only the larger SLVT gate. The landing checks prove the slice's placed
+netlist (``6_detail_place.v``) equal to the RTL, before that swap. Sign-off's
+``equiv`` and ``rtl`` checks are therefore what cover the final netlist. The
+scan shift simulation runs on the final netlists with the platform's cell
+models, which come in the RVT flavour alone. It renames every cell of its
+netlist copy to the ``_R`` flavour, so the behavioural model of the larger
+gate must be named ``ICGx2_ASAP7_75t_R``. The platform's Verilog defines a
+module of that name too, and the simulator keeps the last of two definitions.
+The check therefore reads copies of the platform's files without the modules
+that the project models (``scripts/cell_models.py``), and it fails when two
+of its files define one module.
+
 Hold delay cells
 ~~~~~~~~~~~~~~~~
 

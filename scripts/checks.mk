@@ -18,21 +18,34 @@ SHARES_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP_LAYOUT)/final.def) $(CHECK_
 IR_SLICE_REPORT ?= $(BUILD)/signoff/mdf_slice/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/mdf_top/report.json
 
-# The clock gate model comes last, so that it replaces the platform's
-SCAN_MODELS = $(sort $(wildcard $(CHECK_STDCELL_MODELS)/asap7sc7p5t_*.v)) $(CHECK_STDCELL_MODELS)/empty.v \
-	tb/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
+# The platform's clock gate models latch delayed copies of their pins, which only
+# its timing checks drive, so the project's behavioural models stand in for them.
+# The simulator takes a module that two files define by file order, so the models
+# go beside copies of the platform's files that leave those modules out.
+SCAN_OWN_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx2_ASAP7_75t_R.sv
+SCAN_PLATFORM_MODELS = $(sort $(wildcard $(CHECK_STDCELL_MODELS)/asap7sc7p5t_*.v)) $(CHECK_STDCELL_MODELS)/empty.v
+SCAN_CELL_FOLDER = $(CHECKS_FOLDER)/cell_models
+SCAN_CELL_COPIES = $(addprefix $(SCAN_CELL_FOLDER)/,$(notdir $(SCAN_PLATFORM_MODELS)))
+SCAN_MODELS = $(SCAN_CELL_COPIES) $(SCAN_OWN_MODELS) tb/models/fakeram_256x128.sv
 
-.PHONY: scan-sim-slice scan-sim-top fourstate check-shares check-ir-share
+.PHONY: scan-sim-slice scan-sim-top scan-cell-models fourstate check-shares check-ir-share
 
 scan-sim-slice scan-sim-top fourstate: SIM_THREADS = $(CHECK_THREADS)
 
-scan-sim-slice:
+# Copy the platform's cell models without the cells that the project models
+scan-cell-models: $(SCAN_CELL_COPIES)
+
+$(SCAN_CELL_COPIES) &: scripts/cell_models.py $(SCAN_PLATFORM_MODELS) $(SCAN_OWN_MODELS)
+	python3 scripts/cell_models.py --platform $(SCAN_PLATFORM_MODELS) --model $(SCAN_OWN_MODELS) \
+		--folder $(SCAN_CELL_FOLDER)
+
+scan-sim-slice: $(SCAN_CELL_COPIES)
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_SLICE_NETLIST) --top mdf_slice --chains 4 \
 		$(addprefix --model ,$(SCAN_MODELS)) --limits signoff/mdf_slice.limits.toml \
 		--folder $(CHECKS_FOLDER)/scan_slice \
 		--simulate "$(call sim_fourstate,scan_shift_tb,$(CHECKS_FOLDER)/scan_slice/files.f,1,)"
 
-scan-sim-top:
+scan-sim-top: $(SCAN_CELL_COPIES)
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_TOP_NETLIST) --top mdf_top --chains 10 \
 		--block $(SCAN_SLICE_NETLIST) \
 		$(addprefix --model ,$(SCAN_MODELS)) --limits signoff/mdf_top.limits.toml \

@@ -184,10 +184,15 @@ def read_modules(path):
 
 def read_outputs(model_files):
     outputs = {}
+    defined = {}
     for path in model_files:
         with open(path) as models:
             text = models.read()
         for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.S | re.M):
+            # A module given twice would be taken by file order
+            if match.group(1) in defined:
+                fail(f"module {match.group(1)} is defined in both {defined[match.group(1)]} and {path}")
+            defined[match.group(1)] = path
             name = base_name(match.group(1))
             found = re.findall(r"\boutput\s+(?:reg\s+|logic\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+?)[;)]",
                                match.group(2))
@@ -404,8 +409,8 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="gate-level netlist of a hardened block instantiated in the top")
     parser.add_argument("--chains", type=int, required=True)
-    parser.add_argument("--model", action="append", required=True, help="cell or macro model; a later one "
-                        "replaces a module of the same name")
+    parser.add_argument("--model", action="append", required=True,
+                        help="cell or macro model file; no module may be defined in two of them")
     parser.add_argument("--limits", required=True, help="limits file with the shift clock")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--simulate", required=True,
