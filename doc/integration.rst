@@ -452,8 +452,14 @@ at FF, the top's ``u_broadcast.u_row_1.return_valid`` and
 record, the SDC's register lies +0.65 ps (TT) and +0.85 ps (FF) from
 sign-off's in the slice, and -0.91 ps and -0.07 ps in the top, and every
 port budget of the level moves by that much when you time it at TT or FF
-with the standalone SDC (runs/handoff_5.rst). To match sign-off exactly at
-those corners, time from the register it names there. In release 1.1 as
+with the standalone SDC (runs/handoff_5.rst). The hand-off check fails when
+that distance is over 2 ps at TT or FF. This is the tolerance that the check
+gives its own whole-level session against sign-off's record, and a tenth of
+the 20 ps flat correlation limit. Release 1.1 measured at most 1.54 ps.
+``make handoff-bad-sdc`` shows the check rejecting the slice's functional SDC
+against a copy of sign-off's TT record in which its register is clocked 3 ps
+later. To match sign-off exactly at those corners, time from the register it
+names there. In release 1.1 as
 first built, the slice's SDCs named another register, 0.01 ps from the mean
 but with its early and late arrivals closer together, which timed the
 slice's inputs about 4.5 ps better than sign-off at SS (runs/handoff_3.rst).
@@ -576,7 +582,7 @@ Nothing is open in ``signoff/pending``. These points stand:
 - The top's DRC is sampled, as above.
 - The standalone SDCs name sign-off's budget reference register at SS,
   and sign-off names others at TT and FF, which lie up to 0.91 ps away by
-  mean latency (section Liberty views).
+  mean latency. The hand-off check fails beyond 2 ps (section Liberty views).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.

@@ -41,7 +41,7 @@ HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/mdf_slice,.odb .gds .lef .v \
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/mdf_top,.odb .gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
-.PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty handoff-bad-inputs FORCE
+.PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty handoff-bad-inputs handoff-bad-sdc FORCE
 
 handoff: handoff-views handoff-copies
 	$(handoff_check_steps)
@@ -295,7 +295,8 @@ handoff-check-liberty: handoff-views
 # Show two hand-off checks rejecting what they guard against: the slice's whole-level
 # session at SS run in the layout tool's timer, which counts the outputs' budgets from
 # another clock arrival than sign-off, and the slice's functional SDC written with the
-# session's own pick of the reference register in place of sign-off's
+# session's own pick of the reference register in place of sign-off's; then the
+# corner comparison of the standalone SDC (handoff-bad-sdc)
 HANDOFF_OTHER_TIMER = $(HANDOFF_WORK)/bad_inputs
 
 handoff-bad-inputs: handoff-views
@@ -324,5 +325,25 @@ handoff-bad-inputs: handoff-views
 		--signoff-timing $(HANDOFF_SIGNOFF)/mdf_slice/timing/func/SS/sta.tsv; then \
 		echo "handoff: the SDC with the session's own reference passed"; exit 1; fi
 	@echo "handoff: the SDC with the session's own reference was rejected"
+	@$(MAKE) --no-print-directory handoff-bad-sdc
+
+# Clock the slice SDC's register 3 ps later in a copy of sign-off's TT record, and
+# see the corner comparison reject the SDC that it passes on the record itself.
+# This needs only the hand-off's SDC and sign-off's record, not the whole hand-off.
+HANDOFF_BAD_SDC = $(HANDOFF_WORK)/bad_sdc
+HANDOFF_BAD_SDC_PS ?= 3
+HANDOFF_BAD_SDC_RECORD = $(HANDOFF_SIGNOFF)/mdf_slice/timing/func/TT/sta.tsv
+
+handoff-bad-sdc:
+	@mkdir -p $(HANDOFF_BAD_SDC)
+	@echo "handoff: mdf_slice.func.sdc against sign-off's TT record"
+	@python3 scripts/check_handoff.py sdc-corner --sdc $(HANDOFF_SLICE)/mdf_slice.func.sdc --label mdf_slice.func.sdc \
+		--corner TT --signoff-timing $(HANDOFF_BAD_SDC_RECORD)
+	@python3 scripts/check_handoff.py timing-plant --timing $(HANDOFF_BAD_SDC_RECORD) \
+		--sdc $(HANDOFF_SLICE)/mdf_slice.func.sdc --shift $(HANDOFF_BAD_SDC_PS) --out $(HANDOFF_BAD_SDC)/sta.TT.tsv
+	@if python3 scripts/check_handoff.py sdc-corner --sdc $(HANDOFF_SLICE)/mdf_slice.func.sdc --label mdf_slice.func.sdc \
+		--corner TT --signoff-timing $(HANDOFF_BAD_SDC)/sta.TT.tsv; then \
+		echo "handoff: the SDC passed with its register moved"; exit 1; fi
+	@echo "handoff: the SDC was rejected with its register moved"
 
 FORCE:

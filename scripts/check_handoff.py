@@ -259,6 +259,11 @@ PESSIMISM_PS = 100.0
 SLICE_ARC_PS = 1.0
 # Largest distance of the written SDC's reference register from sign-off's
 REFERENCE_PS = 1.0
+# Largest distance at TT and FF, where sign-off picks another register and every
+# port budget of the SDC moves by the distance. 2 ps is the tolerance of the
+# whole-level session against sign-off's record (SESSION_PS) and a tenth of the
+# 20 ps flat correlation limit. Releases 1.1 and 1.2 measured at most 1.54 ps.
+SDC_CORNER_PS = 2.0
 
 SDC_COMMANDS = {
     "set_units", "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty",
@@ -641,12 +646,17 @@ def compare_sdc_corner(failures, path, label, record_path, corner):
     _, references, _, _ = sdc_delays(path)
     record = read_signoff_timing(record_path)
     name, latency = record["reference"]
+    failures.check(references, f"{label}: names no reference register")
     for pin in sorted(references):
         pin = pin.replace("\\", "")
         if not failures.check(pin in record["sinks"], f"{label}: {pin} is not a register of sign-off at {corner}"):
             continue
-        failures.note(f"sdc: {label} at {corner}: {pin} is {record['sinks'][pin] - latency:+.2f} ps from "
+        distance = record["sinks"][pin] - latency
+        failures.note(f"sdc: {label} at {corner}: {pin} is {distance:+.2f} ps from "
                       f"sign-off's {name} ({latency:.1f} ps)")
+        failures.check(abs(distance) <= SDC_CORNER_PS,
+                       f"{label} at {corner}: reference register {distance:+.2f} ps from sign-off's, "
+                       f"over {SDC_CORNER_PS} ps")
 
 
 def check_one_sdc(failures, path, label, record_path):
@@ -1032,6 +1042,34 @@ def command_sdc(arguments):
     return failures.close("standalone SDC")
 
 
+def command_sdc_corner(arguments):
+    failures = Failures(None)
+    compare_sdc_corner(failures, arguments.sdc, arguments.label, arguments.signoff_timing, arguments.corner)
+    return failures.close(f"standalone SDC at {arguments.corner}")
+
+
+def command_timing_plant(arguments):
+    _, references, _, _ = sdc_delays(arguments.sdc)
+    pins = {pin.replace("\\", "") for pin in references}
+    if len(pins) != 1:
+        raise LookupError(f"{arguments.sdc} names {len(pins)} reference registers, not one")
+    pin = pins.pop()
+    moved = 0
+    with open(arguments.timing) as source, open(arguments.out, "w") as target:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sink" and len(fields) >= 4 and fields[2].replace("\\", "") == pin:
+                before = float(fields[3])
+                fields[3] = f"{before + arguments.shift / 1000.0:.6f}"
+                line = "\t".join(fields) + "\n"
+                moved += 1
+            target.write(line)
+    if moved != 1:
+        raise LookupError(f"{arguments.timing} has {moved} sink lines for {pin}, not one")
+    print(f"plant: {pin} clocked {arguments.shift:+g} ps later in {arguments.out}", flush=True)
+    return 0
+
+
 def command_liberty_plant(arguments):
     with open(arguments.liberty) as handle:
         text = handle.read()
@@ -1101,6 +1139,21 @@ def main():
     sdc.add_argument("--label", required=True, help="LEVEL.MODE.sdc")
     sdc.add_argument("--signoff-timing", required=True)
     sdc.set_defaults(run=command_sdc)
+
+    corner = commands.add_parser("sdc-corner", help="one standalone SDC's register against sign-off's at a corner")
+    corner.add_argument("--sdc", required=True)
+    corner.add_argument("--label", required=True, help="LEVEL.MODE.sdc")
+    corner.add_argument("--corner", required=True, help="TT or FF")
+    corner.add_argument("--signoff-timing", required=True)
+    corner.set_defaults(run=command_sdc_corner)
+
+    timing_plant = commands.add_parser("timing-plant", help="a copy of a sign-off timing record with the "
+                                       "clock latency of an SDC's reference register moved")
+    timing_plant.add_argument("--timing", required=True)
+    timing_plant.add_argument("--sdc", required=True)
+    timing_plant.add_argument("--shift", type=float, required=True, help="ps")
+    timing_plant.add_argument("--out", required=True)
+    timing_plant.set_defaults(run=command_timing_plant)
 
     plant = commands.add_parser("liberty-plant", help="a copy of a Liberty file with one table value moved")
     plant.add_argument("--liberty", required=True)

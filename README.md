@@ -298,7 +298,8 @@ records:
   register at each corner afresh, and at TT and FF the SDC's register lies
   0.65 and 0.85 ps (slice) and -0.91 and -0.07 ps (top) from sign-off's by
   mean latency, which moves every port budget by that much there
-  (runs/handoff_5.rst).
+  (runs/handoff_5.rst). The hand-off check fails beyond 2 ps (Bagheria-MDF
+  integration notes, Liberty views).
 - The layout tool's timer counts an output's budget from the reference
   register's early clock arrival for setup and its late one for hold, where
   sign-off takes the late arrival for maximum and the early one for minimum
@@ -337,7 +338,8 @@ project's own tests that need no layout.
 | `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst), and 72 minutes beside `make test` for release 1.2 (runs/release_5.rst) |
 | `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1's first build (runs/release_3.rst), 63 minutes at its release commit (runs/release_4.rst), 66 minutes for release 1.2 beside the landing checks (runs/release_5.rst) |
 | `make handoff` | the views for chip integration in `build/handoff/`, checked against sign-off; about 4 minutes |
-| `make handoff-check-liberty`, `make handoff-bad-inputs` | after `make handoff`: a Liberty view with 3 ps of planted optimism, a whole-level session in the layout tool's timer and an SDC with another reference register, each of which the hand-off checks must reject |
+| `make handoff-check-liberty`, `make handoff-bad-inputs` | after `make handoff`: a Liberty view with 3 ps of planted optimism, a whole-level session in the layout tool's timer, an SDC with another reference register and an SDC whose register is clocked 3 ps later at TT, each of which the hand-off checks must reject |
+| `make handoff-bad-sdc` | the last of those alone, from the slice's functional SDC and sign-off's TT record |
 | `make test` | the bench, the wrap bench, the runs from a random start and the survivor runs |
 | `make bench` | every bench run in the simulator |
 | `make slice`, `make top` | each level to GDS |
