@@ -14,8 +14,8 @@ equiv_quoted = $(subst $(equiv_space),$(equiv_comma) ,$(foreach word,$(1),'$(wor
 define check_equivalence
 @rm -rf $(EQUIV_DIR)
 @mkdir -p $(EQUIV_DIR)/in
-@echo "equivalence: $(EQUIV_NETLIST) against the RTL of $(EQUIV_TOP) on CPUs $(CPUS), log in $(EQUIV_DIR)"
-@taskset -c $(CPUS) gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+@echo "equivalence: $(EQUIV_NETLIST) against the RTL of $(EQUIV_TOP) on $(THREADS) threads, log in $(EQUIV_DIR)"
+@$(call cpu_pin,$(CPUS)) gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
 	$(addprefix -G ,$(EQUIV_PARAMETERS)) $(addprefix --remove-port ,$(EQUIV_DROPPED)) \
 	--threads $(THREADS) --findings $(EQUIV_DIR)/in/reference.findings \
 	-o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
@@ -33,7 +33,7 @@ define check_equivalence
 	-e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 @cd $$(realpath $(EQUIV_DIR)) && timeout $$(( $(EQUIV_BUDGET) + 300 )) \
-	taskset -c $(CPUS) eqcheck --config job.yaml > run.log 2>&1; \
+	$(call cpu_pin,$(CPUS)) eqcheck --config job.yaml > run.log 2>&1; \
 	status=$$?; grep -h "Verdict" run.log || tail -n 20 run.log; \
 	echo "equivalence: eqcheck exit $$status"; exit $$status
 endef
