@@ -4,6 +4,11 @@ BUILD ?= build
 THREADS ?= 8
 export BUILD THREADS
 
+# Every tool run has a fixed thread count, so that it repeats on any machine.
+# CPUS (a taskset list such as 8-12) keeps the tool runs on those CPUs.
+CPUS ?=
+cpu_pin = $(if $(strip $(1)),taskset -c $(strip $(1)))
+
 .PHONY: all test bench model slice top signoff clean
 all: slice top
 

@@ -124,7 +124,7 @@ handoff_lefs_mdf_top = $(HANDOFF_CELL_LEFS) $(HANDOFF_TOP_LAYOUT)/slice/mdf_slic
 # does: the layout tool's timer counts an output's budget from the reference register's
 # early clock arrival for setup and its late one for hold, and read every output of the
 # slice 24.5 to 35.1 ps worse than the sign-off at SS (runs/handoff_4.rst).
-HANDOFF_TIMER = taskset -c $(LAYOUT_CPUS) openroad -no_splash -threads $(LAYOUT_THREADS) -exit
+HANDOFF_TIMER = $(call cpu_pin,$(LAYOUT_CPUS)) openroad -no_splash -threads $(LAYOUT_THREADS) -exit
 
 define handoff_reference
 @mkdir -p $(HANDOFF_PORTS)

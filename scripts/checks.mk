@@ -151,6 +151,6 @@ delay-cells:
 	@DELAY_DB=$(DELAY_CELLS_DB) DELAY_SDC=$(SLICE_SDC) DELAY_SPEF=$(DELAY_CELLS_SPEF) \
 		DELAY_OUT=$(DELAY_CELLS_FOLDER)/delay_cells.tsv \
 		DELAY_LOAD_LIMIT=$(DELAY_LOAD_LIMIT) DELAY_SLEW_LIMIT=$(DELAY_SLEW_LIMIT) \
-		taskset -c $(DELAY_CELLS_CPUS) openroad -no_splash -threads $(CHECK_THREADS) -exit \
+		$(call cpu_pin,$(DELAY_CELLS_CPUS)) openroad -no_splash -threads $(CHECK_THREADS) -exit \
 		scripts/delay_cell_loads.tcl > $(DELAY_CELLS_FOLDER)/run.log 2>&1; \
 		status=$$?; grep "^delay cells:\|^Error" $(DELAY_CELLS_FOLDER)/run.log; exit $$status

@@ -13,7 +13,7 @@ CLOCK_SLICE_DEF ?= $(CLOCK_SIGNOFF)/mdf_slice/layout/final.def
 CLOCK_SLICE_POWER ?= $(CLOCK_SIGNOFF)/mdf_slice/power/instances.tsv
 CLOCK_SLICE_TIMING ?= $(CLOCK_SIGNOFF)/mdf_slice/timing
 CLOCK_CORNERS ?= SS TT FF
-CLOCK_CPUS ?= 12-14
+CLOCK_CPUS ?= $(CPUS)
 CLOCK_THREADS ?= 3
 
 CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner)/clock_tree.tsv)

@@ -19,7 +19,7 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_LIMIT_PS ?= 20
 FLAT_THREADS ?= 4
-FLAT_CPUS ?= 8-11
+FLAT_CPUS ?= $(CPUS)
 
 # The slice-alone session stands in for the sign-off where it names no figure, so it must give the
 # sign-off's own figures within a tenth of the flat limit wherever both exist
@@ -76,7 +76,7 @@ $(FLAT_DIR)/%/ports.tsv: scripts/flat_timing.tcl $(FLAT_SCRIPTS) $(FLAT_SEQ_LIBS
 # The slice alone in each mode and corner, on its sign-off's netlist and parasitics. It runs in the
 # sign-off's own timer, because the layout tool's timer counts an output's budget from the reference
 # register's pessimistic clock arrival and gave every output 32.5 ps less slack than the sign-off at SS.
-FLAT_ALONE_TIMER = taskset -c $(FLAT_CPUS) openroad -no_splash -threads $(FLAT_THREADS) -exit
+FLAT_ALONE_TIMER = $(call cpu_pin,$(FLAT_CPUS)) openroad -no_splash -threads $(FLAT_THREADS) -exit
 
 $(FLAT_DIR)/slice/%/port_slack.tsv: scripts/slice_port_timing.tcl $(FLAT_SCRIPTS) $(FLAT_SEQ_LIBS) FORCE
 	@mkdir -p $(@D)

@@ -352,6 +352,12 @@ project's own tests that need no layout.
 Results go to `build/`, which you can point at a cache folder with a link.
 Each step runs again only when the content of its inputs changes.
 
+Every tool run takes a fixed number of threads (`THREADS`, `TOP_THREADS`,
+`FLAT_THREADS`, `CLOCK_THREADS`, `CHECK_THREADS`, `SIM_THREADS` and
+`SIGNOFF_JOBS`), so a run gives the same result on any machine. No run is
+tied to CPU numbers unless you give `CPUS` (for example `CPUS=8-12`), which
+keeps every tool run on those CPUs.
+
 ## Tools
 
 The project needs the sign-off command `signoff`, installed on the build
