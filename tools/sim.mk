@@ -9,8 +9,11 @@ SIM_COMPILE ?= poppy verilate
 else
 SIM_COMPILE ?= verilator
 endif
+# Compile the model without optimization. The bench's main initial block becomes
+# one coroutine of about 120,000 lines, which took gcc over 10 minutes at -Os,
+# over 5 at -O1 and 40 s at -O0 (sign-off also compiles that file at -O0).
 SIM_COMPILE_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	-j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
+	-j $(SIM_THREADS) --build-jobs $(SIM_THREADS) -MAKEFLAGS OPT_FAST=-O0
 
 # $(call sim_build,TOP,FILES,FOLDER,OPTIONS) leaves the executable FOLDER/TOP
 sim_build = $(SIM_COMPILE) $(SIM_COMPILE_FLAGS) $(4) --top-module $(1) -Mdir $(3) -o $(1) $(2)
