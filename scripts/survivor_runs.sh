@@ -49,6 +49,8 @@ done
 [ ${#names[@]} -gt 0 ] || fail "no survivors listed in $list"
 
 # Copy the RTL, apply a patch if one is given, build the bench and run it.
+# Without a patch the bench builds and runs in its own folder on the RTL in
+# place, so that a build that the bench's own target made is not made again.
 # Sets verdict to SURVIVED (every run passed), KILLED or ERROR.
 try_copy() {
     local name=$1 bench=$2 run_list=$3 patch_file=$4
@@ -59,10 +61,10 @@ try_copy() {
     verdict=ERROR
     rm -rf "$copy"
     mkdir -p "$copy"
-    cp -r rtl "$copy/rtl"
 
     # Apply the mutation
     if [ -n "$patch_file" ]; then
+        cp -r rtl "$copy/rtl"
         if [ ! -s "$patch_file" ] || ! head -n 1 "$patch_file" | grep -q "^Deliberate test mutation"; then
             echo "$name: $patch_file is missing, empty or not marked as a deliberate test mutation"
             return
@@ -76,17 +78,21 @@ try_copy() {
             echo "$name: the patch changes nothing"
             return
         fi
+
+        # Build the bench on the copy
+        files=$(ls "$copy"/rtl/common/*.sv "$copy"/rtl/slice/*.sv "$copy"/rtl/top/*.sv | tr '\n' ' ')
+        if [ "$bench" = wrap ]; then
+            settings=(WRAP_FOLDER="$copy/bench" WRAP_RTL="$files")
+        else
+            settings=(BENCH_FOLDER="$copy/bench" BENCH_RTL="$files")
+        fi
     fi
 
-    # Build the bench on the copy
-    files=$(ls "$copy"/rtl/common/*.sv "$copy"/rtl/slice/*.sv "$copy"/rtl/top/*.sv | tr '\n' ' ')
     if [ "$bench" = wrap ]; then
-        settings=(WRAP_FOLDER="$copy/bench" WRAP_RTL="$files")
         build_target=wrap-bench-build
         run_target=wrap-bench
         [ "$run_list" != all ] && settings+=(WRAP_RUNS="${run_list//;/ }")
     else
-        settings=(BENCH_FOLDER="$copy/bench" BENCH_RTL="$files")
         build_target=bench-build
         run_target=bench
         [ "$run_list" != all ] && settings+=(BENCH_RUNS="${run_list//;/ }")

@@ -28,10 +28,53 @@ early-top: top-synth
 flow-equiv: slice-place
 	$(MAKE) slice-equiv SLICE_EQUIV_NETLIST=$(SLICE_FLOW_NETLIST)
 
-# The landing has the machine to itself, so the simulator builds take more threads
-ci: SIM_THREADS = 12
-ci: lock slice-place slice-check flow-equiv early-slice early-top function-slice function-top \
-	wrap-bench survivor-wrap survivor-proofs random-start
+# Landing checks, side by side. Each step runs in a make of its own, one target
+# at a time, with its log in build/ci/. The landing has the machine (15 cores) to
+# itself, and the thread counts of the steps that overlap sum to about 14.
+CI_DIR = $(BUILD)/ci
+CI_JOBS ?= 4
+CI_STEPS = lock function-top function-slice slice early-top random-start wrap-bench survivor-wrap survivor-proofs
+
+# Targets and thread counts of each step, the longest first
+ci_goals_lock = lock
+ci_goals_function-top = function-top SIGNOFF_JOBS=6
+ci_goals_function-slice = function-slice SIGNOFF_JOBS=4
+ci_goals_slice = slice-place slice-check flow-equiv early-slice SIGNOFF_JOBS=3
+ci_goals_early-top = early-top SIGNOFF_JOBS=3
+ci_goals_random-start = random-start SIM_THREADS=4
+ci_goals_wrap-bench = wrap-bench SIM_THREADS=4
+ci_goals_survivor-wrap = survivor-wrap SIM_THREADS=4
+ci_goals_survivor-proofs = survivor-proofs
+
+# The survivors' baseline runs on the wrap bench that its own step built
+ci-survivor-wrap: ci-wrap-bench
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR)
+	@printf 'step\tstart\tseconds\tcpu_seconds\tverdict\n' > $(CI_DIR)/steps.tsv
+	@date +%s > $(CI_DIR)/start
+	@status=0; $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)) || status=$$?; \
+	 column -t -s '	' $(CI_DIR)/steps.tsv; \
+	 echo "ci: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
+	 if [ $$status -ne 0 ] || grep -q '	FAIL$$' $(CI_DIR)/steps.tsv \
+		|| [ $$(grep -c '	PASS$$' $(CI_DIR)/steps.tsv) -ne $(words $(CI_STEPS)) ]; then \
+		echo "ci: FAIL"; exit 1; fi; \
+	 echo "ci: every step passed"
+
+# Time a step and record its verdict. Processor time counts every process of the step.
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); status=0; \
+	 /usr/bin/time -f '%U %S' -o $(CI_DIR)/$*.time $(MAKE) --no-print-directory -j1 $(ci_goals_$*) \
+		> $(CI_DIR)/$*.log 2>&1 || status=$$?; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 cpu=$$(awk 'END { printf "%.0f", $$(NF - 1) + $$NF }' $(CI_DIR)/$*.time); \
+	 verdict=PASS; [ $$status -eq 0 ] || verdict=FAIL; \
+	 printf '%s\t%s\t%s\t%s\t%s\n' $* $$(( start - $$(cat $(CI_DIR)/start) )) $$seconds "$$cpu" $$verdict \
+		>> $(CI_DIR)/steps.tsv; \
+	 echo "ci: $* $$verdict in $$seconds s, log $(CI_DIR)/$*.log"; \
+	 [ $$status -eq 0 ] || { tail -n 40 $(CI_DIR)/$*.log; exit 1; }
 
 # Whole sign-off of each level; each runs again only when its inputs' content changed
 SIGNOFF_FLAGS ?= --record

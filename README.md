@@ -331,7 +331,10 @@ It checks the project's copy of the locked limits, places the slice and holds
 it to its floorplan and scan targets, proves the placed netlist equal to the
 RTL, runs the early sign-off checks of both levels, runs the bench, coverage
 and mutants of both levels through the sign-off command, and runs the
-project's own tests that need no layout.
+project's own tests that need no layout. The steps run side by side, four at
+a time (`CI_JOBS`), each with its log in `build/ci/`, and `build/ci/steps.tsv`
+gives each step's start, wall time, processor time and verdict
+(runs/ci_1.rst).
 
 | Target | What it does |
 |---|---|
