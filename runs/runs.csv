@@ -79,3 +79,5 @@ clock-trials-1,0bc2575,mdf_top+8x mdf_slice,clock tree (flat SS),,,,,,,,"scripts
 slice-layout-rebuild-1,bc18ae9,mdf_slice,layout,,,,,,,25431,"make slice top on a fresh clone of release 1.1 to count SLVT by stage; SLVT 2892 (11.4%) as release 1.1; 1473 after the clock tree stage, +1419 in the route stage's repair (scripts/count_vt_by_stage.py of e633272); runs/slvt_1.rst"
 top-layout-rebuild-1,bc18ae9,mdf_top,layout,,,,,,,13925,"make slice top on a fresh clone of release 1.1; SLVT 1659 as release 1.1; runs/slvt_1.rst"
 slvt-1,0bc2575,mdf_top+8x mdf_slice,flat timing (SS),,,,,,,211945,"SLVT 35391 of 211945 (16.7%); 27503 SLVT cells outside the clock trees have more than 100 ps setup slack at SS, 438.0 uW leakage at TT as SLVT against 43.2 uW as LVT (scripts/slvt_slack.tcl, scripts/slvt_leakage.py of e633272); runs/slvt_1.rst"
+ci-1,75b7b36,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone, 1922 s on 5 of 15 cores beside other work, steps one after another; random-start build 687 s; every step passed; runs/ci_1.rst"
+ci-2,05d1e53,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone, 980 s on 5 of 15 cores beside other work, four steps at a time, models compiled at -O0; 4435 s of processor time; every step passed; runs/ci_1.rst"
