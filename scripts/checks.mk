@@ -18,10 +18,10 @@ SHARES_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP_LAYOUT)/final.def) $(CHECK_
 IR_SLICE_REPORT ?= $(BUILD)/signoff/mdf_slice/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/mdf_top/report.json
 
-# The platform's clock gate models latch delayed copies of their pins, which only
-# its timing checks drive, so the project's behavioural models stand in for them.
-# The simulator takes a module that two files define by file order, so the models
-# go beside copies of the platform's files that leave those modules out.
+# The project's behavioural models of the clock gates stand in for the platform's.
+# The simulator keeps the last of two definitions of a module, so the models go
+# beside copies of the platform's files that leave those modules out, and the
+# order of the files does not matter.
 SCAN_OWN_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx2_ASAP7_75t_R.sv
 SCAN_PLATFORM_MODELS = $(sort $(wildcard $(CHECK_STDCELL_MODELS)/asap7sc7p5t_*.v)) $(CHECK_STDCELL_MODELS)/empty.v
 SCAN_CELL_FOLDER = $(CHECKS_FOLDER)/cell_models
