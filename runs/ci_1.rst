@@ -14,8 +14,9 @@ Both runs started ``.ci/run`` on a clean clone with an empty ``HOME``::
 The run before the change was at commit 75b7b36, the records of release
 1.2. Its make files pinned CPU numbers, so make also got ``CPUS=8-12
 TOP_CPUS=8-12 FLAT_CPUS=8-12 CLOCK_CPUS=8-12 THREADS=5`` to keep every tool
-on the same five cores. The run after the change was at commit 05d1e53,
-with ``THREADS=5`` alone. Both ran on 5 of the machine's 15 cores, beside
+on the same five cores. The run after the change was on a branch from 75b7b36 that held the
+changes of commits c24e416 to 66b204a and not yet the spare-cell stage,
+with ``THREADS=5`` alone (branch commit 05d1e53, not kept). Both ran on 5 of the machine's 15 cores, beside
 layout and sign-off runs of other work. The load average of the whole
 machine stood at 11 to 29 during the second run, so its steps shared their
 five cores with each other and its caches with the rest. Both runs passed
@@ -27,7 +28,7 @@ Where the time went
 The twelve targets of ``make ci`` ran one after another. The random-start
 build took 687 of the first run's 1,922 seconds, and about 670 of those went
 to one file on one core: the testbench's main initial block becomes a single
-coroutine of about 120,000 lines (``Vmdf_tb___024root__0.cpp``, 8.5 MB),
+coroutine of about 120,000 lines (8.5 MB of C++),
 which gcc compiles slowly at the simulator's default ``-Os``. Compiled alone,
 that file took 40 s at ``-O0``, and at ``-O1`` it had not finished after
 5 minutes. Sign-off compiles the same file at ``-O0``. The early sign-off

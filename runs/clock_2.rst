@@ -40,7 +40,7 @@ each, with release 1.2's slice netlist and SPEF. For J it ran a second time
 on the layout tool's own SPEF of both levels (``final.spef`` of each level's
 layout build at 0bc2575) in place of sign-off's.
 
-The scripts below are those of commit e633272.
+The scripts below are those of commit 22c0cf4.
 ``scripts/compare_net_parasitics.py`` reads two SPEF files and gives, for
 each named net, R from the driver to the farthest load, the sum of its
 resistors, its whole C and its coupled C, and the Elmore delay to the

@@ -74,10 +74,10 @@ top-signoff-10,0bc2575,mdf_top,signoff,11.3,0,3.5,0,0,1858.0,13201,"make signoff
 flat-14,0bc2575,mdf_top+8x mdf_slice,flat timing,28.2,0,3.5,,,,,"make signoff of release 1.2; 0 of 49536 port checks over 20 ps; taps 2.5 SS, 2.5 FF; slices within 5.5 ps of the top's registers; top registers 466.0 ps SS, 375.0 TT, 326.7 FF (make clock-report, runs/clock_tree_1.2.rst); scan enable hold +49.9 SS, +11.4 FF; runs/release_5.rst"
 slice-release-6,6f8846d,mdf_slice,signoff,32.7,0,8.9,2,0,4440.1,24843,"make release of release 1.2 after make handoff, on the clone of slice-signoff-10; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; mutants 96.7% and 80% without the extra bench; sign-off 978 s; runs/release_5.rst"
 top-release-6,6f8846d,mdf_top,signoff,11.3,0,3.5,0,0,1858.0,13201,"make release of release 1.2; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 2549 s; runs/release_5.rst"
-top-signoff-11,0302922,mdf_top,signoff,0.1,,-13.1,,,,,"sign-off --only parasitics,slack on trial E's kept top (wide M6/M7 trunk), own output folder; hold fails as in top-signoff-9 (-13.1 ps FF, 246 ends; -5.6 ps TT); trunk nets 433 to 2858 ohm against 171 to 728 ohm in the layout tool's SPEF (scripts/compare_net_parasitics.py of e633272); runs/clock_2.rst"
+top-signoff-11,0302922,mdf_top,signoff,0.1,,-13.1,,,,,"sign-off --only parasitics,slack on trial E's kept top (wide M6/M7 trunk), own output folder; hold fails as in top-signoff-9 (-13.1 ps FF, 246 ends; -5.6 ps TT); trunk nets 433 to 2858 ohm against 171 to 728 ohm in the layout tool's SPEF (scripts/compare_net_parasitics.py of 22c0cf4); runs/clock_2.rst"
 clock-trials-1,0bc2575,mdf_top+8x mdf_slice,clock tree (flat SS),,,,,,,,"scripts/clock_tree.tcl at SS on sign-off parasitics: top registers E 487.6 ps, G 471.3 ps (J 466.0 ps, flat-14); on the layout tool's own SPEF of J 445.3 ps, taps 278.1 to 279.3 ps, so the layout tool's 20 ps lead is its extraction; runs/clock_2.rst"
-slice-layout-rebuild-1,bc18ae9,mdf_slice,layout,,,,,,,25431,"make slice top on a fresh clone of release 1.1 to count SLVT by stage; SLVT 2892 (11.4%) as release 1.1; 1473 after the clock tree stage, +1419 in the route stage's repair (scripts/count_vt_by_stage.py of e633272); runs/slvt_1.rst"
+slice-layout-rebuild-1,bc18ae9,mdf_slice,layout,,,,,,,25431,"make slice top on a fresh clone of release 1.1 to count SLVT by stage; SLVT 2892 (11.4%) as release 1.1; 1473 after the clock tree stage, +1419 in the route stage's repair (scripts/count_vt_by_stage.py of 22c0cf4); runs/slvt_1.rst"
 top-layout-rebuild-1,bc18ae9,mdf_top,layout,,,,,,,13925,"make slice top on a fresh clone of release 1.1; SLVT 1659 as release 1.1; runs/slvt_1.rst"
-slvt-1,0bc2575,mdf_top+8x mdf_slice,flat timing (SS),,,,,,,211945,"SLVT 35391 of 211945 (16.7%); 27503 SLVT cells outside the clock trees have more than 100 ps setup slack at SS, 438.0 uW leakage at TT as SLVT against 43.2 uW as LVT (scripts/slvt_slack.tcl, scripts/slvt_leakage.py of e633272); runs/slvt_1.rst"
+slvt-1,0bc2575,mdf_top+8x mdf_slice,flat timing (SS),,,,,,,211945,"SLVT 35391 of 211945 (16.7%); 27503 SLVT cells outside the clock trees have more than 100 ps setup slack at SS, 438.0 uW leakage at TT as SLVT against 43.2 uW as LVT (scripts/slvt_slack.tcl, scripts/slvt_leakage.py of 22c0cf4); runs/slvt_1.rst"
 ci-1,75b7b36,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone, 1922 s on 5 of 15 cores beside other work, steps one after another; random-start build 687 s; every step passed; runs/ci_1.rst"
-ci-2,05d1e53,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone, 980 s on 5 of 15 cores beside other work, four steps at a time, models compiled at -O0; 4435 s of processor time; every step passed; runs/ci_1.rst"
+ci-2,66b204a,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone of a branch from 75b7b36 with the changes of 66b204a (branch commit 05d1e53), 980 s on 5 of 15 cores beside other work, four steps at a time, models compiled at -O0; 4435 s of processor time; every step passed; runs/ci_1.rst"

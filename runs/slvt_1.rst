@@ -18,7 +18,7 @@ The share check of release 1.2 (``make check-shares`` in make signoff at
 Runs
 ----
 
-The scripts are those of commit e633272. ``scripts/count_vt_by_stage.py``
+The scripts are those of commit 22c0cf4. ``scripts/count_vt_by_stage.py``
 counts the standard cells of each layout stage's DEF by threshold voltage,
 as ``scripts/check_shares.py`` counts them (taps, fillers, macros and slices
 left out). It marks as clock tree every cell that drives a net the DEF gives
