@@ -402,7 +402,8 @@ its hold repair.
 Scan and clock gating
 ---------------------
 
-Every register is a scan flop. A slice has four chains of 1,766 flops
+Every functional register is a scan flop, and only the spare flops (section
+Spare cells) are on no chain. A slice has four chains of 1,766 flops
 (runs/slice_place_1.rst). The top joins each chain index through the four
 slices of a column, from north to south, and adds two chains of its own, of
 1,258 and 1,259 flops (runs/top_place_1.rst), which gives ten chains at the
@@ -618,6 +619,104 @@ source points of the top's drop analysis are in
 power and are estimates. In the sign-off of ``make signoff``
 (runs/make_signoff_1.rst) the worst rail drops 1.68% in the top and
 0.63% in a slice, 2.32% together against the 3% allowed.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a logic fix
+after tape-out can be made in the metal layers alone. The cells are grouped
+in clusters, each of which can carry one small fix on its own. A fix of this
+block would be one of the following kinds, and the cluster holds the cells
+that each kind needs.
+
+=================================  ============================================
+Change                             Cells it takes
+=================================  ============================================
+state or counter bit               a flop, ``XOR2`` for the toggle, ``NAND2``
+                                   or ``NOR2`` for its enable or clear
+compare of a field                 ``XNOR2`` or ``XOR2`` a bit, ``NAND2`` and
+                                   ``NOR2`` to merge them
+mux select                         ``AO22`` with an ``INV`` on the select
+term on a valid or an enable       ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``
+inverted polarity                  ``INV``
+register (delay a valid a cycle)   a flop
+long ECO wire                      ``BUFx2``
+=================================  ============================================
+
+One cluster holds 16 cells of 1.87 um2 (``spare(cells)`` in
+``flow/slice/settings.tcl`` and ``spare_cells`` in
+``flow/top/settings.tcl``):
+
+=======================  =====  ===========  =============================
+Cell                     Count  Area (um2)   Role
+=======================  =====  ===========  =============================
+``DFFHQNx1_ASAP7_75t_L``  2     0.583        flops
+``XOR2x2_ASAP7_75t_L``    1     0.160        gate
+``XNOR2x2_ASAP7_75t_L``   1     0.160        gate
+``NAND2x1_ASAP7_75t_L``   2     0.175        gates
+``NOR2x1_ASAP7_75t_L``    2     0.175        gates
+``AO22x1_ASAP7_75t_L``    1     0.131        gate
+``AOI21x1_ASAP7_75t_L``   1     0.117        gate
+``OAI21x1_ASAP7_75t_L``   1     0.117        gate
+``INVx1_ASAP7_75t_L``     2     0.087        gates
+``BUFx2_ASAP7_75t_L``     1     0.073        gate
+``TIELOx1_ASAP7_75t_L``   1     0.044        ties the cluster's inputs
+``TIEHIx1_ASAP7_75t_L``   1     0.044        a free logic 1
+=======================  =====  ===========  =============================
+
+The cells are LVT, the flavour of the functional flops and most of the
+logic, and of drive 1 or 2. The platform's don't-use list bars the
+fractional-drive cells, for the reasons given in section Hold delay cells.
+Note that a change of flavour needs new implant layers, so an ECO cannot
+swap a spare to SLVT in the metal layers. The ``XOR2`` and ``XNOR2`` come in
+drive 2 because that cell is smaller than the drive-1 cell in this kit.
+
+Every gate input and each flop's ``D`` is tied to the cluster's ``TIELO``
+on one net. With all inputs low every gate has a defined output and draws
+only leakage. An ECO disconnects the pins that it needs from that net and
+connects them to the fix. The ``TIEHI`` is left free for a fix that needs a
+constant 1. Gates, tie cells and the tie nets are don't-touch, so that no
+repair resizes, moves or removes them, and every spare is placed ``FIRM``,
+so that no legalization moves it.
+
+The spare flops are clocked. Their clock pins are joined to the level's
+clock before the tree is built, so the tree builder balances them as it
+does any other register, and an ECO that uses one needs no clock wire and
+gets a balanced clock. The flops are not don't-touch, because the tree
+builder stops on a don't-touch sink. A flop with its clock tied would need
+an ECO to route a clock from a tree leaf, with unbalanced skew on both
+setup and hold. The spare flops are plain ``DFFHQNx1`` flops and are not on
+any scan chain, because the chains are stitched before the spares are
+placed. An ECO that uses a spare flop adds a register that scan can neither
+load nor observe. Its stuck-at faults are lost, and so are the faults of
+logic that only that register observes, and its output is an uncontrolled
+value in capture. The fault coverage given in the release records does not
+hold for a layout that uses a spare flop.
+
+The clusters are placed by the stage ``5_1_spares`` of each level, after
+global placement and scan stitching (``flow/spares.tcl``). The stage takes
+cluster seeds among the registers' places. It picks each next seed where it
+covers the most registers that no seed yet covers, within the seed radius,
+until every register is covered, and then adds seeds at the register
+farthest from any seed until the spare area is the placement share. The
+radius is 5 um inside the reach target, which leaves room for a cluster's
+own spread of about 3 um over two or three rows. Each cluster's cells stand
+side by side on free sites of the rows nearest its seed. At the top a
+cluster stays inside its seed's fence, the north cluster or a row, and off
+the clock corridor.
+
+=========================  ==============  ==============
+Item                       Slice           Top
+=========================  ==============  ==============
+reach target               30 um           50 um
+seed radius                25 um           45 um
+share target               1% to 2%        1% to 2%
+placement share            1.6%            1.6%
+=========================  ==============  ==============
+
+The placement share is higher than the middle of the target range because
+the tree and the hold repairs add about a tenth to the standard-cell area
+after placement.
 
 Protocol models
 ---------------
