@@ -154,6 +154,38 @@ proc worst_hold {pins} {
 }
 puts [format "eco: scan enable hold before, worst %.1f ps over %d SE pins, %.0f ps early" \
     [worst_hold $scan_enables] [llength $scan_enables] $eco_scan_enable_margin]
+
+# Let the other inputs arrive early too, through the repair and the buffer
+# swaps. Sign-off counts them from the register nearest the mean clock
+# arrival, which its own timer picks. With the spare flops on the tree it
+# picked a row register at FF, and read the inputs' hold into the north
+# cluster 6 to 8 ps worse than this stage, and into the slices' client ready
+# and capture pins about 2 ps worse.
+set early_inputs {}
+set slice_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk scan_en}} {
+        continue
+    }
+    set own 0
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port] && [get_property [get_cells -of_objects $end] ref_name] ne $slice_master} {
+            set own 1
+            break
+        }
+    }
+    if {$own} {
+        lappend early_inputs $name
+    } else {
+        lappend slice_inputs $name
+    }
+}
+set_input_delay {*}$::outside -min [expr {-$eco_input_hold_margin}] [get_ports $early_inputs]
+set_input_delay {*}$::outside -min [expr {-$eco_slice_input_hold_margin}] [get_ports $slice_inputs]
+puts [format "eco: %d inputs into top registers %.1f ps early, %d into the slices %.1f ps early" \
+    [llength $early_inputs] $eco_input_hold_margin [llength $slice_inputs] $eco_slice_input_hold_margin]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook hold_repair_options]
 puts [format "eco: scan enable hold after, worst %.1f ps" [worst_hold $scan_enables]]
 set_input_delay {*}$::outside -min 0 [get_ports scan_en]
@@ -230,6 +262,8 @@ set ends [find_timing_paths -from [get_ports $eco_column_inputs] -path_delay max
     -group_path_count 1000 -endpoint_path_count 1]
 set seen [dict create]
 puts "eco: [swap_path_buffers $ends $eco_buffers $eco_hold_margin seen] buffers swapped on column-end inputs"
+set_input_delay {*}$::outside -min 0 [get_ports [concat $early_inputs $slice_inputs]]
+puts [format "eco: hold at the constraints' input delays %.1f ps" [sta::worst_slack -min]]
 
 # Legalize and route the changed cells again
 global_route -start_incremental

@@ -154,6 +154,10 @@ set eco_buffers {
 set eco_column_inputs {cap_in* scan_in*}
 # Extra hold on the scan enable's branches, which the ECO alone repairs
 set eco_scan_enable_margin 6.0
+# Extra hold on the other inputs' paths, into the top's registers and into
+# the slices, against sign-off's pick of the port reference register
+set eco_input_hold_margin 8.0
+set eco_slice_input_hold_margin 1.5
 
 # Routing
 set route_adjustment 0.25
