@@ -12,12 +12,13 @@ Bagheria-MDF interface.
 
 The die is 299.106 x 855.090 um. Signals use M1 to M7, and M8 and M9 carry
 the power mesh. Every figure below names the run that made it. These notes
-are for release 1.2, built from a clean checkout and signed off by ``make
-signoff`` at commit 0bc2575, with its views from ``make handoff`` and its
-release run at commit 6f8846d, which adds the sign-off record
-(runs/release_5.rst, runs/handoff_5.rst). It has the outline, pins, RTL and
-budgets of release 1.0, and its registers are clocked earlier than in
-release 1.1 (section Clock).
+are for release 1.3, built from a clean checkout and signed off by ``make
+signoff`` at commit 5dd9957, with its views from ``make handoff`` and its
+release run at commit 08f112e, which adds the sign-off record
+(runs/release_6.rst, runs/handoff_6.rst). It has the outline, pins, RTL and
+budgets of release 1.0, spare cells in both levels (section Using the spare
+cells), and its registers are clocked later than in release 1.2 and earlier
+than in release 1.1 (section Clock).
 
 Ports by edge
 -------------
@@ -98,33 +99,34 @@ register of their own, the one whose arrival lies nearest the mean of them
 all, picked again at each corner. The timer takes that register's late
 arrival for the maximum delays and its early arrival for the minimum delays.
 
-The table gives the arrivals of release 1.2 as the flat timing session
+The table gives the arrivals of release 1.3 as the flat timing session
 reports them, with the sign-off parasitics and the 5% derate on every clock
-cell and wire (``make clock-report`` on ``make signoff`` at 0bc2575,
-runs/clock_tree_1.2.rst):
+cell and wire (``make clock-report`` on ``make signoff`` at 5dd9957,
+runs/clock_tree_1.3.rst):
 
 ======================================  ===========  ===========  ===========
 Figure                                  SS           TT           FF
 ======================================  ===========  ===========  ===========
-Top's registers, mean, late             466.0 ps     375.0 ps     326.7 ps
-Top's registers, mean, early            407.1 ps     328.6 ps     287.0 ps
-Reference register, late                464.2 ps     373.1 ps     327.3 ps
-Reference register, early               404.9 ps     328.8 ps     287.2 ps
-Slices' registers, mean, late           463.7 ps     376.1 ps     330.8 ps
-Slices' registers after the top's       -4.1 to      not checked  +2.2 to
-                                        -0.9 ps                   +5.5 ps
-Spread of the four row taps             2.5 ps       2.5 ps       2.5 ps
+Top's registers, mean, late             487.6 ps     393.3 ps     343.2 ps
+Top's registers, mean, early            426.7 ps     345.2 ps     302.0 ps
+Reference register, late                486.7 ps     390.9 ps     340.1 ps
+Reference register, early               425.7 ps     342.7 ps     298.8 ps
+Slices' registers, mean, late           478.6 ps     388.4 ps     341.6 ps
+Slices' registers after the top's       -13.7 to     not checked  -5.8 to
+                                        -4.6 ps                   +2.4 ps
+Spread of the four row taps             7.2 ps       6.8 ps       6.5 ps
 ======================================  ===========  ===========  ===========
 
-The reference registers are ``u_broadcast.stage_cfg_wdata[13]`` at SS,
-``u_broadcast.u_row_1.return_valid`` at TT and
-``u_broadcast.stage_tick_data[4]`` at FF. ``make signoff`` fails if the
+The reference registers are ``u_broadcast.u_row_1.slice_cfg_wdata[16]`` at
+SS and ``u_broadcast.u_row_1.bc_data[1]`` at TT and FF (release 1.2:
+``u_broadcast.stage_cfg_wdata[13]``, ``u_broadcast.u_row_1.return_valid`` and
+``u_broadcast.stage_tick_data[4]``). ``make signoff`` fails if the
 taps spread by more than 10 ps or a slice's registers sit more than 20 ps
 from the top's at SS or FF (``make check-clocks``). The slices' offset lies
 inside the block, and the block's figures already include it.
 
-Release 1.2 changes the clock arrival that the neighbours must meet. The
-mean late and early arrival at the top's registers in each release:
+Releases 1.2 and 1.3 change the clock arrival that the neighbours must meet.
+The mean late and early arrival at the top's registers in each release:
 
 =======  =====================  =====================  =====================  =========================
 Release  SS late / early (ps)   TT late / early (ps)   FF late / early (ps)   Run
@@ -132,13 +134,16 @@ Release  SS late / early (ps)   TT late / early (ps)   FF late / early (ps)   Ru
 1.0      563.7 / not measured   not measured           362.0 / not measured   runs/flat_2.rst
 1.1      594.0 / 518.4          457.2 / 400.0          379.0 / 332.6          runs/clock_tree_1.1.rst
 1.2      466.0 / 407.1          375.0 / 328.6          326.7 / 287.0          runs/clock_tree_1.2.rst
+1.3      487.6 / 426.7          393.3 / 345.2          343.2 / 302.0          runs/clock_tree_1.3.rst
 =======  =====================  =====================  =====================  =========================
 
 The flat run of release 1.0 reported late arrivals at SS and FF only, and no
 build of release 1.0 is left to measure the rest, since its layouts
-(commit d112c28) were not kept and were not rebuilt. The figures of 1.1 and
-1.2 come from ``make clock-report`` on the outputs of make signoff at
-bc18ae9 and 0bc2575.
+(commit d112c28) were not kept and were not rebuilt. The figures of 1.1,
+1.2 and 1.3 come from ``make clock-report`` on the outputs of make signoff
+at bc18ae9, 0bc2575 and 5dd9957. Release 1.3 moved the arrival 21.6 ps later
+at SS, because its spare flops hang on the clock tree and the slice's tree
+builder built a deeper tree around them (runs/release_6.rst).
 
 Release 1.2 shortens both clock trees (runs/clock_1.rst). Release 1.1 had
 moved the arrival 30.3 ps later at SS. In release 1.0 the slices' registers
@@ -179,9 +184,9 @@ arrival at FF, from the table above.
 Neighbour register                    Setup at SS               Hold at FF
 ====================================  ========================  ========================
 drives a block input                  late arrival at most      early arrival at least
-                                      464.2 ps                  287.2 ps
+                                      486.7 ps                  298.8 ps
 takes a block output                  early arrival at least    late arrival at most
-                                      464.2 ps                  287.2 ps
+                                      486.7 ps                  298.8 ps
 ====================================  ========================  ========================
 
 Correction: the notes of release 1.1 gave this table with two errors. They
@@ -214,12 +219,12 @@ For example, MAC registers whose arrivals are all 20 ps after those of the
 table have 425 ps on ``cl_tready`` and 465 ps on the client outputs at SS, and
 at FF their paths from the client outputs need 20 ps of minimum delay as
 well as the registers' hold time. The block's latency grows by a factor of
-1.43 from FF to SS (466.0 / 326.7). A neighbour whose clock scales by another
+1.42 from FF to SS (487.6 / 343.2). A neighbour whose clock scales by another
 factor can meet its arrival at one corner only, and the difference at the
 other corner is the d of the rule.
 
 On-chip variation on a latency this long is large. The reference register's
-late and early arrivals lie 59.3 ps apart at SS, 44.3 ps at TT and 40.1 ps at
+late and early arrivals lie 61.0 ps apart at SS, 48.2 ps at TT and 41.3 ps at
 FF, an early arrival of 0.87 to 0.88 of the late one, which is wider than
 the 0.905 that the 5% derates alone give. The block's sign-off has already
 taken its own share, because the table holds the neighbours to the block's
@@ -227,17 +232,18 @@ late arrival for setup and its early arrival for hold. A neighbour register
 has the same spread between its own late and early arrival, so it cannot
 meet both rows of the table at once. Take a neighbour whose clock path from
 the chip's last common point is as long as the block's and whose late
-arrival at SS is 464.2 ps. Its early arrival is then about 404.9 ps, and the
-setup figures of the block's outputs shrink by about 59 ps (445 ps to about
-386 ps, ``cap_out`` 355 ps to about 296 ps, ``in_ready`` 400 ps to about
-341 ps), while the inputs keep theirs. At FF the same neighbour's late
-arrival is 327.3 ps, 40.1 ps after the block's early arrival, so its paths
-from the block's outputs need about 40 ps of minimum delay, and those into
+arrival at SS is 486.7 ps. Its early arrival is then about 425.7 ps, and the
+setup figures of the block's outputs shrink by about 61 ps (445 ps to about
+384 ps, ``cap_out`` 355 ps to about 294 ps, ``in_ready`` 400 ps to about
+339 ps), while the inputs keep theirs. At FF the same neighbour's late
+arrival is 340.1 ps, 41.3 ps after the block's early arrival, so its paths
+from the block's outputs need about 41 ps of minimum delay, and those into
 the block need none. Clocking the neighbour earlier moves part of this onto
 the inputs, by the rule above, but the sum stays. Only the clock path above
 the chip's last common point is free of it, because the timer removes the
-pessimism on a common path. In release 1.1 the same example gave about 57
-ps and 36 ps from arrivals that were derived, not measured.
+pessimism on a common path. In release 1.2 the same example gave about 59 ps
+and 40 ps, and in release 1.1 about 57 ps and 36 ps from arrivals that were
+derived, not measured.
 
 No timing of the chip was run. The arrivals, the rule and the figures under
 on-chip variation follow from the block's port delays, the arrivals that the
@@ -469,14 +475,14 @@ Scan shift
 
 There are no shift-mode Liberty views. You must time scan shift flat, with
 both levels' netlists and parasitics, as ``make flat-timing`` does. ``make
-signoff`` of release 1.2 gave these flat shift-mode figures
-(runs/release_5.rst).
+signoff`` of release 1.3 gave these flat shift-mode figures
+(runs/release_6.rst).
 
 ======  ============  ===========  ================================================
 Corner  Setup (ps)    Hold (ps)    Worst hold path
 ======  ============  ===========  ================================================
-SS      +5,561.1      +24.3        ``u_slice_0`` ``cap_out[38]`` to ``cap_out[39]/SI``
-FF      +5,749.3      +3.5         ``scan_in[8]`` to ``u_ingress.skid_data[5]/SI``
+SS      +5,567.2      +24.8        ``u_slice_5`` ``cap_out[85]`` to ``cap_out[86]/SI``
+FF      +5,752.3      +3.8         ``u_row_0.return_rdata[30]`` to ``north_rdata[30]/D``
 ======  ============  ===========  ================================================
 
 Using the spare cells
@@ -526,7 +532,8 @@ slice   36        576          67.18 um2         1.49%             18.4 um
 top     16        256          29.86 um2         1.54%             35.5 um
 ======  ========  ===========  ================  ================  ====================
 
-These figures are from the first release 1.3 layouts (runs/spares_1.rst).
+These figures are from the layouts of release 1.3 (runs/release_6.rst), and
+the slice's are also those of the first build (runs/spares_1.rst).
 Note that a slice ECO changes all eight slices, because they are one
 partition, so the block holds 304 clusters but only 52 different ones.
 
@@ -587,15 +594,18 @@ Nothing is open in ``signoff/pending``. These points stand:
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.
 - There are no shift-mode Liberty views, and scan shift must be timed flat.
-- The top's worst hold at FF is +3.5 ps in sign-off and flat, on
-  ``scan_in`` paths into the north cluster (runs/release_5.rst).
-- Of the top's 770 hold buffers, 395 pad the ingress inputs ``in_*`` on
-  their way to north cluster registers, 206 the block's ``cap_in`` into the
-  column-end slices and 41 the block's ``cl_tready`` into the slices. None
+- The top's worst hold at FF is +3.2 ps in sign-off, on ``cap_in[20]`` into
+  ``u_slice_0``, and +3.8 ps flat (runs/release_6.rst). The flat scan enable
+  pass reads +0.03 ps of hold at FF.
+- Of the top's 807 hold buffers, 358 pad the ingress inputs ``in_*`` on
+  their way to north cluster registers, 166 the block's ``cap_in`` into the
+  column-end slices and 32 the block's ``cl_tready`` into the slices. None
   sits on a slice output (``make top-hold-census`` on the top's ``final.v``
-  of make signoff at 0bc2575, runs/release_5.rst). Release 1.1 had 1,673.
-- The top's registers are clocked 466.0 ps after ``clk`` at SS, where
-  release 1.2 aimed at 450 ps. Sign-off's extraction reads every wire at its
+  of make signoff at 5dd9957, runs/release_6.rst). Release 1.2 had 770.
+- The top's registers are clocked 487.6 ps after ``clk`` at SS in release
+  1.3, over its bound of 471.0 ps, because the spare flops hang on the clock
+  tree (runs/release_6.rst). Release 1.2 clocked them at 466.0 ps, where it
+  aimed at 450 ps. Sign-off's extraction reads every wire at its
   layer's one width in the rules file, so a wide clock wire gains nothing in
   sign-off, and the delay lies mostly in the cells of 12 to 13 clock stages
   (runs/clock_1.rst).

@@ -421,9 +421,10 @@ requirements have no at-speed capture mode.
 Clock gates sit in front of the prefetch slots, the read registers, the
 register file and broadcast stage B, with their test enable on ``scan_en``.
 Flip-flops use LVT, and SLVT must stay below the specification's share of
-the cells. In release 1.2 it is 16.9% of the slice's cells, 13.6% of the
-top's and 16.7% of the block's (``make check-shares`` in make signoff at
-0bc2575, runs/release_5.rst), against 11.4% of the block's in release 1.1.
+the cells. In release 1.3 it is 15.7% of the slice's cells, 14.4% of the
+top's and 15.6% of the block's (``make check-shares`` in make signoff at
+5dd9957, runs/release_6.rst), against 16.9%, 13.6% and 16.7% in release 1.2
+(at 0bc2575, runs/release_5.rst) and 11.4% of the block's in release 1.1.
 Both clock trees are SLVT, and the timing repairs after the slice's tree and
 on its global routes add most of the rest, many of them on paths with slack
 to spare: 27,503 of the block's SLVT cells outside the trees have more than
@@ -716,7 +717,31 @@ placement share            1.6%            1.6%
 
 The placement share is higher than the middle of the target range because
 the tree and the hold repairs add about a tenth to the standard-cell area
-after placement.
+after placement. Release 1.3 gives (make signoff at 5dd9957,
+runs/release_6.rst):
+
+==========================================  ==============  ==============
+Figure                                      Slice           Top
+==========================================  ==============  ==============
+clusters, for reach / for share             17 / 19         11 / 5
+spare cells                                 576             256
+spare area, share of the final cells        67.2 um2,       29.9 um2,
+                                            1.49%           1.54%
+farthest register from a whole cluster      18.4 um         35.5 um
+power of the spare cells, workload, TT      0.101 mW        0.044 mW
+==========================================  ==============  ==============
+
+The spare cells' own power is nearly all in the flops' clock pins, and their
+leakage is 0.6 uW a slice. The cost that counts is in the clock tree. With
+72 more sinks on its root net the slice's tree builder built 354 buffers in
+place of 297, the slice's clock network power rose from 1.885 to 2.298 mW,
+and the top's registers, which follow the slices', moved 21.6 ps later at
+SS, over release 1.3's bound on the clock arrival. A layout with the spare
+flops' clocks tied to the TIELO gave the tree builder 295 buffers. Tying
+them, or hanging each spare flop on its nearest leaf after the tree is
+built, is the choice for the next base, and an ECO that uses a tied flop
+then connects its clock pin to the nearest leaf net and accepts that leaf's
+arrival, which the tree was not balanced for.
 
 Protocol models
 ---------------

@@ -81,3 +81,13 @@ top-layout-rebuild-1,bc18ae9,mdf_top,layout,,,,,,,13925,"make slice top on a fre
 slvt-1,0bc2575,mdf_top+8x mdf_slice,flat timing (SS),,,,,,,211945,"SLVT 35391 of 211945 (16.7%); 27503 SLVT cells outside the clock trees have more than 100 ps setup slack at SS, 438.0 uW leakage at TT as SLVT against 43.2 uW as LVT (scripts/slvt_slack.tcl, scripts/slvt_leakage.py of 22c0cf4); runs/slvt_1.rst"
 ci-1,75b7b36,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone, 1922 s on 5 of 15 cores beside other work, steps one after another; random-start build 687 s; every step passed; runs/ci_1.rst"
 ci-2,66b204a,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone of a branch from 75b7b36 with the changes of 66b204a (branch commit 05d1e53), 980 s on 5 of 15 cores beside other work, four steps at a time, models compiled at -O0; 4435 s of processor time; every step passed; runs/ci_1.rst"
+spares-1,e0b0175,mdf_slice+mdf_top,spare check,,,,,,,,"make check-spares and make spares-bad-inputs (scripts of 0b9a30b) on the first release 1.3 layouts; slice 36 clusters 1.49% reach 18.4 um, top 16 clusters 1.54% reach 35.5 um; eight bad inputs of each level rejected; runs/spares_1.rst"
+slice-signoff-11,e46b2f8,mdf_slice,signoff,38.5,0,8.6,1,0,4520.6,25576,"first make signoff of release 1.3 from a fresh clone, with 36 spare clusters (576 cells); SIGNOFF PASS, 28 checks; layout identical to slice-signoff-12; runs/release_6.rst"
+top-signoff-12,e46b2f8,mdf_top,signoff,7.0,0,-0.9,,,,,"first make signoff of release 1.3; hold at FF -0.9 ps on scan_in[9] and in_data into the north cluster, 4 ends, because sign-off's port reference register moved to a row register; run stopped; runs/release_6.rst"
+top-slack-1,5dd9957,mdf_top,signoff (parasitics and slack only),7.0,0,3.2,,,,,"signoff run --only parasitics,slack in its own folder on the top with the ECO holding inputs 8 ps (top registers) and 1.5 ps (slices) early; earlier trials 5 ps every input +2.3 ps, 8 ps alone +3.0 ps; hold buffers 807; runs/release_6.rst"
+slice-layout-tied-1,5dd9957,mdf_slice,layout (clock tree),,,,,,,,"layout trial in a scratch work tree with the spare flops' clock pins tied to the cluster's TIELO; the tree builder made 295 buffers and 56 ahead of the clock gates (release 1.2: 297 and 52; release 1.3: 354 and 88); not signed off; runs/release_6.rst"
+slice-signoff-12,5dd9957,mdf_slice,signoff,38.5,0,8.6,1,0,4520.6,25576,"make signoff from a fresh clone for release 1.3, beside make test; 576 spare cells, 25000 other cells; hold buffers 2059; power 58.856 mW (spares 0.101 mW); slice tree 155.1 ps at SS; SIGNOFF PASS, 28 checks; sign-off 919 s; runs/release_6.rst"
+top-signoff-13,5dd9957,mdf_top,signoff,7.0,0,3.2,6,0,1941.9,13796,"make signoff from a fresh clone for release 1.3; 256 spare cells, 13540 other cells; ECO holds inputs early against sign-off's reference register; hold buffers 807; block power 479.13 mW; SIGNOFF PASS, 29 checks; sign-off 2049 s; runs/release_6.rst"
+flat-15,5dd9957,mdf_top+8x mdf_slice,flat timing,24.1,0,3.8,,,,,"make signoff of release 1.3; 0 of 49536 port checks over 20 ps; taps 7.2 SS, 6.5 FF; slices within 13.7 ps of the top's registers; top registers 487.6 ps SS, 393.3 TT, 343.2 FF (make clock-report, runs/clock_tree_1.3.rst); scan enable hold +33.4 SS, +0.03 FF; runs/release_6.rst"
+make-test-1,e46b2f8,mdf_slice+mdf_top,make test,,,,,,,,"make test on a clean clone beside the first make signoff of release 1.3, 4460 s; every step PASS; runs/release_6.rst"
+make-test-2,5dd9957,mdf_slice+mdf_top,make test,,,,,,,,"make test on a clean clone beside make signoff, 1041 s with the simulator models built without optimization; bench, wrap bench, random start, survivor proofs and runs all PASS; runs/release_6.rst"
