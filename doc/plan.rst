@@ -737,11 +737,12 @@ leakage is 0.6 uW a slice. The cost that counts is in the clock tree. With
 place of 297, the slice's clock network power rose from 1.885 to 2.298 mW,
 and the top's registers, which follow the slices', moved 21.6 ps later at
 SS, over release 1.3's bound on the clock arrival. A layout with the spare
-flops' clocks tied to the TIELO gave the tree builder 295 buffers. Tying
-them, or hanging each spare flop on its nearest leaf after the tree is
-built, is the choice for the next base, and an ECO that uses a tied flop
-then connects its clock pin to the nearest leaf net and accepts that leaf's
-arrival, which the tree was not balanced for.
+flops' clocks tied to the TIELO gave the tree builder 295 buffers, and its
+clock arrival was not measured in sign-off. Tying them, or hanging each
+spare flop on its nearest leaf after the tree is built, is the direction for
+a later base. An ECO that uses a tied flop must then connect its clock pin
+to the nearest leaf net and accept that leaf's arrival, which the tree was
+not balanced for.
 
 Protocol models
 ---------------
