@@ -648,22 +648,22 @@ One cluster holds 16 cells of 1.87 um2 (``spare(cells)`` in
 ``flow/slice/settings.tcl`` and ``spare_cells`` in
 ``flow/top/settings.tcl``):
 
-=======================  =====  ===========  =============================
-Cell                     Count  Area (um2)   Role
-=======================  =====  ===========  =============================
-``DFFHQNx1_ASAP7_75t_L``  2     0.583        flops
-``XOR2x2_ASAP7_75t_L``    1     0.160        gate
-``XNOR2x2_ASAP7_75t_L``   1     0.160        gate
-``NAND2x1_ASAP7_75t_L``   2     0.175        gates
-``NOR2x1_ASAP7_75t_L``    2     0.175        gates
-``AO22x1_ASAP7_75t_L``    1     0.131        gate
-``AOI21x1_ASAP7_75t_L``   1     0.117        gate
-``OAI21x1_ASAP7_75t_L``   1     0.117        gate
-``INVx1_ASAP7_75t_L``     2     0.087        gates
-``BUFx2_ASAP7_75t_L``     1     0.073        gate
-``TIELOx1_ASAP7_75t_L``   1     0.044        ties the cluster's inputs
-``TIEHIx1_ASAP7_75t_L``   1     0.044        a free logic 1
-=======================  =====  ===========  =============================
+==========================  =====  ==========  ============================
+Cell                        Count  Area (um2)  Role
+==========================  =====  ==========  ============================
+``DFFHQNx1_ASAP7_75t_L``    2      0.583       flops
+``XOR2x2_ASAP7_75t_L``      1      0.160       gate
+``XNOR2x2_ASAP7_75t_L``     1      0.160       gate
+``NAND2x1_ASAP7_75t_L``     2      0.175       gates
+``NOR2x1_ASAP7_75t_L``      2      0.175       gates
+``AO22x1_ASAP7_75t_L``      1      0.131       gate
+``AOI21x1_ASAP7_75t_L``     1      0.117       gate
+``OAI21x1_ASAP7_75t_L``     1      0.117       gate
+``INVx1_ASAP7_75t_L``       2      0.087       gates
+``BUFx2_ASAP7_75t_L``       1      0.073       gate
+``TIELOx1_ASAP7_75t_L``     1      0.044       ties the cluster's inputs
+``TIEHIx1_ASAP7_75t_L``     1      0.044       a free logic 1
+==========================  =====  ==========  ============================
 
 The cells are LVT, the flavour of the functional flops and most of the
 logic, and of drive 1 or 2. The platform's don't-use list bars the

@@ -91,3 +91,7 @@ top-signoff-13,5dd9957,mdf_top,signoff,7.0,0,3.2,6,0,1941.9,13796,"make signoff 
 flat-15,5dd9957,mdf_top+8x mdf_slice,flat timing,24.1,0,3.8,,,,,"make signoff of release 1.3; 0 of 49536 port checks over 20 ps; taps 7.2 SS, 6.5 FF; slices within 13.7 ps of the top's registers; top registers 487.6 ps SS, 393.3 TT, 343.2 FF (make clock-report, runs/clock_tree_1.3.rst); scan enable hold +33.4 SS, +0.03 FF; runs/release_6.rst"
 make-test-1,e46b2f8,mdf_slice+mdf_top,make test,,,,,,,,"make test on a clean clone beside the first make signoff of release 1.3, 4460 s; every step PASS; runs/release_6.rst"
 make-test-2,5dd9957,mdf_slice+mdf_top,make test,,,,,,,,"make test on a clean clone beside make signoff, 1041 s with the simulator models built without optimization; bench, wrap bench, random start, survivor proofs and runs all PASS; runs/release_6.rst"
+handoff-6,08f112e,mdf_slice+mdf_top,handoff,,,,,,,,"make handoff of release 1.3 on the clone of slice-signoff-12, 196 s; PASS, manifest of 61 files with the two spare tables; SDC registers -0.83/-1.21 ps (slice) and -1.13/-1.22 ps (top) from sign-off's at TT/FF, bound 2 ps; bad inputs and planted optimism rejected after make release; runs/handoff_6.rst"
+slice-release-7,08f112e,mdf_slice,signoff,38.5,0,8.6,1,0,4520.6,25576,"make release of release 1.3 after make handoff, on the clone of slice-signoff-12; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; sign-off 681 s; runs/release_6.rst"
+top-release-7,08f112e,mdf_top,signoff,7.0,0,3.2,6,0,1941.9,13796,"make release of release 1.3; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 1731 s; whole release 2710 s; runs/release_6.rst"
+ci-3,4540d78,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 529 s beside make release, every step passed; runs/release_6.rst"

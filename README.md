@@ -12,34 +12,35 @@ The top level `mdf_top` holds eight placed copies of the hardened partition
 `mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
 so the block has 48.
 
-<img src="runs/release_5_top.png" alt="Routed top level" width="160">
+<img src="runs/release_6_top.png" alt="Routed top level" width="160">
 
 ## Results
 
-The figures below come from `make signoff` at commit 0bc2575, the build of
-release 1.2 (runs/release_5.rst), unless their row names another run. Earlier
-releases' figures are in runs/make_signoff_1.rst and runs/release_4.rst, and
-each release section below gives them beside its own.
+The figures below come from `make signoff` at commit 5dd9957, the build of
+release 1.3 (runs/release_6.rst), unless their row names another run. Earlier
+releases' figures are in runs/make_signoff_1.rst, runs/release_4.rst and
+runs/release_5.rst, and each release section below gives them beside its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_5.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_5.rst |
-| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_5.rst |
-| Slice setup at SS, 888 ps, 5% OCV | no violation | +32.7 ps | runs/release_5.rst |
-| Slice hold at FF | no violation | +8.9 ps | runs/release_5.rst |
-| Top setup at SS, hold at FF | no violation | +11.3 ps and +3.5 ps | runs/release_5.rst |
-| Flat timing, whole design, both modes | no violation at SS and FF | +28.2 ps setup, +3.5 ps hold | runs/release_5.rst |
-| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_5.rst |
-| Scan enable, flat, shift period | no violation | +11.4 ps hold at FF | runs/release_5.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_6.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_6.rst |
+| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_6.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +38.5 ps | runs/release_6.rst |
+| Slice hold at FF | no violation | +8.6 ps | runs/release_6.rst |
+| Top setup at SS, hold at FF | no violation | +7.0 ps and +3.2 ps | runs/release_6.rst |
+| Flat timing, whole design, both modes | no violation at SS and FF | +24.1 ps setup, +3.8 ps hold | runs/release_6.rst |
+| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_6.rst |
+| Scan enable, flat, shift period | no violation | +0.03 ps hold at FF | runs/release_6.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
-| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_5.rst |
+| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_6.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | 16.7% of the whole block | runs/release_5.rst |
-| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.61% / 1.66% / 2.28% | runs/release_5.rst |
-| Row clock taps | within 10 ps at SS and FF | 2.5 ps and 2.5 ps | runs/release_5.rst |
+| SLVT share of cells | at most 35% | 15.6% of the whole block | runs/release_6.rst |
+| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.54% / 1.68% / 2.22% | runs/release_6.rst |
+| Row clock taps | within 10 ps at SS and FF | 7.2 ps and 6.5 ps | runs/release_6.rst |
+| Spare cells, slice / top | 1% to 2% of the cells' area, every register within 30 / 50 um of a cluster | 1.49% / 1.54%, 18.4 / 35.5 um | runs/release_6.rst |
 
 The SRAMs are timed and powered by the macro's typical view, with a 10%
 derate, and those figures are estimates. The DRC of each level ran on the
@@ -57,6 +58,7 @@ views were built, and by the commit at which `make release` ran on them.
 | 1.0.1 | 48e20a5 | 48e20a5 | runs/release_2.rst, runs/handoff_2.rst |
 | 1.1 | bc18ae9 | bc18ae9 | runs/release_4.rst, runs/handoff_4.rst; first builds in runs/release_3.rst, runs/handoff_3.rst |
 | 1.2 | 0bc2575 (layouts, sign-off), 6f8846d (hand-off) | 6f8846d | runs/release_5.rst, runs/handoff_5.rst, runs/clock_1.rst, runs/clock_2.rst, runs/slvt_1.rst |
+| 1.3 | 5dd9957 (layouts, sign-off), 08f112e (hand-off) | 08f112e | runs/release_6.rst, runs/handoff_6.rst, runs/spares_1.rst |
 
 ### Release 1.0
 
@@ -250,17 +252,80 @@ neighbouring blocks must meet. The top's registers are now clocked 466.0 ps
 after `clk` at SS and 326.7 ps at FF (Bagheria-MDF integration notes,
 Clock, which gives the measured early and late arrivals at SS, TT and FF).
 
+### Release 1.3
+
+Release 1.3 places spare cells in the base layers of both levels, as the
+base for a later metal-only fix, with the RTL, the bench, the outline, the
+pins, both modes' slice budgets and the port delays of release 1.2. Each
+level's layout flow places clusters of 16 spare cells after global
+placement (stage `5_1_spares`): two clocked flops, eleven gates, a tie cell
+that holds every input and a free constant (Bagheria-MDF plan, Spare cells).
+`make signoff` checks them on the final layouts (`make check-spares`), and
+the hand-off gives a spare table of each level (Bagheria-MDF integration
+notes, Using the spare cells).
+
+On a fresh clone with an empty `build/`, a first `make signoff` at e46b2f8
+failed the top's hold at FF by 0.9 ps. The spare flops moved the register
+that sign-off counts the top's input delays from, and the ECO stage now
+repairs the inputs' hold against a margin for it (runs/release_6.rst). On a
+new fresh clone, `make signoff` passed every step at 5dd9957 (3,798 s).
+Commit 08f112e adds the sign-off record that it wrote, and on the same clone
+`make handoff` built the views (61 files, runs/handoff_6.rst) and
+`make release` passed the release bars (2,710 s, record 17 of 17 at each
+level). `make test` passed at 5dd9957 (1,041 s).
+
+| Figure | Release 1.2 | Release 1.3 | Target |
+|---|---|---|---|
+| Slice setup at SS / hold at FF | +32.7 / +8.9 ps | +38.5 / +8.6 ps | at least +27.7 / +3.9 ps |
+| Slice hold buffers | 2,038 | 2,059 | at most 2,240 |
+| Slice placed cells, spares left out | 24,843 | 25,000 (25,576 with spares) | at most 25,340 |
+| Slice utilization with / without spares | 54.8% | 55.1% / 54.8% | given |
+| Slice power, workload, spares included | 58.4 mW | 58.9 mW | at most 59.6 mW |
+| Top setup at SS / hold at FF | +11.3 / +3.5 ps | +7.0 / +3.2 ps | at least +6.3 / +3.0 ps |
+| Top hold buffers | 770 | 807 | at most 850 |
+| Top registers, mean late clock arrival, SS | 466.0 ps | 487.6 ps | at most 471.0 ps (missed) |
+| Top registers, mean late clock arrival, FF | 326.7 ps | 343.2 ps | at most 331.7 ps (missed) |
+| Row taps, spread at SS / FF | 2.5 / 2.5 ps | 7.2 / 6.5 ps | within 10 ps |
+| Slices' registers from the top's | -4.1 to +5.5 ps | -13.7 to +2.4 ps | within 20 ps |
+| Flat, setup at SS / hold at FF, both modes | +28.2 / +3.5 ps | +24.1 / +3.8 ps | no violation |
+| Port checks more than 20 ps worse flat | 0 of 49,536 | 0 of 49,536 | none |
+| Scan enable, flat, hold at SS / FF | +49.9 / +11.4 ps | +33.4 / +0.03 ps | no violation |
+| Static drop, slice / top / both | 0.61 / 1.66 / 2.28% | 0.54 / 1.68 / 2.22% | 1% / 2% / 3% |
+| SLVT share of the block's cells | 16.7% | 15.6% | at most 35% |
+| Spare share, slice / top | none | 1.49% / 1.54% | 1% to 2% |
+| Farthest register from a whole cluster, slice / top | none | 18.4 / 35.5 um | at most 30 / 50 um |
+| Clock network power, workload | 16.891 mW | 20.284 mW | given |
+| Block cells | 211,945 | 218,404 with spares | not a target |
+
+Release 1.2's figures are from runs/release_5.rst and
+runs/clock_tree_1.2.rst, release 1.3's from runs/release_6.rst and
+runs/clock_tree_1.3.rst. The top's hold buffers by kind of end are in
+runs/release_6.rst.
+
+Two targets are missed. The spare flops hang on the clock tree, so that an
+ECO that uses one needs no clock wire, and the slice's tree builder built a
+deeper tree around them (354 buffers against 297), while the top's row trees
+carry 2 to 8 spare flops each. The top's registers, which follow the slices'
+registers, are clocked 21.6 ps later at SS and 16.5 ps later at FF than in
+release 1.2. A layout trial with the spare flops' clocks tied gave the
+slice's tree builder 295 buffers, as release 1.2; its clock arrival was not
+measured in sign-off.
+Integrators must note that the clock arrival that the neighbouring blocks
+must meet moves with it (Bagheria-MDF integration notes, Clock).
+
 ## Size
 
 The plan sized the block at about 222,000 cells: 26,000 for each slice and
 14,000 for the top. Synthesized at the frozen RTL (prefetch depth 8, the top
 of its range), a slice has 19,105 standard cells and the top 6,747, so the
 block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout,
-in release 1.2, the slice has 24,843 placed cells and the top 13,201, so the
-block has 211,945 (release 1.1: 25,431, 13,925 and 217,373). Placed cells are
+in release 1.3, the slice has 25,576 placed cells and the top 13,796, so the
+block has 218,404. Of these, 576 in each slice and 256 in the top are spare
+cells, and without them the block has 213,540 (release 1.2: 24,843, 13,201
+and 211,945; release 1.1: 25,431, 13,925 and 217,373). Placed cells are
 sign-off's count of standard cells, without fillers, taps, SRAMs and slices.
-Hold buffers are 8.2% of the slice's cells and 5.8% of the top's
-(runs/release_5.rst).
+Hold buffers are 8.1% of the slice's cells and 5.8% of the top's
+(runs/release_6.rst).
 
 ## What is open
 
@@ -283,8 +348,13 @@ records:
   remain survivors in its count, under its bars.
 - The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
   layout.
-- The top's registers are clocked 466.0 ps after `clk` at SS, 16.0 ps later
-  than the 450 ps that release 1.2 aimed at (from 594.0 ps). Sign-off's
+- Release 1.3 clocks the top's registers 487.6 ps after `clk` at SS and
+  343.2 ps at FF, over its bounds of 471.0 and 331.7 ps. The spare flops hang
+  on the clock tree, and the slice's tree builder built a deeper tree around
+  them; tying their clocks, or hanging them on the nearest leaf after the
+  tree is built, was tried in a layout only (runs/release_6.rst).
+- Release 1.2 clocked the top's registers 466.0 ps after `clk` at SS, 16.0 ps later
+  than the 450 ps that it aimed at (from 594.0 ps). Sign-off's
   extraction reads every wire at its layer's one width in the rules file, so
   a wide trunk gains nothing there. The trunk already runs the straight
   738 um from the pin to each tap, and the cells take 321.1 ps of the 463.7
@@ -296,9 +366,9 @@ records:
 - The hand-off's standalone SDC of each mode counts the port delays from
   the register that sign-off counted them from at SS. Sign-off picks its
   register at each corner afresh, and at TT and FF the SDC's register lies
-  0.65 and 0.85 ps (slice) and -0.91 and -0.07 ps (top) from sign-off's by
+  -0.83 and -1.21 ps (slice) and -1.13 and -1.22 ps (top) from sign-off's by
   mean latency, which moves every port budget by that much there
-  (runs/handoff_5.rst). The hand-off check fails beyond 2 ps (Bagheria-MDF
+  (runs/handoff_6.rst). The hand-off check fails beyond 2 ps (Bagheria-MDF
   integration notes, Liberty views).
 - The layout tool's timer counts an output's budget from the reference
   register's early clock arrival for setup and its late one for hold, where
@@ -309,13 +379,23 @@ records:
   (runs/handoff_4.rst). The layout stages still repair against the tool's
   own reading, so some of the slice's 930 hold buffers on ports pad outputs
   that sign-off reads as met; they were not counted.
-- The slice's global route ends with 2 tracks over the adjusted capacity on
-  2 gcell edges (release 1.1: 1 on 1); detailed routing ends clean
-  (runs/release_5.rst).
-- The top's worst hold at FF is +3.5 ps, on `scan_in[9]` into the north
-  cluster. Its 770 hold buffers pad mostly the `in_*` inputs on their way to
-  north cluster registers (395) and the block's `cap_in` into the
-  column-end slices (206) (runs/release_5.rst).
+- The slice's global route ends with 1 track over the adjusted capacity on
+  1 gcell edge (release 1.2: 2 on 2), and the top's with 6 on 6; detailed
+  routing ends clean in both (runs/release_6.rst).
+- The top's worst hold at FF is +3.2 ps, on `cap_in[20]` into `u_slice_0`,
+  and its worst setup at SS +7.0 ps, on `cl_tready[15]` into `u_slice_3`.
+  Its 807 hold buffers pad mostly the `in_*` inputs on their way to north
+  cluster registers (358) and the block's `cap_in` into the column-end
+  slices (166). The ECO stage holds the inputs 8 ps and 1.5 ps early in its
+  hold repair, a margin for sign-off's choice of reference register that was
+  set from one layout (runs/release_6.rst).
+- The flat scan enable pass reads +0.03 ps of hold at FF, at a north cluster
+  register's scan enable, where release 1.2 read +11.4 ps. The ECO stage does
+  not hold the scan enable early against sign-off's new reference register
+  as it does the other inputs.
+- The spare check accepts any cell output on a spare flop's clock pin, so a
+  flop behind a clock gate would pass. After a metal-only ECO the cells used
+  must leave the spare list, and no script writes that list yet.
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC, and there are no shift-mode views, so scan shift must be timed
   flat (Bagheria-MDF integration notes, Hand-off views).
@@ -338,8 +418,8 @@ gives each step's start, wall time, processor time and verdict
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst), and 72 minutes beside `make test` for release 1.2 (runs/release_5.rst) |
-| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1's first build (runs/release_3.rst), 63 minutes at its release commit (runs/release_4.rst), 66 minutes for release 1.2 beside the landing checks (runs/release_5.rst) |
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst), 72 minutes beside `make test` for release 1.2 (runs/release_5.rst), and 63 minutes beside `make test` for release 1.3 (runs/release_6.rst) |
+| `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1's first build (runs/release_3.rst), 63 minutes at its release commit (runs/release_4.rst), 66 minutes for release 1.2 beside the landing checks (runs/release_5.rst), 45 minutes for release 1.3 (runs/release_6.rst) |
 | `make handoff` | the views for chip integration in `build/handoff/`, checked against sign-off; about 4 minutes |
 | `make handoff-check-liberty`, `make handoff-bad-inputs` | after `make handoff`: a Liberty view with 3 ps of planted optimism, a whole-level session in the layout tool's timer, an SDC with another reference register and an SDC whose register is clocked 3 ps later at TT, each of which the hand-off checks must reject |
 | `make handoff-bad-sdc` | the last of those alone, from the slice's functional SDC and sign-off's TT record |
