@@ -331,8 +331,9 @@ Landing checks
 
 On a clean clone of 4540d78 with an empty ``HOME``, ``.ci/run`` passed in
 529 seconds, beside make release, with the steps side by side
-(runs/ci_1.rst). The commits after 4540d78 change records and documents
-only.
+(runs/ci_1.rst), and on a clean clone of 5715cff, the release records, in
+427 seconds with the machine to itself. The commits after 4540d78 change
+records and documents only.
 
 What was not run
 ----------------

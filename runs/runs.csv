@@ -95,3 +95,4 @@ handoff-6,08f112e,mdf_slice+mdf_top,handoff,,,,,,,,"make handoff of release 1.3 
 slice-release-7,08f112e,mdf_slice,signoff,38.5,0,8.6,1,0,4520.6,25576,"make release of release 1.3 after make handoff, on the clone of slice-signoff-12; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; sign-off 681 s; runs/release_6.rst"
 top-release-7,08f112e,mdf_top,signoff,7.0,0,3.2,6,0,1941.9,13796,"make release of release 1.3; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 1731 s; whole release 2710 s; runs/release_6.rst"
 ci-3,4540d78,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 529 s beside make release, every step passed; runs/release_6.rst"
+ci-4,5715cff,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 427 s with the machine to itself, every step passed (function-top 425 s the longest); runs/release_6.rst"
