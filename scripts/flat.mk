@@ -25,6 +25,9 @@ FLAT_CPUS ?= $(CPUS)
 # sign-off's own figures within a tenth of the flat limit wherever both exist
 FLAT_CROSS_PS ?= 2
 
+# Release 1.3 passed scan_en hold at FF with +0.03 ps, so a pass must now keep 3 ps in hand
+FLAT_SCAN_FLOOR_PS ?= 3.0
+
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)/$(corner)))
 FLAT_PORT_TABLES = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/ports.tsv)
 FLAT_ALONE_TABLES = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/slice/$(run)/port_slack.tsv)
@@ -46,11 +49,12 @@ flat-ports: $(FLAT_PORT_TABLES) $(FLAT_ALONE_TABLES)
 
 flat-scan-enable: $(FLAT_SCAN_TABLES)
 	python3 scripts/flat_scan_enable.py --flat $(FLAT_DIR)/scan_enable --corners "$(FLAT_CORNERS)" \
-		--report $(FLAT_DIR)/scan_enable.rpt
+		--floor $(FLAT_SCAN_FLOOR_PS) --report $(FLAT_DIR)/scan_enable.rpt
 
 # Plant faults in a copy of the last run's tables, each of which the checks must reject
 flat-bad-inputs:
-	python3 tests/flat/bad_inputs.py --flat $(FLAT_DIR) --signoff $(FLAT_SLICE_TIMING) --work $(FLAT_DIR)/bad_inputs
+	python3 tests/flat/bad_inputs.py --flat $(FLAT_DIR) --signoff $(FLAT_SLICE_TIMING) --scan-floor $(FLAT_SCAN_FLOOR_PS) \
+		--work $(FLAT_DIR)/bad_inputs
 
 # Drop the clock gates' test enable condition, with which the timer passes no clock edge
 # through a gate whose enable or test enable is held at 1 (the scan shift mode)

@@ -43,41 +43,41 @@ def compare(folder, signoff):
             "--report", os.path.join(folder, "flat_timing.rpt")]
 
 
-def scan_enable(folder):
+def scan_enable(folder, floor):
     return [sys.executable, "scripts/flat_scan_enable.py", "--flat", os.path.join(folder, "scan_enable"),
-            "--corners", CORNER, "--report", os.path.join(folder, "scan_enable.rpt")]
+            "--corners", CORNER, "--floor", str(floor), "--report", os.path.join(folder, "scan_enable.rpt")]
 
 
-def heal_scan_enable(folder):
-    """Give every scan enable check a positive slack, so that the copy passes before a plant."""
+def heal_scan_enable(folder, floor):
+    """Raise every scan enable slack to the floor, so that the copy passes before a plant."""
     def change(number, line):
         fields = line.split("\t")
-        if number and float(fields[5]) < 0:
-            fields[4], fields[5] = "0", "1.0"
+        if number and fields[5] and float(fields[5]) < floor:
+            fields[4], fields[5] = "0", f"{floor:.6f}"
         return "\t".join(fields)
     edit(os.path.join(folder, "scan_enable", CORNER, "scan_enable.tsv"), change)
 
 
-def plant_design_negative(folder):
+def plant_design_negative(folder, floor):
     path = os.path.join(folder, MODE, CORNER, "worst.tsv")
     edit(path, lambda number, line: set_field(line, 2, "-0.7") if line.startswith("min\t") else line)
 
 
-def drop_hold_section(folder):
+def drop_hold_section(folder, floor):
     path = os.path.join(folder, MODE, CORNER, "worst.tsv")
     edit(path, lambda number, line: None if line.startswith("min\t") else line)
 
 
-def garble_design_slack(folder):
+def garble_design_slack(folder, floor):
     path = os.path.join(folder, MODE, CORNER, "worst.tsv")
     edit(path, lambda number, line: set_field(line, 2, "nan") if line.startswith("max\t") else line)
 
 
-def remove_design_table(folder):
+def remove_design_table(folder, floor):
     os.remove(os.path.join(folder, MODE, CORNER, "worst.tsv"))
 
 
-def shift_alone_figure(folder):
+def shift_alone_figure(folder, floor):
     """Move one output's slice-alone setup slack by 3 ps, beyond the 2 ps tolerance."""
     path = os.path.join(folder, "slice", MODE, CORNER, "port_slack.tsv")
     def change(number, line):
@@ -88,19 +88,19 @@ def shift_alone_figure(folder):
     edit(path, change)
 
 
-def plant_scan_negative(folder):
-    heal_scan_enable(folder)
+def plant_scan_negative(folder, floor):
+    heal_scan_enable(folder, floor)
     path = os.path.join(folder, "scan_enable", CORNER, "scan_enable.tsv")
     edit(path, lambda number, line: set_field(set_field(line, 5, "-2.5"), 4, "1")
          if line.startswith("clock_gate\tmax") else line)
 
 
-def remove_scan_table(folder):
+def remove_scan_table(folder, floor):
     os.remove(os.path.join(folder, "scan_enable", CORNER, "scan_enable.tsv"))
 
 
-def remove_scan_pins(folder):
-    heal_scan_enable(folder)
+def remove_scan_pins(folder, floor):
+    heal_scan_enable(folder, floor)
     path = os.path.join(folder, "scan_enable", CORNER, "scan_enable.tsv")
     def change(number, line):
         if not line.startswith("clock_gate\t"):
@@ -120,7 +120,7 @@ CASES = [
     ("no design table", remove_design_table, "compare", 1, "no worst path table"),
     ("slice-alone figure 3 ps off the sign-off", shift_alone_figure, "compare", 1,
      "1 slice-alone figures more than 2 ps from the sign-off"),
-    ("scan enable copy with positive slack", heal_scan_enable, "scan", 0, "scan enable: PASS"),
+    ("scan enable copy raised to the floor", heal_scan_enable, "scan", 0, "scan enable: PASS"),
     ("negative setup at a clock gate's test enable", plant_scan_negative, "scan", 1,
      "clock_gate setup: 1 pins with negative slack"),
     ("no clock gate test enable found", remove_scan_pins, "scan", 1, "no enable pin found"),
@@ -132,6 +132,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", required=True, help="a finished flat run, whose tables are copied")
     parser.add_argument("--signoff", required=True, help="the slice sign-off's timing folder")
+    parser.add_argument("--scan-floor", type=float, required=True, help="least scan enable slack in ps")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -141,8 +142,8 @@ def main():
         print(f"bad inputs: {name}")
         copy_flat(args.flat, folder)
         if plant:
-            plant(folder)
-        command = compare(folder, args.signoff) if checker == "compare" else scan_enable(folder)
+            plant(folder, args.scan_floor)
+        command = compare(folder, args.signoff) if checker == "compare" else scan_enable(folder, args.scan_floor)
         result = subprocess.run(command, capture_output=True, text=True)
         output = result.stdout + result.stderr
         found = text in output
