@@ -39,7 +39,8 @@ FLAT_SESSION = FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_PARASITICS=$(FLAT_PARASITICS) F
 	FLAT_TOP_TIMING=$(FLAT_TOP_TIMING) FLAT_SLICE_TIMING=$(FLAT_SLICE_TIMING)
 FLAT_SCRIPTS = scripts/flat_design.tcl scripts/flat_libraries.tcl scripts/flat_reference.tcl
 
-.PHONY: flat-timing flat-ports flat-scan-enable flat-bad-inputs flat-estimate flat-timing-placed FORCE
+.PHONY: flat-timing flat-ports flat-scan-enable flat-bad-inputs flat-scan-enable-bad-inputs flat-estimate \
+	flat-timing-placed FORCE
 flat-timing: flat-ports flat-scan-enable
 
 flat-ports: $(FLAT_PORT_TABLES) $(FLAT_ALONE_TABLES)
@@ -55,6 +56,11 @@ flat-scan-enable: $(FLAT_SCAN_TABLES)
 flat-bad-inputs:
 	python3 tests/flat/bad_inputs.py --flat $(FLAT_DIR) --signoff $(FLAT_SLICE_TIMING) --scan-floor $(FLAT_SCAN_FLOOR_PS) \
 		--work $(FLAT_DIR)/bad_inputs
+
+# The scan enable floor on release 1.3's tables and on planted copies, with no flat run needed
+flat-scan-enable-bad-inputs:
+	python3 tests/flat/scan_enable_floor.py --tables tests/cases/flat_scan_enable/release_1.3 \
+		--floor $(FLAT_SCAN_FLOOR_PS) --work $(FLAT_DIR)/scan_enable_bad_inputs
 
 # Drop the clock gates' test enable condition, with which the timer passes no clock edge
 # through a gate whose enable or test enable is held at 1 (the scan shift mode)
