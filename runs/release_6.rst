@@ -5,7 +5,7 @@ Release 1.3 places spare cells in the base layers of both levels, so that a
 later fix can be made in the metal layers alone (Bagheria-MDF plan, section
 Spare cells). The RTL (prefetch depth 8), the bench, the outline, the pins,
 both modes' slice budgets (functional version 2, shift version 3) and the
-block's port delays are those of release 1.2. It was built on one fresh clone
+block's port delays are those of release 1.2. It was built on fresh clones
 with an empty ``build/``, in this order:
 
 ==============================  =========  ============  =====================================
@@ -21,13 +21,12 @@ Run                             Commit     Seconds       Result
 
 The second make signoff ran on a new clone of 5dd9957, and the hand-off and
 the release on the same clone at 08f112e, which adds only the
-``runs/signoff.csv`` that make signoff wrote. The two bad-input targets of
-the hand-off ran after make release, because a sign-off run empties its
-output folder and the targets read the sign-off's parasitics. ``make test``
-passed on a clean clone of 5dd9957 in 1,041 seconds, beside make signoff,
-and on a clean clone of e46b2f8 in 4,460 seconds, before the simulator's
-models were built without optimization.
-The tools had the versions that tools/README.rst gives.
+``runs/signoff.csv`` that make signoff wrote. The hand-off's bad-input targets
+ran after make release, because a sign-off run empties its output folder, and
+``make handoff`` then passed again on the same clone. ``make test`` passed on
+a clean clone of 5dd9957 in 1,041 seconds, beside make signoff, and on one of
+e46b2f8 in 4,460 seconds, before the simulator's models were built without
+optimization. The tools had the versions that tools/README.rst gives.
 
 .. image:: release_6_top.png
    :width: 160
@@ -38,26 +37,25 @@ The tools had the versions that tools/README.rst gives.
 The first make signoff
 ----------------------
 
-The first make signoff, on a fresh clone of e46b2f8, built both layouts and
-passed the slice's sign-off, and the top's failed on hold at FF::
+The first make signoff built both layouts and passed the slice, and the top
+failed on hold at FF::
 
    FAIL  slack        34 of 36 items passed, 1021 s
            fail hold/func/FF: -0.000903 ns (at least 0), scan_in[9] to u_status.st_data[7]$_DFFE_PP_/SI;
            4 of 7758 endpoints miss, by 0.001998 ns in all
 
-The ECO stage had left 5 ps of hold on these paths in its own timer. Sign-off
-counts the top's input delays from the register whose clock arrival lies
-nearest the mean of all the top's registers, and with the 32 spare flops on
+Sign-off counts the top's input delays from the register whose clock arrival
+lies nearest the mean of all the top's registers. With the 32 spare flops on
 the tree it picked ``u_broadcast.u_row_1.bc_data[1]`` at FF, a row register
-clocked 299.8 ps after ``clk`` (release 1.2: ``u_broadcast.stage_tick_data[4]``
-in the north cluster). The inputs into the north cluster then read 6 to 8 ps
-worse in sign-off than in the ECO stage. Commit 5dd9957 holds those inputs
-8 ps early, and the inputs into the slices 1.5 ps early, through the ECO's
-hold repair and its buffer swaps (``eco_input_hold_margin`` and
-``eco_slice_input_hold_margin`` in ``flow/top/settings.tcl``). Three trial
-settings were timed with ``signoff run --only parasitics,slack`` in an
-output folder of their own, each on the top's layout rebuilt from the same
-placement:
+clocked 299.8 ps after ``clk`` (release 1.2:
+``u_broadcast.stage_tick_data[4]`` in the north cluster). The ECO stage had
+left 5 ps of hold on these paths in its own timer, and the inputs into the
+north cluster read 6 to 8 ps worse in sign-off. Commit 5dd9957 holds those
+inputs 8 ps early, and the inputs into the slices 1.5 ps early, in the ECO's
+hold repair and buffer swaps (``eco_input_hold_margin`` and
+``eco_slice_input_hold_margin`` in ``flow/top/settings.tcl``). Each trial was
+timed with ``signoff run --only parasitics,slack`` in its own output folder,
+on the top rebuilt from the same placement:
 
 ===========================================  ============  ============  ============
 Inputs early (top registers / slices)        Hold at FF    Setup at SS   Hold buffers
@@ -68,11 +66,9 @@ none (e46b2f8, whole sign-off)               -0.9 ps       +7.0 ps       771
 8 ps / 1.5 ps, through the swaps (5dd9957)   +3.2 ps       +7.0 ps       807
 ===========================================  ============  ============  ============
 
-With 8 ps alone the worst hold moved to ``cl_tready[9]`` into ``u_slice_2``
-at +2.96 ps, and the 1.5 ps on the slices' inputs kept more of it through
-the buffer swaps without a hold buffer more. The slice, the top's layout up
-to the ECO stage and all of the slice's figures are the same in both make
-signoff runs.
+With 8 ps alone the worst hold was ``cl_tready[9]`` into ``u_slice_2`` at
++2.96 ps. The slice, the top's layout up to the ECO stage and all of the
+slice's figures are the same in both make signoff runs.
 
 Targets
 -------
@@ -86,7 +82,7 @@ Slice setup at SS                                  +32.7 ps        +38.5 ps     
 Slice hold at FF                                   +8.9 ps         +8.6 ps         at least +3.9 ps     yes
 Slice hold buffers                                 2,038           2,059           at most 2,240        yes
 Slice placed cells, spares left out                24,843          25,000          at most 25,340       yes
-Slice placed cells with spares                     24,843          25,576          given                
+Slice placed cells with spares                     24,843          25,576          given
 Slice cell area with / without spares              4,440.1 um2     4,520.6 /       given
                                                                    4,453.4 um2
 Slice utilization with / without spares            54.8%           55.1% / 54.8%   given
@@ -124,42 +120,57 @@ the sign-off records of both levels, ``make clock-report``
 ``make check-spares``. Placed cells are sign-off's count of standard cells,
 without fillers, taps, SRAMs and slices, and hold buffers are the instances
 named ``hold`` and a number in each level's final netlist. Utilization is
-that of the routed slice in ``make check-shares`` (cells, taps and SRAMs
-over the rows' outline), release 1.2's from make signoff at 0bc2575.
+that of the routed slice in ``make check-shares`` (cells, taps and SRAMs over
+the rows' outline), release 1.2's from make signoff at 0bc2575.
 
-Two targets are missed: the mean late clock arrival at the top's registers
-is 16.6 ps over its bound at SS and 11.5 ps over at FF.
+make signoff::
 
-Clock arrival
--------------
+   SIGNOFF PASS mdf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mdf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat: PASS 0 path groups with negative slack, 49536 port checks (49528 against the sign-off's figure,
+   8 against the slice alone), 0 more than 20 ps worse than the slice's own, 0 unchecked, 0 slice-alone
+   figures more than 2 ps from the sign-off, 0 runs without data (parasitics extracted, clocks propagated)
+   clocks: SS: row taps 311.6 309.6 307.5 304.4 ps, spread 7.2 ps (limit 10)
+   clocks: SS: worst slice register offset 13.7 ps (limit 20)
+   clocks: FF: row taps 227.4 225.7 223.7 220.9 ps, spread 6.5 ps (limit 10)
+   clocks: FF: worst slice register offset 5.8 ps (limit 20)
+   PASS  clocks: row taps and slice register alignment
 
-The spare flops hang on the clock tree of their level, so that an ECO that
-uses one needs no clock wire. In the slice the tree builder then built a
-deeper tree: 354 buffers against 297 in release 1.2, and 88 buffers ahead of
-the clock gates against 52 (the layout's ``7_clock_tree`` log and
-``reports/7_clock_tree.cts.rpt``). The slice's tree grew from 150.8 to
-155.1 ps at SS and its clock power from 1.885 to 2.298 mW a slice. At the
-top the row taps came 304.4 to 311.6 ps after the pin at SS, against 298.1
-to 300.6 ps, and spread 7.2 ps, because the row trees carry 2 to 8 spare
-flops each (runs/clock_tree_1.3.rst). The top's registers are aligned with
-the slices' registers by the ECO stage, so they follow them to 487.6 ps.
+make release::
 
-A layout trial with the spare flops' clock pins tied to the cluster's TIELO
-in place of the clock (the same flow in a scratch work tree, layout only,
-no sign-off) gave the slice's tree builder 295 buffers and 56 ahead of the
-clock gates, as release 1.2, and its layout ended at +15.5 ps of setup and
-+4.1 ps of hold in the layout tool's timer (against +8.1 and +4.1 ps). Its
-clock arrival was not measured: the layout tool's latency report gives only
-the earliest and latest sink, 112.0 and 183.9 ps at SS against 115.7 and
-162.3 ps with the spare flops on the tree. Whether tying the clocks, or
-hanging each spare flop on its nearest leaf after the tree is built, gives
-back the 21.6 ps by which the top's registers moved at SS was not timed in
-sign-off in this release.
+   SIGNOFF PASS mdf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mdf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s        (each level)
 
-Spare cells
------------
+The flat run's worst setup is +24.1 ps at SS (``st_ready`` to
+``u_status.reserved[3]``), and its worst hold +3.8 ps at FF
+(``u_broadcast.u_row_0.return_rdata[30]`` to ``u_broadcast.north_rdata[30]``),
+in both modes. The top's worst setup at SS is +7.0 ps on ``cl_tready[15]``
+into ``u_slice_3``, and its worst hold at FF +3.2 ps on ``cap_in[20]`` into
+``u_slice_0``. The scan enable pass reads +0.03 ps of hold at FF, at
+``u_status.memory[7][4]/SE``, with almost nothing in hand. The ECO stage left
+11.1 ps there in its own timer, and the scan enable, which the stage holds
+6 ps early on its own, was not among the inputs held early against
+sign-off's new reference register.
 
-``make check-spares`` on the final DEFs::
+Two targets are missed: the mean late clock arrival at the top's registers is
+16.6 ps over its bound at SS and 11.5 ps over at FF. The spare flops hang on
+the clock tree, so that an ECO that uses one needs no clock wire, and the
+slice's tree builder then built 354 buffers against 297, 88 of them ahead of
+the clock gates against 52. The slice's tree grew from 150.8 to 155.1 ps at SS
+and its clock power from 1.885 to 2.298 mW a slice. The top's row taps came
+304.4 to 311.6 ps after the pin at SS, against 298.1 to 300.6 ps, because the
+row trees carry 2 to 8 spare flops each, and the top's registers follow the
+slices' to 487.6 ps, 21.6 ps later than in release 1.2. A layout trial with
+the spare flops' clock pins tied to the cluster's TIELO (layout only, no
+sign-off) gave the tree builder 295 buffers and 56 ahead of the gates, and
+ended at +15.5 ps of setup and +4.1 ps of hold in the layout tool's timer
+(against +8.1 and +4.1 ps). Its clock arrival was not measured.
+
+Spare cells, SLVT and hold buffers
+----------------------------------
+
+``make check-spares`` and ``make check-shares`` in make signoff::
 
    spares: 36 clusters, 36 complete
    spares: gate 432, flop 72, tie 36, constant 36 (576 cells)
@@ -172,36 +183,23 @@ Spare cells
    spares: area 29.86 um2 over 1941.9 um2 of standard cells, share 1.54% (target 1 to 2%)
    spares: worst register reach 35.5 um (at most 50), u_ingress.skid_data\[15\]$_DFFE_PP_ to cluster 5; 2517 of 2517 registers within reach
    spares: PASS
+   pass  mdf_slice: SLVT 4017 of 25576 cells, 15.7% (at most 35%)
+   mdf_slice: 576 spare cells of 67.2 um2, 25000 other cells, utilization 54.8% without the spares
+   pass  mdf_top: SLVT 1988 of 13796 cells, 14.4% (at most 35%)
+   pass  mdf_top with its blocks: SLVT 34124 of 218404 cells, 15.6% (at most 35%)
 
-The check was shown failing on eight bad inputs of each level in
-runs/spares_1.rst. The spare cells themselves draw 0.101 mW in a slice and
-0.044 mW in the top on the workload at TT, nearly all of it in the flops'
-clock pins (0.100 mW a slice), with 0.6 uW of leakage a slice (sign-off's
-``power/instances.tsv``). The clock tree's extra buffers are counted in the
-clock network power above. The spare clusters over each floorplan:
+The spare check was shown failing on eight bad inputs of each level in
+runs/spares_1.rst. The spare cells draw 0.101 mW in a slice and 0.044 mW in
+the top on the workload at TT, nearly all in the flops' clock pins (0.100 mW
+a slice), with 0.6 uW of leakage a slice (sign-off's
+``power/instances.tsv``). Release 1.2's SLVT shares were 16.9%, 13.6% and
+16.7% (runs/slvt_1.rst). The spare clusters over each floorplan:
 
 .. image:: release_6_spares_top.png
    :width: 160
 
 .. image:: release_6_spares_slice.png
    :width: 240
-
-SLVT share
-----------
-
-``make check-shares`` in make signoff::
-
-   pass  mdf_slice: SLVT 4017 of 25576 cells, 15.7% (at most 35%)
-   mdf_slice: 576 spare cells of 67.2 um2, 25000 other cells, utilization 54.8% without the spares
-   pass  mdf_top: SLVT 1988 of 13796 cells, 14.4% (at most 35%)
-   pass  mdf_top with its blocks: SLVT 34124 of 218404 cells, 15.6% (at most 35%)
-
-Release 1.2's lines are in runs/slvt_1.rst (16.9%, 13.6% and 16.7%). The
-spares are LVT, and the slice's clock tree stage ended with 1,990 SLVT cells
-against 2,628 in release 1.2.
-
-Hold buffers by kind of end
----------------------------
 
 ``make top-hold-census`` on the top's sign-off netlist:
 
@@ -224,116 +222,30 @@ By start, 358 pad paths from the ``in_*`` inputs, 166 from ``cap_in``, 49
 from ``scan_en`` and 11 from ``scan_in``. The 94 more pads on the north
 cluster registers' D pins are the inputs held early in the ECO stage.
 
-Delay cells
------------
+Run times
+---------
 
-``make delay-cells`` is a step of make signoff from this release on::
+==================================  ============  ============
+Figure                              Slice         Top
+==================================  ============  ============
+Sign-off in make signoff, seconds   919           2,049
+Sign-off in make release, seconds   681           1,731
+Setup, SS                           +38.5 ps      +7.0 ps
+Hold, FF                            +8.6 ps       +3.2 ps
+Static drop                         0.54%         1.68%
+Power, typical                      58.9 mW       479.1 mW
+Record check in make release        17 of 17      17 of 17
+==================================  ============  ============
 
-   delay cells: 1554 HB cells in mdf_slice
-   delay cells: SS: load at most 14.87 fF (hold7462), input slew at most 136.5 ps (hold6954), output slew at most 275.5 ps (hold7462)
-   delay cells: FF: load at most 14.87 fF (hold7462), input slew at most 73.3 ps (rebuffer9457), output slew at most 126.9 ps (hold7462)
-   delay cells: PASS within the tables (23.04 fF, 320 ps)
-
-make signoff
-------------
-
-========================  =========  =======
-Step                      Seconds    Verdict
-========================  =========  =======
-synthesis                 5          PASS
-slice layout              216        PASS
-top layout                253        PASS
-slice sign-off            919        PASS
-top sign-off              2,049      PASS
-flat timing               208        PASS
-clock tree report         52         PASS
-slice floorplan check     1          PASS
-slice routed scan check   7          PASS
-top floorplan check       2          PASS
-slice scan shift          3          PASS
-top scan shift            15         PASS
-four-state reset          0          PASS
-cell shares               5          PASS
-spare cells               7          PASS
-delay cells               54         PASS
-top hold census           1          PASS
-IR drop split             1          PASS
-taps and clock alignment  0          PASS
-========================  =========  =======
-
-::
-
-   SIGNOFF PASS mdf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS mdf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   flat: PASS 0 path groups with negative slack, 49536 port checks (49528 against the sign-off's figure,
-   8 against the slice alone), 0 more than 20 ps worse than the slice's own, 0 unchecked, 0 slice-alone
-   figures more than 2 ps from the sign-off, 0 runs without data (parasitics extracted, clocks propagated)
-   clocks: SS: row taps 311.6 309.6 307.5 304.4 ps, spread 7.2 ps (limit 10)
-   clocks: SS: worst slice register offset 13.7 ps (limit 20)
-   clocks: FF: row taps 227.4 225.7 223.7 220.9 ps, spread 6.5 ps (limit 10)
-   clocks: FF: worst slice register offset 5.8 ps (limit 20)
-   PASS  clocks: row taps and slice register alignment
-
-The flat run's worst setup is +24.1 ps at SS (``st_ready`` to
-``u_status.reserved[3]``), and its worst hold +3.8 ps at FF
-(``u_broadcast.u_row_0.return_rdata[30]`` to ``u_broadcast.north_rdata[30]``),
-in both modes. The scan enable pass reads +0.03 ps of hold at FF, at
-``u_status.memory[7][4]/SE``, against +11.4 ps in release 1.2. It passes, with
-almost nothing in hand. The ECO stage left 11.1 ps there in its own timer at
-the constraints' delay (``eco: scan enable hold at the constraints' delay``),
-and the scan enable, which the stage holds 6 ps early on its own, was not
-among the inputs held early against sign-off's new reference register.
-
-The top's worst setup at SS is +7.0 ps on ``cl_tready[15]`` into
-``u_slice_3``, and its worst hold at FF +3.2 ps on ``cap_in[20]`` into
-``u_slice_0``.
-
-make handoff
-------------
-
-``make handoff`` passed with a manifest of 61 files naming 08f112e, the 59
-of release 1.2 and the two spare tables (runs/handoff_6.rst).
-
-make release
-------------
-
-``make release`` reran every step with the sign-off command's ``--release``
-after the hand-off. The synthesis and layout steps found their inputs
-unchanged and ran nothing, so each sign-off judged the layouts that make
-signoff had built, against the figures that its ``--record`` had written::
-
-   SIGNOFF PASS mdf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS mdf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   PASS  record       17 of 17 items passed, 0 s        (each level)
-
-==============================  ============  ============
-Figure                          Slice         Top
-==============================  ============  ============
-Sign-off, seconds               681           1,731
-Setup, SS                       +38.5 ps      +7.0 ps
-Hold, FF                        +8.6 ps       +3.2 ps
-Static drop                     0.54%         1.68%
-Power, typical                  58.9 mW       479.1 mW
-Record check                    17 of 17      17 of 17
-==============================  ============  ============
-
-The flat run (173 s), the clock tree report, the spare check, the delay-cell
-report, the top's hold census and the project's other checks passed again
-with the figures of make signoff. The slice's mutant survivors are those of
-release 1.2 (the capture stage's ``cap_out[0]`` inversion, caught only by
-the slice's extra bench, and the counter bits that the wrap bench kills).
-The hand-off's two bad-input targets ran after make release, rebuilt the
-views from the release run's parasitics, and ``make handoff`` then passed
-again on the same clone.
-
-Landing checks
---------------
-
-On a clean clone of 4540d78 with an empty ``HOME``, ``.ci/run`` passed in
-529 seconds, beside make release, with the steps side by side
-(runs/ci_1.rst), and on a clean clone of 5715cff, the release records, in
-427 seconds with the machine to itself. The commits after 4540d78 change
-records and documents only.
+The flat run took 208 s in make signoff and 173 s in make release. Every other
+step of make signoff took under a minute but the layouts (216 s and 253 s),
+the clock tree report (52 s) and the delay cells (54 s). In make release the
+synthesis and layout steps found their inputs unchanged and ran nothing, so
+each sign-off judged the layouts of make signoff against the figures that its
+``--record`` had written. On a clean clone of 4540d78 with an empty ``HOME``,
+``.ci/run`` passed in 529 seconds beside make release (runs/ci_1.rst), and on
+one of 5715cff in 427 seconds with the machine to itself. The commits after
+4540d78 change records and documents only.
 
 What was not run
 ----------------
