@@ -392,7 +392,9 @@ records:
 - The flat scan enable pass reads +0.03 ps of hold at FF, at a north cluster
   register's scan enable, where release 1.2 read +11.4 ps. The ECO stage does
   not hold the scan enable early against sign-off's new reference register
-  as it does the other inputs.
+  as it does the other inputs. The flat check now fails under +3.0 ps
+  (commit 2d5345c), so release 1.3's layouts no longer pass the flat timing
+  step of `make signoff` (runs/flat_4.rst).
 - The spare check accepts any cell output on a spare flop's clock pin, so a
   flop behind a clock gate would pass. After a metal-only ECO the cells used
   must leave the spare list, and no script writes that list yet.
@@ -427,7 +429,9 @@ gives each step's start, wall time, processor time and verdict
 | `make bench` | every bench run in the simulator |
 | `make slice`, `make top` | each level to GDS |
 | `make slice-check`, `make slice-check-routed` | the slice's floorplan and scan targets on the placed layout, and the routed layout's chains against the placed ones; `make slice-check-bad-inputs` shows the second rejecting bad layouts |
-| `make flat-timing` | flat timing of both levels from the sign-off outputs |
+| `make flat-timing` | flat timing of both levels from the sign-off outputs, failing where the scan enable's setup or hold slack at SS or FF is under +3.0 ps |
+| `make flat-bad-inputs` | planted faults in a copy of the last flat run's tables, which the flat checks must reject |
+| `make flat-scan-enable-bad-inputs` | release 1.3's scan enable tables and six planted copies against the floor, with no flat run (runs/flat_4.rst) |
 | `make clock-report` | the clock arrival, stages, wires and power of both levels' trees at SS, TT and FF, from the sign-off outputs, in `build/clock/clock_tree.rst`; make signoff runs it |
 | `make check-spares`, `make spares-bad-inputs`, `make spare-pictures` | after the layouts: each level's spare cells against its spare list, eight bad inputs of each level that the check must reject, and the clusters drawn over each floorplan (runs/spares_1.rst) |
 | `make top-hold-census`, `make delay-cells` | the top's hold buffers by the path that each pads, and the slice's delay cells' loads and slews against their tables, in `build/checks/` |
