@@ -41,7 +41,8 @@ HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/mdf_slice,.odb .gds .lef .v \
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/mdf_top,.odb .gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
-.PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty handoff-bad-inputs handoff-bad-sdc FORCE
+.PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty handoff-bad-inputs handoff-bad-sdc \
+	handoff-figures FORCE
 
 handoff: handoff-views handoff-copies
 	$(handoff_check_steps)
@@ -345,5 +346,12 @@ handoff-bad-sdc:
 		--corner TT --signoff-timing $(HANDOFF_BAD_SDC)/sta.TT.tsv; then \
 		echo "handoff: the SDC passed with its register moved"; exit 1; fi
 	@echo "handoff: the SDC was rejected with its register moved"
+
+# Write the integration notes' hand-off figures from a finished hand-off. It depends on
+# nothing, so that it never rebuilds the views: run it after make handoff.
+HANDOFF_FIGURES ?= doc/handoff_figures.rst
+
+handoff-figures:
+	@python3 scripts/handoff_figures.py --handoff $(HANDOFF_DIR) --out $(HANDOFF_FIGURES)
 
 FORCE:
