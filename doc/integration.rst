@@ -297,10 +297,9 @@ Chains     Through                 Length (flops)
 The scan shift simulation of ``make signoff`` shifted every chain of both
 levels on their final netlists with no mismatch (runs/release_5.rst).
 The sign-off's shift mode holds ``scan_en`` at 1, so the flat timing times
-its own distribution with ``scan_en`` free at the shift period: from the pin
-to all 59,029 scan flops and 428 clock gates, the worst setup slack is
-+2,964.6 ps at SS and the worst hold slack +11.4 ps at FF, within the port
-budget of the shift mode (runs/release_5.rst).
+its own distribution with ``scan_en`` free at the shift period, from the pin
+to every scan flop and clock gate. Its worst slack at SS and FF is given in
+section Hand-off figures.
 
 Power
 -----
@@ -355,8 +354,8 @@ Hand-off views
 folder for each level, and fails on any view that is missing or empty. Its
 ``manifest.tsv`` names the commit it was built at and gives each file's size,
 sha256 and the command that made it (runs/handoff_4.rst). It refuses a
-checkout with uncommitted changes. Release 1.3 adds the two spare cell tables
-to the 59 files of release 1.2 (runs/handoff_5.rst).
+checkout with uncommitted changes. Section Hand-off figures gives the number
+of files and the main figures of each view, read from the hand-off itself.
 
 ==========================================  =======  ==============================================
 View                                        Level    Notes
@@ -398,25 +397,13 @@ against the sign-off of the same corner, port by port. No view may read a
 port better than sign-off by more than 1 ps, for setup or hold. The Liberty
 pin gives a port net as one lumped capacitance, so the driving cell ahead of
 a view is slower than ahead of the routed net, whose resistance hides part
-of the load. Input hold then reads better in the view than in sign-off, by
-up to 9.9 ps on the slice's long ``cap_in`` nets (24 fF) and 4.7 ps on the
-top's ``scan_in`` nets (runs/handoff_5.rst). The views' generator times each raw view against
-sign-off and moves every port check that reads better than sign-off less
-0.5 ps by the difference: the setup and hold tables of inputs, and the
-clock-to-output tables of outputs. The figures below are from
-runs/handoff_5.rst, as view minus sign-off, so a negative figure is
-pessimistic.
-
-=================================  ======  ===============  ===============  ===============  ===============
-View                               Corner  Input setup      Input hold       Output setup     Output hold
-=================================  ======  ===============  ===============  ===============  ===============
-hand-off ``mdf_slice``             SS      -11.2 to -0.5    -4.9 to -0.5     -2.7 to -2.2     -0.5
-                                   FF      -6.4 to -0.5     -3.1 to -0.5     -2.8 to -2.4     -0.5
-``mdf_top``                        SS      -4.8 to -0.5     -5.3 to -0.5     -1.1 to -0.5     -0.5
-                                   FF      -3.4 to -0.5     -0.5             -0.9 to -0.5     -0.5
-slice views the top was closed on  SS      -60.4 to -9.1    -49.7 to -5.9    -50.1 to -6.4    -75.8 to -8.5
-                                   FF      -39.0 to -5.9    -33.7 to -4.7    -25.2 to -4.7    -63.1 to -7.6
-=================================  ======  ===============  ===============  ===============  ===============
+of the load. Input hold then reads better in the raw view than in sign-off,
+most on the slice's long ``cap_in`` nets and the top's ``scan_in`` nets.
+The views' generator times each raw view against sign-off and moves every
+port check that reads better than sign-off less 0.5 ps by the difference:
+the setup and hold tables of inputs, and the clock-to-output tables of
+outputs. Section Hand-off figures gives each view against sign-off at every
+corner after these margins, and the margins themselves.
 
 The margins hold for the driving cell and load of the level's SDC
 (``BUFx4_ASAP7_75t_L``). A weaker driver on a long input net widens the
@@ -426,7 +413,8 @@ There are two sets of slice views. The hand-off's ``mdf_slice`` views are
 written from the slice's sign-off parasitics and are the ones you should
 use. The flow's own views (``build/mdf_top/layout/slice/``), which the top
 was closed and signed off with, carry the placer's aim at sign-off, which
-counts crosstalk on long wires, and read 4 to 76 ps pessimistic. The top's
+counts crosstalk on long wires, and read pessimistic by the amounts that
+section Hand-off figures gives. The top's
 views are written with those flow views, since they are what the top's
 sign-off read. The hand-off check times both sets against the slice's
 sign-off.
@@ -448,17 +436,12 @@ time the block's ports against a reference register, check which arrival
 your timer takes.
 
 The standalone SDCs count every port delay from the clock arrival at the
-register that the level's sign-off counted them from at SS: the slice's
-``u_cursor_2.slots[6].entry[90]`` and the top's
-``u_broadcast.stage_cfg_wdata[13]``, in both modes. Sign-off picks its
-register at each corner afresh (the slice's
-``u_cursor_1.slots[4].entry[70]`` at TT and ``u_cursor_3.slots[5].entry[90]``
-at FF, the top's ``u_broadcast.u_row_1.return_valid`` and
-``u_broadcast.stage_tick_data[4]``). By mean clock latency in sign-off's own
-record, the SDC's register lies +0.65 ps (TT) and +0.85 ps (FF) from
-sign-off's in the slice, and -0.91 ps and -0.07 ps in the top, and every
-port budget of the level moves by that much when you time it at TT or FF
-with the standalone SDC (runs/handoff_5.rst). The hand-off check fails when
+register that the level's sign-off counted them from at SS, in both modes.
+Sign-off picks its register at each corner afresh, so at TT and FF the SDC's
+register lies a little away from sign-off's by mean clock latency, and every
+port budget of the level moves by that distance when you time it at TT or FF
+with the standalone SDC. Section Hand-off figures names the registers and
+gives the distances. The hand-off check fails when
 that distance is over 2 ps at TT or FF. This is the tolerance that the check
 gives its own whole-level session against sign-off's record, and a tenth of
 the 20 ps flat correlation limit. Release 1.1 measured at most 1.54 ps.
@@ -474,16 +457,12 @@ Scan shift
 ~~~~~~~~~~
 
 There are no shift-mode Liberty views. You must time scan shift flat, with
-both levels' netlists and parasitics, as ``make flat-timing`` does. ``make
-signoff`` of release 1.3 gave these flat shift-mode figures
-(runs/release_6.rst).
+both levels' netlists and parasitics, as ``make flat-timing`` does. The flat
+run's worst slack in the shift mode is given beside that of the functional
+mode in section Hand-off figures, read from the copies of its reports in the
+hand-off's ``flat/`` folder.
 
-======  ============  ===========  ================================================
-Corner  Setup (ps)    Hold (ps)    Worst hold path
-======  ============  ===========  ================================================
-SS      +5,567.2      +24.8        ``u_slice_5`` ``cap_out[85]`` to ``cap_out[86]/SI``
-FF      +5,752.3      +3.8         ``u_row_0.return_rdata[30]`` to ``north_rdata[30]/D``
-======  ============  ===========  ================================================
+.. include:: handoff_figures.rst
 
 Using the spare cells
 ---------------------
@@ -588,8 +567,9 @@ Nothing is open in ``signoff/pending``. These points stand:
   the wrap bench, which the sign-off does not run (runs/make_signoff_1.rst).
 - The top's DRC is sampled, as above.
 - The standalone SDCs name sign-off's budget reference register at SS,
-  and sign-off names others at TT and FF, which lie up to 0.91 ps away by
-  mean latency. The hand-off check fails beyond 2 ps (section Liberty views).
+  and sign-off names others at TT and FF, which lie away from it by the
+  distances in section Hand-off figures. The hand-off check fails beyond
+  2 ps (section Liberty views).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.
