@@ -718,7 +718,8 @@ placement share            1.6%            1.6%
 The placement share is higher than the middle of the target range because
 the tree and the hold repairs add about a tenth to the standard-cell area
 after placement. Release 1.3 gives (make signoff at 5dd9957,
-runs/release_6.rst):
+runs/release_6.rst, and for the clusters the spare stage's log,
+``5_1_spares.log`` of each level):
 
 ==========================================  ==============  ==============
 Figure                                      Slice           Top

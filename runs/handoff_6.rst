@@ -55,8 +55,7 @@ top     ``u_broadcast.u_row_1.slice_cfg_        ``u_broadcast.u_row_1.bc_data[1]
 
 The top's reference registers now lie in row 1 at every corner, where release
 1.2 had ``u_broadcast.stage_cfg_wdata[13]``, ``u_broadcast.u_row_1.return_valid``
-and ``u_broadcast.stage_tick_data[4]`` (runs/release_6.rst, The first make
-signoff).
+and ``u_broadcast.stage_tick_data[4]`` (runs/handoff_5.rst).
 
 Bad inputs
 ----------

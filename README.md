@@ -35,7 +35,7 @@ runs/release_5.rst, and each release section below gives them beside its own.
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
-| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/release_6.rst |
+| Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/slice_place_1.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
 | SLVT share of cells | at most 35% | 15.6% of the whole block | runs/release_6.rst |
 | Static IR drop, slice / top / both | 1% / 2% / 3% | 0.54% / 1.68% / 2.22% | runs/release_6.rst |
@@ -380,8 +380,10 @@ records:
   own reading, so some of the slice's 930 hold buffers on ports pad outputs
   that sign-off reads as met; they were not counted.
 - The slice's global route ends with 1 track over the adjusted capacity on
-  1 gcell edge (release 1.2: 2 on 2), and the top's with 6 on 6; detailed
-  routing ends clean in both (runs/release_6.rst).
+  1 gcell edge (release 1.2: 2 on 2, runs/release_5.rst), and the top's with
+  6 on 6; detailed routing ends clean in both (make signoff at 5dd9957, the
+  global router's last report in the slice's `8_route.log` and the top's
+  `10_route.log`, and the finish stages' violation counts in its log).
 - The top's worst hold at FF is +3.2 ps, on `cap_in[20]` into `u_slice_0`,
   and its worst setup at SS +7.0 ps, on `cl_tready[15]` into `u_slice_3`.
   Its 807 hold buffers pad mostly the `in_*` inputs on their way to north
