@@ -4,8 +4,12 @@ import csv
 import os
 
 SPARE_FIELDS = ["instance", "cell", "role", "cluster", "x", "y", "orient", "tie"]
+USED_FIELDS = ["instance", "change"]
 ROLES = ("gate", "flop", "tie", "constant")
 CLOCK_PIN = "CLK"
+CLOCKINGS = ("tree", "tied", "leaf")
+CLOCK_GATE_PREFIX = "ICG"
+CLOCK_BUFFER_PREFIXES = ("BUF", "INV")
 PHYSICAL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 
 # The spare list may give either the database's or the DEF's orientation names
@@ -296,3 +300,83 @@ def read_spare_list(path):
             raise LayoutError(f"{path}: {row['instance']} names {row['tie']}, which is no tie cell of "
                               f"cluster {row['cluster']}")
     return first[1:].strip(), rows
+
+
+def read_used_list(path, spares):
+    """Instances of the used list, each checked against the spare list."""
+    if not os.path.isfile(path):
+        raise LayoutError(f"used spare list {path} is missing")
+    listed = {row["instance"]: row for row in spares}
+    with open(path, newline="") as handle:
+        first = handle.readline()
+        if not first.startswith("#"):
+            raise LayoutError(f"{path}: the first line is not a comment")
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != USED_FIELDS:
+            raise LayoutError(f"{path}: header {header}, expected {','.join(USED_FIELDS)}")
+        used = {}
+        for number, fields in enumerate(reader, 3):
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != len(USED_FIELDS):
+                raise LayoutError(f"{path}:{number}: {len(fields)} fields")
+            name, change = (field.strip() for field in fields)
+            row = listed.get(name)
+            if row is None:
+                raise LayoutError(f"{path}:{number}: {name} is not in the spare list")
+            if row["role"] == "tie":
+                raise LayoutError(f"{path}:{number}: {name} is its cluster's tie cell, which holds the free inputs")
+            if name in used:
+                raise LayoutError(f"{path}:{number}: {name} is listed twice")
+            if not change:
+                raise LayoutError(f"{path}:{number}: {name} names no change")
+            used[name] = change
+    return used
+
+
+def clock_network(layout, masters, port):
+    """Nets below a clock port through buffers, inverters and clock gates, each with its
+    driver, the nearest clock gate above it and whether further tree cells hang on it."""
+    net_of = pins_of(layout)
+    components = layout["components"]
+    root = net_of.get(("PIN", port))
+    if root is None:
+        raise LayoutError(f"the clock port {port} is on no net")
+    network = {root: {"driver": None, "master": None, "gate": None, "feeds_tree": False}}
+    queue = [root]
+    while queue:
+        net = queue.pop()
+        for instance, pin in layout["nets"][net]:
+            component = components.get(instance)
+            if component is None:
+                continue
+            master = component["master"]
+            pins = masters[master]["pins"]
+            if pins.get(pin) != "INPUT":
+                continue
+            if master.startswith(CLOCK_GATE_PREFIX):
+                if pin != CLOCK_PIN:
+                    continue
+                gate = instance
+            elif master.startswith(CLOCK_BUFFER_PREFIXES):
+                gate = network[net]["gate"]
+            else:
+                continue
+            network[net]["feeds_tree"] = True
+            for output in (name for name, direction in pins.items() if direction == "OUTPUT"):
+                below = net_of.get((instance, output))
+                if below is not None and below not in network:
+                    network[below] = {"driver": instance, "master": master, "gate": gate, "feeds_tree": False}
+                    queue.append(below)
+    return network
+
+
+def net_driver(layout, masters, net):
+    """The first cell output on a net, as (instance, master), or None."""
+    components = layout["components"]
+    for instance, pin in layout["nets"].get(net, []):
+        component = components.get(instance)
+        if component is not None and masters[component["master"]]["pins"].get(pin) == "OUTPUT":
+            return instance, component["master"]
+    return None

@@ -11,17 +11,29 @@ SPARES_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SPARES_SLICE_LEFS ?= $(SPARES_CELL_LEFS)
 SPARES_TOP_LEFS ?= $(SPARES_CELL_LEFS) $(SPARES_TOP_LAYOUT)/slice/mdf_slice.lef
 SPARES_FOLDER ?= $(BUILD)/checks/spares
+SPARES_SLICE_USED ?= eco/mdf_slice.used_spares.csv
+SPARES_TOP_USED ?= eco/mdf_top.used_spares.csv
+SPARES_CLOCK_PORT = clk
+
+# Spare flop clocking (tree, tied or leaf) as each level's settings give it
+SPARES_SLICE_CLOCKING ?= $(shell tclsh scripts/spare_clocking.tcl flow/slice/settings.tcl 'spare(clocking)' 2>/dev/null)
+SPARES_TOP_CLOCKING ?= $(shell tclsh scripts/spare_clocking.tcl flow/top/settings.tcl spare_clocking 2>/dev/null)
 
 # Every register within this Manhattan distance (um) of every cell of one
-# whole cluster, and the spares' share of the standard-cell area (percent)
+# whole cluster of free spares, and the free spares' share of the
+# standard-cell area (percent), before and after an ECO
 SPARES_SLICE_REACH = 30
 SPARES_TOP_REACH = 50
 SPARES_SHARE = 1 2
 
-spares_slice_inputs = --def $(SPARES_SLICE_DEF) --spares $(SPARES_SLICE_LIST) $(addprefix --lef ,$(SPARES_SLICE_LEFS))
-spares_top_inputs = --def $(SPARES_TOP_DEF) --spares $(SPARES_TOP_LIST) $(addprefix --lef ,$(SPARES_TOP_LEFS))
+spares_slice_layout = --def $(SPARES_SLICE_DEF) --spares $(SPARES_SLICE_LIST) $(addprefix --lef ,$(SPARES_SLICE_LEFS))
+spares_top_layout = --def $(SPARES_TOP_DEF) --spares $(SPARES_TOP_LIST) $(addprefix --lef ,$(SPARES_TOP_LEFS))
+spares_slice_inputs = $(spares_slice_layout) --used $(SPARES_SLICE_USED) \
+	--clocking "$(SPARES_SLICE_CLOCKING)" --clock-port $(SPARES_CLOCK_PORT)
+spares_top_inputs = $(spares_top_layout) --used $(SPARES_TOP_USED) \
+	--clocking "$(SPARES_TOP_CLOCKING)" --clock-port $(SPARES_CLOCK_PORT)
 
-.PHONY: check-spares check-spares-slice check-spares-top spares-bad-inputs spare-pictures
+.PHONY: check-spares check-spares-slice check-spares-top spares-bad-inputs spare-pictures spare-tables
 
 check-spares: check-spares-slice check-spares-top
 
@@ -31,9 +43,9 @@ check-spares-slice:
 check-spares-top:
 	python3 scripts/check_spares.py $(spares_top_inputs) --reach $(SPARES_TOP_REACH) --share $(SPARES_SHARE)
 
-# A removed spare, an untied input, a moved spare, an output on a functional
-# net, a resized spare, an input on another cluster's tie net, an unclocked
-# flop and a missing spare list, each of which the check must reject
+# Bad copies of each level's DEF, spare list and used list, each of which the
+# check must reject, and good copies under each clocking scheme and with a
+# used spare, which it must pass
 spares-bad-inputs:
 	python3 tests/spares/bad_inputs.py --level mdf_slice $(spares_slice_inputs) \
 		--reach $(SPARES_SLICE_REACH) --share $(SPARES_SHARE) --work $(SPARES_FOLDER)/bad_inputs/mdf_slice
@@ -46,7 +58,7 @@ SPARES_PICTURE_FLOW = scripts/spare_picture.py scripts/spare_cells.py
 spare-pictures: $(SPARES_SLICE_LAYOUT)/final.spares.png $(SPARES_TOP_LAYOUT)/final.spares.png
 
 $(SPARES_SLICE_LAYOUT)/final.spares.png: $(SPARES_SLICE_DEF) $(SPARES_SLICE_LIST) $(SPARES_PICTURE_FLOW)
-	python3 scripts/spare_picture.py $(spares_slice_inputs) --height 1400 --bar 20 --out $@
+	python3 scripts/spare_picture.py $(spares_slice_layout) --height 1400 --bar 20 --out $@
 
 $(SPARES_TOP_LAYOUT)/final.spares.png: $(SPARES_TOP_DEF) $(SPARES_TOP_LIST) $(SPARES_PICTURE_FLOW)
-	python3 scripts/spare_picture.py $(spares_top_inputs) --height 2000 --bar 50 --out $@
+	python3 scripts/spare_picture.py $(spares_top_layout) --height 2000 --bar 50 --out $@
