@@ -62,3 +62,42 @@ $(SPARES_SLICE_LAYOUT)/final.spares.png: $(SPARES_SLICE_DEF) $(SPARES_SLICE_LIST
 
 $(SPARES_TOP_LAYOUT)/final.spares.png: $(SPARES_TOP_DEF) $(SPARES_TOP_LIST) $(SPARES_PICTURE_FLOW)
 	python3 scripts/spare_picture.py $(spares_top_layout) --height 2000 --bar 50 --out $@
+
+# Clock arrival at the spare flops, one timing session for each level and corner
+# on the sign-off's netlist and parasitics
+SPARES_SIGNOFF ?= $(BUILD)/signoff
+SPARES_NLDM = $(PLATFORM_DIR)/lib/NLDM
+SPARES_CELL_LIBS_SS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(SPARES_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+spares_cell_libs = $(subst _SS_,_$(1)_,$(SPARES_CELL_LIBS_SS))
+spares_view_SS = slow
+spares_view_FF = fast
+spares_libs_mdf_slice = $(call spares_cell_libs,$(1)) $(SPARES_NLDM)/fakeram_256x128.lib
+spares_libs_mdf_top = $(call spares_cell_libs,$(1)) $(SPARES_TOP_LAYOUT)/slice/mdf_slice.$(spares_view_$(1)).lib
+spares_lefs_mdf_slice = $(SPARES_SLICE_LEFS)
+spares_lefs_mdf_top = $(SPARES_TOP_LEFS)
+# The layout, netlist and parasitics are never prerequisites, so that make never rebuilds
+# a signed-off layout for the table: every session and table is written afresh
+define spares_arrivals
+@mkdir -p $(SPARES_FOLDER)
+@echo "spares: $(1) clock arrivals at $(2) (log in $(SPARES_FOLDER)/$(1).$(2).arrivals.log)"
+@SPARES_LEFS="$(spares_lefs_$(1))" SPARES_LIBS="$(call spares_libs_$(1),$(2))" SPARES_DESIGN=$(1) SPARES_CORNER=$(2) \
+	SPARES_NETLIST=$(SPARES_SIGNOFF)/$(1)/layout/final.v SPARES_SPEF=$(SPARES_SIGNOFF)/$(1)/parasitics/$(2).spef \
+	SPARES_SDC=constraints/$(1).func.sdc SPARES_OUT=$(SPARES_FOLDER)/$(1).$(2).arrivals.tsv \
+	$(call layout_run,scripts/spare_arrivals.tcl,$(SPARES_FOLDER)/$(1).$(2).arrivals.log)
+@grep -h "^spare arrivals:" $(SPARES_FOLDER)/$(1).$(2).arrivals.log
+endef
+
+# Free spares of each level, with each spare flop's clock net, its driver and
+# its clock arrival at SS and FF
+spare-tables:
+	$(call spares_arrivals,mdf_slice,SS)
+	$(call spares_arrivals,mdf_slice,FF)
+	python3 scripts/spare_table.py $(spares_slice_layout) --used $(SPARES_SLICE_USED) --clocking "$(SPARES_SLICE_CLOCKING)" \
+		$(foreach corner,SS FF,--arrivals $(corner)=$(SPARES_FOLDER)/mdf_slice.$(corner).arrivals.tsv) \
+		--out $(SPARES_FOLDER)/mdf_slice.spares.csv
+	$(call spares_arrivals,mdf_top,SS)
+	$(call spares_arrivals,mdf_top,FF)
+	python3 scripts/spare_table.py $(spares_top_layout) --used $(SPARES_TOP_USED) --clocking "$(SPARES_TOP_CLOCKING)" \
+		$(foreach corner,SS FF,--arrivals $(corner)=$(SPARES_FOLDER)/mdf_top.$(corner).arrivals.tsv) \
+		--out $(SPARES_FOLDER)/mdf_top.spares.csv
