@@ -338,7 +338,7 @@ def main():
     if not cell_area:
         fail("the DEF holds no standard cell, so no share can be measured")
     elif not low <= share <= high:
-        fail(f"free spare area {spare_area:.2f} um2 is {share:.2f}% of the standard-cell area {cell_area:.1f} um2, "
+        fail(f"free spare area {spare_area:.2f} um2 is {share:.3f}% of the standard-cell area {cell_area:.1f} um2, "
              f"outside {low:g} to {high:g}%")
 
     # Summary
