@@ -467,42 +467,59 @@ hand-off's ``flat/`` folder.
 Using the spare cells
 ---------------------
 
-From release 1.3 both levels carry clusters of unused cells for a metal-only
-ECO. The placement stage puts them in after scan stitching, fixes them in
-place and writes the list that the spare check and the hand-off tables read.
-The mix and the number of clusters are derived in Bagheria-MDF plan,
-section Spare cells. Every cluster holds the same 16 cells, all LVT, in
-1.87 um2:
+Both levels carry clusters of unused cells for a metal-only ECO. The
+placement stage puts them in after scan stitching, fixes them in place and
+writes the list that the spare check and the spare tables read. The mix and
+the number of clusters are derived in Bagheria-MDF plan, section Spare cells.
+Every cluster holds the same 16 cells, all LVT:
 
-==============  =====  ========
-Cell            Count  Role
-==============  =====  ========
-``NAND2x1``     2      gate
-``NOR2x1``      2      gate
-``INVx1``       2      gate
-``BUFx2``       1      gate
-``AO22x1``      1      gate
-``AOI21x1``     1      gate
-``OAI21x1``     1      gate
-``XOR2x2``      1      gate
-``XNOR2x2``     1      gate
-``DFFHQNx1``    2      flop
-``TIELOx1``     1      tie
-``TIEHIx1``     1      constant
-==============  =====  ========
+==================  =====  ========
+Cell                Count  Role
+==================  =====  ========
+``NAND2x1``         2      gate
+``NOR2x1``          2      gate
+``INVx1``           2      gate
+``BUFx2``           1      gate
+``AO22x1``          1      gate
+``AOI21x1``         1      gate
+``OAI21x1``         1      gate
+``XOR2x2``          1      gate
+``XNOR2x2``         1      gate
+``SDFHx1``          2      flop
+``TIELOx1``         1      tie
+``TIEHIx1``         1      constant
+==================  =====  ========
 
-The cluster's ``TIELOx1`` drives its tie net, which holds every gate input
-and each flop's ``D`` at 0. The flops' ``CLK`` pins are on clock tree leaf
-nets, and no spare output drives anything.
+Release 1.3 has ``DFFHQNx1`` flops in place of ``SDFHx1``, with their clock
+pins joined to the clock before the tree was built. The cluster's
+``TIELOx1`` drives its tie net, which holds every gate input and each flop's
+``D``, ``SI`` and ``SE`` at 0. No spare output drives anything. The spare
+flops' ``CLK`` follows the level's clocking setting (``spare(clocking)`` in
+``flow/slice/settings.tcl``, ``spare_clocking`` in ``flow/top/settings.tcl``):
+
+=========  ================================================================
+Setting    Spare flop ``CLK``
+=========  ================================================================
+``tree``   on the clock before the tree is built, so that the tree
+           builder balances it like any register (release 1.3)
+``tied``   on the cluster's tie net
+``leaf``   joined after the tree to the nearest ungated leaf net, which a
+           clock tree buffer drives and whose other loads are register
+           clock pins
+=========  ================================================================
 
 Every register of the slice lies within 30 um of every cell of one whole
 cluster, and every register of the top within 50 um, both measured
 Manhattan from centre to centre. The spares take 1 to 2% of each level's
-standard-cell area. ``make check-spares`` holds each level's final DEF to
-these targets and to its spare list, and ``make spares-bad-inputs`` shows
-it rejecting a removed, moved or resized spare, an untied input, an output
-on a functional net, an input on another cluster's tie net, an unclocked
-flop and a missing list.
+standard-cell area, counted from the spare cells placed in the final DEF
+and their LEF sizes. ``make check-spares`` holds each level's final DEF to
+these targets, to its spare list and to the clocking setting. Under
+``tree`` a free flop's ``CLK`` must be on the clock network below the
+``clk`` port and behind no clock gate, under ``leaf`` it must also be on a
+net that a clock tree buffer or inverter drives and that feeds no further
+tree cell, and under ``tied`` it must be on its cluster's tie net. ``make
+spares-bad-inputs`` shows the check rejecting bad copies of each level and
+passing good ones, as listed in runs/spares_2.rst.
 
 ======  ========  ===========  ================  ================  ====================
 Level   Clusters  Spare cells  Area              Share             Worst register reach
@@ -511,18 +528,21 @@ slice   36        576          67.18 um2         1.49%             18.4 um
 top     16        256          29.86 um2         1.54%             35.5 um
 ======  ========  ===========  ================  ================  ====================
 
-These figures are from the layouts of release 1.3 (runs/release_6.rst), and
-the slice's are also those of the first build (runs/spares_1.rst).
-Note that a slice ECO changes all eight slices, because they are one
-partition, so the block holds 304 clusters but only 52 different ones.
+These figures are from the layouts of release 1.3 (runs/release_6.rst,
+checked again in runs/spares_2.rst). Note that a slice ECO changes all
+eight slices, because they are one partition, so the block holds 304
+clusters but only 52 different ones.
 
-The hand-off's ``mdf_slice/mdf_slice.spares.csv`` and
-``mdf_top/mdf_top.spares.csv`` give every spare with its cell, cluster,
-lower-left corner in um, orientation, tie net and tie cell, as the final
-DEF holds them. ``make spare-pictures`` draws each level's clusters over
-its floorplan (``final.spares.png`` in the level's layout folder), with
-gates in magenta, flops in orange, tie cells in green and registers in
-light blue. The slice's, from runs/spares_1.rst:
+``make spare-tables`` writes each level's free spares
+(``build/checks/spares/mdf_slice.spares.csv`` and ``mdf_top.spares.csv``)
+with their cell, cluster, lower-left corner in um, orientation, tie net and
+tie cell as the final DEF holds them. For each spare flop it also gives the
+clock net, the cell that drives that net, and the late and early clock
+arrival at SS and FF, timed on the level's sign-off netlist and parasitics
+in its functional constraints. ``make spare-pictures`` draws each level's
+clusters over its floorplan (``final.spares.png`` in the level's layout
+folder), with gates in magenta, flops in orange, tie cells in green and
+registers in light blue. The slice's, from runs/spares_1.rst:
 
 .. image:: ../runs/spares_1_slice.png
    :width: 320
@@ -536,17 +556,46 @@ To make a change with spares, you work in metal and vias only:
 #. Connect those inputs and the cells' outputs to the nets of the change.
 #. Route the changed nets in metal only. The cells, their places and every
    base layer stay as they are.
-#. Take the cells that you used out of the level's spare list, because the
-   spare check rejects a spare whose inputs left the tie net or whose output
-   drives, and sign the level off again.
+#. Add each cell that you used to ``eco/mdf_slice.used_spares.csv`` or
+   ``eco/mdf_top.used_spares.csv``, one line each with the name of the
+   change. The spare list itself stays as the placement stage wrote it.
+#. Run ``make check-spares`` and sign the level off again.
 
-A spare flop is already clocked from a clock tree leaf, so you connect only
-``D`` and ``QN``, and its clock arrival is that of its leaf buffer. It has
-no reset and no scan input, and it is in no scan chain, so the chains in
-section Scan keep their lengths and the flop is not tested by scan. While
-its ``D`` is tied low it holds 0 (``QN`` at 1) from the first clock edge.
-Each cluster's ``TIEHIx1`` drives nothing and is a free constant 1 for the
-change. A constant 0 is on the tie net itself.
+The check holds a used spare to the change. At least one input of a used
+gate, and the ``D`` of a used flop, must be on a functional net, every
+input must be connected, and an output must drive a load. Its other inputs
+may stay on the tie net, so a used flop keeps ``SI`` and ``SE`` at 0.
+Every spare that is not on the used list is checked as before.
+
+After an ECO, reach and share count the free spares only, against the same
+targets. A cluster with a used cell no longer counts for reach, because a
+cluster is sized for one change, and a used spare flop counts as a
+register. The free spares' area must stay within 1 to 2% of the
+standard-cell area. A change that leaves a register beyond reach or the
+free share below 1% fails the check, because no metal change can add
+spares. Its figure then goes into ``signoff/pending`` and the next base
+layer change must add clusters there. In the slice of release 1.3, every
+register has at least two whole clusters within reach, the second nearest
+at 28.2 um or less, so one change never fails reach there. In the top,
+cluster 8 (``spare_row_1_c08_*``) is the only one within reach of some
+registers of row 1, which then lie up to 51.8 um from the next
+(runs/spares_2.rst).
+
+A used spare flop is clocked as follows: CLOCKING. Its clock arrival is
+the one that the spare table gives for its net, and the tree was not
+balanced for it under the ``tied`` and ``leaf`` settings. It has no reset
+and it is in no scan chain, so the chains in section Scan keep their
+lengths and the flop is not tested by scan. While its ``D`` is tied low
+it holds 0 (``QN`` at 1) from the first clock edge. Each cluster's
+``TIEHIx1`` drives nothing and is a free constant 1 for the change. A
+constant 0 is on the tie net itself.
+
+You must keep every ``spare_*`` cell out of the chip's own optimization
+(resizing, buffering, removal of cells without loads, tie merging and
+placement legalization). The layout database marks the gates, tie cells
+and tie nets don't-touch, but the DEF and the netlist carry no attribute
+that says so. A chip-level tool that reads them would remove every free
+spare, since none drives a load.
 
 Open items
 ----------

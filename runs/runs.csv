@@ -96,3 +96,4 @@ slice-release-7,08f112e,mdf_slice,signoff,38.5,0,8.6,1,0,4520.6,25576,"make rele
 top-release-7,08f112e,mdf_top,signoff,7.0,0,3.2,6,0,1941.9,13796,"make release of release 1.3; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; sign-off 1731 s; whole release 2710 s; runs/release_6.rst"
 ci-3,4540d78,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 529 s beside make release, every step passed; runs/release_6.rst"
 ci-4,5715cff,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 427 s with the machine to itself, every step passed (function-top 425 s the longest); runs/release_6.rst"
+spares-2,d88a2bc,mdf_slice+mdf_top,spare check,,,,,,,,"make check-spares, spares-bad-inputs and spare-tables on the release 1.3 layouts of 5dd9957 under the tree setting; slice 1.49% reach 18.4 um, top 1.54% reach 35.5 um; 24 copies of each level judged as expected; spare flop clock arrival at SS 178.7 to 186.8 ps (slice) and 473.7 to 494.3 ps (top); runs/spares_2.rst"

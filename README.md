@@ -435,7 +435,7 @@ gives each step's start, wall time, processor time and verdict
 | `make flat-bad-inputs` | planted faults in a copy of the last flat run's tables, which the flat checks must reject |
 | `make flat-scan-enable-bad-inputs` | release 1.3's scan enable tables and six planted copies against the floor, with no flat run (runs/flat_4.rst) |
 | `make clock-report` | the clock arrival, stages, wires and power of both levels' trees at SS, TT and FF, from the sign-off outputs, in `build/clock/clock_tree.rst`; make signoff runs it |
-| `make check-spares`, `make spares-bad-inputs`, `make spare-pictures` | after the layouts: each level's spare cells against its spare list, eight bad inputs of each level that the check must reject, and the clusters drawn over each floorplan (runs/spares_1.rst) |
+| `make check-spares`, `make spares-bad-inputs`, `make spare-tables`, `make spare-pictures` | after the layouts: each level's spare cells against its spare list, used list and spare clocking setting, bad and good copies of each level that the check must reject or pass, the free spares with each flop's clock arrival at SS and FF, and the clusters drawn over each floorplan (runs/spares_1.rst, runs/spares_2.rst) |
 | `make top-hold-census`, `make delay-cells` | the top's hold buffers by the path that each pads, and the slice's delay cells' loads and slews against their tables, in `build/checks/` |
 
 Results go to `build/`, which you can point at a cache folder with a link.
