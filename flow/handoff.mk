@@ -89,21 +89,19 @@ $(HANDOFF_TOP)/mdf_top.pins.csv: $(HANDOFF_TOP_LAYOUT)/final.def scripts/pin_tab
 $(HANDOFF_TOP)/mdf_top.v: FORCE
 	$(call handoff_copy,$(HANDOFF_TOP_LAYOUT)/final.v)
 
-# Spare cells as placed, from the final DEF and the placement stage's spare list,
-# written apart and copied only when their content changed: (layout, LEFs)
+# Free spare cells with their flops' clocks, as make spare-tables writes them
+# from the final DEF, the used lists and the sign-off's timing
 define handoff_spares
-@mkdir -p $(@D) $(HANDOFF_WORK)
-@python3 scripts/spare_table.py --def $(1)/final.def --spares $(1)/5_1_spares.csv $(addprefix --lef ,$(2)) \
-	--out $(HANDOFF_WORK)/$(@F) > $(HANDOFF_WORK)/$(@F:.csv=.log) || { cat $(HANDOFF_WORK)/$(@F:.csv=.log); exit 1; }
-@tail -n 1 $(HANDOFF_WORK)/$(@F:.csv=.log)
-@cmp -s $(HANDOFF_WORK)/$(@F) $@ || cp $(HANDOFF_WORK)/$(@F) $@
-$(call handoff_record,$@,scripts/spare_table.py,python3 scripts/spare_table.py --def $(1)/final.def --spares $(1)/5_1_spares.csv --out $(patsubst $(HANDOFF_DIR)/%,%,$@))
+@mkdir -p $(@D)
+@[ -s $(SPARES_FOLDER)/$(@F) ] || { echo "handoff: no spare table $(SPARES_FOLDER)/$(@F)"; exit 1; }
+@cmp -s $(SPARES_FOLDER)/$(@F) $@ || cp $(SPARES_FOLDER)/$(@F) $@
+$(call handoff_record,$@,scripts/spare_table.py,make spare-tables)
 endef
 
-$(HANDOFF_SLICE)/mdf_slice.spares.csv: FORCE
-	$(call handoff_spares,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF))
-$(HANDOFF_TOP)/mdf_top.spares.csv: FORCE
-	$(call handoff_spares,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF) $(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.lef)
+$(HANDOFF_SLICE)/mdf_slice.spares.csv: spare-tables
+	$(handoff_spares)
+$(HANDOFF_TOP)/mdf_top.spares.csv: spare-tables
+	$(handoff_spares)
 
 # The parasitics that sign-off timed at each corner
 $(HANDOFF_SLICE)/mdf_slice.%.spef: FORCE

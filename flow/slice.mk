@@ -33,12 +33,13 @@ SLICE_SETTINGS_4_global_place = platform constraints floorplan place
 SLICE_SETTINGS_5_scan_stitch = platform constraints scan
 SLICE_SETTINGS_5_1_spares = platform constraints floorplan spare
 SLICE_SETTINGS_6_detail_place = platform constraints scan repair
-SLICE_SETTINGS_7_clock_tree = platform constraints floorplan scan repair ports clock
+SLICE_SETTINGS_7_clock_tree = platform constraints floorplan scan repair ports clock spare
 SLICE_SETTINGS_8_route = platform constraints floorplan scan repair clock route
 SLICE_SETTINGS_9_finish = platform constraints scan clock finish
 SLICE_SETTINGS_10_views = platform constraints clock
 SLICE_INPUTS_1_floorplan = $(SLICE_NETLIST) $(SLICE_SDC)
 SLICE_INPUTS_5_1_spares = flow/spares.tcl
+SLICE_INPUTS_7_clock_tree = flow/spares.tcl
 
 # Key each stage by the content of its script, settings and inputs, so that a
 # stage runs again only when one of them really changed

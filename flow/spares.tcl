@@ -254,10 +254,15 @@ proc spare_place_cluster {cells x_um y_um group span_um} {
     return [llength $left_cells]
 }
 
-# Build the clusters: each gate input and flop D on the cluster's tie cell, flop clocks on the
-# clock net, outputs free. Gates and ties are don't-touch, so that no repair resizes, moves or
-# removes them; flops stay free, because the tree builder stops on a don't-touch sink.
-proc spare_build {seeds mix clock_net prefix_of csv_file generator} {
+# Build the clusters: each gate input and flop D, SI and SE on the cluster's tie cell, outputs
+# free. A flop's clock goes on the clock net (tree), on the tie (tied) or stays open for the
+# clock stage to join to a leaf (leaf). Gates and ties are don't-touch, so that no repair
+# resizes, moves or removes them; flops stay free, because the tree builder stops on a
+# don't-touch sink.
+proc spare_build {seeds mix clock_net clocking prefix_of csv_file generator} {
+    if {$clocking ni {tree tied leaf}} {
+        error "spares: unknown clocking $clocking"
+    }
     global spare_rows spare_obstacles spare_region_boxes
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -324,7 +329,11 @@ proc spare_build {seeds mix clock_net prefix_of csv_file generator} {
                     continue
                 }
                 if {$role eq "flop" && [$mterm getSigType] eq "CLOCK"} {
-                    $iterm connect $clock_net
+                    if {$clocking eq "tree"} {
+                        $iterm connect $clock_net
+                    } elseif {$clocking eq "tied"} {
+                        $iterm connect $tie_net
+                    }
                 } elseif {$role in {gate flop}} {
                     $iterm connect $tie_net
                 }
@@ -393,4 +402,82 @@ proc spare_reach {registers csv_file} {
         }
     }
     return [list $worst $worst_name]
+}
+
+# Join each spare flop's open clock pin to the nearest ungated leaf: a net of the tree, reached
+# from the clock net through buffers alone, that clocks registers. Distance counts to the
+# nearest register clock pin or driver on the net.
+proc spare_join_leaves {clock_net register_pattern} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set nets [list $clock_net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            set points {}
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[$pin isInputSignal] && [regexp {^BUFx} $master]} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL" && ![dict exists $seen [$out getName]]} {
+                        dict set seen [$out getName] 1
+                        lappend next $out
+                    }
+                } elseif {[$pin isInputSignal] && ![string match spare_* [$inst getName]] \
+                    && [regexp $register_pattern $master]} {
+                    lappend points [spare_center $inst]
+                }
+            }
+            if {[llength $points] > 0} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL"} {
+                    lappend points [spare_center [$driver getInst]]
+                }
+                lappend leaves [list $net $points]
+            }
+        }
+        set nets $next
+    }
+    if {[llength $leaves] == 0} {
+        error "spares: no ungated leaf on [$clock_net getName]"
+    }
+
+    set joined 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin ""
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+                set clock_pin $pin
+            }
+        }
+        if {$clock_pin eq "" || [$clock_pin getNet] ne "NULL"} {
+            error "spares: [$inst getName] has no open clock pin to join"
+        }
+        lassign [spare_center $inst] x y
+        set best ""
+        set best_distance Inf
+        foreach leaf $leaves {
+            lassign $leaf net points
+            foreach point $points {
+                lassign $point px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+        $clock_pin connect $best
+        set farthest [expr {max($farthest, $best_distance)}]
+        incr joined
+    }
+    puts [format "spares: %d spare flops joined to the nearest of %d ungated leaves, farthest %.1f um" \
+        $joined [llength $leaves] $farthest]
+    return $joined
 }

@@ -25,7 +25,7 @@ proc spare_prefix {register} {
 }
 set clock_net [[$block findBTerm $floorplan(clock_port)] getNet]
 set spare_list [file join $build_dir 5_1_spares.csv]
-set clusters [spare_build $seeds $spare(cells) $clock_net spare_prefix $spare_list flow/slice/5_1_spares.tcl]
+set clusters [spare_build $seeds $spare(cells) $clock_net $spare(clocking) spare_prefix $spare_list flow/slice/5_1_spares.tcl]
 global_connect
 
 # Hold the clusters to the reach and share targets

@@ -82,6 +82,12 @@ clock_tree_synthesis \
     {*}[run_hook clock_tree_options]
 report_cts -out_file [file join $build_dir reports 7_clock_tree.cts.rpt]
 
+# Clock the spare flops from their nearest leaves
+if {$spare(clocking) eq "leaf"} {
+    source [file join [file dirname [info script]] .. spares.tcl]
+    spare_join_leaves $clock_net $clock(register_cells)
+}
+
 # Find the buffers of the tree that no clock gate lies ahead of, with the net that drives each
 set ungated {}
 set nets [list $clock_net]

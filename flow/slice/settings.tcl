@@ -85,7 +85,7 @@ set place(seed) 1
 # Each cluster holds what a metal-only fix of one state bit, compare, select,
 # enable term or polarity needs, and two flops; the plan derives the mix.
 set spare(cells) {
-    dff DFFHQNx1_ASAP7_75t_L 2 flop
+    dff SDFHx1_ASAP7_75t_L 2 flop
     xor2 XOR2x2_ASAP7_75t_L 1 gate
     xnor2 XNOR2x2_ASAP7_75t_L 1 gate
     nand2 NAND2x1_ASAP7_75t_L 2 gate
@@ -99,6 +99,8 @@ set spare(cells) {
     tie_hi TIEHIx1_ASAP7_75t_L 1 constant
 }
 set spare(register_cells) {^(DFF|SDF)}
+# Spare flop clocks: tree, tied or leaf, as the plan decides
+set spare(clocking) tree
 set spare(reach) 30.0
 # Seeds keep 5 um in hand for the cluster's own spread over its rows
 set spare(seed_radius) 25.0

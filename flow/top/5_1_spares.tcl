@@ -33,7 +33,7 @@ proc spare_prefix {register} {
 }
 set clock_net [[$block findBTerm clk] getNet]
 set spare_list $build_dir/5_1_spares.csv
-set clusters [spare_build $seeds $spare_cells $clock_net spare_prefix $spare_list flow/top/5_1_spares.tcl]
+set clusters [spare_build $seeds $spare_cells $clock_net $spare_clocking spare_prefix $spare_list flow/top/5_1_spares.tcl]
 global_connect
 
 # Hold the clusters to the reach and share targets

@@ -170,6 +170,9 @@ proc top_register_pins {{group ""}} {
         if {$group ne "" && [clock_row [$inst getName]] ne $group} {
             continue
         }
+        if {[string match spare_* [$inst getName]] && $::spare_clocking eq "tied"} {
+            continue
+        }
         if {[incr count] % 5 == 0} {
             lappend pins $pin
         }
