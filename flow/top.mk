@@ -61,7 +61,7 @@ $(TOP_SLICE_LIB_TYPICAL): FORCE
 # in one session a corner as its views were written. The table follows the top's copy of the views,
 # so that the top never starts a slice stage.
 SLICE_FINISHED_DIR = $(dir $(SLICE_VIEW))
-$(TOP_LAYOUT)/slice/mdf_slice.%.registers: $(TOP_FLOW)/slice_registers.tcl $(TOP_LAYOUT)/slice/mdf_slice.%.lib
+$(TOP_LAYOUT)/slice/mdf_slice.%.registers: $(TOP_FLOW)/slice_registers.tcl flow/extract.tcl $(TOP_LAYOUT)/slice/mdf_slice.%.lib
 	@mkdir -p $(@D)
 	@echo "layout: slice register latency at the $* corner (log in $(@D)/registers.$*.log)"
 	@SLICE_BUILD=$(SLICE_FINISHED_DIR) SLICE_CORNER=$* SLICE_REGISTERS=$@ \
@@ -79,7 +79,8 @@ $(TOP_SLICE_GDS): FORCE
 TOP_COMMON = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(LAYOUT_HOOKS)
 TOP_INPUTS_1_floorplan = $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_INPUTS_5_1_spares = flow/spares.tcl
-TOP_INPUTS_9_clock_tree = $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_REGISTERS) $(TOP_SLICE_REGISTERS_FAST)
+TOP_INPUTS_11_eco = flow/extract.tcl
+TOP_INPUTS_9_clock_tree = flow/spares.tcl $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_REGISTERS) $(TOP_SLICE_REGISTERS_FAST)
 $(TOP_LAYOUT)/%.key: FORCE
 	$(call content_key,$(TOP_FLOW)/$*.tcl $(TOP_COMMON) $(TOP_INPUTS_$*),)
 

@@ -39,7 +39,7 @@ FLAT_SESSION = FLAT_LIBERTY=$(FLAT_LIBERTY) FLAT_PARASITICS=$(FLAT_PARASITICS) F
 	FLAT_TOP_TIMING=$(FLAT_TOP_TIMING) FLAT_SLICE_TIMING=$(FLAT_SLICE_TIMING)
 FLAT_SCRIPTS = scripts/flat_design.tcl scripts/flat_libraries.tcl scripts/flat_reference.tcl
 
-.PHONY: flat-timing flat-ports flat-scan-enable flat-bad-inputs flat-scan-enable-bad-inputs flat-estimate \
+.PHONY: eco-gap flat-timing flat-ports flat-scan-enable flat-bad-inputs flat-scan-enable-bad-inputs flat-estimate \
 	flat-timing-placed FORCE
 flat-timing: flat-ports flat-scan-enable
 
@@ -51,6 +51,14 @@ flat-ports: $(FLAT_PORT_TABLES) $(FLAT_ALONE_TABLES)
 flat-scan-enable: $(FLAT_SCAN_TABLES)
 	python3 scripts/flat_scan_enable.py --flat $(FLAT_DIR)/scan_enable --corners "$(FLAT_CORNERS)" \
 		--floor $(FLAT_SCAN_FLOOR_PS) --report $(FLAT_DIR)/scan_enable.rpt
+
+# Input hold of the top ECO's timer against sign-off and the flat scan enable run
+ECO_GAP_LOG ?= $(BUILD)/mdf_top/layout/11_eco.log
+eco-gap: $(FLAT_SCAN_TABLES)
+	python3 scripts/eco_gap.py --eco-log $(ECO_GAP_LOG) --timing $(FLAT_TOP_TIMING)/func \
+		--scan-enable $(FLAT_DIR)/scan_enable --corners "$(FLAT_CORNERS)" > $(FLAT_DIR)/eco_gap.rpt \
+		|| { cat $(FLAT_DIR)/eco_gap.rpt; exit 1; }
+	@cat $(FLAT_DIR)/eco_gap.rpt
 
 # Plant faults in a copy of the last run's tables, each of which the checks must reject
 flat-bad-inputs:

@@ -113,6 +113,7 @@ signoff:
 	$(call signoff_step,slice sign-off,signoff-slice)
 	$(call signoff_step,top sign-off,signoff-top)
 	$(call signoff_step,flat timing,flat-timing)
+	$(call signoff_step,ECO hold against sign-off,eco-gap)
 	$(call signoff_step,clock tree report,clock-report)
 	$(call signoff_step,slice floorplan check,slice-check)
 	$(call signoff_step,slice routed scan check,slice-check-routed)

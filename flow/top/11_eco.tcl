@@ -1,10 +1,4 @@
-# Top timing ECO on the routed database
-#
-# The stage repairs hold on extracted wires, then swaps the buffers on each
-# late path for the variant that gives the most setup slack while hold through
-# the buffer keeps its margin, and routes the changed nets again. The swaps
-# come after the hold repair, so that they can trade the hold buffers' delay
-# on the slices' cl_tready paths back for setup.
+# Top timing ECO
 
 source [file dirname [info script]]/load.tcl
 load_corner_stage 10_route 1
@@ -13,11 +7,18 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Time both corners on extracted wires
+# Extract as sign-off does, since the layout tool's extractor reads the trunk
+# faster and gives the cuts no resistance
+set extract_script [file join [file dirname [info script]] .. extract.tcl]
 proc read_extraction {name} {
-    global build_dir rc_rules
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $build_dir/$name.spef
+    global build_dir extract_script tech_lef cell_lefs slice_lef
+    write_def $build_dir/$name.def
+    set ::env(EXTRACT_LEFS) [concat [list $tech_lef] $cell_lefs [list $slice_lef]]
+    set ::env(EXTRACT_DEF) $build_dir/$name.def
+    set ::env(EXTRACT_SPEF) $build_dir/$name.spef
+    exec openroad -no_splash -no_init -exit $extract_script \
+        > $build_dir/$name.extract.log 2>@1
+    file delete $build_dir/$name.def
     read_spef -corner slow $build_dir/$name.spef
     read_spef -corner fast $build_dir/$name.spef
 }
@@ -25,12 +26,7 @@ read_extraction 11_eco_before
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_before.rpt
 
-# Align the north cluster with the slices on extracted wires. The clock stage sets the north delay
-# on placement estimates, and the north cluster hangs two trunk stages further from the pin than the
-# slices, so an estimate that reads each stage a few ps off leaves it late or early. On a wide trunk
-# tried for release 1.2 it came out 12.6 ps late at SS.
-# A chain buffer is dropped where its measured delay brings the offset nearer zero at the worse
-# corner, and each one left then takes the flavour that does.
+# Align the north cluster with the slices on the extraction
 proc north_chain {} {
     set chain {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -73,6 +69,8 @@ proc drop_chain_buffer {inst} {
     }
     $input setDoNotTouch $kept_input
 }
+
+# Drop chain buffers while the worse corner gains, then size each one left
 global_route -start_incremental
 set register_pins [top_register_pins]
 set north_share [expr {double([llength [top_register_pins north]]) / [llength $register_pins]}]
@@ -109,35 +107,67 @@ foreach inst [north_chain] {
 }
 puts "eco: north delay [join [lmap inst [north_chain] {[$inst getMaster] getName}] {, }]"
 
-# Route the chain again and time it on extracted wires, before hold is repaired
+# Route the chain again
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_align_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 read_extraction 11_eco_aligned
 
-# Read the constraints again, so that the port budgets count from the register now at the mean arrival
+# Count the ports from the register now nearest the mean arrival
 read_sdc $func_sdc
 set offsets [lmap corner {slow fast} {register_offset $register_pins $corner}]
 puts [format "eco: top registers %s ps from the slices' (SS, FF) after routing" \
     [join [lmap offset $offsets {format %+.1f $offset}] ", "]]
 
-# Repair hold on the extracted wires, the scan enable's branches with it. The
-# routing stage repairs only setup, because its global-route estimate clocked
-# the north cluster up to 60 ps later at FF than extraction does, against 29 ps
-# for the slices, and padded client outputs that sign-off reads with 80 ps of
-# hold. Both modes hold scan_en by case analysis, so no other stage times it,
-# and the top registers beside the north edge are clocked about 60 ps after
-# the port's reference: the flat run's scan enable pass read up to 74 ps of
-# hold missing on 44 of their SE pins. With the case analysis lifted, the same
-# input delays hold as in the shift mode, and scan_en arrives the extra margin
-# early while the repair runs, because sign-off's extraction read these ends
-# about 4 ps worse than the flow's.
-if {![info exists ::outside]} {
-    error "eco: the constraints set no port reference (outside)"
+# Find sign-off's reference register at each corner. Sign-off loads one corner
+# a session and picks a register for each, where this session picks one for
+# both, so hold is repaired against the FF pick and setup against the SS pick.
+proc clock_arrivals {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "eco: no rising clock arrival at $pin"
+    }
+    return [list $early $late]
 }
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$::outside -min [expr {-$eco_scan_enable_margin}] [get_ports scan_en]
-set scan_enables [get_pins -hierarchical */SE]
+
+proc reference_register {corner} {
+    set times {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        lassign [clock_arrivals [get_full_name $pin] $corner] early late
+        lappend times [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $times {lindex $item 1}]] / [llength $times]}]
+    set ranked [lmap item $times {list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]}]
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+}
+
+foreach corner {slow fast} {
+    set reference($corner) [reference_register $corner]
+    puts "eco: sign-off's $corner reference register $reference($corner)"
+}
+
+# Read the constraints with the ports counted from one register, with scan_en
+# free. A trace puts the register into the constraints' port reference.
+proc force_reference {args} {
+    set ::outside [list -clock clk -reference_pin [get_pins $::forced_reference]]
+}
+proc read_constraints_at {pin} {
+    global func_sdc
+    set ::forced_reference $pin
+    trace add variable ::outside write force_reference
+    read_sdc $func_sdc
+    trace remove variable ::outside write force_reference
+    if {[get_full_name [lindex $::outside end]] ne $pin} {
+        error "eco: the constraints count the ports from [get_full_name [lindex $::outside end]], not $pin"
+    }
+    unset_case_analysis [get_ports scan_en]
+}
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
+
 proc pin_slack {pin side} {
     set slack [get_property $pin slack_$side]
     if {$slack eq "INF"} {
@@ -145,55 +175,38 @@ proc pin_slack {pin side} {
     }
     return $slack
 }
-proc worst_hold {pins} {
-    set worst 1e9
-    foreach pin $pins {
-        set worst [expr {min($worst, [pin_slack $pin min])}]
-    }
-    return $worst
-}
-puts [format "eco: scan enable hold before, worst %.1f ps over %d SE pins, %.0f ps early" \
-    [worst_hold $scan_enables] [llength $scan_enables] $eco_scan_enable_margin]
 
-# Let the other inputs arrive early too, through the repair and the buffer
-# swaps. Sign-off counts them from the register nearest the mean clock
-# arrival, which its own timer picks. With the spare flops on the tree it
-# picked a row register at FF, and read the inputs' hold into the north
-# cluster 6 to 8 ps worse than this stage, and into the slices' client ready
-# and capture pins about 2 ps worse.
-set early_inputs {}
-set slice_inputs {}
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in {clk scan_en}} {
-        continue
-    }
-    set own 0
-    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+# Report input hold by kind of end
+proc report_input_hold {title} {
+    global inputs slice_master
+    set worst [dict create scan_en 1e9 "top registers" 1e9 slices 1e9]
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1] {
         set end [get_property $path endpoint]
-        if {![get_property $end is_port] && [get_property [get_cells -of_objects $end] ref_name] ne $slice_master} {
-            set own 1
-            break
+        if {[get_property $end is_port]} {
+            continue
         }
+        if {[get_full_name [get_property $path startpoint]] eq "scan_en"} {
+            set kind scan_en
+        } elseif {[get_property [get_cells -of_objects $end] ref_name] eq $slice_master} {
+            set kind slices
+        } else {
+            set kind "top registers"
+        }
+        dict set worst $kind [expr {min([dict get $worst $kind], [get_property $path slack])}]
     }
-    if {$own} {
-        lappend early_inputs $name
-    } else {
-        lappend slice_inputs $name
-    }
+    puts "eco: input hold $title: [join [lmap {kind slack} $worst {format {%s %.1f} $kind $slack}] {, }] ps"
 }
-set_input_delay {*}$::outside -min [expr {-$eco_input_hold_margin}] [get_ports $early_inputs]
-set_input_delay {*}$::outside -min [expr {-$eco_slice_input_hold_margin}] [get_ports $slice_inputs]
-puts [format "eco: %d inputs into top registers %.1f ps early, %d into the slices %.1f ps early" \
-    [llength $early_inputs] $eco_input_hold_margin [llength $slice_inputs] $eco_slice_input_hold_margin]
-repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook hold_repair_options]
-puts [format "eco: scan enable hold after, worst %.1f ps" [worst_hold $scan_enables]]
-set_input_delay {*}$::outside -min 0 [get_ports scan_en]
-puts [format "eco: scan enable hold at the constraints' delay, worst %.1f ps" [worst_hold $scan_enables]]
-set_case_analysis 0 [get_ports scan_en]
 
-# Swap the buffers on late paths. A swap stands if it raises setup slack
-# through the buffer and leaves at least the margin of hold through it.
+# Repair hold with scan_en timed like every other input. Both modes hold it
+# by case analysis, so no other stage repairs its branches.
+read_constraints_at $reference(fast)
+report_input_hold "before repair"
+repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook hold_repair_options]
+report_input_hold "after repair"
+
+# Swap late paths' buffers where setup gains and hold keeps its margin
+read_constraints_at $reference(slow)
 proc swap_path_buffers {ends cells hold_margin seen_name} {
     upvar $seen_name seen
     set changed 0
@@ -252,18 +265,17 @@ proc swap_late_buffers {cells hold_margin setup_target rounds} {
 set swapped [swap_late_buffers $eco_buffers $eco_hold_margin $eco_setup_margin 3]
 puts "eco: $swapped buffers swapped"
 
-# The block's capture and scan inputs reach the slices at the column ends
-# through the north strip. The slice budgets allow the top's port buffer and
-# the strip's wire there; repairs that see ample slack at the top leave slow
-# buffers on these paths, and the second flat run read cap_in and scan_in at
-# slices 0 and 4 up to 36 ps worse than the slice sign-off, against 20 allowed.
-# Give these paths the fastest buffers that keep the hold margin.
+# Speed up the column-end inputs, which the slice budgets allow only the port
+# buffer and the strip's wire
 set ends [find_timing_paths -from [get_ports $eco_column_inputs] -path_delay max \
     -group_path_count 1000 -endpoint_path_count 1]
 set seen [dict create]
 puts "eco: [swap_path_buffers $ends $eco_buffers $eco_hold_margin seen] buffers swapped on column-end inputs"
-set_input_delay {*}$::outside -min 0 [get_ports [concat $early_inputs $slice_inputs]]
-puts [format "eco: hold at the constraints' input delays %.1f ps" [sta::worst_slack -min]]
+read_constraints_at $reference(fast)
+report_input_hold "after the swaps"
+puts [format "eco: hold against sign-off's FF reference %.1f ps" [sta::worst_slack -min]]
+read_sdc $func_sdc
+puts [format "eco: hold against the constraints' own reference %.1f ps" [sta::worst_slack -min]]
 
 # Legalize and route the changed cells again
 global_route -start_incremental

@@ -89,9 +89,12 @@ proc add_clock_buffer {name master load_pins x y} {
 }
 
 # Put repeaters at even steps from y0 to y1 and return the input pin of the one nearest y0
-proc add_clock_run {name load_pins x y0 y1} {
+proc add_clock_run {name load_pins x y0 y1 {segment ""}} {
     global trunk_buffer trunk_segment
-    set steps [expr {max(1, int(ceil(abs($y1 - $y0) / $trunk_segment)))}]
+    if {$segment eq ""} {
+        set segment $trunk_segment
+    }
+    set steps [expr {max(1, int(ceil(abs($y1 - $y0) / $segment)))}]
     set input [add_clock_buffer $name $trunk_buffer $load_pins $x $y1]
     for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
         set input [add_clock_buffer ${name}_$step $trunk_buffer $input $x [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
@@ -120,7 +123,7 @@ add_clock_buffer clock_root $trunk_buffer $middle_input $spine_center $root_y
 # sits at the root of the middle net and the two branches see alike loads
 set return_x [expr {$spine_center + $trunk_run_offset}]
 set north_input [add_clock_buffer clock_tap_north $trunk_buffer $load_pins(north) $return_x $north_y]
-set return_input [add_clock_run clock_return $north_input $return_x $middle_y [expr {$north_y - 1.0}]]
+set return_input [add_clock_run clock_return $north_input $return_x $middle_y [expr {$north_y - 1.0}] $return_segment]
 add_clock_buffer clock_return_head $trunk_buffer $return_input $return_x $middle_y
 set head_pin [[$block findInst clock_return_head] findITerm A]
 $head_pin disconnect
@@ -164,6 +167,12 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers {*}[run_hook 
 puts "clock: trees on $tap_nets"
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $tree_buffers {*}[run_hook clock_tree_options]
 report_cts -out_file $report_dir/cts.rpt
+
+# Clock the spare flops from their nearest leaves
+if {$spare_clocking eq "leaf"} {
+    source [file dirname [info script]]/../spares.tcl
+    spare_join_leaves $clock_net $spare_register_cells
+}
 estimate_parasitics -placement
 report_clock_taps $taps_file "tree as built"
 

@@ -88,7 +88,7 @@ set max_layer M7
 # Spare cells
 # The slice's mix, which the plan derives
 set spare_cells {
-    dff DFFHQNx1_ASAP7_75t_L 2 flop
+    dff SDFHx1_ASAP7_75t_L 2 flop
     xor2 XOR2x2_ASAP7_75t_L 1 gate
     xnor2 XNOR2x2_ASAP7_75t_L 1 gate
     nand2 NAND2x1_ASAP7_75t_L 2 gate
@@ -102,6 +102,8 @@ set spare_cells {
     tie_hi TIEHIx1_ASAP7_75t_L 1 constant
 }
 set spare_register_cells {^(DFF|SDF)}
+# Spare flop clocks: tree, tied or leaf, as the plan decides
+set spare_clocking tree
 set spare_reach 50.0
 set spare_seed_radius 45.0
 set spare_candidate_step 1
@@ -112,20 +114,28 @@ set clock_min_layer M4
 set clock_wire_layer M5
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_segment 110.0
-# The trunk keeps minimum-width wires on M6 and M7, at three times the minimum
-# spacing, which cuts their coupling. Sign-off's extraction gives a wire the
-# resistance of its layer's minimum width whatever its width, so a wide trunk
-# that the layout closed on its own extraction read as slow narrow wires in
-# sign-off. Spacing it does read.
+# The trunk keeps minimum-width wires on M6 and M7, spaced so that other
+# routes stay four tracks away (plan, section Clocking). Sign-off's extraction
+# reads a wide wire at its layer's minimum width, so width buys nothing.
 set trunk_layers M6-M7
-set trunk_spacing {M6:M7 0.096}
+set trunk_spacing {M6:M7 0.192}
 set north_delay_buffer BUFx4_ASAP7_75t_SL
-# Flavours of the north delay buffer that the ECO may choose, all of one footprint
-set north_delay_variants {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+# Cells that the ECO may give each north delay buffer, in steps of 1 to 3 ps.
+# The ECO legalizes and routes the chain again after the choice.
+set north_delay_variants {
+    BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+}
 # The middle and return runs stand this far west and east of the branch and tap
 # runs. Along one track beside the north branch they added coupling that the
 # sign-off's extraction read as 13 ps between the north and south taps at SS.
 set trunk_run_offset 2.0
+# The return run to the north cluster takes longer hops than the rest of the
+# trunk, so that its clock carries wire in place of one buffer. Wire delay is
+# the same at SS and FF and a buffer's is 1.6 times longer at SS, so the north
+# cluster then scales between corners as the slices' flops do (plan, section
+# Clocking).
+set return_segment 135.0
 # The slice's tree is built of SLVT cells. The top's trees and delays use the
 # same flavour, so that they scale alike from SS to FF and stay aligned at both.
 set gate_cell ICGx2_ASAP7_75t_SL
@@ -137,11 +147,7 @@ set tap_skew_limit 10.0
 # Timing repair
 set setup_margin 0.0
 set hold_margin 10.0
-# Setup and hold slack that the ECO on the routed top aims for. Sign-off
-# counts the block's port budgets from a reference register of its own choice,
-# and with the top aligned to the slices' flops it read setup into the slices'
-# client ready pins 6 to 8.5 ps worse than the flow's final report, and hold
-# there up to 2.3 ps worse at the south slices.
+# Setup and hold slack that the ECO aims for (plan, section Top timing ECO)
 set eco_setup_margin 12.0
 set eco_hold_margin 5.0
 # Buffers that the ECO may swap a late path's buffer for
@@ -152,12 +158,6 @@ set eco_buffers {
 }
 # Block inputs whose paths to the column-end slices the ECO makes fast
 set eco_column_inputs {cap_in* scan_in*}
-# Extra hold on the scan enable's branches, which the ECO alone repairs
-set eco_scan_enable_margin 6.0
-# Extra hold on the other inputs' paths, into the top's registers and into
-# the slices, against sign-off's pick of the port reference register
-set eco_input_hold_margin 8.0
-set eco_slice_input_hold_margin 1.5
 
 # Routing
 set route_adjustment 0.25

@@ -6,7 +6,17 @@ set ::clock_tree_built 1
 read_timing_views
 read_db [file join $build_dir 9_finish.odb]
 read_constraints [file join $build_dir mdf_slice.views.$corner.sdc]
-read_spef [file join $build_dir final.spef]
+
+# Extract the slice as sign-off does, since the layout tool's own extraction
+# clocks the flops a few ps early
+set ::env(EXTRACT_LEFS) [lmap lef [concat [list $platform(tech_lef)] $platform(cell_lefs) $platform(macro_lefs)] {
+    file join $platform(dir) $lef
+}]
+set ::env(EXTRACT_DEF) [file join $build_dir final.def]
+set ::env(EXTRACT_SPEF) [file rootname $::env(SLICE_REGISTERS)].spef
+exec openroad -no_splash -no_init -exit [file join [file dirname [info script]] .. extract.tcl] \
+    > [file rootname $::env(SLICE_REGISTERS)].extract.log 2>@1
+read_spef $::env(EXTRACT_SPEF)
 
 # Tabulate the mean late and early clock arrival at the flops behind the clk pin
 # against the pin's slew. The slice's SRAMs are its earliest clock sinks, so the
@@ -18,6 +28,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         lappend flops $pin
     }
 }
+
+# Leave out flops that no clock reaches, such as spare flops with their clock tied
+set clocked {}
+foreach pin $flops {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+        lappend clocked $pin
+    }
+}
+set flops $clocked
 set count [llength $flops]
 set out $::env(SLICE_REGISTERS)
 set channel [open $out w]
