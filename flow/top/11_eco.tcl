@@ -150,12 +150,13 @@ foreach corner {slow fast} {
     puts "eco: sign-off's $corner reference register $reference($corner)"
 }
 
-# Read the constraints with the ports counted from one register, with scan_en
-# free. A trace puts the register into the constraints' port reference.
+# Read the constraints with the ports counted from one register, and scan_en
+# free where asked. A trace puts the register into the constraints' port
+# reference.
 proc force_reference {args} {
     set ::outside [list -clock clk -reference_pin [get_pins $::forced_reference]]
 }
-proc read_constraints_at {pin} {
+proc read_constraints_at {pin scan_enable} {
     global func_sdc
     set ::forced_reference $pin
     trace add variable ::outside write force_reference
@@ -164,7 +165,9 @@ proc read_constraints_at {pin} {
     if {[get_full_name [lindex $::outside end]] ne $pin} {
         error "eco: the constraints count the ports from [get_full_name [lindex $::outside end]], not $pin"
     }
-    unset_case_analysis [get_ports scan_en]
+    if {$scan_enable eq "free"} {
+        unset_case_analysis [get_ports scan_en]
+    }
 }
 set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
 
@@ -200,13 +203,14 @@ proc report_input_hold {title} {
 
 # Repair hold with scan_en timed like every other input. Both modes hold it
 # by case analysis, so no other stage repairs its branches.
-read_constraints_at $reference(fast)
+read_constraints_at $reference(fast) free
 report_input_hold "before repair"
 repair_timing -hold -hold_margin $eco_hold_margin {*}[run_hook hold_repair_options]
 report_input_hold "after repair"
 
-# Swap late paths' buffers where setup gains and hold keeps its margin
-read_constraints_at $reference(slow)
+# Swap late paths' buffers where setup gains and hold keeps its margin. The
+# scan enable's tree stays held, or its paths crowd out the functional ones.
+read_constraints_at $reference(slow) held
 proc swap_path_buffers {ends cells hold_margin seen_name} {
     upvar $seen_name seen
     set changed 0
@@ -271,7 +275,7 @@ set ends [find_timing_paths -from [get_ports $eco_column_inputs] -path_delay max
     -group_path_count 1000 -endpoint_path_count 1]
 set seen [dict create]
 puts "eco: [swap_path_buffers $ends $eco_buffers $eco_hold_margin seen] buffers swapped on column-end inputs"
-read_constraints_at $reference(fast)
+read_constraints_at $reference(fast) free
 report_input_hold "after the swaps"
 puts [format "eco: hold against sign-off's FF reference %.1f ps" [sta::worst_slack -min]]
 read_sdc $func_sdc
