@@ -9,16 +9,22 @@ puts "scan enable: scan_en free, clock period [get_property [get_clocks clk] per
 report_worst_slack -max
 report_worst_slack -min
 
-# Collect the enable pins of the scan flops and the clock gates
+# Collect the enable pins of the scan flops and the clock gates. The spare
+# flops' enables sit on their clusters' ties until an ECO stitches one in.
 set enables [dict create scan_flop {} clock_gate {}]
+set spares 0
 foreach pin [get_pins -hierarchical */SE] {
     set cell [get_property [$pin instance] ref_name]
-    if {[string match SDF* $cell]} {
+    if {[string match spare_* [file tail [get_full_name [$pin instance]]]]} {
+        incr spares
+    } elseif {[string match SDF* $cell]} {
         dict lappend enables scan_flop $pin
     } elseif {[string match ICG* $cell]} {
         dict lappend enables clock_gate $pin
     }
 }
+
+puts "scan enable: $spares spare flop enables left out, on their ties"
 
 # Write the pins reached and the worst path to each kind
 set part $out_dir/scan_enable.tsv.part
