@@ -12,6 +12,8 @@ import tomllib
 
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(?:SL|L|R)\b")
 SCAN_FLOP = re.compile(r"^SDFH")
+# Spare flops stay off the chains, their SI and SE tied, until an ECO uses one
+SPARE = re.compile(r"^spare_")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 LATCH = re.compile(r"^(DLL|DHL)")
 INVERTER = re.compile(r"^INV")
@@ -313,13 +315,18 @@ def trace(netlist, chain, blocks, block_chains):
 
 
 def count_scan_flops(module, blocks, block_flops):
-    total = 0
-    for master, _ in module.instances.values():
+    """Scan flops of a module and its blocks, and the spare flops left off the chains"""
+    total, spares = 0, 0
+    for name, (master, _) in module.instances.items():
         if master in blocks:
-            total += block_flops[master]
+            total += block_flops[master][0]
+            spares += block_flops[master][1]
         elif SCAN_FLOP.match(base_name(master)):
-            total += 1
-    return total
+            if SPARE.match(name.lstrip("\\")):
+                spares += 1
+            else:
+                total += 1
+    return total, spares
 
 
 def pattern(length):
@@ -463,11 +470,12 @@ def main():
         through = f" through {' '.join(found['segments'])}" if found["segments"] else ""
         step(f"chain {chain}: {found['flops']} scan flops, {found['inversions']} inversions, "
              f"{found['latches']} latches{through}")
-    total = count_scan_flops(module, blocks, block_flops)
+    total, spares = count_scan_flops(module, blocks, block_flops)
     chained = sum(found["flops"] for found in chains)
-    if chained != total:
-        fail(f"{chained} of {total} scan flops lie on the chains")
-    step(f"{chained} of {total} scan flops lie on the chains")
+    # Every scan flop must lie on a chain, and a spare flop may where an ECO stitched it in
+    if not total <= chained <= total + spares:
+        fail(f"{chained} flops lie on the chains, for {total} scan flops and {spares} spare flops")
+    step(f"{chained} flops lie on the chains, for {total} scan flops and {spares} spare flops")
 
     # Write the stimulus, netlist copies, file list and bench
     patterns = [pattern(found["flops"]) for found in chains]
