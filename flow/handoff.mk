@@ -37,9 +37,11 @@ HANDOFF_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 HANDOFF_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/mdf_slice,.odb .gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc .$(mode).typical.sdc .$(mode).fast.sdc))
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/mdf_top,.odb .gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef .$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc .$(mode).typical.sdc .$(mode).fast.sdc))
 
 .PHONY: handoff handoff-views handoff-copies handoff-check handoff-check-liberty handoff-bad-inputs handoff-bad-sdc \
 	handoff-figures FORCE
@@ -220,26 +222,25 @@ $(HANDOFF_TOP)/mdf_top.lef: $(HANDOFF_TOP_WORK)/mdf_top.slow.lib
 	@cp $(HANDOFF_TOP_WORK)/mdf_top.lef $@
 	$(call handoff_record,$@,flow/top/13_views.tcl,TOP_CORNER=slow TOP_FUNC_SDC=$(HANDOFF_TOP_SDC) TOP_SPEF=mdf_top/mdf_top.slow.spef layout_run flow/top/13_views.tcl)
 
-# Standalone SDC of each mode, on the final netlist and the sign-off's SS parasitics,
-# with the budgets counted from sign-off's own reference register at SS
-$(HANDOFF_SLICE)/mdf_slice.%.sdc: $(HANDOFF_SLICE)/mdf_slice.v constraints/mdf_slice.%.sdc flow/handoff/sdc.tcl flow/handoff/signoff_reference.tcl
-	@echo "handoff: slice $* SDC (log in $(HANDOFF_SLICE_WORK)/sdc.$*.log)"
-	@mkdir -p $(HANDOFF_SLICE_WORK)
-	@HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF)" HANDOFF_LIBS="$(HANDOFF_CELL_LIBS_SS) $(HANDOFF_SRAM_LIB)" \
-		HANDOFF_NETLIST=$< HANDOFF_DESIGN=mdf_slice HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef \
-		HANDOFF_SDC=constraints/mdf_slice.$*.sdc HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/mdf_slice/timing/$*/SS/sta.tsv HANDOFF_OUT=$@ \
-		$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_SLICE_WORK)/sdc.$*.log)
-	$(call handoff_record,$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/mdf_slice.$*.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_slice/parasitics/SS.spef layout_run flow/handoff/sdc.tcl with sign-off's SS reference register)
-
-$(HANDOFF_TOP)/mdf_top.%.sdc: $(HANDOFF_TOP)/mdf_top.v constraints/mdf_top.%.sdc flow/handoff/sdc.tcl flow/handoff/signoff_reference.tcl
-	@echo "handoff: top $* SDC (log in $(HANDOFF_TOP_WORK)/sdc.$*.log)"
-	@mkdir -p $(HANDOFF_TOP_WORK)
-	@HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.lef" \
-		HANDOFF_LIBS="$(HANDOFF_CELL_LIBS_SS) $(HANDOFF_TOP_SLICE_VIEWS)/mdf_slice.slow.lib" \
-		HANDOFF_NETLIST=$< HANDOFF_DESIGN=mdf_top HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_top/parasitics/SS.spef \
-		HANDOFF_SDC=constraints/mdf_top.$*.sdc HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/mdf_top/timing/$*/SS/sta.tsv HANDOFF_OUT=$@ \
-		$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_TOP_WORK)/sdc.$*.log)
-	$(call handoff_record,$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/mdf_top.$*.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/mdf_top/parasitics/SS.spef layout_run flow/handoff/sdc.tcl with sign-off's SS reference register)
+# Standalone SDC of each mode and corner, on the final netlist and the sign-off's
+# parasitics of that corner, with the budgets counted from sign-off's own reference
+# register there. Sign-off picks that register afresh at each corner, and in
+# release 1.4 the top's pick at SS lay 6.3 ps from FF's. The slow corner's SDC
+# keeps the name LEVEL.MODE.sdc: (level, mode, corner)
+handoff_sdc_name = $(if $(filter slow,$(3)),$(1).$(2).sdc,$(1).$(2).$(3).sdc)
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(call handoff_sdc_name,$(1),$(2),$(3)): $(HANDOFF_DIR)/$(1)/$(1).v constraints/$(1).$(2).sdc \
+		flow/handoff/sdc.tcl flow/handoff/signoff_reference.tcl
+	@echo "handoff: $(1) $(2) SDC at $(HANDOFF_SHORT_$(3)) (log in $(HANDOFF_WORK)/$(1)/sdc.$(2).$(3).log)"
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	@HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_LIBS="$$(call handoff_cells,$(3)) $$(call handoff_parts_$(1),$(3))" \
+		HANDOFF_NETLIST=$$< HANDOFF_DESIGN=$(1) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SHORT_$(3)).spef \
+		HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(HANDOFF_SHORT_$(3))/sta.tsv \
+		HANDOFF_OUT=$$@ $$(call layout_run,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc.$(2).$(3).log)
+	$$(call handoff_record,$$@,flow/handoff/sdc.tcl,HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SHORT_$(3)).spef layout_run flow/handoff/sdc.tcl with sign-off's $(HANDOFF_SHORT_$(3)) reference register)
+endef
+$(foreach level,mdf_slice mdf_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 # Budget sets and flat timing reports
 handoff-copies:

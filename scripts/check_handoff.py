@@ -290,8 +290,13 @@ def view_names(level):
     names = [f"{level}.odb", f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}.{corner}.spef" for corner, _ in CORNERS]
     names += [f"{level}.{corner}.lib" for corner, _ in CORNERS]
-    names += [f"{level}.{mode}.sdc" for mode in MODES]
+    names += [sdc_name(level, mode, corner) for mode in MODES for corner, _ in CORNERS]
     return names
+
+
+def sdc_name(level, mode, corner):
+    """The standalone SDC of a mode at a corner; the slow corner's has no corner in its name"""
+    return f"{level}.{mode}.sdc" if corner == "slow" else f"{level}.{mode}.{corner}.sdc"
 
 
 # Netlist ports
@@ -627,16 +632,36 @@ def sdc_delays(path):
 
 
 def check_sdc(failures, handoff, signoff):
+    """Each standalone SDC against sign-off's record of its mode and corner, and the
+    slow corner's against the other corners' registers, which it would count from
+    if an integrator timed those corners with it"""
     for level in LEVELS:
         for mode in MODES:
-            path = usable(handoff, level, f"{level}.{mode}.sdc")
-            if not path:
-                continue
-            check_one_sdc(failures, path, f"{level}.{mode}.sdc",
-                          os.path.join(signoff, level, "timing", mode, "SS", "sta.tsv"))
-            for corner in ("TT", "FF"):
-                compare_sdc_corner(failures, path, f"{level}.{mode}.sdc",
-                                   os.path.join(signoff, level, "timing", mode, corner, "sta.tsv"), corner)
+            for corner, short in CORNERS:
+                name = sdc_name(level, mode, corner)
+                path = usable(handoff, level, name)
+                if not path:
+                    continue
+                check_one_sdc(failures, path, name, os.path.join(signoff, level, "timing", mode, short, "sta.tsv"),
+                              short)
+            path = usable(handoff, level, sdc_name(level, mode, "slow"))
+            if path:
+                for short in ("TT", "FF"):
+                    report_sdc_corner(failures, path, sdc_name(level, mode, "slow"),
+                                      os.path.join(signoff, level, "timing", mode, short, "sta.tsv"), short)
+
+
+def report_sdc_corner(failures, path, label, record_path, corner):
+    """How far the slow SDC's register lies from sign-off's at another corner, noted only,
+    since each corner has an SDC of its own"""
+    _, references, _, _ = sdc_delays(path)
+    record = read_signoff_timing(record_path)
+    name, latency = record["reference"]
+    for pin in sorted(references):
+        pin = pin.replace("\\", "")
+        if pin in record["sinks"]:
+            failures.note(f"sdc: {label} at {corner}: {pin} is {record['sinks'][pin] - latency:+.2f} ps from "
+                          f"sign-off's {name} ({latency:.1f} ps)")
 
 
 def compare_sdc_corner(failures, path, label, record_path, corner):
@@ -659,35 +684,35 @@ def compare_sdc_corner(failures, path, label, record_path, corner):
                        f"over {SDC_CORNER_PS} ps")
 
 
-def check_one_sdc(failures, path, label, record_path):
-    """A standalone SDC against the sign-off's record of its mode at SS: the same port
-    delays and period, counted from the register that sign-off counted them from."""
+def check_one_sdc(failures, path, label, record_path, corner="SS"):
+    """A standalone SDC against the sign-off's record of its mode at its corner: the same
+    port delays and period, counted from the register that sign-off counted them from."""
     delays, references, period, faults = sdc_delays(path)
     level, mode = label.split(".")[:2]
     for fault in faults[:5]:
-        failures.fail(f"{level}.{mode}.sdc does not stand alone: {fault}")
+        failures.fail(f"{label} does not stand alone: {fault}")
     record = read_signoff_timing(record_path)
     mismatched = [key for key, value in record["delays"].items()
                   if key not in delays or abs(delays[key] - value) > 0.01]
     extra = [key for key in delays if key not in record["delays"]]
     failures.check(not mismatched and not extra,
-                   f"{level}.{mode}.sdc: {len(mismatched)} port delays differ from sign-off's and "
+                   f"{label}: {len(mismatched)} port delays differ from sign-off's and "
                    f"{len(extra)} are not in it, first {(mismatched + extra)[:2]}")
     failures.check(period is not None and abs(period - record["period"]) < 0.01,
-                   f"{level}.{mode}.sdc: clock period {period} ps, sign-off {record['period']} ps")
+                   f"{label}: clock period {period} ps, sign-off {record['period']} ps")
     name, latency = record["reference"]
     distances = [abs(record["sinks"].get(pin, float("inf")) - latency) for pin in references]
     worst = max(distances) if distances else float("inf")
-    failures.note(f"sdc: {level}.{mode}.sdc has {len(delays)} port delays as sign-off read them, "
+    failures.note(f"sdc: {label} has {len(delays)} port delays as sign-off read them, "
                   f"reference {', '.join(sorted(references))} {worst:.2f} ps from sign-off's {name}")
     failures.check(worst <= REFERENCE_PS,
-                   f"{level}.{mode}.sdc: reference register {worst:.2f} ps from sign-off's, over {REFERENCE_PS} ps")
+                   f"{label}: reference register {worst:.2f} ps from sign-off's, over {REFERENCE_PS} ps")
     # Registers within 0.01 ps of the mean can spread their early and late arrivals
-    # differently, so the SDC must name sign-off's own register at SS
+    # differently, so the SDC must name sign-off's own register at its corner
     named = {pin.replace("\\", "") for pin in references}
     failures.check(named == {name},
-                   f"{level}.{mode}.sdc: budgets count from {', '.join(sorted(named)) or 'no register'}, "
-                   f"sign-off's at SS is {name}")
+                   f"{label}: budgets count from {', '.join(sorted(named)) or 'no register'}, "
+                   f"sign-off's at {corner} is {name}")
 
 
 def check_liberty_views(failures, handoff, ports_dir, signoff, top_slice_views):

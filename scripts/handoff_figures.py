@@ -22,8 +22,8 @@ CHECK_LINES = {
     "netlist": re.compile(r"netlist: (\w+)\.v has (\d+) instances, (.+)$"),
     "lef": re.compile(rf"lef: (\w+)\.lef is ({NUMBER}) by ({NUMBER}) um with (\d+) pins$"),
     "spef": re.compile(r"spef: (\w+) slow (\d+) nets, typical (\d+) nets, fast (\d+) nets, .+$"),
-    "sdc": re.compile(rf"sdc: (\w+)\.(\w+)\.sdc has (\d+) port delays as sign-off read them, reference (\S+) "
-                      rf"({NUMBER}) ps from sign-off's (\S+)$"),
+    "sdc": re.compile(rf"sdc: (\w+)\.(\w+)\.(?:(typical|fast)\.)?sdc has (\d+) port delays as sign-off read them, "
+                      rf"reference (\S+) ({NUMBER}) ps from sign-off's (\S+)$"),
     "sdc_corner": re.compile(rf"sdc: (\w+)\.(\w+)\.sdc at (TT|FF): (\S+) is ({NUMBER}) ps from sign-off's (\S+) "
                              rf"\(({NUMBER}) ps\)$"),
     "session": re.compile(r"liberty: (top's )?(\w+)\.(\w+)\.lib (SS|TT|FF): the whole-level session reads (\d+) "
@@ -213,43 +213,41 @@ def sdc_references(path):
 
 
 def sdc_table(figures, handoff, manifest, found):
-    own = {(groups[0], groups[1]): groups[2:] for groups in found["sdc"]}
+    own = {(groups[0], groups[1], groups[2] or "slow"): groups[3:] for groups in found["sdc"]}
     corners = {(groups[0], groups[1], groups[2]): groups[3:] for groups in found["sdc_corner"]}
     rows = []
-    for level in LEVELS:
-        for mode in MODES:
-            label = f"{level}.{mode}.sdc"
-            at_ss = figures.need(own, (level, mode), f"{label} at SS in view_checks.rpt")
-            path = open_listed(figures, handoff, manifest, f"{level}/{label}")
-            if at_ss is None or path is None:
-                continue
-            count, named, distance, signoff = at_ss
-            print(f"figures: reading {path}", flush=True)
-            try:
-                references, delays = sdc_references(path)
-            except ValueError as error:
-                figures.fail(str(error))
-                continue
-            if references != {named.replace("\\", "")} or delays != int(count):
-                figures.fail(f"{label} names {sorted(references)} with {delays} port delays, "
-                             f"view_checks.rpt {named} with {count}")
-            rows.append([literal(label), f"{int(count):,}", "SS", literal(register(signoff)), ps(float(distance), 2)])
-            for corner in ("TT", "FF"):
-                figure = figures.need(corners, (level, mode, corner), f"{label} at {corner} in view_checks.rpt")
-                if figure is None:
-                    continue
-                pin, distance, theirs, _ = figure
-                if pin != named:
-                    figures.fail(f"{label} at {corner} is compared from {pin}, the SDC names {named}")
-                rows.append(["", "", corner, literal(register(theirs)), ps(float(distance), 2)])
     references = {}
     for level in LEVELS:
-        names = {register(groups[3]) for groups in found["sdc"] if groups[0] == level}
-        if len(names) != 1:
-            figures.fail(f"{level}: the SDCs of both modes name {len(names)} registers, not one")
-        references[level] = sorted(names)
+        for corner, short in (("slow", "SS"), ("typical", "TT"), ("fast", "FF")):
+            for mode in MODES:
+                label = f"{level}.{mode}.sdc" if corner == "slow" else f"{level}.{mode}.{corner}.sdc"
+                figure = figures.need(own, (level, mode, corner), f"{label} in view_checks.rpt")
+                path = open_listed(figures, handoff, manifest, f"{level}/{label}")
+                if figure is None or path is None:
+                    continue
+                count, named, distance, signoff = figure
+                print(f"figures: reading {path}", flush=True)
+                try:
+                    pins, delays = sdc_references(path)
+                except ValueError as error:
+                    figures.fail(str(error))
+                    continue
+                if pins != {named.replace("\\", "")} or delays != int(count):
+                    figures.fail(f"{label} names {sorted(pins)} with {delays} port delays, "
+                                 f"view_checks.rpt {named} with {count}")
+                slow = ""
+                if corner != "slow":
+                    other = figures.need(corners, (level, mode, short), f"{level}.{mode}.sdc at {short} in view_checks.rpt")
+                    slow = ps(float(other[1]), 2) if other else ""
+                rows.append([literal(label), f"{int(count):,}", short, literal(register(signoff)),
+                             ps(float(distance), 2), slow])
+                references.setdefault(level, {}).setdefault(short, set()).add(register(named))
+    for level, by_corner in references.items():
+        for short, names in by_corner.items():
+            if len(names) != 1:
+                figures.fail(f"{level}: the SDCs of both modes at {short} name {len(names)} registers, not one")
     return references, simple_table(["SDC", "Port delays", "Corner", "Sign-off's reference register",
-                                     "SDC's register from it (ps)"], rows)
+                                     "SDC's register from it (ps)", "Slow SDC's register from it (ps)"], rows)
 
 
 # Liberty views
@@ -407,17 +405,20 @@ def write_document(arguments, commit, manifest, references, counts, flat_verdict
     lines += paragraph(
         f"The figures below were written by ``{script}`` (``make handoff-figures``) from the hand-off in "
         f"``{arguments.handoff}``, which ``make handoff`` built at commit {short}. They are read from its "
-        "``manifest.tsv``, its ``view_checks.rpt``, the four standalone SDCs and the flat timing reports, and "
-        "every file read matched its sha256 in the manifest. The view checks of this hand-off end in PASS.")
+        "``manifest.tsv``, its ``view_checks.rpt``, the twelve standalone SDCs and the flat timing reports, "
+        "and every file read matched its sha256 in the manifest. The view checks of this hand-off end in PASS.")
     lines += paragraph(f"The manifest lists {len(manifest)} files: {parts}, and {folders.get('.', 0)} beside "
                        "the folders.")
     lines += tables["views"] + [""]
+    picks = "; ".join(
+        f"{level.replace('mdf_', '')}: " + ", ".join(f"{literal(sorted(references[level][short])[0])} at {short}"
+                                                    for short in ("SS", "TT", "FF"))
+        for level in LEVELS)
     lines += paragraph(
-        f"The standalone SDCs of both modes count every port delay from {literal(references['mdf_slice'][0])} "
-        f"in the slice and {literal(references['mdf_top'][0])} in the top, the register that sign-off counted "
-        "from at SS. The table gives the register that sign-off picked at each corner, and how far the SDC's "
-        "register lies from it by mean clock latency in sign-off's own record of that corner, positive when "
-        "the SDC's register is later.")
+        "Each standalone SDC counts every port delay of its mode from the register that sign-off counted "
+        f"them from at its corner ({picks}). The table gives how far the SDC's register lies from sign-off's "
+        "by mean clock latency in sign-off's own record of that corner, and for the typical and fast corners "
+        "how far the slow corner's SDC would lie, positive when the SDC's register is later.")
     lines += tables["sdc"] + [""]
     lines += paragraph(
         "Each Liberty view was timed as a black box against sign-off at every port, after its margins. "

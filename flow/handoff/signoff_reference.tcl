@@ -8,7 +8,10 @@
 # than sign-off. Returns the register's pin name.
 proc write_signoff_reference_sdc {sdc record out} {
     set fields [split [exec grep -m1 -P "^reference\t" $record] \t]
-    set name [lindex $fields 2]
+    return [write_reference_sdc $sdc [lindex $fields 2] $out]
+}
+
+proc write_reference_sdc {sdc name out} {
     if {[llength [get_pins -quiet $name]] != 1} {
         error "reference: sign-off's register $name is not in the netlist"
     }
