@@ -370,8 +370,10 @@ View                                        Level    Notes
 ``LEVEL.v``                                 both     final netlist
 ``LEVEL.slow.spef``, ``typical``, ``fast``  both     the parasitics that sign-off timed at SS, TT
                                                      and FF
-``LEVEL.func.sdc``, ``shift``               both     standalone, every number resolved, budgets
-                                                     counted from one register (below)
+``LEVEL.func.sdc``, ``shift``               both     standalone, at SS, every number resolved,
+                                                     budgets counted from sign-off's register
+``LEVEL.func.typical.sdc``, ``fast``,       both     the same at TT and FF (below)
+``LEVEL.shift.typical.sdc``, ``fast``
 ``budgets/``                                slice    every version of the slice budgets and the
                                                      draft of functional version 2, with the
                                                      figure and reason of each change
@@ -436,22 +438,21 @@ time the block's ports against a reference register, check which arrival
 your timer takes.
 
 The standalone SDCs count every port delay from the clock arrival at the
-register that the level's sign-off counted them from at SS, in both modes.
-Sign-off picks its register at each corner afresh, so at TT and FF the SDC's
-register lies a little away from sign-off's by mean clock latency, and every
-port budget of the level moves by that distance when you time it at TT or FF
-with the standalone SDC. Section Hand-off figures names the registers and
-gives the distances. The hand-off check fails when
-that distance is over 2 ps at TT or FF. This is the tolerance that the check
-gives its own whole-level session against sign-off's record, and a tenth of
-the 20 ps flat correlation limit. Release 1.1 measured at most 1.54 ps.
-``make handoff-bad-sdc`` shows the check rejecting the slice's functional SDC
-against a copy of sign-off's TT record in which its register is clocked 3 ps
-later. To match sign-off exactly at those corners, time from the register it
-names there. In release 1.1 as
-first built, the slice's SDCs named another register, 0.01 ps from the mean
-but with its early and late arrivals closer together, which timed the
-slice's inputs about 4.5 ps better than sign-off at SS (runs/handoff_3.rst).
+register that the level's sign-off counted them from, and there is one SDC
+of each mode for each corner, because sign-off picks its register at each
+corner afresh. In release 1.4 the top's register at SS lies 6.3 ps from
+sign-off's at FF by mean clock latency, so an SDC of one corner would move
+every port budget by that much at another. Time each corner with its own
+SDC. Section Hand-off figures names the registers and gives, for the slow
+corner's SDC, how far its register would lie at TT and FF. The hand-off
+check fails an SDC that names another register than sign-off's at its
+corner or lies more than 1 ps from it. ``make handoff-bad-sdc`` shows the
+check's corner comparison rejecting the slice's functional SDC against a
+copy of sign-off's TT record in which its register is clocked 3 ps later.
+Another register near the mean does not serve: in release 1.1 as first
+built, the slice's SDCs named one 0.01 ps from the mean but with its early
+and late arrivals closer together, which timed the slice's inputs about
+4.5 ps better than sign-off at SS (runs/handoff_3.rst).
 
 Scan shift
 ~~~~~~~~~~
@@ -581,12 +582,20 @@ cluster 8 (``spare_row_1_c08_*``) is the only one within reach of some
 registers of row 1, which then lie up to 51.8 um from the next
 (runs/spares_2.rst).
 
-A used spare flop is clocked as follows: CLOCKING. Its clock arrival is
-the one that the spare table gives for its net, and the tree was not
-balanced for it under the ``tied`` and ``leaf`` settings. It has no reset
-and it is in no scan chain, so the chains in section Scan keep their
-lengths and the flop is not tested by scan. While its ``D`` is tied low
-it holds 0 (``QN`` at 1) from the first clock edge. Each cluster's
+A spare flop is already clocked. Its ``CLK`` hangs on a leaf of the
+level's clock tree, which the tree builder balanced with the other
+registers, so a change that uses it needs no clock wire and adds no load to
+the tree. It is clocked at the late and early arrival that the spare table
+gives, which the sign-off has timed with the rest of the tree, and the
+change's new paths are timed by the level's sign-off like any other. Leave
+``CLK`` where it is: the check fails a used flop whose clock pin has left the
+tree. The flop has no reset. It is a scan flop but on no chain, so the
+chains in section Scan keep their lengths and the flop is not tested by
+scan until a change stitches it in: connect its ``SI`` to the ``QN`` of a
+chain neighbour, its ``SE`` to that neighbour's scan enable net, and the
+neighbour's old successor's ``SI`` to its ``QN``. The chain then holds one
+more inversion. While its ``D`` is tied low it holds 0 (``QN`` at 1) from
+the first clock edge. Each cluster's
 ``TIEHIx1`` drives nothing and is a free constant 1 for the change. A
 constant 0 is on the tie net itself.
 
@@ -615,10 +624,6 @@ Nothing is open in ``signoff/pending``. These points stand:
   and ``position[27]``, the top's ``delivered_word[30]``) are killed only by
   the wrap bench, which the sign-off does not run (runs/make_signoff_1.rst).
 - The top's DRC is sampled, as above.
-- The standalone SDCs name sign-off's budget reference register at SS,
-  and sign-off names others at TT and FF, which lie away from it by the
-  distances in section Hand-off figures. The hand-off check fails beyond
-  2 ps (section Liberty views).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.

@@ -258,7 +258,7 @@ Release 1.3 places spare cells in the base layers of both levels, as the
 base for a later metal-only fix, with the RTL, the bench, the outline, the
 pins, both modes' slice budgets and the port delays of release 1.2. Each
 level's layout flow places clusters of 16 spare cells after global
-placement (stage `5_1_spares`): two clocked flops, eleven gates, a tie cell
+placement (stage `5_1_spares`): two clocked flops, twelve gates, a tie cell
 that holds every input and a free constant (Bagheria-MDF plan, Spare cells).
 `make signoff` checks them on the final layouts (`make check-spares`), and
 the hand-off gives a spare table of each level (Bagheria-MDF integration
