@@ -210,7 +210,16 @@ report_input_hold "after repair"
 
 # Swap late paths' buffers where setup gains and hold keeps its margin. The
 # scan enable's tree stays held, or its paths crowd out the functional ones.
+# Setup counts from the SS register, and the ports' hold delays move by the
+# FF register's distance from it at FF, so that the hold guard reads as
+# sign-off does at FF.
 read_constraints_at $reference(slow) held
+lassign [clock_arrivals $reference(fast) fast] fast_early fast_late
+lassign [clock_arrivals $reference(slow) fast] slow_early slow_late
+set_input_delay {*}$::outside -min [expr {$fast_early - $slow_early}] [get_ports $inputs]
+set_output_delay {*}$::outside -min [expr {$slow_late - $fast_late}] [all_outputs]
+puts [format "eco: swaps count hold %+.1f ps on inputs and %+.1f ps on outputs from the SS register" \
+    [expr {$fast_early - $slow_early}] [expr {$slow_late - $fast_late}]]
 proc swap_path_buffers {ends cells hold_margin seen_name} {
     upvar $seen_name seen
     set changed 0

@@ -261,7 +261,14 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 # Pad only the ends that miss the margin, where the hooks say how. Padding those that meet it
 # too filled the outer gaps with 6,888 buffers on the client nets.
+# Leave the inputs' hold to the ECO, which times it on sign-off's extraction against sign-off's
+# reference register. On placement estimates the rows ran 12 ps later than the north cluster
+# at SS, and the pick among them padded the inputs into the north cluster with 766 buffers.
+set_input_delay {*}$::outside -min $input_hold_deferral [get_ports [lsearch -all -inline -not -exact \
+    [lmap port [all_inputs] {get_full_name $port}] clk]]
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_repair_options]
+set_input_delay {*}$::outside -min 0 [get_ports [lsearch -all -inline -not -exact \
+    [lmap port [all_inputs] {get_full_name $port}] clk]]
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -147,6 +147,8 @@ set tap_skew_limit 10.0
 # Timing repair
 set setup_margin 0.0
 set hold_margin 10.0
+# Input delay that takes the inputs out of the clock stage's hold repair
+set input_hold_deferral 1000.0
 # Setup and hold slack that the ECO aims for (plan, section Top timing ECO)
 set eco_setup_margin 12.0
 set eco_hold_margin 5.0
