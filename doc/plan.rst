@@ -399,6 +399,83 @@ the flavour of those left until the top's registers lie nearest the slices'
 at the worse corner, routes the chain and reads the constraints again before
 its hold repair.
 
+Release 1.4 removes three causes of the late clock of release 1.3
+(runs/trunk_1.rst). The spine's repair-buffer chains, which carry the rows'
+broadcast registers down the spine, ran on the M7 track beside the trunk,
+which the trunk's spacing of 0.096 um allowed, and added up to 3.6 fF of
+coupling to a 106 um hop. The taps came 8.8 ps later at SS than in 1.2, 6.5
+ps of it in the trunk's wire. The trunk's rule now spaces it 0.192 um, so
+that no other route comes within four tracks.
+
+The north cluster must follow the slices' flops at SS and at FF alike. A
+buffer's delay is about 1.6 times longer at SS than at FF, and a wire's is
+the same at both, since the kit has one set of RC rules. The slices' flops
+see more wire on their way from the pin than the top's registers, so a top
+that lines up at SS comes out early at FF, and each delay buffer widens the
+gap. In 1.3 the north cluster was 13.8 ps late at SS and 7.2 ps late at FF.
+The return run to the north cluster now takes hops of 135 um in place of
+110 um, which drops one of its buffers for wire, and the ECO can give each
+delay buffer one of six cells, 1 to 3 ps apart. In release 1.4 the north
+cluster is 1.9 ps late at SS and 0.8 ps at FF, and the rows stay early at
+FF and late at SS, so the top's registers lie +3.2 ps (SS) and -2.1 ps (FF)
+from the slices' flops (runs/trunk_2.rst).
+
+The ECO and the slice register table now extract as sign-off does. The
+layout goes to OpenROAD's extractor as DEF, with the platform's via
+resistance on each cut layer (``flow/extract.tcl``). The layout tool's own
+extractor gives the cuts no resistance and read a trunk hop up to 4.5 ps
+faster, so the north delay that it chose in 1.3 left the top's registers
+2 ps later in sign-off than the ECO had read.
+
+Top timing ECO
+~~~~~~~~~~~~~~
+
+The top's last layout stage (``flow/top/11_eco.tcl``) aligns the north
+cluster, repairs hold and trades the hold buffers' delay back for setup on
+the routed top. Sign-off counts the block's ports from the register nearest
+the mean clock arrival, and picks that register afresh at each corner. The
+ECO has both corners loaded, so its constraints pick one register for both.
+It therefore finds sign-off's register at SS and at FF, repairs hold with the
+ports counted from the FF register and swaps buffers for setup with them
+counted from the SS register. ``scan_en`` is free in both steps and is
+repaired like every other input, because both modes hold it by case analysis
+and no other stage sees its branches. Release 1.3 used fixed margins in
+place of the registers (8 ps on the inputs into the top's registers, 1.5 ps
+on those into the slices and 6 ps on ``scan_en``), set from trials on one
+layout. They are gone.
+
+The buffer swaps keep ``scan_en`` held, as sign-off does, because its
+paths to the 2,500 scan enable pins otherwise fill the list of late ends.
+Their hold guard moves the ports' hold delays by the FF register's distance
+from the SS register at FF, so that it reads hold as sign-off does there.
+
+The clock stage leaves the inputs out of its own hold repair and the ECO
+repairs them. On placement estimates the clock stage read the rows 12 ps
+later than the north cluster at SS, where extraction reads them alike, and
+its pick of a row register as reference padded the inputs into the north
+cluster with 766 buffers (1,015 in the top at commit c1ad8ae, against a
+target of 800 at most).
+
+The ECO aims at 5 ps of hold (``eco_hold_margin``) and 12 ps of setup
+(``eco_setup_margin``). ``make eco-gap``, a step of ``make signoff``, tables
+its timer's input hold after the swaps against sign-off's at SS and FF, by
+kind of end, with ``scan_en`` read by the flat scan enable run.
+
+On the release 1.4 layout (make signoff at 6a71d05, runs/eco_1.rst), in ps
+of hold slack, the gap being sign-off's worse corner less the ECO's timer:
+
+=================  ===========  ===========  ===========  ============
+Ends               ECO's timer  Sign-off SS  Sign-off FF  Gap (ps)
+=================  ===========  ===========  ===========  ============
+``scan_en``        +6.6         +46.4        +5.1         -1.5
+top's registers    +5.0         +38.0        +5.1         +0.1
+slices             +5.3         +36.4        +5.2         -0.0
+=================  ===========  ===========  ===========  ============
+
+The gaps lie within 1.5 ps, inside the difference between the 5 ps aim and
+the 3 ps that the flat scan enable check and the top's hold targets ask, so
+no input is held early by a margin of its own.
+
 Scan and clock gating
 ---------------------
 
@@ -644,14 +721,14 @@ register (delay a valid a cycle)   a flop
 long ECO wire                      ``BUFx2``
 =================================  ============================================
 
-One cluster holds 16 cells of 1.87 um2 (``spare(cells)`` in
+One cluster holds 16 cells of 2.02 um2 (``spare(cells)`` in
 ``flow/slice/settings.tcl`` and ``spare_cells`` in
 ``flow/top/settings.tcl``):
 
 ==========================  =====  ==========  ============================
 Cell                        Count  Area (um2)  Role
 ==========================  =====  ==========  ============================
-``DFFHQNx1_ASAP7_75t_L``    2      0.583       flops
+``SDFHx1_ASAP7_75t_L``      2      0.729       scan flops
 ``XOR2x2_ASAP7_75t_L``      1      0.160       gate
 ``XNOR2x2_ASAP7_75t_L``     1      0.160       gate
 ``NAND2x1_ASAP7_75t_L``     2      0.175       gates
@@ -672,27 +749,51 @@ Note that a change of flavour needs new implant layers, so an ECO cannot
 swap a spare to SLVT in the metal layers. The ``XOR2`` and ``XNOR2`` come in
 drive 2 because that cell is smaller than the drive-1 cell in this kit.
 
-Every gate input and each flop's ``D`` is tied to the cluster's ``TIELO``
-on one net. With all inputs low every gate has a defined output and draws
-only leakage. An ECO disconnects the pins that it needs from that net and
-connects them to the fix. The ``TIEHI`` is left free for a fix that needs a
-constant 1. Gates, tie cells and the tie nets are don't-touch, so that no
-repair resizes, moves or removes them, and every spare is placed ``FIRM``,
-so that no legalization moves it.
+Every gate input and each flop's ``D``, ``SI`` and ``SE`` is tied to the
+cluster's ``TIELO`` on one net. With all inputs low every gate has a defined
+output and draws only leakage. An ECO disconnects the pins that it needs from
+that net and connects them to the fix. The ``TIEHI`` is left free for a fix
+that needs a constant 1. Gates, tie cells and the tie nets are don't-touch,
+so that no repair resizes, moves or removes them, and every spare is placed
+``FIRM``, so that no legalization moves it.
 
-The spare flops are clocked. Their clock pins are joined to the level's
-clock before the tree is built, so the tree builder balances them as it
-does any other register, and an ECO that uses one needs no clock wire and
-gets a balanced clock. The flops are not don't-touch, because the tree
-builder stops on a don't-touch sink. A flop with its clock tied would need
-an ECO to route a clock from a tree leaf, with unbalanced skew on both
-setup and hold. The spare flops are plain ``DFFHQNx1`` flops and are not on
-any scan chain, because the chains are stitched before the spares are
-placed. An ECO that uses a spare flop adds a register that scan can neither
-load nor observe. Its stuck-at faults are lost, and so are the faults of
-logic that only that register observes, and its output is an uncontrolled
-value in capture. The fault coverage given in the release records does not
-hold for a layout that uses a spare flop.
+The spare flops are the design's scan flop, so that an ECO that uses one can
+also put it on a scan chain in metal: its ``SI`` goes to the ``QN`` of a
+chain neighbour, its ``SE`` to that neighbour's scan enable net, and the
+neighbour's old successor to its ``QN``. A chain then gains one inversion,
+which the scan shift patterns must follow. Release 1.3's spares were plain
+``DFFHQNx1`` flops, 0.27 um narrower each, so a used one added a register
+that scan could neither load nor observe.
+
+The spare flops are clocked from the tree (``spare(clocking)`` and
+``spare_clocking`` set to ``tree``). Their clock pins join the level's clock
+before the tree is built, so the tree builder balances them as it does any
+other register. An ECO that uses one needs no clock wire and adds no load,
+and the flop is clocked at its listed arrival, within the tree's skew of the
+registers beside it, which the sign-off has already timed. The flops are not
+don't-touch, because the tree builder stops on a don't-touch sink. The other
+two schemes were built and timed for release 1.4 (runs/spares_3.rst):
+
+- Tied to the ``TIELO``, the clock costs the tree nothing and saved 0.2 mW
+  of clock network power in that trial. An ECO must then move the used
+  flop's ``CLK`` from the tie to the nearest ungated leaf, which adds the
+  wire and the pin to that leaf's load and clocks the flop at the leaf's
+  arrival plus its wire, and the ECO's timing must then cover the new
+  register. No landing check reports a tied clock pin, because the timer
+  takes it for a constant.
+- Joined to the nearest ungated leaf after the tree, the flops needed no ECO
+  clock wire either, but they hang off the balance: at the top they were
+  clocked 27 ps apart at SS, and the clock network power was the highest of
+  the three.
+
+The trial's slice tree with the flops on it had 289 clock buffers, against
+292 tied and 296 on leaves, and release 1.3's 360 did not return, so that
+rise came from the 1.3 layout's tree and not from the flops. A spare flop on
+the tree is a register of ``clk``, so sign-off can pick one as the port
+reference register of the standalone constraints. No trial did, and the
+design does nothing to prevent it: the flop's clock pin stays on its tree net
+whether or not an ECO uses it, so the reference and its arrival do not move.
+The spare check fails a used flop whose clock pin has left the tree.
 
 The clusters are placed by the stage ``5_1_spares`` of each level, after
 global placement and scan stitching (``flow/spares.tcl``). The stage takes
@@ -717,33 +818,24 @@ placement share            1.6%            1.6%
 
 The placement share is higher than the middle of the target range because
 the tree and the hold repairs add about a tenth to the standard-cell area
-after placement. Release 1.3 gives (make signoff at 5dd9957,
-runs/release_6.rst, and for the clusters the spare stage's log,
-``5_1_spares.log`` of each level):
+after placement. Releases 1.3 and 1.4 give (make signoff at 5dd9957 and
+6a71d05, runs/release_6.rst and runs/spares_4.rst, and for the clusters the
+spare stage's log, ``5_1_spares.log`` of each level):
 
-==========================================  ==============  ==============
-Figure                                      Slice           Top
-==========================================  ==============  ==============
-clusters, for reach / for share             17 / 19         11 / 5
-spare cells                                 576             256
-spare area, share of the final cells        67.2 um2,       29.9 um2,
-                                            1.49%           1.54%
-farthest register from a whole cluster      18.4 um         35.5 um
-power of the spare cells, workload, TT      0.101 mW        0.044 mW
-==========================================  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============
+Figure                                      Slice 1.3       Slice 1.4       Top 1.3         Top 1.4
+==========================================  ==============  ==============  ==============  ==============
+clusters, for reach / for share             17 / 19         17 / 16         11 / 5          10 / 5
+spare cells                                 576             528             256             240
+spare area                                  67.2 um2        66.4 um2        29.9 um2        30.2 um2
+share of the final cells                    1.49%           1.47%           1.54%           1.50%
+farthest register from a whole cluster      18.4 um         21.0 um         35.5 um         37.9 um
+==========================================  ==============  ==============  ==============  ==============
 
 The spare cells' own power is nearly all in the flops' clock pins, and their
-leakage is 0.6 uW a slice. The cost that counts is in the clock tree. With
-72 more sinks on its root net the slice's tree builder built 354 buffers in
-place of 297, the slice's clock network power rose from 1.885 to 2.298 mW,
-and the top's registers, which follow the slices', moved 21.6 ps later at
-SS, over release 1.3's bound on the clock arrival. A layout with the spare
-flops' clocks tied to the TIELO gave the tree builder 295 buffers, and its
-clock arrival was not measured in sign-off. Tying them, or hanging each
-spare flop on its nearest leaf after the tree is built, is the direction for
-a later base. An ECO that uses a tied flop must then connect its clock pin
-to the nearest leaf net and accept that leaf's arrival, which the tree was
-not balanced for.
+leakage is 0.6 uW a slice. Release 1.3 put the rise of its slice tree (354
+buffers in place of 297, 2.298 mW of clock network power against 1.885 mW)
+down to the spare flops on the tree. The trials above did not repeat it.
 
 Protocol models
 ---------------
