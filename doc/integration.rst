@@ -12,13 +12,13 @@ Bagheria-MDF interface.
 
 The die is 299.106 x 855.090 um. Signals use M1 to M7, and M8 and M9 carry
 the power mesh. Every figure below names the run that made it. These notes
-are for release 1.3, built from a clean checkout and signed off by ``make
-signoff`` at commit 5dd9957, with its views from ``make handoff`` and its
-release run at commit 08f112e, which adds the sign-off record
-(runs/release_6.rst, runs/handoff_6.rst). It has the outline, pins, RTL and
-budgets of release 1.0, spare cells in both levels (section Using the spare
-cells), and its registers are clocked later than in release 1.2 and earlier
-than in release 1.1 (section Clock).
+are for release 1.4, built from a clean checkout and signed off by ``make
+signoff`` at commit 6a71d05, with its views from ``make handoff`` and its
+release run at commit b9a89fe, which adds the sign-off record and the
+pending rows (runs/release_7.rst). It has the outline, pins, RTL and budgets
+of release 1.0, spare cells in both levels (section Using the spare cells),
+and its registers are clocked earlier than in releases 1.1 to 1.3 (section
+Clock).
 
 Ports by edge
 -------------
@@ -99,33 +99,33 @@ register of their own, the one whose arrival lies nearest the mean of them
 all, picked again at each corner. The timer takes that register's late
 arrival for the maximum delays and its early arrival for the minimum delays.
 
-The table gives the arrivals of release 1.3 as the flat timing session
+The table gives the arrivals of release 1.4 as the flat timing session
 reports them, with the sign-off parasitics and the 5% derate on every clock
-cell and wire (``make clock-report`` on ``make signoff`` at 5dd9957,
-runs/clock_tree_1.3.rst):
+cell and wire (``make clock-report`` on ``make signoff`` at 6a71d05,
+runs/clock_tree_1.4.rst):
 
 ======================================  ===========  ===========  ===========
 Figure                                  SS           TT           FF
 ======================================  ===========  ===========  ===========
-Top's registers, mean, late             487.6 ps     393.3 ps     343.2 ps
-Top's registers, mean, early            426.7 ps     345.2 ps     302.0 ps
-Reference register, late                486.7 ps     390.9 ps     340.1 ps
-Reference register, early               425.7 ps     342.7 ps     298.8 ps
-Slices' registers, mean, late           478.6 ps     388.4 ps     341.6 ps
-Slices' registers after the top's       -13.7 to     not checked  -5.8 to
-                                        -4.6 ps                   +2.4 ps
-Spread of the four row taps             7.2 ps       6.8 ps       6.5 ps
+Top's registers, mean, late             459.4 ps     368.5 ps     320.2 ps
+Top's registers, mean, early            401.2 ps     322.6 ps     281.1 ps
+Reference register, late                459.4 ps     368.1 ps     320.2 ps
+Reference register, early               401.3 ps     321.6 ps     280.1 ps
+Slices' registers, mean, late           456.2 ps     367.8 ps     322.3 ps
+Slices' registers after the top's       -4.0 to      not checked  +1.2 to
+                                        -2.7 ps                   +2.8 ps
+Spread of the four row taps             0.7 ps       0.3 ps       0.2 ps
 ======================================  ===========  ===========  ===========
 
-The reference registers are ``u_broadcast.u_row_1.slice_cfg_wdata[16]`` at
-SS and ``u_broadcast.u_row_1.bc_data[1]`` at TT and FF (release 1.2:
-``u_broadcast.stage_cfg_wdata[13]``, ``u_broadcast.u_row_1.return_valid`` and
-``u_broadcast.stage_tick_data[4]``). ``make signoff`` fails if the
+The reference registers are ``u_ingress.word_data[48]`` at SS,
+``u_broadcast.u_row_1.bc_data[44]`` at TT and ``u_broadcast.u_row_1.bc_data[48]``
+at FF (release 1.3: ``u_broadcast.u_row_1.slice_cfg_wdata[16]`` at SS and
+``u_broadcast.u_row_1.bc_data[1]`` at TT and FF). ``make signoff`` fails if the
 taps spread by more than 10 ps or a slice's registers sit more than 20 ps
 from the top's at SS or FF (``make check-clocks``). The slices' offset lies
 inside the block, and the block's figures already include it.
 
-Releases 1.2 and 1.3 change the clock arrival that the neighbours must meet.
+Releases 1.2 to 1.4 change the clock arrival that the neighbours must meet.
 The mean late and early arrival at the top's registers in each release:
 
 =======  =====================  =====================  =====================  =========================
@@ -135,15 +135,17 @@ Release  SS late / early (ps)   TT late / early (ps)   FF late / early (ps)   Ru
 1.1      594.0 / 518.4          457.2 / 400.0          379.0 / 332.6          runs/clock_tree_1.1.rst
 1.2      466.0 / 407.1          375.0 / 328.6          326.7 / 287.0          runs/clock_tree_1.2.rst
 1.3      487.6 / 426.7          393.3 / 345.2          343.2 / 302.0          runs/clock_tree_1.3.rst
+1.4      459.4 / 401.2          368.5 / 322.6          320.2 / 281.1          runs/clock_tree_1.4.rst
 =======  =====================  =====================  =====================  =========================
 
 The flat run of release 1.0 reported late arrivals at SS and FF only, and no
 build of release 1.0 is left to measure the rest, since its layouts
 (commit d112c28) were not kept and were not rebuilt. The figures of 1.1,
-1.2 and 1.3 come from ``make clock-report`` on the outputs of make signoff
-at bc18ae9, 0bc2575 and 5dd9957. Release 1.3 moved the arrival 21.6 ps later
-at SS, because its spare flops hang on the clock tree and the slice's tree
-builder built a deeper tree around them (runs/release_6.rst).
+1.2, 1.3 and 1.4 come from ``make clock-report`` on the outputs of make
+signoff at bc18ae9, 0bc2575, 5dd9957 and 6a71d05. Release 1.3 moved the
+arrival 21.6 ps later at SS, because the spine's repair routes ran beside
+the trunk and the north delay grew, and release 1.4 moved it 28.2 ps earlier again by keeping
+them four tracks away (runs/trunk_1.rst, runs/trunk_2.rst).
 
 Release 1.2 shortens both clock trees (runs/clock_1.rst). Release 1.1 had
 moved the arrival 30.3 ps later at SS. In release 1.0 the slices' registers
@@ -219,30 +221,30 @@ For example, MAC registers whose arrivals are all 20 ps after those of the
 table have 425 ps on ``cl_tready`` and 465 ps on the client outputs at SS, and
 at FF their paths from the client outputs need 20 ps of minimum delay as
 well as the registers' hold time. The block's latency grows by a factor of
-1.42 from FF to SS (487.6 / 343.2). A neighbour whose clock scales by another
+1.43 from FF to SS (459.4 / 320.2). A neighbour whose clock scales by another
 factor can meet its arrival at one corner only, and the difference at the
 other corner is the d of the rule.
 
 On-chip variation on a latency this long is large. The reference register's
-late and early arrivals lie 61.0 ps apart at SS, 48.2 ps at TT and 41.3 ps at
-FF, an early arrival of 0.87 to 0.88 of the late one, which is wider than
+late and early arrivals lie 58.1 ps apart at SS, 46.5 ps at TT and 40.1 ps at
+FF, an early arrival of 0.87 of the late one, which is wider than
 the 0.905 that the 5% derates alone give. The block's sign-off has already
 taken its own share, because the table holds the neighbours to the block's
 late arrival for setup and its early arrival for hold. A neighbour register
 has the same spread between its own late and early arrival, so it cannot
 meet both rows of the table at once. Take a neighbour whose clock path from
 the chip's last common point is as long as the block's and whose late
-arrival at SS is 486.7 ps. Its early arrival is then about 425.7 ps, and the
-setup figures of the block's outputs shrink by about 61 ps (445 ps to about
-384 ps, ``cap_out`` 355 ps to about 294 ps, ``in_ready`` 400 ps to about
-339 ps), while the inputs keep theirs. At FF the same neighbour's late
-arrival is 340.1 ps, 41.3 ps after the block's early arrival, so its paths
-from the block's outputs need about 41 ps of minimum delay, and those into
+arrival at SS is 459.4 ps. Its early arrival is then about 401.3 ps, and the
+setup figures of the block's outputs shrink by about 58 ps (445 ps to about
+387 ps, ``cap_out`` 355 ps to about 297 ps, ``in_ready`` 400 ps to about
+342 ps), while the inputs keep theirs. At FF the same neighbour's late
+arrival is 320.2 ps, 40.1 ps after the block's early arrival, so its paths
+from the block's outputs need about 40 ps of minimum delay, and those into
 the block need none. Clocking the neighbour earlier moves part of this onto
 the inputs, by the rule above, but the sum stays. Only the clock path above
 the chip's last common point is free of it, because the timer removes the
-pessimism on a common path. In release 1.2 the same example gave about 59 ps
-and 40 ps, and in release 1.1 about 57 ps and 36 ps from arrivals that were
+pessimism on a common path. In release 1.3 the same example gave about 61 ps
+and 41 ps, in release 1.2 about 59 ps and 40 ps, and in release 1.1 about 57 ps and 36 ps from arrivals that were
 derived, not measured.
 
 No timing of the chip was run. The arrivals, the rule and the figures under
@@ -440,7 +442,7 @@ your timer takes.
 The standalone SDCs count every port delay from the clock arrival at the
 register that the level's sign-off counted them from, and there is one SDC
 of each mode for each corner, because sign-off picks its register at each
-corner afresh. In release 1.4 the top's register at SS lies 6.3 ps from
+corner afresh. In release 1.4 the top's register at SS lies 3.9 ps from
 sign-off's at FF by mean clock latency, so an SDC of one corner would move
 every port budget by that much at another. Time each corner with its own
 SDC. Section Hand-off figures names the registers and gives, for the slow
@@ -491,8 +493,8 @@ Cell                Count  Role
 ``TIEHIx1``         1      constant
 ==================  =====  ========
 
-Release 1.3 has ``DFFHQNx1`` flops in place of ``SDFHx1``, with their clock
-pins joined to the clock before the tree was built. The cluster's
+Release 1.4 clocks the spare flops by the ``tree`` setting below, as
+release 1.3 did, whose spares were ``DFFHQNx1`` flops. The cluster's
 ``TIELOx1`` drives its tie net, which holds every gate input and each flop's
 ``D``, ``SI`` and ``SE`` at 0. No spare output drives anything. The spare
 flops' ``CLK`` follows the level's clocking setting (``spare(clocking)`` in
@@ -502,7 +504,7 @@ flops' ``CLK`` follows the level's clocking setting (``spare(clocking)`` in
 Setting    Spare flop ``CLK``
 =========  ================================================================
 ``tree``   on the clock before the tree is built, so that the tree
-           builder balances it like any register (release 1.3)
+           builder balances it like any register (releases 1.3 and 1.4)
 ``tied``   on the cluster's tie net
 ``leaf``   joined after the tree to the nearest ungated leaf net, which a
            clock tree buffer drives and whose other loads are register
@@ -520,19 +522,19 @@ these targets, to its spare list and to the clocking setting. Under
 net that a clock tree buffer or inverter drives and that feeds no further
 tree cell, and under ``tied`` it must be on its cluster's tie net. ``make
 spares-bad-inputs`` shows the check rejecting bad copies of each level and
-passing good ones, as listed in runs/spares_2.rst.
+passing good ones, as listed in runs/spares_2.rst and runs/spares_4.rst.
 
 ======  ========  ===========  ================  ================  ====================
 Level   Clusters  Spare cells  Area              Share             Worst register reach
 ======  ========  ===========  ================  ================  ====================
-slice   36        576          67.18 um2         1.49%             18.4 um
-top     16        256          29.86 um2         1.54%             35.5 um
+slice   33        528          66.40 um2         1.47%             21.0 um
+top     15        240          30.18 um2         1.50%             37.9 um
 ======  ========  ===========  ================  ================  ====================
 
-These figures are from the layouts of release 1.3 (runs/release_6.rst,
-checked again in runs/spares_2.rst). Note that a slice ECO changes all
-eight slices, because they are one partition, so the block holds 304
-clusters but only 52 different ones.
+These figures are from the layouts of release 1.4 (make signoff at
+6a71d05, runs/spares_4.rst). Note that a slice ECO changes all eight
+slices, because they are one partition, so the block holds 279 clusters but
+only 48 different ones.
 
 ``make spare-tables`` writes each level's free spares
 (``build/checks/spares/mdf_slice.spares.csv`` and ``mdf_top.spares.csv``)
@@ -609,7 +611,12 @@ spare, since none drives a load.
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. These points stand:
+``signoff/pending`` holds four rows with the project's own keys, which
+sign-off does not read: release 1.2's 450 ps target for the top's
+registers' arrival at SS (459.4 ps in release 1.4), release 1.4's 3.0 ps
+alignment of the top's registers to the slices' flops (+3.2 ps at SS) and
+its 2,240 slice hold buffers (2,252), and the budget revisions below. These
+points stand:
 
 - The slice port budgets of both modes were revised twice, against the plan's
   rule of one revision (Bagheria-MDF plan, Slice port budget revisions). In
@@ -628,18 +635,16 @@ Nothing is open in ``signoff/pending``. These points stand:
   level's SDC. On a long input net a weaker driver reads hold further from
   the view, so such an input must be timed flat.
 - There are no shift-mode Liberty views, and scan shift must be timed flat.
-- The top's worst hold at FF is +3.2 ps in sign-off, on ``cap_in[20]`` into
-  ``u_slice_0``, and +3.8 ps flat (runs/release_6.rst). The flat scan enable
-  pass reads +0.03 ps of hold at FF.
-- Of the top's 807 hold buffers, 358 pad the ingress inputs ``in_*`` on
-  their way to north cluster registers, 166 the block's ``cap_in`` into the
-  column-end slices and 32 the block's ``cl_tready`` into the slices. None
-  sits on a slice output (``make top-hold-census`` on the top's ``final.v``
-  of make signoff at 5dd9957, runs/release_6.rst). Release 1.2 had 770.
-- The top's registers are clocked 487.6 ps after ``clk`` at SS in release
-  1.3, over its bound of 471.0 ps, because the spare flops hang on the clock
-  tree (runs/release_6.rst). Release 1.2 clocked them at 466.0 ps, where it
-  aimed at 450 ps. Sign-off's extraction reads every wire at its
-  layer's one width in the rules file, so a wide clock wire gains nothing in
-  sign-off, and the delay lies mostly in the cells of 12 to 13 clock stages
-  (runs/clock_1.rst).
+- The top's worst hold at FF is +5.1 ps in sign-off and +4.3 ps flat, on
+  ``scan_in[8]`` into ``u_ingress.skid_data[5]``, and the flat scan enable
+  pass reads +5.1 ps of hold at FF (runs/release_7.rst).
+- Of the top's 766 hold buffers, 621 pad the paths into north cluster
+  registers, most of them from the ingress inputs ``in_*``, 24 the block's
+  ``cl_tready`` and 11 its ``cap_in`` into the slices. None sits on a slice
+  output (``make top-hold-census`` on the top's ``final.v`` of make signoff
+  at 6a71d05, runs/release_7.rst). Release 1.3 had 807.
+- The top's registers are clocked 459.4 ps after ``clk`` at SS in release
+  1.4, where release 1.2 aimed at 450 ps. Sign-off's extraction reads every
+  wire at its layer's one width in the rules file, so a wide clock wire
+  gains nothing in sign-off, and the delay lies mostly in the cells of 12 to
+  13 clock stages (runs/clock_1.rst, runs/trunk_2.rst).

@@ -225,7 +225,7 @@ $(HANDOFF_TOP)/mdf_top.lef: $(HANDOFF_TOP_WORK)/mdf_top.slow.lib
 # Standalone SDC of each mode and corner, on the final netlist and the sign-off's
 # parasitics of that corner, with the budgets counted from sign-off's own reference
 # register there. Sign-off picks that register afresh at each corner, and in
-# release 1.4 the top's pick at SS lay 6.3 ps from FF's. The slow corner's SDC
+# release 1.4 the top's pick at SS lay 3.9 ps from FF's (6.3 ps at c1ad8ae). The slow corner's SDC
 # keeps the name LEVEL.MODE.sdc: (level, mode, corner)
 handoff_sdc_name = $(if $(filter slow,$(3)),$(1).$(2).sdc,$(1).$(2).$(3).sdc)
 define handoff_sdc_rule
