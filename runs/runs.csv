@@ -97,3 +97,12 @@ top-release-7,08f112e,mdf_top,signoff,7.0,0,3.2,6,0,1941.9,13796,"make release o
 ci-3,4540d78,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 529 s beside make release, every step passed; runs/release_6.rst"
 ci-4,5715cff,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 427 s with the machine to itself, every step passed (function-top 425 s the longest); runs/release_6.rst"
 spares-2,d88a2bc,mdf_slice+mdf_top,spare check,,,,,,,,"make check-spares, spares-bad-inputs and spare-tables on the release 1.3 layouts of 5dd9957 under the tree setting; slice 1.49% reach 18.4 um, top 1.54% reach 35.5 um; 24 copies of each level judged as expected; spare flop clock arrival at SS 178.7 to 186.8 ps (slice) and 473.7 to 494.3 ps (top); runs/spares_2.rst"
+spares-clock-tree,39c755d,mdf_slice+mdf_top,layout trial,,,,,,,,"spare flops on the tree before it is built; make slice top THREADS=4; slice 289 clock buffers, +28.4/+9.1 ps, clock power 1.862 mW; top +5.9/+4.7 ps with the ECO of then; runs/spares_3.rst"
+spares-clock-tied,39c755d,mdf_slice+mdf_top,layout trial,,,,,,,,"spare flop clocks on the cluster tie; slice 292 clock buffers, +47.5/+8.8 ps, 1.846 mW; top +14.7/+5.2 ps; runs/spares_3.rst"
+spares-clock-leaf,39c755d,mdf_slice+mdf_top,layout trial,,,,,,,,"spare flop clocks joined to the nearest ungated leaf after the tree; slice 296 clock buffers, +47.1/+9.0 ps, 1.943 mW; top +8.9/+8.3 ps, spare flops 435.0 to 462.3 ps at SS; runs/spares_3.rst"
+slice-signoff-13,c1ad8ae,mdf_slice,signoff,28.4,0,9.1,1,0,4504.4,25628,"make signoff on a fresh clone; every step passed in 2,900 s; top had 1,015 hold buffers; runs/release_7.rst"
+slice-signoff-14,6a71d05,mdf_slice,signoff,28.4,0,9.1,1,0,4504.4,25628,"make signoff of release 1.4 on a fresh clone; SIGNOFF PASS, 28 checks; 2,252 hold buffers; whole make signoff 2,911 s; runs/release_7.rst"
+top-signoff-14,6a71d05,mdf_top,signoff,11.9,0,5.1,1,0,2009.0,13322,"make signoff of release 1.4; SIGNOFF PASS, 29 checks; 766 hold buffers; top registers 459.4/320.2 ps late at SS/FF; runs/release_7.rst, runs/trunk_2.rst"
+handoff-7,b9a89fe,mdf_slice+mdf_top,handoff,,,,,,,,"make handoff of release 1.4 on the clone of slice-signoff-14, 207 s; PASS, manifest of 69 files with a standalone SDC of each mode at each corner; runs/release_7.rst"
+slice-release-8,b9a89fe,mdf_slice,signoff,28.4,0,9.1,1,0,4504.4,25628,"make release of release 1.4 after make handoff, with four project-key rows in signoff/pending; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; runs/release_7.rst"
+top-release-8,b9a89fe,mdf_top,signoff,11.9,0,5.1,1,0,2009.0,13322,"make release of release 1.4; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; whole release 3,168 s; runs/release_7.rst"

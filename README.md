@@ -12,35 +12,35 @@ The top level `mdf_top` holds eight placed copies of the hardened partition
 `mdf_slice`. Each slice serves four clients and holds six 256x128 SRAM macros,
 so the block has 48.
 
-<img src="runs/release_6_top.png" alt="Routed top level" width="160">
+<img src="runs/release_7_top.png" alt="Routed top level" width="160">
 
 ## Results
 
-The figures below come from `make signoff` at commit 5dd9957, the build of
-release 1.3 (runs/release_6.rst), unless their row names another run. Earlier
-releases' figures are in runs/make_signoff_1.rst, runs/release_4.rst and
-runs/release_5.rst, and each release section below gives them beside its own.
+The figures below come from `make signoff` at commit 6a71d05, the build of
+release 1.4 (runs/release_7.rst), unless their row names another run. Earlier
+releases' figures are in runs/make_signoff_1.rst and runs/release_4.rst to
+runs/release_6.rst, and each release section below gives them beside its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_6.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_6.rst |
-| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_6.rst |
-| Slice setup at SS, 888 ps, 5% OCV | no violation | +38.5 ps | runs/release_6.rst |
-| Slice hold at FF | no violation | +8.6 ps | runs/release_6.rst |
-| Top setup at SS, hold at FF | no violation | +7.0 ps and +3.2 ps | runs/release_6.rst |
-| Flat timing, whole design, both modes | no violation at SS and FF | +24.1 ps setup, +3.8 ps hold | runs/release_6.rst |
-| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_6.rst |
-| Scan enable, flat, shift period | no violation | +0.03 ps hold at FF | runs/release_6.rst |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/release_7.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release_7.rst |
+| Release bars, both levels | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs/release_7.rst |
+| Slice setup at SS, 888 ps, 5% OCV | no violation | +28.4 ps | runs/release_7.rst |
+| Slice hold at FF | no violation | +9.1 ps | runs/release_7.rst |
+| Top setup at SS, hold at FF | no violation | +11.9 ps and +5.1 ps | runs/release_7.rst |
+| Flat timing, whole design, both modes | no violation at SS and FF | +26.6 ps setup, +4.3 ps hold | runs/release_7.rst |
+| Flat correlation at all eight slices | within 20 ps of the slice sign-off | 0 of 49,536 port checks over | runs/release_7.rst |
+| Scan enable, flat, shift period | no violation | +5.1 ps hold at FF | runs/release_7.rst |
 | Tick to first beat at a caught-up client | at most 14 cycles | 10 cycles | bench run `test=latency` |
 | Cursor rate under full write load | one entry every 2 cycles | 2.0 cycles an entry | bench run `test=workload` |
 | Rate at prefetch depth 2 | one entry every 3 cycles | 3.000 | `make depth-runs` |
 | Slice outline at RTL freeze | 53% utilization, die at most 25,050 um2 | 53.2% placed, die 25,046 um2 | runs/slice_place_2.rst, runs/slice_place_1.rst |
 | Channels between slices | at most 12 um | 9.98 to 10.03 um | runs/top_place_1.rst |
-| SLVT share of cells | at most 35% | 15.6% of the whole block | runs/release_6.rst |
-| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.54% / 1.68% / 2.22% | runs/release_6.rst |
-| Row clock taps | within 10 ps at SS and FF | 7.2 ps and 6.5 ps | runs/release_6.rst |
-| Spare cells, slice / top | 1% to 2% of the cells' area, every register within 30 / 50 um of a cluster | 1.49% / 1.54%, 18.4 / 35.5 um | runs/release_6.rst |
+| SLVT share of cells | at most 35% | 12.4% of the whole block | runs/release_7.rst |
+| Static IR drop, slice / top / both | 1% / 2% / 3% | 0.64% / 1.67% / 2.31% | runs/release_7.rst |
+| Row clock taps | within 10 ps at SS and FF | 0.7 ps and 0.2 ps | runs/release_7.rst |
+| Spare cells, slice / top | 1% to 2% of the cells' area, every register within 30 / 50 um of a cluster | 1.47% / 1.50%, 21.0 / 37.9 um | runs/release_7.rst |
 
 The SRAMs are timed and powered by the macro's typical view, with a 10%
 derate, and those figures are estimates. The DRC of each level ran on the
@@ -59,6 +59,7 @@ views were built, and by the commit at which `make release` ran on them.
 | 1.1 | bc18ae9 | bc18ae9 | runs/release_4.rst, runs/handoff_4.rst; first builds in runs/release_3.rst, runs/handoff_3.rst |
 | 1.2 | 0bc2575 (layouts, sign-off), 6f8846d (hand-off) | 6f8846d | runs/release_5.rst, runs/handoff_5.rst, runs/clock_1.rst, runs/clock_2.rst, runs/slvt_1.rst |
 | 1.3 | 5dd9957 (layouts, sign-off), 08f112e (hand-off) | 08f112e | runs/release_6.rst, runs/handoff_6.rst, runs/spares_1.rst |
+| 1.4 | 6a71d05 (layouts, sign-off), b9a89fe (hand-off) | b9a89fe | runs/release_7.rst, runs/trunk_2.rst, runs/eco_1.rst, runs/spares_3.rst, runs/spares_4.rst, runs/clock_tree_1.4.rst |
 
 ### Release 1.0
 
@@ -313,32 +314,133 @@ measured in sign-off.
 Integrators must note that the clock arrival that the neighbouring blocks
 must meet moves with it (Bagheria-MDF integration notes, Clock).
 
+### Release 1.4
+
+Release 1.4 fixes the causes of release 1.3's late clock and makes the
+spare cells ready for a metal-only ECO, with the RTL, the bench, the
+outline, the pins, the constraints, both modes' slice budgets, the port
+delays and the spare clusters' targets of release 1.3 (Bagheria-MDF plan,
+sections Clocking, Top timing ECO and Spare cells):
+
+- The trunk's rule keeps other routes four tracks away. In 1.3 the spine's
+  repair-buffer routes ran on the next track and slowed each hop; the row
+  taps now come 15.5 to 23.1 ps earlier at SS (runs/trunk_1.rst,
+  runs/trunk_2.rst).
+- The return run to the north cluster takes longer hops, so that the north
+  cluster's clock carries wire and scales from SS to FF as the slices' flops
+  do, and the ECO aligns it on sign-off's extraction, which the layout flow
+  now runs for itself (`flow/extract.tcl`).
+- The top's ECO repairs hold against the register that sign-off picks at
+  each corner, with `scan_en` like every other input, in place of 1.3's
+  fixed margins, and the clock stage leaves the inputs' hold to it
+  (runs/eco_1.rst).
+- The spare flops are scan flops with `D`, `SI` and `SE` on the cluster's
+  tie, and stay on the clock tree, decided on three layouts timed by
+  sign-off (runs/spares_3.rst). Release 1.3 put its deeper slice tree down
+  to the spare flops, and the trials did not repeat it. The spare check
+  reads lists of used spares under `eco/` and rejects every planted bad
+  input of both levels (runs/spares_2.rst, runs/spares_4.rst).
+- The flat check fails a scan enable slack under +3.0 ps (runs/flat_4.rst).
+- The hand-off has a standalone SDC of each mode at each corner, and the
+  integration notes take their figures from the hand-off (Bagheria-MDF
+  integration notes, Hand-off figures).
+
+On a fresh clone with an empty `build/`, `make signoff` at 0b308fa was
+stopped when the flat scan enable check and the scan shift check, run on
+the layouts of a first clone at 1db77eb, counted the spare flops' tied
+enables as unreached (fixed in fb20585 and c1ad8ae). At c1ad8ae it passed
+every step, but the top had 1,015 hold buffers. At 6a71d05, on a new fresh
+clone, `make signoff` passed every step (2,911 s). Commit 25f61d4 adds its
+sign-off record and b9a89fe the pending rows; on the same clone at b9a89fe,
+`make handoff` built the views (69 files, 207 s) and `make release` passed
+the release bars (3,168 s, slice 29 and top 30 checks, record 17 of 17 at
+each level), with the four pending rows in place.
+`make test` passed at b9a89fe (597 s) and at 1db77eb and c1ad8ae.
+
+| Figure | Release 1.3 | Release 1.4 | Target |
+|---|---|---|---|
+| Slice setup at SS / hold at FF | +38.5 / +8.6 ps | +28.4 / +9.1 ps | at least +27.7 / +3.9 ps |
+| Slice hold buffers | 2,059 | 2,252 | at most 2,240 (missed) |
+| Slice placed cells, spares left out | 25,000 | 25,100 | at most 25,340 |
+| Slice utilization with / without spares | 55.1% / 54.8% | 55.0% / 54.8% | given |
+| Slice power, workload, spares included | 58.9 mW | 58.5 mW | at most 59.6 mW |
+| Top setup at SS / hold at FF | +7.0 / +3.2 ps | +11.9 / +5.1 ps | at least +6.3 / +3.0 ps |
+| Top hold buffers | 807 | 766 | at most 800 |
+| Trunk's `clock_middle`, late at SS | 187.2 ps | 171.7 ps | within 1.0 ps of 1.2's 179.5 ps, or explained |
+| Top registers, mean late clock arrival, SS / FF | 487.6 / 343.2 ps | 459.4 / 320.2 ps | at most 471.0 / 331.7 ps |
+| Top registers from the slices' flops, SS / FF | +9.0 / +1.6 ps | +3.2 / -2.1 ps | within 3.0 ps (missed at SS) |
+| Row taps, spread at SS / FF | 7.2 / 6.5 ps | 0.7 / 0.2 ps | within 10 ps |
+| Slices' registers from the top's | -13.7 to +2.4 ps | -4.0 to +2.8 ps | within 20 ps |
+| Flat, setup at SS / hold at FF, both modes | +24.1 / +3.8 ps | +26.6 / +4.3 ps | no violation |
+| Port checks more than 20 ps worse flat | 0 of 49,536 | 0 of 49,536 | none |
+| Scan enable, flat, hold at SS / FF | +33.4 / +0.03 ps | +46.4 / +5.1 ps | at least +3.0 ps |
+| Scan enable, flat, setup at SS / FF | not read | +2,672.6 / +4,242.7 ps | at least +3.0 ps |
+| Static drop, slice / top / both | 0.54 / 1.68 / 2.22% | 0.64 / 1.67 / 2.31% | 1% / 2% / 3% |
+| SLVT share of the block's cells | 15.6% | 12.4% | at most 35% |
+| Spare share, slice / top | 1.49% / 1.54% | 1.47% / 1.50% | 1% to 2% |
+| Farthest register from a whole cluster, slice / top | 18.4 / 35.5 um | 21.0 / 37.9 um | at most 30 / 50 um |
+| Clock network power, workload (1.2: 16.891 mW) | 20.284 mW | 16.855 mW | given |
+| Block cells | 218,404 | 218,346 | not a target |
+
+Release 1.3's figures are from runs/release_6.rst and
+runs/clock_tree_1.3.rst, release 1.4's from runs/release_7.rst and
+runs/clock_tree_1.4.rst. The trunk's middle now runs 7.8 ps ahead of
+release 1.2's. The clock report's lines behind the top registers' means of
+both releases are quoted in runs/trunk_2.rst.
+
+Three targets of this release are missed and stand in `signoff/pending`
+(section What is open). The top's registers lie 3.2 ps after the slices'
+flops at SS: the rows' registers, under clock gates and short trees of
+cells, come early at FF and late at SS against the slices' wire-heavier
+paths, and the north delay moves the north cluster in steps of 1 to 3 ps at
+both corners together (runs/trunk_2.rst). The slice has 2,252 hold buffers,
+12 over: its tree came out with 289 buffers in place of 1.3's 360 and its
+hold repairs padded more ends, which was not traced further. Release 1.2's
+450 ps target stays missed at 459.4 ps.
+
 ## Size
 
 The plan sized the block at about 222,000 cells: 26,000 for each slice and
 14,000 for the top. Synthesized at the frozen RTL (prefetch depth 8, the top
 of its range), a slice has 19,105 standard cells and the top 6,747, so the
 block has 159,587, 72% of the estimate (runs/synthesis.rst). After layout,
-in release 1.3, the slice has 25,576 placed cells and the top 13,796, so the
-block has 218,404. Of these, 576 in each slice and 256 in the top are spare
-cells, and without them the block has 213,540 (release 1.2: 24,843, 13,201
-and 211,945; release 1.1: 25,431, 13,925 and 217,373). Placed cells are
-sign-off's count of standard cells, without fillers, taps, SRAMs and slices.
-Hold buffers are 8.1% of the slice's cells and 5.8% of the top's
-(runs/release_6.rst).
+in release 1.4, the slice has 25,628 placed cells and the top 13,322, so the
+block has 218,346. Of these, 528 in each slice and 240 in the top are spare
+cells, and without them the block has 213,882 (release 1.3: 25,576, 13,796
+and 218,404 with spares). Placed cells are sign-off's count of standard
+cells, without fillers, taps, SRAMs and slices. Hold buffers are 8.8% of the
+slice's cells and 5.7% of the top's (runs/release_7.rst).
 
 ## What is open
 
-Nothing fails a check. These points stand, each with its reason in the run
-records:
+Four targets stay missed and stand as the project's own rows in
+`signoff/pending`, with their figures. Sign-off reads no row whose key has
+no colon, so they neither fail a check nor block the release bars, and
+`make release` ran with them in place (runs/release_7.rst):
 
-- The slice port budgets were to be revised exactly once, and both modes were
-  revised twice (Bagheria-MDF plan, Slice port budget revisions). In the
-  functional mode a draft that gave the client ports 580 ps (commit 0acffd5)
-  was timed in the slice and then replaced by version 2 (commit d53492a),
-  because 580 ps no longer closed once the other ports were revised. In the
-  shift mode the first revision left out the top's wires on ports that cross
-  to a block pin.
+- `top_clock_arrival_450_ps`: release 1.2 aimed the top's registers' mean
+  late clock arrival at SS at 450 ps or less. Release 1.4 reads 459.4 ps.
+  The trunk now runs 7.8 ps faster to its middle than in release 1.2, and
+  the cells still take most of the delay to a slice flop (runs/clock_1.rst,
+  runs/trunk_2.rst). Inverting repeaters at short hops, strapped
+  minimum-width strands and a slice tree whose ungated branches are not
+  padded were not tried.
+- `top_slice_alignment_3_ps`: release 1.4 aimed the top's registers within
+  3.0 ps of the slices' flops at SS and FF, and reads +3.2 ps at SS and
+  -2.1 ps at FF. The rows scale between corners unlike the slices
+  (runs/trunk_2.rst).
+- `slice_hold_buffers_2240`: release 1.4 aimed the slice at 2,240 hold
+  buffers at most, and its layout has 2,252.
+- `slice_budgets_revised_once`: the slice port budgets were to be revised
+  exactly once, and both modes were revised twice (Bagheria-MDF plan, Slice
+  port budget revisions). In the functional mode a draft that gave the
+  client ports 580 ps (commit 0acffd5) was timed in the slice and then
+  replaced by version 2 (commit d53492a), because 580 ps no longer closed
+  once the other ports were revised. In the shift mode the first revision
+  left out the top's wires on ports that cross to a block pin.
+
+These points stand too, each with its reason in the run records:
+
 - Of the eight mutants that survived the earlier sign-offs, the bench now
   catches three, and the two stuck values of `cancel & pending_log` in the
   cursor are proved equivalent (`make survivor-proofs`). Three counter bits
@@ -348,28 +450,18 @@ records:
   remain survivors in its count, under its bars.
 - The DRC of both levels is sampled, as above, and neither GDS holds the SRAMs'
   layout.
-- Release 1.3 clocks the top's registers 487.6 ps after `clk` at SS and
-  343.2 ps at FF, over its bounds of 471.0 and 331.7 ps. The spare flops hang
-  on the clock tree, and the slice's tree builder built a deeper tree around
-  them; tying their clocks, or hanging them on the nearest leaf after the
-  tree is built, was tried in a layout only (runs/release_6.rst).
-- Release 1.2 clocked the top's registers 466.0 ps after `clk` at SS, 16.0 ps later
-  than the 450 ps that it aimed at (from 594.0 ps). Sign-off's
-  extraction reads every wire at its layer's one width in the rules file, so
-  a wide trunk gains nothing there. The trunk already runs the straight
-  738 um from the pin to each tap, and the cells take 321.1 ps of the 463.7
-  ps to a slice flop, so the bound is the number of stages times the cell
-  delay. Inverting repeaters at short hops, strapped minimum-width strands
-  and a slice tree whose ungated branches are not padded were not tried
-  (runs/clock_1.rst). The SRAMs are still clocked one tree level ahead of
-  their flops.
-- The hand-off's standalone SDC of each mode counts the port delays from
-  the register that sign-off counted them from at SS. Sign-off picks its
-  register at each corner afresh, and at TT and FF the SDC's register lies
-  -0.83 and -1.21 ps (slice) and -1.13 and -1.22 ps (top) from sign-off's by
-  mean latency, which moves every port budget by that much there
-  (runs/handoff_6.rst). The hand-off check fails beyond 2 ps (Bagheria-MDF
-  integration notes, Liberty views).
+- The spare flops' clocking was decided on one layout of each scheme
+  (runs/spares_3.rst). The differences in tree buffers and arrival between
+  the schemes were of the size that one layout to the next gives.
+- The top's ECO picks sign-off's reference registers on its own reading of
+  the routed top before its last routing, and the picks can move by the last
+  routing's changes. The gap between the ECO's timer and sign-off's is
+  tabled at each `make signoff` (`make eco-gap`), and was measured on one
+  layout (runs/eco_1.rst).
+- Sign-off's port reference register at SS lies 3.9 ps from its pick at FF
+  by mean latency in the top (6.3 ps on the layout of c1ad8ae), so each
+  corner has its own standalone SDC (Bagheria-MDF integration notes,
+  Liberty views).
 - The layout tool's timer counts an output's budget from the reference
   register's early clock arrival for setup and its late one for hold, where
   sign-off takes the late arrival for maximum and the early one for minimum
@@ -377,32 +469,18 @@ records:
   SS and 12.5 to 18.2 ps worse at FF (runs/handoff_3.rst). The sessions that
   compare ports with sign-off run in OpenROAD's timer, which agrees with it
   (runs/handoff_4.rst). The layout stages still repair against the tool's
-  own reading, so some of the slice's 930 hold buffers on ports pad outputs
-  that sign-off reads as met; they were not counted.
+  own reading, so some of the slice's hold buffers on ports pad outputs that
+  sign-off reads as met; they were not counted.
 - The slice's global route ends with 1 track over the adjusted capacity on
-  1 gcell edge (release 1.2: 2 on 2, runs/release_5.rst), and the top's with
-  6 on 6; detailed routing ends clean in both (make signoff at 5dd9957, the
-  global router's last report in the slice's `8_route.log` and the top's
-  `10_route.log`, and the finish stages' violation counts in its log).
-- The top's worst hold at FF is +3.2 ps, on `cap_in[20]` into `u_slice_0`,
-  and its worst setup at SS +7.0 ps, on `cl_tready[15]` into `u_slice_3`.
-  Its 807 hold buffers pad mostly the `in_*` inputs on their way to north
-  cluster registers (358) and the block's `cap_in` into the column-end
-  slices (166). The ECO stage holds the inputs 8 ps and 1.5 ps early in its
-  hold repair, a margin for sign-off's choice of reference register that was
-  set from one layout (runs/release_6.rst).
-- The flat scan enable pass reads +0.03 ps of hold at FF, at a north cluster
-  register's scan enable, where release 1.2 read +11.4 ps. The ECO stage does
-  not hold the scan enable early against sign-off's new reference register
-  as it does the other inputs. The flat check now fails under +3.0 ps
-  (commit 2d5345c), so release 1.3's layouts no longer pass the flat timing
-  step of `make signoff` (runs/flat_4.rst).
-- The spare check accepts any cell output on a spare flop's clock pin, so a
-  flop behind a clock gate would pass. After a metal-only ECO the cells used
-  must leave the spare list, and no script writes that list yet.
+  1 gcell edge, and the top's with 1 on 1; detailed routing ends clean in
+  both (make signoff at 6a71d05, the global router's last report in the
+  slice's `8_route.log` and the top's `10_route.log`).
 - The Liberty views' margins hold for the driving cell and load of each
   level's SDC, and there are no shift-mode views, so scan shift must be timed
   flat (Bagheria-MDF integration notes, Hand-off views).
+- After a metal-only ECO the spare check takes the used cells from the lists
+  under `eco/`, which the ECO must keep up by hand; no tool writes them from
+  the changed netlist.
 
 ## Using the repository
 
@@ -422,7 +500,7 @@ gives each step's start, wall time, processor time and verdict
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst), 72 minutes beside `make test` for release 1.2 (runs/release_5.rst), and 63 minutes beside `make test` for release 1.3 (runs/release_6.rst) |
+| `make signoff` | both levels from the sources to GDS, both whole sign-offs with `--record`, flat timing and every check of the project's own; from a clean checkout, 98 minutes on a shared machine (runs/make_signoff_1.rst), 55 min 24 s alone on 15 cores (runs/make_signoff_2.rst), 91 and 71 minutes alone for release 1.1 (runs/release_3.rst, runs/release_4.rst), 72 minutes beside `make test` for release 1.2 (runs/release_5.rst), and 63 minutes beside `make test` for release 1.3 (runs/release_6.rst), 49 minutes for release 1.4 (runs/release_7.rst) |
 | `make release` | `make signoff` again under the release bars, after `make signoff`; 75 minutes (runs/release_1.rst), 80 and 84 minutes for release 1.1's first build (runs/release_3.rst), 63 minutes at its release commit (runs/release_4.rst), 66 minutes for release 1.2 beside the landing checks (runs/release_5.rst), 45 minutes for release 1.3 (runs/release_6.rst) |
 | `make handoff` | the views for chip integration in `build/handoff/`, checked against sign-off; about 4 minutes |
 | `make handoff-check-liberty`, `make handoff-bad-inputs` | after `make handoff`: a Liberty view with 3 ps of planted optimism, a whole-level session in the layout tool's timer, an SDC with another reference register and an SDC whose register is clocked 3 ps later at TT, each of which the hand-off checks must reject |
