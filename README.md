@@ -338,17 +338,18 @@ sections Clocking, Top timing ECO and Spare cells):
   tie, and stay on the clock tree, decided on three layouts timed by
   sign-off (runs/spares_3.rst). Release 1.3 put its deeper slice tree down
   to the spare flops, and the trials did not repeat it. The spare check
-  reads lists of used spares under `eco/` and rejects every planted bad
-  input of both levels (runs/spares_2.rst, runs/spares_4.rst).
+  reads lists of used spares under `eco/` and judges every planted copy of
+  both levels as expected (runs/spares_2.rst, runs/spares_4.rst).
 - The flat check fails a scan enable slack under +3.0 ps (runs/flat_4.rst).
 - The hand-off has a standalone SDC of each mode at each corner, and the
   integration notes take their figures from the hand-off (Bagheria-MDF
   integration notes, Hand-off figures).
 
-On a fresh clone with an empty `build/`, `make signoff` at 0b308fa was
-stopped when the flat scan enable check and the scan shift check, run on
-the layouts of a first clone at 1db77eb, counted the spare flops' tied
-enables as unreached (fixed in fb20585 and c1ad8ae). At c1ad8ae it passed
+On fresh clones with an empty `build/`, `make signoff` at 1db77eb failed
+its flat step, because the flat scan enable check counted the spare flops'
+tied enables as unreached, and the scan shift check would have counted them
+too (fixed in fb20585 and c1ad8ae); a run at 0b308fa was stopped for the
+same fault. At c1ad8ae it passed
 every step, but the top had 1,015 hold buffers. At 6a71d05, on a new fresh
 clone, `make signoff` passed every step (2,911 s). Commit 25f61d4 adds its
 sign-off record and b9a89fe the pending rows; on the same clone at b9a89fe,
