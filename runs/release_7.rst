@@ -19,6 +19,8 @@ Run                                 Commit   Seconds   Result
 ``make handoff``                    b9a89fe  207       PASS, manifest of 69 files
 ``make release``                    b9a89fe  3,168     every step PASS, record 17 of 17
 ``make spares-bad-inputs``          b9a89fe  45        26 copies of each level judged as expected
+``make handoff-bad-inputs``         723dd50  -         every bad input rejected, after make release
+``make handoff-check-liberty``      723dd50  -         the planted optimism rejected
 ``make test``                       b9a89fe  597       PASS (also at 1db77eb and c1ad8ae)
 ==================================  =======  ========  ==============================================
 
