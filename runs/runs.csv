@@ -106,3 +106,4 @@ top-signoff-14,6a71d05,mdf_top,signoff,11.9,0,5.1,1,0,2009.0,13322,"make signoff
 handoff-7,b9a89fe,mdf_slice+mdf_top,handoff,,,,,,,,"make handoff of release 1.4 on the clone of slice-signoff-14, 207 s; PASS, manifest of 69 files with a standalone SDC of each mode at each corner; runs/release_7.rst"
 slice-release-8,b9a89fe,mdf_slice,signoff,28.4,0,9.1,1,0,4504.4,25628,"make release of release 1.4 after make handoff, with four project-key rows in signoff/pending; SIGNOFF PASS under the release bars, 29 checks, record check 17 of 17; runs/release_7.rst"
 top-release-8,b9a89fe,mdf_top,signoff,11.9,0,5.1,1,0,2009.0,13322,"make release of release 1.4; SIGNOFF PASS under the release bars, 30 checks, record check 17 of 17; whole release 3,168 s; runs/release_7.rst"
+ci-5,723dd50,mdf_slice+mdf_top,landing checks,,,,,,,,".ci/run on a clean clone with an empty HOME, 434 s beside the hand-off bad-input runs, every step passed; runs/release_7.rst"
