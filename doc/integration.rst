@@ -186,21 +186,10 @@ arrival at FF, from the table above.
 Neighbour register                    Setup at SS               Hold at FF
 ====================================  ========================  ========================
 drives a block input                  late arrival at most      early arrival at least
-                                      486.7 ps                  298.8 ps
+                                      459.4 ps                  280.1 ps
 takes a block output                  early arrival at least    late arrival at most
-                                      486.7 ps                  298.8 ps
+                                      459.4 ps                  280.1 ps
 ====================================  ========================  ========================
-
-Correction: the notes of release 1.1 gave this table with two errors. They
-derived the block's early arrival at FF as 0.95 / 1.05 of the late one,
-342.9 ps, where the flat run measured 333.1 ps at the reference register
-(runs/clock_tree_1.1.rst). Their hold row was therefore 9.8 ps optimistic
-for a neighbour that takes block outputs and 9.8 ps pessimistic for one
-that drives block inputs. Their setup row used the mean late arrival of the
-top's registers, 594.0 ps, in place of the reference register's 591.8 ps,
-which was 2.2 ps optimistic for a neighbour that drives block inputs and
-2.2 ps pessimistic for one that takes block outputs. The table above gives
-the reference register's measured arrivals.
 
 With these arrivals each figure is exactly what the neighbour has for its
 clock-to-output, wire and setup, and a path needs no minimum delay beyond the
@@ -260,11 +249,13 @@ Bagheria-MDF interface, section Reset, and the block bench checks each
 point.
 
 * ``rst_n`` must stay low for at least 8 cycles.
-* From the first edge that samples it low, ``in_ready`` and ``st_valid`` are 0,
-  and a word offered in that cycle is not taken. A beat or status word in
-  progress is dropped.
+* From the first edge that samples it low, ``in_ready`` and ``st_valid`` are 0.
+  A transfer in the cycle in which ``rst_n`` is first sampled low completes,
+  and the ingress word is then lost with the words in flight. A beat or status
+  word in progress is dropped.
 * The slices see the reset five cycles later, and every ``cl_tvalid`` is 0
-  from then on.
+  from then on. A reset can end an entry after its first beat, so the client
+  side of each stream must be reset with ``rst_n`` or discard an open frame.
 * After ``rst_n`` rises, each slice writes timestamp zero into its 512
   snapshot entries, which takes 256 cycles. ``in_ready`` rises 263 cycles
   after the first edge that samples ``rst_n`` high, and the first word
@@ -316,16 +307,19 @@ M9 straps under it as a 16 um pad (``signoff/mdf_top.sources.toml``, made by
 block, or the block's drop must be checked again with your map. Drop in the
 package and in the chip's bump feed is not part of the block's figure.
 
+The drops below are those of make signoff at 6a71d05, and
+``make check-ir-share`` adds the two levels.
+
 ==========================  ============  ==========================
 Level                       Worst rail    Run
 ==========================  ============  ==========================
-Top, from the bumps         1.66%         runs/release_5.rst
-Slice, from its M6 pins     0.61%         runs/release_5.rst
-Both levels added           2.28% of 3%   ``make check-ir-share``
+Top, from the bumps         1.67%         runs/release_7.rst
+Slice, from its M6 pins     0.64%         runs/release_7.rst
+Both levels added           2.31% of 3%   runs/release_7.rst
 ==========================  ============  ==========================
 
-The power figure is 475 mW at the typical corner from the bench's workload,
-with each SRAM counted at 5 mW.
+The power figure is 476.7 mW at the typical corner from the bench's workload,
+with each SRAM counted at 5 mW (make signoff at 6a71d05, ``runs/signoff.csv``).
 
 SRAM timing
 -----------

@@ -75,7 +75,8 @@ scan_out           out   10     scan chain outputs
 
 Clients ``4s`` to ``4s+3`` are served by slice ``s``. ``cl_tready`` and
 ``st_ready`` reach the output register's load enable directly, so a beat is
-taken in the cycle in which ready is seen.
+taken in the cycle in which ready is seen. ``in_valid`` may fall, and
+``in_data`` change, before a word is taken.
 
 ``scan_in[3:0]`` and ``scan_out[3:0]`` are the chains through the west column,
 ``scan_in[7:4]`` and ``scan_out[7:4]`` those through the east column, and
@@ -100,7 +101,9 @@ cfg_address        in    8      register address
 cfg_wdata          in    32     write data
 rsp_valid          out   1      answer to an access, exactly 2 cycles after ``cfg_valid``
 rsp_rdata          out   32     the register's value before the access
-rsp_cleared        out   1      the snapshot clear after reset has ended
+rsp_cleared        out   1      the snapshot clear after reset has ended, rises 256
+                                cycles after the first edge at which the slice samples
+                                ``rst_n`` high
 cl_tdata           out   256    client ``k`` uses bits ``64k+63:64k``
 cl_tvalid          out   4
 cl_tready          in    4      reaches the egress load directly
@@ -116,7 +119,8 @@ scan_out           out   4      scan chain outputs, driven low in the RTL
 Every slice input except ``cl_tready`` is registered at the boundary. The
 broadcast reaches all eight slices in the same cycle, and ``bc_seq`` is one
 more than the previous ``bc_seq`` on every broadcast after reset, starting
-from 0.
+from 0. The top never drives ``bc_valid`` and ``cfg_valid`` in the same
+cycle. ``bc_valid`` is ignored while ``rsp_cleared`` is low.
 
 Client stream
 -------------
@@ -156,17 +160,20 @@ read and for a write alike. A packet with an unknown opcode or target writes
 nothing, answers 0 and counts in ``PACKET_ERRORS``. An unmapped address reads
 0, and a write to it or to a read-only register changes nothing.
 
-A packet accepted at edge 0 has its status word at ``st_data`` after edge 9 at
-the earliest, for every target. A status word is reserved when its packet is
-decoded. While the status FIFO's
-words and the answers in flight make 8, a configuration packet waits at the
-decode stage. Ticks behind it wait too, in order, and ``in_ready`` falls when
-the ingress skid buffer is full. Ticks alone never lower ``in_ready``. If
-``st_ready`` is held low from a cycle in which ``st_valid`` is low and only
-configuration packets are offered, exactly 11 packets are accepted before
-``in_ready`` stays low, because one status word waits at ``st_data``, eight
-fill the FIFO and the answers in flight, one packet waits at the decode stage
-and one in the skid buffer.
+A packet accepted at edge 0, while fewer than 8 earlier packets wait for their
+status word, has its status word at ``st_data`` after edge 9 when no earlier
+status word waits then, and later otherwise, for every target. Under the same
+condition, a read of a packet accepted at edge p returns the register as it
+stands after edge p+4, so ``DELIVERED`` counts the second beats taken up to
+edge p+3. A status word is reserved when its packet is decoded. While the
+status FIFO's words and the answers in flight make 8, a configuration packet
+waits at the decode stage. Ticks behind it wait too, in order, and ``in_ready``
+falls when the ingress skid buffer is full. Ticks alone never lower
+``in_ready``. If ``st_ready`` is held low from a cycle in which ``st_valid`` is
+low and only configuration packets are offered, exactly 11 packets are accepted
+before ``in_ready`` stays low, because one status word waits at ``st_data``,
+eight fill the FIFO and the answers in flight, one packet waits at the decode
+stage and one in the skid buffer.
 
 Block registers (target 8)
 --------------------------
@@ -206,6 +213,11 @@ Address    Name        Kind  Reset       Function
 A client receives a tick of channel ``c`` only while bit ``c`` of its mask is
 set, so after reset it receives nothing until its mask is written.
 
+While the cursor replays, ``POSITION`` reads ``R``, and ``STATE`` bit 4 is set
+once ``R`` has fallen behind the watermark. While the cursor is idle,
+``STATE`` bit 4 and ``POSITION`` keep the values they had when enable was
+cleared.
+
 Cursor operation
 ----------------
 
@@ -218,16 +230,19 @@ flag sets. The watermark is ``head - 1008`` (a guard of 16 entries), and the
 flag sets when the position is behind it, compared by the difference modulo
 2^32. The flag stays set until the cursor leaves the log. A log read that has
 not been granted by the cycle after the flag sets is withdrawn, because the
-guard covers only the writes that can land in that time. Entries already read
-are still delivered. The cursor then records the slice head as its rejoin
-point ``R`` and the newest in-order timestamp as ``T_R``, and reads all 512
-snapshot entries once. It delivers each entry whose timestamp is greater than
-its bound and whose channel it subscribes to, with ``tuser`` set. After the
-pass the bound becomes the larger of the bound and ``T_R``, and the cursor
-rejoins the log at ``R``. If ``R`` fell behind the watermark during the pass,
-the cursor starts another pass instead. A pass counts as started in the cycle
-in which the cursor leaves the log, before its buffered entries are delivered,
-and this start orders the replaying cursors on the snapshot banks.
+guard covers only the writes that can land in that time. In the cycle after the
+flag sets, the cursor leaves the log and its pass starts. It records the slice
+head as its rejoin point ``R`` and the newest in-order timestamp as ``T_R``, as
+they stand in that cycle. From the edge that ends that cycle, ``STATE`` reads 2
+with bit 4 clear, ``REPLAYS`` has counted the pass and ``POSITION`` reads
+``R``. The entries already read are delivered after this, ahead of the pass. A
+pass reads the 512 snapshot entries in instrument order, from instrument 0 or
+from the entry that it joins, and wraps after 511. It delivers each entry whose
+timestamp is greater than its bound and whose channel it subscribes to, with
+``tuser`` set. After the pass the bound becomes the larger of the bound and
+``T_R``, and the cursor rejoins the log at ``R``. If ``R`` fell behind the
+watermark during the pass, the cursor starts another pass instead. The start of
+a pass orders the replaying cursors on the snapshot banks.
 
 A replay can deliver a snapshot entry newer than ``T_R`` that the log then
 delivers again after the rejoin, and a pass that follows a pass without a
@@ -268,23 +283,32 @@ fewer than 8 earlier packets wait for their status word, is written at edge
 p+5, and the entry of a tick accepted at edge t is filtered after edge t+8 at
 the earliest and at least three edges before its first beat is taken, so a
 client that keeps up with the log filters every tick accepted from edge p-3 on
-with the new mask.
+with the new mask. A ``CONTROL`` write is made at edge p+5 as well. When it
+clears enable, no tick accepted from edge p-1 on is delivered, and a tick
+accepted up to edge p-2 is delivered only if the cursor's read of it is granted
+in the cycle that ends at edge p+5 or earlier. A client that keeps up with the
+log, and whose reads never wait for another cursor on their bank, therefore
+receives every tick accepted up to edge p-2. Other cursors that read other rows
+of the same log banks can delay its grants, and it then loses earlier ticks as
+well.
 
 Reset
 -----
 
 ``rst_n`` must stay low for at least 8 cycles. From the first clock edge that
 samples it low, and until every slice has cleared its snapshot, ``in_ready`` is
-0 and ``st_valid`` is 0. The slices see the reset five cycles later, through the
-reset pipeline, and every ``cl_tvalid`` is 0 from then on. A beat or status word
-in progress is dropped, and a word offered in the cycle in which ``rst_n`` is
-first sampled low is not taken. After
+0 and ``st_valid`` is 0. The slices see the reset five cycles later, through
+the reset pipeline, and every ``cl_tvalid`` is 0 from then on. A beat or status
+word in progress is dropped. A transfer in the cycle in which ``rst_n`` is
+first sampled low completes, and the ingress word is then lost with the words
+in flight. A reset can end an entry after its first beat, so the client side of
+each stream must be reset with ``rst_n`` or discard an open frame. After
 ``rst_n`` rises, each slice writes timestamp zero into all 512 snapshot
 entries, which takes 256 cycles, and then sets ``rsp_cleared``. ``in_ready``
-rises three cycles after the last slice reports it, because the report
-passes the row's return register and the north register on its way. In all,
+rises three cycles after the last slice reports it, because the report passes
+the row's return register and the north register on its way. In all,
 ``in_ready`` rises 263 cycles after the first edge that samples ``rst_n`` high
-(five for the reset pipeline, 255 more for the clear, and three). Reset sets the head, the
-newest in-order timestamp, every counter, mask and cursor to the values in
-the tables above. The log contents are not cleared. The capture bus is not
-reset and keeps moving.
+(five for the reset pipeline, 255 more for the clear, and three). Reset sets
+the head, the newest in-order timestamp, every counter, mask and cursor to the
+values in the tables above. The log contents are not cleared. The capture bus
+is not reset and keeps moving.

@@ -104,8 +104,8 @@ A cursor is in one of three states, read in ``STATE``.
 =======  ================================================  ============================================
 State    Entered                                           Left
 =======  ================================================  ============================================
-live     after reset (position 0, bound 0), when enable    when the behind flag is set and the buffered
-         is set while idle, or after a replay pass         entries are delivered, or enable is cleared
+live     after reset (position 0, bound 0), when enable    when the behind flag is set, or enable is
+         is set while idle, or after a replay pass         cleared
          ends ahead of the watermark
 replay   from live when behind, or after a pass whose      when a pass ends, or enable is cleared
          rejoin point fell behind the watermark
@@ -118,9 +118,10 @@ subscription filter, and either way its timestamp can raise the cursor's bound.
 The bound is the largest timestamp of the log entries read, which an
 out-of-order tick cannot raise.
 
-When the flag sets, the cursor stops reading the log and first delivers what it
-has buffered. It then records the slice head as its rejoin point ``R`` and the
-newest in-order timestamp as ``T_R``, and reads the 512 snapshot entries once.
+When the flag sets, the cursor stops reading the log. In the next cycle it
+records the slice head as its rejoin point ``R`` and the newest in-order
+timestamp as ``T_R``, and its pass starts. Its buffered entries are delivered
+first, and the pass, which reads the 512 snapshot entries once, follows them.
 It delivers each entry whose timestamp is greater than its bound and whose
 channel it subscribes to, with ``cl_tuser`` set. The pass has no upper limit at
 ``T_R``. An earlier form of the rule delivered only entries up to ``T_R``, and
@@ -144,7 +145,11 @@ A pass that delivers all 512 entries takes 1,024 cycles at the client's full
 rate. The sustained write rate logs 512 ticks in that time, which leaves about
 496 of the 1,008 entries for bursts above the sustained rate. A longer burst,
 or a slow client, makes the cursor pass again, and each new pass delivers the
-newest values.
+newest values. Because ``R`` is taken when the pass starts, the cycles in which
+a client stays stalled after it leaves the log count against ``R`` as well.
+Under the sustained write rate, a client that stays stalled for about 500
+ticks after it leaves finds ``R`` behind the watermark at the end of its pass,
+and a second pass follows.
 
 Bank arbitration
 ----------------
